@@ -1,0 +1,339 @@
+=======================
+dunker-rm specification
+=======================
+
+dunker-rm pairs each response returned by a device under test with the expected record that the generator issued for it.
+Responses come back in any order and carry no sequence tag, so the block keeps a window of the oldest outstanding records, searches it by a 16-bit signature, retires the oldest hit and then compares the stored record with the response in full.
+One instance serves one 400GbE port of a network test chip.
+
+The block is one flat level, ``dunker_rm``, in ASAP7.
+It holds 19 SRAM macros and about 49,000 standard cells with scan and BIST.
+Records and responses are 576 bits wide (a 64-bit header and a 512-bit payload), and the block sustains one expected record and one response in every core cycle.
+The ports and registers are specified in the interface document, which also gives the outcome wherever two requests can meet on one resource.
+
+Clocks and resets
+=================
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Functional and BIST period
+     - Shift period
+     - Registers
+   * - ``clk_core``
+     - 1.111 ns (900 MHz)
+     - 10 ns
+     - everything but the register-port front end
+   * - ``clk_reg``
+     - 5.0 ns (200 MHz)
+     - 10 ns
+     - ``reg_front`` and its synchronizers
+
+The two clocks are asynchronous.
+Timing is closed at the slow corner (SS, 0.63 V, 100 C) for setup and at the slow and fast corners for hold, with 33 ps of setup and 8 ps of hold uncertainty, 5% on-chip variation on cells and nets, and 10% on the macros, which have a typical view only.
+
+Each reset pin is asynchronous and passes a two-flop synchronizer in its own domain.
+The domain is then reset synchronously, because no ASAP7 scan flop has an asynchronous reset.
+Clocks must run during reset.
+In test mode the synchronizer is bypassed so that the tester controls the reset.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset
+     - Minimum low time
+     - What it clears
+   * - ``rst_core_n``
+     - 20 ns (4 ``clk_reg`` cycles)
+     - all ``clk_core`` state except the register handshake: queue, window, slot pool, pipelines, result FIFO, counters, registers, log pointer and BIST
+   * - ``rst_reg_n``
+     - 20 ns (4 ``clk_reg`` cycles)
+     - ``reg_front`` and, through a third synchronizer in ``clk_core``, the core side of the register handshake
+
+The minimum covers two synchronizer edges of the slower clock plus margin, so that each domain sees the reset of the other before it ends.
+A reset of one domain alone leaves the other domain running.
+During a core reset ``exp_ready`` and ``res_valid`` are low (within three core cycles of the pin falling), responses are ignored, and the register port takes no new request.
+A register request that the core has completed before its reset is acknowledged with the value read.
+A request that the core had not completed is performed after the core reset ends, so a read returns the value after reset and a write lands after reset.
+During a register-port reset ``reg_ack`` is low and a request in flight is abandoned on both sides; a write that the core had already performed stays performed.
+After either reset ends the handshake starts from idle, and a request made in the first ``clk_reg`` cycle after the reset ends is served normally.
+
+Modes
+=====
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - Held by case analysis
+     - Timed
+   * - ``func``
+     - ``test_mode`` = 0, ``scan_en`` = 0, BIST select = 0
+     - functional paths into and out of every macro
+   * - ``mbist``
+     - ``test_mode`` = 0, ``scan_en`` = 0, BIST select = 1
+     - BIST paths into and out of every macro, at speed
+   * - ``shift``
+     - ``test_mode`` = 1, ``scan_en`` = 1
+     - scan chains, both clocks at 10 ns
+
+The BIST select is the output of one dont-touch buffer in ``mbist_ctrl``, so case analysis can name it after synthesis and scan.
+Its own change is timed in no mode, so the BIST controller waits 8 cycles after switching it before the first BIST access and before handing the macros back.
+The implementation flow leaves ``scan_en`` and ``test_mode`` free so that shift paths through the clock gates get hold repair.
+
+Signature
+=========
+
+The signature of a record or response is the CRC-16 of its 576 bits with polynomial 0x1021 (x^16 + x^12 + x^5 + 1), initial value 0, bits taken from bit 575 down to bit 0, no reflection and no final XOR.
+With an initial value of 0 the CRC is linear, so it is built as nine 64-bit lane partials XORed together.
+One copy hashes each expected record as it enters the window and one hashes each response.
+A corrupted response is therefore unmatched, never a miscompare, unless its corrupted signature happens to equal a window entry.
+
+Response pipeline
+=================
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Register
+     - Work in the cycle before
+   * - R0
+     - response input register
+     - port
+   * - R1
+     - signature
+     - CRC-16 of the response
+   * - R2
+     - window, retire result and stale result
+     - search, oldest-hit select, compaction, append
+   * - R3
+     - payload macros sample the read address
+     - hit slot through the BIST mux to nine macros
+   * - R4
+     - payload capture
+     - 218 ps access, then wire
+   * - R5
+     - lane mismatch flags
+     - 576-bit compare against the response delay line
+   * - R6
+     - event word
+     - event build, log write data
+   * - R7
+     - ``res_data`` output register
+     - result FIFO, bypassed when empty
+
+The latency from the response input register to the output register is 7 cycles when the result port is not back-pressured, against the limit of 8.
+The response rides a delay line of five 576-bit registers (R0 to R4), each clock-gated by its valid bit.
+Lane i of the delay line runs to the column of payload macro i and is compared there, so only the nine lane flags travel on to the reporter.
+
+Expected path
+=============
+
+An expected record is taken when ``exp_valid`` and ``exp_ready`` are both high at an edge (E0).
+Its issue time, the current 9-bit tick, is stamped then.
+At the next edge (E1) the record is written into the pending queue, nine 128x64 two-port macros, and its issue time into a 128 x 9 flop array beside them.
+The queue presents its oldest record in a capture register fed only by wire from the macros.
+When the slot pool has a free slot, the loader takes that record in one cycle: it grants the lowest free slot, hashes the record and, at the next edge, writes it into the payload macros at that slot and loads the append register.
+The window takes the append register's entry at the following edge, and the entry is searchable from then on.
+Back-to-back records are loaded one a cycle.
+
+``exp_ready`` is a register.
+It is high when the matcher is enabled and the queue can take one more record beyond those already taken.
+
+A response can match its record only once the record's entry is searchable.
+The least spacing between the expected transfer (E0) and the response's input edge (R0) for which a match is guaranteed, with the window not full, is given in the interface document.
+
+Window and slots
+================
+
+The window keeps up to ``SLOTS`` = ``WINDOW_DEPTH`` + 3 entries, oldest first with no holes.
+Each entry holds a 16-bit signature, a 6-bit payload slot, a 9-bit issue time and a valid bit (32 flops).
+
+Every entry owns one payload slot, and a slot comes back to the free map only after its payload read address has been sampled.
+A slot therefore spends three edges outside the window after each retirement: awaiting its read in the retire register, being granted from the free map, and in the append register.
+At one retirement a cycle the window settles at ``SLOTS`` - 3 = ``WINDOW_DEPTH`` searchable records, which is the reorder tolerance at the sustained rate.
+No write can meet the read of the same slot at one edge, since a slot is granted only after its read.
+The loader's grant depends only on registered state (the free map and the queue head), so the window never stalls the loader through the same cycle's search.
+
+``WINDOW_DEPTH`` is planned at 61, the most that 64 payload slots allow.
+The requirements accept 40 to 64.
+
+Retire loop
+-----------
+
+In each cycle with a response signature at R1:
+
+#. the signature is compared with every valid entry,
+#. the lowest hit position is found by a prefix OR (the oldest hit wins),
+#. every entry at or above it takes the next entry's value,
+#. the loader's append lands on the first free position after that shift.
+
+Search, select and compaction finish in one cycle, so a response sees the retirement of the response before it.
+Two responses for the same record therefore give a match or miscompare for the first and an unmatched event for the second, unless a later entry has the same signature.
+
+Stale records
+-------------
+
+The tick advances once every ``PRESCALE`` + 1 core cycles and wraps at 512.
+An entry is expired when ``TIMEOUT`` is not 0 and its age, the tick minus its issue time modulo 512, exceeds ``TIMEOUT`` (at most 127 ticks).
+An expired-prefix count marks the leading entries already found expired.
+It examines one entry a cycle, the first entry beyond the prefix, so an entry once found expired is never read as young after its age wraps.
+Whenever the prefix is not empty the head is retired as stale in that cycle, beside the response's hit if that lies at another position.
+A hit on an expired head is a match (or a miscompare), not a stale event.
+Compaction therefore moves an entry by zero, one or two places.
+
+A record waits in the queue and window for at most the timeout plus about 200 cycles before it is retired, well inside the 512-tick wrap at any prescaler setting.
+
+A stale event needs no payload read.
+It enters a 4-entry stale queue at once and is sent in the next cycle in which no response event occupies the event register.
+A stale event that finds the stale queue full is dropped and counted, and its entry is retired all the same, so a lost response never holds a window entry beyond its timeout under sustained traffic.
+
+Searchable depth after stale retirements
+----------------------------------------
+
+At the sustained rate the queue and the payload macros each move one record a cycle, so the loader can add at most one entry a cycle.
+A stale retirement beside a hit removes two entries in one cycle, and the window is one entry shorter until a cycle without a hit lets the loader catch up.
+After a burst of k lost responses under uninterrupted traffic the window therefore holds ``WINDOW_DEPTH`` - k live records until the generator pauses or responses thin out.
+Keeping expired entries in the window instead, and retiring them only in cycles without a hit, leaves exactly the same number of live records searchable, because the dead entries hold their slots, and it also delays their stale events without bound.
+The block therefore retires an expired head in every cycle.
+
+Events
+======
+
+The reporter builds one event word for each response and each stale retirement.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Kind
+     - Code
+     - Cause
+   * - match
+     - 0
+     - the response hit an entry, and the stored record equals the response in all 576 bits
+   * - miscompare
+     - 1
+     - the response hit an entry, and at least one 64-bit lane differs
+   * - unmatched
+     - 2
+     - the response hit no entry
+   * - stale
+     - 3
+     - an entry's age passed the timeout
+
+A response event keeps its place in the pipeline and its latency.
+Stale events fill the cycles in which no response event is built.
+Events enter an 8-entry result FIFO, bypassed when empty, ahead of the output register.
+An event that finds the FIFO and the output register full is dropped and counted.
+Each built event is written into the event log while logging is enabled.
+
+A 16-bit signature collision between a response and an older entry retires the older entry with a miscompare.
+The record that the response really belonged to then stays in the window and is later matched by another response with the same signature, or goes stale.
+
+BIST
+====
+
+``mbist_ctrl`` runs a March C- test (w0; up r0,w1; up r1,w0; down r0,w1; down r1,w0; r0, ten operations a word) with solid data backgrounds on the three macro groups in turn, the nine macros of a group in parallel.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Group
+     - Macros
+     - Words
+     - Cycles
+   * - pending queue
+     - 9 x ``fakeregfile_128x64``
+     - 128
+     - 1,280
+   * - payload store
+     - 9 x ``fakeregfile_64x64``
+     - 64
+     - 640
+   * - event log
+     - 1 x ``fakeram_256x64``
+     - 256
+     - 2,560
+
+The three groups take 4,480 cycles, and the settling waits and read pipeline add a few tens, well under the 8,000 cycles of the requirements.
+BIST muxes sit only on macro inputs, inside the SRAM wrappers.
+Read data is checked after the functional capture registers, so nothing but wire lies between a macro's read data and its capture flop.
+A miscompare records the first failing macro and its address.
+BIST starts only while the matcher is disabled, keeps the matcher disabled (so ``exp_ready`` stays low and responses are counted as ignored), and leaves the pending queue, window and event log empty.
+With one group of nine running at a time, macro power in BIST is below that of functional mode, where all nineteen macros are accessed.
+
+Scan and clock gating
+=====================
+
+Every flop is a scan flop.
+Flops are replaced by their scan equivalents after the floorplan and stitched by placement into 16 chains of at most 720 flops.
+The ``clk_reg`` flops form a chain of their own, so no chain mixes clocks, and no chain ends on a synchronizer's first stage.
+ASAP7's scan flops have only an inverted output, so a chain may invert; the scan-chain description records it.
+Clock gates are ICG cells behind the ``clock_gate`` wrapper, with their test enable on ``scan_en``.
+
+Floorplan
+=========
+
+The floorplan is sliced by 64-bit lane.
+Pending macro i stands above payload macro i, so lane i of the expected path runs straight south from the pending queue's read capture to the payload macro's write pins, and lane i of the response delay line runs east to the same column, where it is compared.
+The pending row stands R0 or MY and the payload row MX or R180, with the read pins facing the middle band.
+Macros of a row stand in facing pairs across a shared pin channel.
+The window sits as one cluster beside the response hash in the west, the reporter and result FIFO in the east, and the BIST controller, registers and register front end in the south band.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Pins
+   * - west
+     - ``rsp_valid``, ``rsp_data``
+   * - north
+     - ``exp_valid``, ``exp_data``, ``exp_ready``
+   * - east
+     - ``res_valid``, ``res_data``, ``res_ready``
+   * - south
+     - register port, scan and test pins, clocks and resets near the centre
+
+The outline is a rectangle twice as wide as tall, sized for a starting utilization of 56% of the core by standard cells and macros together.
+The 19 macros take 5,337 um2.
+
+Clock and power
+===============
+
+The ``clk_core`` root is at the centre of the south edge.
+Macro clock pins are taken off before the tree is built and joined to the register tree after it, each macro on a leaf buffer of its own at leaf depth, because a macro's 50 fF on a flop leaf would break the 60 ps clock slew limit.
+``clk_reg`` has a small tree in the south band.
+
+Rails run on M1 and M2 and straps on M5 and M6; the macros' M4 supply pins join M5 straps over them.
+M8 and M9 carry the mesh and the block's supply pins, and sparse M7 straps join M6 to M8.
+Signals use M1 to M7.
+Static IR drop is held to 3% per rail in every mode, with 3 mW for each macro accessed every cycle.
+The grid is sized for supply feeds at a pitch of 50 um per rail over the block, which the chip must provide; a wider feed pitch raises the drop roughly with its square and is an integration condition.
+
+Timing budgets
+==============
+
+.. list-table::
+   :header-rows: 1
+
+   * - Path
+     - Estimate at SS
+   * - retire loop: signature fan-out, compare, prefix OR, select fan-out, mux
+     - about 560 ps of 1,111
+   * - hit slot register to nine macro address pins through the BIST mux
+     - about 300 ps, then 50 ps setup
+   * - macro read: 218 ps with 10% derate, wire, capture setup
+     - about 320 ps
+   * - free map to payload write address through the priority encoder and BIST mux
+     - about 450 ps
+   * - response port to R0 (445 ps outside)
+     - about 600 ps left
+   * - expected port to E0 (555 ps outside)
+     - about 500 ps left
+   * - R7 to ``res_data`` (500 ps outside)
+     - about 570 ps left
+
+Every macro input needs about 55 ps of hold at each corner (50 ps in the view, plus derate), which hold buffers provide.
+These figures rest on the abstract SRAM models and are estimates.
