@@ -24,7 +24,7 @@ Bench runs are named by their plusargs; flow and sign-off runs by their stage or
      - At one response a cycle there is no idle cycle, so an expired head whose response was lost is never retired, and dead entries fill the window.
      - serious
      - An expired head is retired in every cycle beside the hit. Stale events wait in a 4-entry queue for free event cycles; an overflow is dropped and counted, and the entry is still retired.
-     - bench ``test=lossy``
+     - bench ``test=lossy`` (every lost record retired within its timeout plus the stated bound, counted as a stale event or a stale drop; no false unmatched event; full throughput)
    * - R3
      - Issue time stamped at window entry makes a record that waited in the queue look younger than it is.
      - serious

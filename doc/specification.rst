@@ -187,8 +187,11 @@ Compaction therefore moves an entry by zero, one or two places.
 A record waits in the queue and window for at most the timeout plus about 200 cycles before it is retired, well inside the 512-tick wrap at any prescaler setting.
 
 A stale event needs no payload read.
-It enters a 4-entry stale queue at once and is sent in the next cycle in which no response event occupies the event register.
+It enters a 4-entry stale queue at once and is built in the next cycle in which no response event is built.
 A stale event that finds the stale queue full is dropped and counted, and its entry is retired all the same, so a lost response never holds a window entry beyond its timeout under sustained traffic.
+The result port carries one event a cycle, so while a response arrives in every cycle no stale event can be sent.
+A dropped response leaves a free cycle, but that cycle comes before its record expires, so under uninterrupted traffic stale events wait in the queue and any beyond four are dropped.
+``STALE_COUNT`` plus ``STALE_DROP_COUNT`` always counts every stale retirement.
 
 Searchable depth after stale retirements
 ----------------------------------------
