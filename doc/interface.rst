@@ -135,7 +135,9 @@ Expected and response ports
 ===========================
 
 An expected record is taken at each edge where ``exp_valid`` and ``exp_ready`` are high, and its issue time is the tick at that edge.
-``exp_ready`` is low while the matcher is disabled, during BIST, during a core reset, and while the pending queue cannot take another record.
+``exp_ready`` is a register.
+It is high in a cycle when the matcher was enabled in the cycle before and the pending queue then holds at most 126 records, so back-to-back transfers fill the queue to 128 and a record taken in the cycle in which the matcher is disabled is discarded with the queue.
+It is low during BIST and during a core reset.
 The generator may hold ``exp_valid`` high and change ``exp_data`` at will while ``exp_ready`` is low.
 
 A response is taken at each edge where ``rsp_valid`` is high.
@@ -143,7 +145,7 @@ While the matcher is disabled (``CTRL.ENABLE`` = 0 or BIST running) a response i
 During a core reset responses are ignored and not counted.
 
 A response can match its record once that record's window entry is searchable.
-With the window not full, a response taken 6 or more cycles after its record's transfer is guaranteed to find the entry; one taken earlier may be reported unmatched.
+With the window not full, a response taken 4 or more cycles after its record's transfer finds the entry, and one taken 3 cycles or less after it is unmatched.
 With the window full, the entry becomes searchable once all older records beyond ``WINDOW_DEPTH`` have been retired.
 
 The block reports exactly one event for each response taken while enabled, and exactly one stale retirement for each record that is never matched while its timeout is set, unless the event is dropped and counted as described below.
@@ -183,7 +185,7 @@ The signature is defined in the specification (CRC-16, polynomial 0x1021, initia
 
 With ``res_ready`` held high, a response taken at edge R0 is reported at edge R0 + 7 (``res_valid`` high in the cycle after that edge), and events leave in the order they were built.
 A stale event is built in the first cycle, at or after its retirement, in which no response event is built; it waits in a 4-entry stale queue.
-A stale retirement that finds the stale queue full is counted in ``STALE_DROP_COUNT`` and produces no event.
+A stale retirement that finds four events waiting is counted in ``STALE_DROP_COUNT`` and produces no event, even if one of the four is built in that cycle.
 A built event that finds the 8-entry result FIFO and the output register full is counted in ``RESULT_DROP_COUNT`` and not sent, though it keeps its sequence number and is still logged, so the receiver sees a gap in the sequence.
 
 Register port
@@ -309,6 +311,8 @@ Unlisted addresses read 0 and ignore writes, and unlisted bits read 0.
      - [15:0] core cycles from start to done of the last BIST run
 
 Counters are 32 bits and wrap.
+``RESULT_DROP_COUNT`` counts a drop one cycle after it happens.
+TIMEOUT should be changed only while the matcher is disabled: with TIMEOUT at 0 a record can age past 512 ticks, and a timeout set later may then find it up to one wrap late.
 FAIL_MACRO numbers the macros 0 to 8 for pending-queue lanes 0 to 8, 9 to 17 for payload lanes 0 to 8, and 18 for the event log.
 
 Clearing ``CTRL.ENABLE`` empties the pending queue, the window, the slot pool and the stale queue; their records are discarded without events.

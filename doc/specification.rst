@@ -139,8 +139,8 @@ When the slot pool has a free slot, the loader takes that record in one cycle: i
 The window takes the append register's entry at the following edge, and the entry is searchable from then on.
 Back-to-back records are loaded one a cycle.
 
-``exp_ready`` is a register.
-It is high when the matcher is enabled and the queue can take one more record beyond those already taken.
+``exp_ready`` is a register, loaded with the matcher's enable and whether the queue will have room for two more records after the current edge (one that may be taken now and one at the next edge).
+At the sustained rate the queue settles at 125 records plus the one in the input register.
 
 A response can match its record only once the record's entry is searchable.
 The least spacing between the expected transfer (E0) and the response's input edge (R0) for which a match is guaranteed, with the window not full, is given in the interface document.
@@ -181,6 +181,8 @@ An entry is expired when ``TIMEOUT`` is not 0 and its age, the tick minus its is
 An expired-prefix count marks the leading entries already found expired.
 It examines one entry a cycle, the first entry beyond the prefix, so an entry once found expired is never read as young after its age wraps.
 Whenever the prefix is not empty the head is retired as stale in that cycle, beside the response's hit if that lies at another position.
+Since the expired head always leaves in the cycle after it is found, the prefix never holds more than one entry and is built as a single flag that examines the head, or the entry behind it while the head is expired.
+An entry at position k whose age passes the timeout is retired at most k + 2 cycles later.
 A hit on an expired head is a match (or a miscompare), not a stale event.
 Compaction therefore moves an entry by zero, one or two places.
 
