@@ -1,0 +1,2 @@
+rtl/reporter.sv
+tests/unit/reporter_tb.sv
