@@ -256,4 +256,12 @@ module mbist_ctrl (
     end
   end
 
+  // The select's own change is timed in no mode, and the flow constraints
+  // give paths through it eight cycles, so no access may follow within that.
+  logic any_access;
+  assign any_access = pending_read | pending_write | payload_read | payload_write | log_enable;
+
+  settled_select: assert property (@(posedge clk) disable iff (!reset_n)
+    $changed(select_state) |-> (!any_access) [*SETTLE]);
+
 endmodule

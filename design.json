@@ -1,0 +1,52 @@
+{
+  "top": "dunker_rm",
+  "files": [
+    "rtl/sync_2ff.sv",
+    "rtl/reset_sync.sv",
+    "rtl/clock_gate.sv",
+    "rtl/sram_2p_128x64.sv",
+    "rtl/sram_2p_64x64.sv",
+    "rtl/sram_1p_256x64.sv",
+    "rtl/sig_hash.sv",
+    "rtl/exp_ingress.sv",
+    "rtl/pending_queue.sv",
+    "rtl/window_loader.sv",
+    "rtl/slot_pool.sv",
+    "rtl/rsp_ingress.sv",
+    "rtl/match_window.sv",
+    "rtl/payload_store.sv",
+    "rtl/record_compare.sv",
+    "rtl/reporter.sv",
+    "rtl/event_log.sv",
+    "rtl/reg_front.sv",
+    "rtl/reg_cdc.sv",
+    "rtl/csr.sv",
+    "rtl/mbist_ctrl.sv",
+    "rtl/dunker_rm.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {"port": "clk_core", "period_ns": 1.111, "target_ns": 1.111},
+    {"port": "clk_reg", "period_ns": 5.0, "target_ns": 5.0}
+  ],
+  "reset": {"port": "rst_core_n", "active": "low", "sync": false},
+  "more_resets": [
+    {"port": "rst_reg_n", "active": "low", "sync": false}
+  ],
+  "bench": {
+    "top": "dunker_rm_tb",
+    "files": ["tb/dunker_rm_tb.sv"],
+    "inc": [],
+    "data": ["tests/cases"],
+    "seconds": 40,
+    "timescale": "1ns/1ps",
+    "plusargs": ["+test=workload"]
+  },
+  "spec": "doc/specification.rst",
+  "model": "model/dunker_model.py",
+  "macros": ["fakeregfile_128x64", "fakeregfile_64x64", "fakeram_256x64"],
+  "platform": "asap7",
+  "flow": {"config": "flow/flow.mk", "sdc": ["constraints/flow.sdc"]},
+  "goal": {"figure": "cells", "claimed": null},
+  "lineage": {"kind": "own", "documents": []}
+}
