@@ -1,0 +1,90 @@
+#!/usr/bin/env bash
+# Equivalence of a netlist with the RTL, run from the project root:
+#   tools/equiv.sh synth                synthesized netlist, build/synth/dunker_rm.v
+#   tools/equiv.sh layout NETLIST.v     placed netlist, scan swapped and stitched
+# Exit 0 only when eqcheck proves the two equal.
+set -euo pipefail
+
+kind=${1:?synth or layout}
+libs=${FLOW_HOME:-/opt/orfs/flow}/platforms/asap7/lib/NLDM
+stages=build/synth/stages
+case $kind in
+  synth) netlist=build/synth/dunker_rm.v ;;
+  layout) netlist=${2:?placed netlist} ;;
+  *) echo "usage: $0 synth | layout NETLIST.v" >&2; exit 2 ;;
+esac
+test -s "$netlist"
+test -s "$stages/ladder.txt"
+test -s tools/equiv_job.yaml
+
+# eqcheck refuses paths through links and inputs in its working folder, so
+# it runs in the real folder with its inputs one level below
+mkdir -p build/equiv_$kind
+run=$(realpath build/equiv_$kind)
+rm -rf "$run"/*
+mkdir "$run/in"
+
+liberty=()
+for vt in LVT RVT SLVT; do
+  liberty+=("$libs/asap7sc7p5t_INVBUF_${vt}_SS_nldm_220122.lib.gz")
+  liberty+=("$libs/asap7sc7p5t_SIMPLE_${vt}_SS_nldm_211120.lib.gz")
+  liberty+=("$libs/asap7sc7p5t_AO_${vt}_SS_nldm_211120.lib.gz")
+  liberty+=("$libs/asap7sc7p5t_OA_${vt}_SS_nldm_211120.lib.gz")
+  liberty+=("$libs/asap7sc7p5t_SEQ_${vt}_SS_nldm_220123.lib")
+done
+for macro in fakeregfile_128x64 fakeregfile_64x64 fakeram_256x64; do
+  liberty+=("$libs/$macro.lib")
+done
+
+# reference
+reference_options=()
+for file in "${liberty[@]}"; do
+  reference_options+=(--lib "$file")
+done
+if [ "$kind" = layout ]; then
+  reference_options+=(--remove-port scan_out)
+fi
+"${SYNTH:-gatesyn}" ref --top dunker_rm "${reference_options[@]}" \
+  --findings "$run/in/ref.findings" -o "$run/in/ref.v" rtl/*.sv
+cp -r "$stages" "$run/in/stages"
+
+# candidate
+# The placed netlist loses scan_out, which the reference no longer has, and
+# the tap and filler cells, which have neither function nor Liberty.
+if [ "$kind" = layout ]; then
+  python3 - "$netlist" "$run/in/net.v" <<'EOF'
+import re
+import sys
+
+text = open(sys.argv[1]).read()
+header = re.search(r"module\s+dunker_rm\s*\((.*?)\);", text, re.S)
+ports = [port.strip() for port in header.group(1).split(",")]
+kept = ", ".join(port for port in ports if port != "scan_out")
+text = text[:header.start(1)] + kept + text[header.end(1):]
+text, declared = re.subn(r"\boutput(\s*\[[^\]]*\])?\s+scan_out\s*;", r"wire\1 scan_out;", text)
+if declared != 1:
+    sys.exit("scan_out is not declared once as an output")
+text = re.sub(r"^\s*(TAPCELL|FILLER|DECAP)\w*\s+\S+\s*\(\s*\)\s*;\s*$", "", text, flags=re.M)
+open(sys.argv[2], "w").write(text)
+EOF
+else
+  cp "$netlist" "$run/in/net.v"
+fi
+
+# job
+# An x that the findings name in the reference (the open default of a
+# one-hot choice) may take any value in the netlist.
+golden_x=free
+if grep -qE '^(x|undriven|full_case|parallel_case) ' "$run/in/ref.findings"; then
+  golden_x=dont_care
+fi
+constants=
+if [ "$kind" = layout ]; then
+  constants="scan_en: 0"
+fi
+liberty_list=$(printf "'%s', " "${liberty[@]}")
+sed -e "s|@LIBERTY@|${liberty_list%, }|" -e "s|@GOLDEN_X@|$golden_x|" -e "s|@CONSTANTS@|$constants|" \
+  tools/equiv_job.yaml > "$run/job.yaml"
+
+cd "$run"
+"${EQUIV:-eqcheck}" --config job.yaml
