@@ -71,6 +71,7 @@ module rsp_ingress (
 
   sig_hash u_hash (
     .data      (stage_data[0]),
+    .partials  (),
     .signature (hash)
   );
 

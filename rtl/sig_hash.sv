@@ -1,5 +1,6 @@
 module sig_hash (
   input  logic [575:0] data,
+  output logic [143:0] partials,
   output logic [15:0]  signature
 );
 
@@ -35,6 +36,10 @@ module sig_hash (
     for (genvar bit_index = 0; bit_index < 16; bit_index++) begin : g_bit
       assign partial[lane][bit_index] = ^(data[64 * lane +: 64] & MATRIX[bit_index]);
     end
+  end
+
+  for (genvar lane = 0; lane < LANES; lane++) begin : g_out
+    assign partials[16 * lane +: 16] = partial[lane];
   end
 
   always_comb begin

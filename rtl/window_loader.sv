@@ -39,11 +39,16 @@ module window_loader (
   assign pop   = grant;
 
   // append register
-  logic [15:0] head_signature;
+  // The lane partials are registered and only XORed after the register, on
+  // the way into the window. The full hash spans all nine lane columns and
+  // missed the period at placement when taken to the window in one cycle.
+  logic [143:0] head_partials;
+  logic [143:0] append_partials;
 
   sig_hash u_hash (
     .data      (head_data),
-    .signature (head_signature)
+    .partials  (head_partials),
+    .signature ()
   );
 
   always_ff @(posedge clk) begin
@@ -55,9 +60,16 @@ module window_loader (
   end
 
   always_ff @(posedge clk) begin
-    append_signature <= head_signature;
-    append_slot      <= grant_slot;
-    append_time      <= head_time;
+    append_partials <= head_partials;
+    append_slot     <= grant_slot;
+    append_time     <= head_time;
+  end
+
+  always_comb begin
+    append_signature = '0;
+    for (int lane = 0; lane < 9; lane++) begin
+      append_signature = append_signature ^ append_partials[16 * lane +: 16];
+    end
   end
 
 endmodule

@@ -3,12 +3,22 @@ module sig_hash_tb;
   parameter int SAMPLES = 2000;
 
   logic [575:0] data;
+  logic [143:0] partials;
   logic [15:0]  signature;
+  logic [15:0]  partials_folded;
 
   sig_hash u_sig_hash (
     .data      (data),
+    .partials  (partials),
     .signature (signature)
   );
+
+  always_comb begin
+    partials_folded = '0;
+    for (int lane = 0; lane < 9; lane++) begin
+      partials_folded = partials_folded ^ partials[16 * lane +: 16];
+    end
+  end
 
   // bit-serial CRC-16, polynomial 0x1021, zero start, bit 575 first
   function automatic logic [15:0] serial_crc(input logic [575:0] value);
@@ -37,7 +47,7 @@ module sig_hash_tb;
   task automatic check(input logic [15:0] expected, input string what);
     #1;
     checks++;
-    if (signature !== expected) begin
+    if (signature !== expected || partials_folded !== expected) begin
       errors++;
       if (errors <= 10) begin
         $display("sig_hash_tb: %s gives %h, expected %h", what, signature, expected);
