@@ -1,0 +1,58 @@
+include tools/tools.mk
+include flow/flow.mk
+
+PYTHON ?= python3
+SIGNOFF ?= signoff
+CONFIG = signoff/dunker_rm.toml
+
+RTL_FILES := $(shell $(PYTHON) -c "import json; print(' '.join(json.load(open('design.json'))['files']))")
+SDC_FILES := $(wildcard constraints/*.sdc)
+UNIT_BENCHES := $(basename $(notdir $(wildcard tests/unit/*.f)))
+UNIT_SEEDS = 1 2 3
+
+.PHONY: all synth equiv-synth equiv-layout unit model bench early ci clean-flow
+all: place
+
+# synthesis
+synth: $(SYNTH_NETLIST)
+$(SYNTH_NETLIST): $(RTL_FILES) $(SDC_FILES) tools/synth.tcl design.json
+	$(SYNTH_RUN)
+
+equiv-synth: $(SYNTH_NETLIST)
+	$(EQUIV_SYNTH)
+
+equiv-layout: $(FLOW_BUILD)/5_detail_place.v
+	$(EQUIV_LAYOUT) $<
+
+# reference model and its directed cases
+model:
+	$(PYTHON) tests/test_model.py
+	$(PYTHON) model/make_cases.py --check
+
+# unit benches, three seeds each
+unit:
+	@mkdir -p build/unit
+	@for bench in $(UNIT_BENCHES); do \
+	  for seed in $(UNIT_SEEDS); do \
+	    log=build/unit/$$bench.$$seed.log; \
+	    if $(call SIM_UNIT,tests/unit/$$bench.f,$${bench}_tb,$$seed) > $$log 2>&1; then \
+	      echo "unit $$bench seed $$seed: pass"; \
+	    else \
+	      echo "unit $$bench seed $$seed: FAIL ($$log)"; tail -5 $$log; exit 1; \
+	    fi; \
+	  done; \
+	done
+
+# sign-off groups that need only the sources
+bench:
+	$(SIGNOFF) run $(CONFIG) --only lock,design,bench --out build/signoff_bench
+
+# constraints and taps on the placed design
+early: $(FLOW_BUILD)/5_detail_place.def
+	$(SIGNOFF) run $(CONFIG) --early $< --out build/signoff_early
+
+# what CI runs on every landing
+ci: model unit bench synth equiv-synth place flow-check flow-check-selftest flow-faults equiv-layout early
+
+clean-flow:
+	rm -rf $(FLOW_BUILD)

@@ -1,0 +1,144 @@
+# layout stages, floorplan to detailed placement
+# the tool commands PNR and OPENROAD come from tools/tools.mk
+
+ifndef PNR
+$(error PNR is not set: include tools/tools.mk ahead of flow/flow.mk)
+endif
+OPENROAD ?= openroad
+PYTHON ?= python3
+
+export DESIGN ?= dunker_rm
+export FLOW_DIR ?= flow
+export FLOW_BUILD ?= build/flow
+export SYNTH_NETLIST ?= build/synth/dunker_rm.v
+export FLOW_SDC ?= constraints/flow.sdc
+FLOW_THREADS ?= 8
+
+# platform
+export PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
+export TECH_LEF = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef
+export SC_LEFS = $(foreach vt,R L SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
+export MACRO_LEFS = $(foreach macro,fakeregfile_128x64 fakeregfile_64x64 fakeram_256x64,$(PLATFORM_DIR)/lef/$(macro).lef)
+export LIB_FILES = $(foreach vt,RVT LVT SLVT,\
+  $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_AO_$(vt)_SS_nldm_211120.lib.gz \
+  $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_INVBUF_$(vt)_SS_nldm_220122.lib.gz \
+  $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_OA_$(vt)_SS_nldm_211120.lib.gz \
+  $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_SIMPLE_$(vt)_SS_nldm_211120.lib.gz \
+  $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_SEQ_$(vt)_SS_nldm_220123.lib) \
+  $(foreach macro,fakeregfile_128x64 fakeregfile_64x64 fakeram_256x64,$(PLATFORM_DIR)/lib/NLDM/$(macro).lib)
+export TRACKS_TCL = $(PLATFORM_DIR)/openRoad/make_tracks.tcl
+export RC_TCL = $(PLATFORM_DIR)/setRC.tcl
+export PLACE_SITE = asap7sc7p5t
+export TAP_CELL = TAPCELL_ASAP7_75t_R
+export DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFL* DFFASR* DHL* DLL* DFFHQx4*
+
+# floorplan
+export CORE_UTILIZATION = 56
+export CORE_ASPECT_RATIO = 0.5
+export CORE_MARGIN = 1.08
+export LANES = 9
+export PENDING_MACRO = fakeregfile_128x64
+export PAYLOAD_MACRO = fakeregfile_64x64
+export LOG_MACRO = fakeram_256x64
+export MACRO_CHANNEL = 16.2
+export MACRO_HALO = 1.08
+export MACRO_EAST_GAP = 0
+export MACRO_WEST_MIN = 20
+export TAP_DISTANCE = 25
+export PIN_VERTICAL_LAYERS = M5 M7
+export PIN_HORIZONTAL_LAYERS = M4 M6
+export PIN_CORNER = 2
+
+# power grid
+export POWER_PIN_LAYERS = M8 M9
+export FEED_PITCH = 50
+export FEED_PAD = 16
+
+# static drop estimate at the typical corner
+export TYPICAL_LIB_FILES = $(subst _SS_,_TT_,$(LIB_FILES))
+export IR_SUPPLY = 0.7
+export IR_ACTIVITY = 0.5
+export IR_MACRO_MW = 3
+export IR_SOURCE_SIZE = 1.6
+
+# scan
+export SCAN_CHAINS = 16
+export SCAN_MAX_LENGTH = 720
+export SCAN_OWN_CLOCK = clk_reg
+export SCAN_ASYNC_PORTS = rst_core_n rst_reg_n
+
+# placement and routing layers
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M7
+export MIN_CLOCK_ROUTING_LAYER = M4
+export PLACE_DENSITY = 0.62
+export DONT_TOUCH_CELLS = u_mbist_ctrl.u_select_buffer *.u_icg
+
+FLOW_LOGS = $(FLOW_BUILD)/logs
+FLOW_COMMON = $(FLOW_DIR)/util.tcl $(FLOW_DIR)/flow.mk
+FLOW_RUN = $(PNR) -threads $(FLOW_THREADS) -no_splash -exit
+
+$(FLOW_BUILD) $(FLOW_LOGS):
+	mkdir -p $@
+
+$(FLOW_BUILD)/1_floorplan.odb: $(SYNTH_NETLIST) $(FLOW_DIR)/floorplan.tcl $(FLOW_DIR)/pins.tcl $(FLOW_COMMON) | $(FLOW_LOGS)
+	$(FLOW_RUN) -log $(FLOW_LOGS)/1_floorplan.log $(FLOW_DIR)/floorplan.tcl
+
+$(FLOW_BUILD)/2_power.odb: $(FLOW_BUILD)/1_floorplan.odb $(FLOW_DIR)/power.tcl $(FLOW_COMMON)
+	$(FLOW_RUN) -log $(FLOW_LOGS)/2_power.log $(FLOW_DIR)/power.tcl
+
+$(FLOW_BUILD)/3_scan_swap.odb: $(FLOW_BUILD)/2_power.odb $(FLOW_DIR)/scan_swap.tcl $(FLOW_COMMON)
+	$(FLOW_RUN) -log $(FLOW_LOGS)/3_scan_swap.log $(FLOW_DIR)/scan_swap.tcl
+
+$(FLOW_BUILD)/4_global_place.odb: $(FLOW_BUILD)/3_scan_swap.odb $(FLOW_DIR)/global_place.tcl $(FLOW_DIR)/scan_stitch.tcl $(FLOW_DIR)/timing.tcl $(FLOW_SDC) $(FLOW_COMMON)
+	$(FLOW_RUN) -log $(FLOW_LOGS)/4_global_place.log $(FLOW_DIR)/global_place.tcl
+
+$(FLOW_BUILD)/5_detail_place.odb: $(FLOW_BUILD)/4_global_place.odb $(FLOW_DIR)/detail_place.tcl $(FLOW_DIR)/timing.tcl $(FLOW_SDC) $(FLOW_COMMON)
+	$(FLOW_RUN) -log $(FLOW_LOGS)/5_detail_place.log $(FLOW_DIR)/detail_place.tcl
+
+$(FLOW_BUILD)/placed.png: $(FLOW_BUILD)/5_detail_place.png
+	cp $< $@
+
+# a picture of any stage, such as build/flow/1_floorplan.png
+$(FLOW_BUILD)/%.png: $(FLOW_BUILD)/%.odb $(FLOW_DIR)/picture.tcl
+	PICTURE_DEF=$(abspath $(FLOW_BUILD)/$*.def) PICTURE_PNG=$(abspath $@) QT_QPA_PLATFORM=offscreen \
+	  $(OPENROAD) -gui -no_splash -log $(FLOW_LOGS)/$*.picture.log $(FLOW_DIR)/picture.tcl
+
+$(FLOW_BUILD)/reports/ir.log: $(FLOW_BUILD)/5_detail_place.odb $(FLOW_DIR)/ir_estimate.tcl
+	LIB_FILES="$(TYPICAL_LIB_FILES)" $(FLOW_RUN) -log $@ $(FLOW_DIR)/ir_estimate.tcl
+
+.PHONY: floorplan place ir flow-check flow-check-selftest flow-faults
+floorplan: $(FLOW_BUILD)/3_scan_swap.odb
+place: $(FLOW_BUILD)/5_detail_place.odb $(FLOW_BUILD)/placed.png
+ir: $(FLOW_BUILD)/reports/ir.log
+
+flow-check: $(FLOW_BUILD)/5_detail_place.odb
+	$(PYTHON) scripts/check_floorplan.py --build $(FLOW_BUILD)
+
+# the floorplan check must reject a bad floorplan with the expected reasons
+FLOORPLAN_CASE = tests/cases/floorplan_bad
+flow-check-selftest: | $(FLOW_LOGS)
+	$(PYTHON) scripts/check_floorplan.py --build $(FLOORPLAN_CASE) --floorplan design.def --placed design.def \
+	  > $(FLOW_LOGS)/floorplan_bad.txt; test $$? -eq 1
+	while read -r line; do \
+	  grep -qF "$$line" $(FLOW_LOGS)/floorplan_bad.txt || { echo "not reported: $$line"; exit 1; }; \
+	done < $(FLOORPLAN_CASE)/expected.txt
+	@echo "floorplan check rejects $(FLOORPLAN_CASE)"
+
+# the flow must stop on each of these faults, with its own message
+FLOW_FAULTS = unmatched:constraints.match.nothing unconstrained:unconstrained.endpoints \
+  overlap:illegal.macro turned:illegal.macro outside:illegal.macro off_grid:illegal.macro \
+  supply:supply.pins.unconnected
+flow-faults: $(FLOW_BUILD)/4_global_place.odb
+	@for fault in $(FLOW_FAULTS); do \
+	  name=$${fault%%:*}; expected=$$(echo $${fault#*:} | tr . ' '); \
+	  sdc=$(FLOW_SDC); test -f tests/cases/flow_faults/$$name.sdc && sdc=tests/cases/flow_faults/$$name.sdc; \
+	  if FAULT=$$name FLOW_SDC=$$sdc $(FLOW_RUN) -log $(FLOW_LOGS)/fault_$$name.log scripts/flow_faults.tcl > /dev/null 2>&1; then \
+	    echo "flow fault $$name: not stopped"; exit 1; \
+	  fi; \
+	  grep -q "$$expected" $(FLOW_LOGS)/fault_$$name.log || { echo "flow fault $$name: stopped without '$$expected'"; exit 1; }; \
+	  echo "flow fault $$name: stopped ($$expected)"; \
+	done
+
+# netlist and DEF come with the database
+$(FLOW_BUILD)/5_detail_place.v $(FLOW_BUILD)/5_detail_place.def: $(FLOW_BUILD)/5_detail_place.odb ;

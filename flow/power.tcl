@@ -1,0 +1,50 @@
+source $::env(FLOW_DIR)/util.tcl
+
+read_db $::env(FLOW_BUILD)/1_floorplan.odb
+
+# supply nets
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+global_connect
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+# core grid
+# sparse M7 straps join M6 to M8, and the cut pitches keep V6 and V8 at their spacing rules
+define_pdn_grid -name core -voltage_domains CORE -pins $::env(POWER_PIN_LAYERS)
+add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
+add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
+add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
+add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
+add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.256 -pitch 10.8 -offset 2.0
+add_pdn_stripe -grid core -layer M8 -width 2.0 -spacing 1.6 -pitch 7.2 -offset 1.0
+add_pdn_stripe -grid core -layer M9 -width 2.0 -spacing 1.6 -pitch 7.2 -offset 1.0
+add_pdn_connect -grid core -layers {M1 M2}
+add_pdn_connect -grid core -layers {M2 M5}
+add_pdn_connect -grid core -layers {M5 M6}
+add_pdn_connect -grid core -layers {M6 M7} -cut_pitch 0.078
+add_pdn_connect -grid core -layers {M7 M8}
+add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
+
+# macro grid
+# dense M5 straps over each macro take its supply pins on M4 up to M6
+set macro_cells {}
+foreach inst [block_macros] {
+  set name [[$inst getMaster] getName]
+  if {$name ni $macro_cells} {
+    lappend macro_cells $name
+  }
+}
+define_pdn_grid -name macros -macro -cells $macro_cells -voltage_domains CORE -halo $::env(MACRO_HALO)
+add_pdn_stripe -grid macros -layer M5 -width 0.12 -spacing 0.072 -pitch 1.08 -offset 0.3
+add_pdn_connect -grid macros -layers {M4 M5}
+add_pdn_connect -grid macros -layers {M5 M6}
+
+pdngen
+check_supply_pins
+check_power_grid -net VDD -floorplanning
+check_power_grid -net VSS -floorplanning
+
+# feed points for sign-off, written as a generated file
+source $::env(FLOW_DIR)/feed_points.tcl
+
+write_stage 2_power

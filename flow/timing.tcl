@@ -1,0 +1,58 @@
+# timing at the slow corner with the flow constraints
+
+foreach lib $::env(LIB_FILES) {
+  read_liberty $lib
+}
+
+# a constraint whose query matches nothing stops the flow
+set unmatched {}
+set queries {get_ports get_pins get_cells get_nets get_clocks get_lib_cells}
+foreach query $queries {
+  rename ::$query ::sdc_$query
+  proc ::$query {args} [string map [list QUERY $query] {
+    set objects [uplevel 1 [list ::sdc_QUERY {*}$args]]
+    if {[llength $objects] == 0 && "-quiet" ni $args} {
+      lappend ::unmatched "QUERY $args"
+    }
+    return $objects
+  }]
+}
+set failed [catch {read_sdc $::env(FLOW_SDC)} message]
+foreach query $queries {
+  rename ::$query {}
+  rename ::sdc_$query ::$query
+}
+if {$failed} {
+  error "constraints: $message"
+}
+foreach query $unmatched {
+  puts "constraints: nothing matches $query"
+}
+if {[llength $unmatched]} {
+  error "[llength $unmatched] constraints match nothing"
+}
+
+source $::env(RC_TCL)
+set_dont_use $::env(DONT_USE_CELLS)
+set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
+  -clock $::env(MIN_CLOCK_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+
+# an endpoint that no constraint reaches stops the flow
+proc check_constrained {report} {
+  check_setup -verbose -unconstrained_endpoints > $report
+  set file [open $report]
+  set endpoints 0
+  while {[gets $file line] >= 0} {
+    if {[string match "  *" $line]} {
+      incr endpoints
+      if {$endpoints <= 20} {
+        puts "unconstrained endpoint: [string trim $line]"
+      }
+    }
+  }
+  close $file
+  if {$endpoints} {
+    error "$endpoints unconstrained endpoints, listed in $report"
+  }
+  puts "constraints: every endpoint constrained"
+}

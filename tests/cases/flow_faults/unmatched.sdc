@@ -1,0 +1,2 @@
+source constraints/flow.sdc
+set_false_path -from [get_ports no_such_port]
