@@ -14,9 +14,17 @@ PNR ?= laypnr
 PNR_EXE = $(shell command -v $(PNR))
 PNR_RUN = $(PNR) -no_init -exit
 
-# simulation
+# simulation; the RTL instantiates a few kit cells, read from the kit
 SIM ?= poppy sim
 SIM_VERILATE ?= poppy verilate
+SIM_KIT_MODELS = $(foreach file,SEQ_RVT_TT_220101 INVBUF_RVT_TT_201020 AO_RVT_TT_201020,\
+  $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_$(file).v)
+# a unit bench: $(call SIM_UNIT,FILE_LIST,TOP,SEED)
+SIM_UNIT = $(SIM) -f $(1) $(addprefix -v ,$(SIM_KIT_MODELS)) -nospecify --timescale 1ns/1ps \
+  --top $(2) --seed $(3)
+
+# pictures and reports that read DEF
+OPENROAD ?= openroad
 
 # equivalence
 EQUIV ?= eqcheck
