@@ -30,3 +30,12 @@ OPENROAD ?= openroad
 EQUIV ?= eqcheck
 EQUIV_SYNTH = SYNTH=$(SYNTH) EQUIV=$(EQUIV) tools/equiv.sh synth
 EQUIV_LAYOUT = SYNTH=$(SYNTH) EQUIV=$(EQUIV) tools/equiv.sh layout
+
+# every command the flow and the checks call
+TOOL_COMMANDS = $(SYNTH) $(PNR) $(firstword $(SIM)) $(EQUIV) $(OPENROAD) verilator signoff
+.PHONY: tools-check
+tools-check:
+	@for command in $(TOOL_COMMANDS); do \
+	  command -v $$command > /dev/null || { echo "missing tool: $$command"; exit 1; }; \
+	done
+	@echo "tools: $(TOOL_COMMANDS) found"
