@@ -26,6 +26,8 @@ export LIB_FILES = $(foreach vt,RVT LVT SLVT,\
   $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_SIMPLE_$(vt)_SS_nldm_211120.lib.gz \
   $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_SEQ_$(vt)_SS_nldm_220123.lib) \
   $(foreach macro,fakeregfile_128x64 fakeregfile_64x64 fakeram_256x64,$(PLATFORM_DIR)/lib/NLDM/$(macro).lib)
+# hold corner, with the macros' single view as at the slow one
+export FAST_LIB_FILES = $(subst _SS_,_FF_,$(LIB_FILES))
 export TRACKS_TCL = $(PLATFORM_DIR)/openRoad/make_tracks.tcl
 export RC_TCL = $(PLATFORM_DIR)/setRC.tcl
 export PLACE_SITE = asap7sc7p5t
@@ -73,6 +75,14 @@ export MAX_ROUTING_LAYER = M7
 export MIN_CLOCK_ROUTING_LAYER = M4
 export PLACE_DENSITY = 0.62
 export DONT_TOUCH_CELLS = u_mbist_ctrl.u_select_buffer *.u_icg
+export PORT_BUFFER = BUFx2_ASAP7_75t_R
+
+# clock tree and timing repair
+export CTS_BUFFERS = BUFx4_ASAP7_75t_R BUFx6f_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12_ASAP7_75t_R BUFx16f_ASAP7_75t_R BUFx24_ASAP7_75t_R
+export CTS_MACRO_BUFFERS = BUFx4_ASAP7_75t_R BUFx6f_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12_ASAP7_75t_R
+export CTS_MAX_SKEW = 30
+export SETUP_MARGIN = 20
+export HOLD_MARGIN = 10
 
 FLOW_LOGS = $(FLOW_BUILD)/logs
 FLOW_COMMON = $(FLOW_DIR)/util.tcl $(FLOW_DIR)/flow.mk
@@ -95,6 +105,9 @@ $(FLOW_BUILD)/4_global_place.odb: $(FLOW_BUILD)/3_scan_swap.odb $(FLOW_DIR)/glob
 
 $(FLOW_BUILD)/5_detail_place.odb: $(FLOW_BUILD)/4_global_place.odb $(FLOW_DIR)/detail_place.tcl $(FLOW_DIR)/timing.tcl $(FLOW_SDC) $(FLOW_COMMON)
 	$(FLOW_RUN) -log $(FLOW_LOGS)/5_detail_place.log $(FLOW_DIR)/detail_place.tcl
+
+$(FLOW_BUILD)/6_clock_tree.odb: $(FLOW_BUILD)/5_detail_place.odb $(FLOW_DIR)/clock_tree.tcl $(FLOW_DIR)/clocks.tcl $(FLOW_DIR)/timing.tcl $(FLOW_SDC) $(FLOW_COMMON)
+	$(FLOW_RUN) -log $(FLOW_LOGS)/6_clock_tree.log $(FLOW_DIR)/clock_tree.tcl
 
 $(FLOW_BUILD)/placed.png: $(FLOW_BUILD)/5_detail_place.png
 	cp $< $@

@@ -1,0 +1,52 @@
+====
+Runs
+====
+
+One row for each run of the flow that decided something.
+WNS and TNS are setup figures at SS in the flow's own timing (ideal clocks before the clock tree), in ps; hold is the worst hold slack where the stage times it.
+Area is standard-cell area in um2 (macros add 5,337 um2).
+Figures rest on the abstract SRAM models and are estimates.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Commit
+     - Stage reached
+     - WNS
+     - TNS
+     - Hold
+     - Overflow
+     - DRC
+     - Cells
+     - Area
+   * - `first synthesis <first_synthesis.rst>`_
+     - a317802
+     - synthesis
+     - -122 (estimate)
+     - -27,715 (estimate)
+     - not timed
+     - 
+     - 
+     - 35,143
+     - 5,386
+   * - `first placement <first_placement.rst>`_
+     - 46ef89f
+     - detailed placement
+     - -63
+     - -84
+     - not timed
+     - 0
+     - not routed
+     - not recorded
+     - not recorded
+   * - `hash partials registered <hash_partials.rst>`_
+     - 4e2e568
+     - detailed placement
+     - +82
+     - 0
+     - not timed
+     - 0
+     - not routed
+     - 38,631
+     - 6,520
