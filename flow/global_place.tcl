@@ -19,6 +19,9 @@ global_placement -timing_driven -density $::env(PLACE_DENSITY)
 
 source $::env(FLOW_DIR)/scan_stitch.tcl
 
+# a buffer at every port, the scan outputs included once they are stitched
+buffer_ports -buffer_cell $::env(PORT_BUFFER)
+
 # slew, load and fanout after stitching, scan_en included
 estimate_parasitics -placement
 repair_design

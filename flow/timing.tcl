@@ -1,41 +1,63 @@
 # timing at the slow corner with the flow constraints
+# from the clock tree on, a stage sets hold_corner so that the fast corner is loaded too
 
-foreach lib $::env(LIB_FILES) {
-  read_liberty $lib
+if {[info exists ::hold_corner]} {
+  define_corners slow fast
+  foreach lib $::env(LIB_FILES) {
+    read_liberty -corner slow $lib
+  }
+  foreach lib $::env(FAST_LIB_FILES) {
+    read_liberty -corner fast $lib
+  }
+} else {
+  foreach lib $::env(LIB_FILES) {
+    read_liberty $lib
+  }
 }
 
 # a constraint whose query matches nothing stops the flow
-set unmatched {}
-set queries {get_ports get_pins get_cells get_nets get_clocks get_lib_cells}
-foreach query $queries {
-  rename ::$query ::sdc_$query
-  proc ::$query {args} [string map [list QUERY $query] {
-    set objects [uplevel 1 [list ::sdc_QUERY {*}$args]]
-    if {[llength $objects] == 0 && "-quiet" ni $args} {
-      lappend ::unmatched "QUERY $args"
-    }
-    return $objects
-  }]
+# the constraints are read again once the clock tree is built, since port budgets follow it
+proc read_constraints {} {
+  set ::unmatched {}
+  set queries {get_ports get_pins get_cells get_nets get_clocks get_lib_cells}
+  foreach query $queries {
+    rename ::$query ::sdc_$query
+    proc ::$query {args} [string map [list QUERY $query] {
+      set objects [uplevel 1 [list ::sdc_QUERY {*}$args]]
+      if {[llength $objects] == 0 && "-quiet" ni $args} {
+        lappend ::unmatched "QUERY $args"
+      }
+      return $objects
+    }]
+  }
+  set failed [catch {read_sdc $::env(FLOW_SDC)} message]
+  foreach query $queries {
+    rename ::$query {}
+    rename ::sdc_$query ::$query
+  }
+  if {$failed} {
+    error "constraints: $message"
+  }
+  foreach query $::unmatched {
+    puts "constraints: nothing matches $query"
+  }
+  if {[llength $::unmatched]} {
+    error "[llength $::unmatched] constraints match nothing"
+  }
 }
-set failed [catch {read_sdc $::env(FLOW_SDC)} message]
-foreach query $queries {
-  rename ::$query {}
-  rename ::sdc_$query ::$query
-}
-if {$failed} {
-  error "constraints: $message"
-}
-foreach query $unmatched {
-  puts "constraints: nothing matches $query"
-}
-if {[llength $unmatched]} {
-  error "[llength $unmatched] constraints match nothing"
-}
+read_constraints
 
 source $::env(RC_TCL)
 set_dont_use $::env(DONT_USE_CELLS)
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
   -clock $::env(MIN_CLOCK_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+
+# hold repair alone may use the delay cells, which DONT_USE_CELLS bars
+proc repair_hold {} {
+  unset_dont_use $::env(HOLD_CELLS)
+  repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -max_buffer_percent $::env(HOLD_BUFFER_PERCENT)
+  set_dont_use $::env(HOLD_CELLS)
+}
 
 # an endpoint that no constraint reaches stops the flow
 proc check_constrained {report} {

@@ -261,7 +261,12 @@ module mbist_ctrl (
   logic any_access;
   assign any_access = pending_read | pending_write | payload_read | payload_write | log_enable;
 
-  settled_select: assert property (@(posedge clk) disable iff (!reset_n)
-    $changed(select_state) |-> (!any_access) [*SETTLE]);
+  settled_select_now: assert property (@(posedge clk) disable iff (!reset_n)
+    any_access |-> $stable(select_state));
+
+  for (genvar age = 1; age < SETTLE; age++) begin : g_settled
+    settled_select: assert property (@(posedge clk) disable iff (!reset_n)
+      any_access |-> $past(select_state, age) == $past(select_state, age + 1));
+  end
 
 endmodule
