@@ -9,7 +9,17 @@ gui::set_display_controls "Nets/*" visible false
 gui::set_display_controls "Instances/*" visible true
 gui::set_display_controls "Instances/Physical/*" visible false
 gui::set_display_controls "Misc/Instances/*" visible true
+
+# at a coarse resolution single cells vanish, so show their density in 2 um bins
+if {$::env(PICTURE_DENSITY)} {
+  gui::set_display_controls "Heat Maps/Placement Density" visible true
+  gui::set_heatmap Placement ShowNumbers 0
+  gui::set_heatmap Placement GridX 2
+  gui::set_heatmap Placement GridY 2
+  gui::set_heatmap Placement rebuild
+}
+
 set die [[ord::get_db_block] getDieArea]
 set area [lmap value [list [$die xMin] [$die yMin] [$die xMax] [$die yMax]] {ord::dbu_to_microns $value}]
-save_image -area $area -resolution 0.1 $::env(PICTURE_PNG)
+save_image -area $area -resolution $::env(PICTURE_RESOLUTION) $::env(PICTURE_PNG)
 exit
