@@ -1,5 +1,6 @@
 include tools/tools.mk
 include flow/flow.mk
+include scripts/checks.mk
 
 PYTHON ?= python3
 SIGNOFF ?= signoff
@@ -51,8 +52,16 @@ bench:
 early: $(FLOW_BUILD)/5_detail_place.def
 	$(SIGNOFF) run $(CONFIG) --early $< --out build/signoff_early
 
+# the project's own checks on the placed design
+PLACED_CHECKS = CHECK_NETLIST=$(FLOW_BUILD)/5_detail_place.v CHECK_DEF=$(FLOW_BUILD)/5_detail_place.def \
+  CHECK_DB=$(FLOW_BUILD)/5_detail_place.odb
+.PHONY: placed-checks
+placed-checks: place
+	$(MAKE) check-scan-shift check-reset check-utilization check-slvt $(PLACED_CHECKS)
+
 # what CI runs on every landing
-ci: model unit bench synth equiv-synth place flow-check flow-check-selftest flow-faults equiv-layout early
+ci: model unit bench synth equiv-synth place flow-check flow-check-selftest flow-faults equiv-layout \
+  placed-checks checks-selftest early
 
 clean-flow:
 	rm -rf $(FLOW_BUILD)

@@ -1,0 +1,121 @@
+# the project's own checks of targets that sign-off does not measure
+include tools/checks.mk
+
+CHECKS_BUILD = build/checks
+CHECK_NETLIST ?= $(FLOW_BUILD)/final.v
+CHECK_DEF ?= $(FLOW_BUILD)/final.def
+CHECK_DB ?= $(FLOW_BUILD)/final.odb
+CHECK_CHAINS ?= $(FLOW_BUILD)/scan_chains
+FLOORPLAN_DEF ?= $(FLOW_BUILD)/3_scan_swap.def
+
+# simulation models: the kit's cells, the other flavors written from them, and the macros
+KIT_MODELS_DIR = $(FLOW_HOME)/platforms/asap7/verilog/stdcell
+KIT_MODELS = $(wildcard $(KIT_MODELS_DIR)/asap7sc7p5t_*_RVT_*.v)
+VT_MODELS_DIR = $(CHECKS_BUILD)/cells
+VT_MODELS = $(foreach flavor,LVT SLVT,$(patsubst $(KIT_MODELS_DIR)/%,$(VT_MODELS_DIR)/%,$(subst _RVT_,_$(flavor)_,$(KIT_MODELS))))
+CELL_MODELS = $(KIT_MODELS) $(KIT_MODELS_DIR)/empty.v $(VT_MODELS)
+MACRO_MODELS = tb/macros/sram_fault.sv tb/macros/fakeregfile_128x64.sv tb/macros/fakeregfile_64x64.sv \
+  tb/macros/fakeram_256x64.sv
+# $(call gate_sim,FOLDER,TOP): the simulator on the file list that a bench generator wrote into FOLDER
+gate_sim = "$(call SIM_GATE,$(1)/files.f,$(CELL_MODELS),$(2))"
+
+$(VT_MODELS) &: scripts/vt_models.py $(KIT_MODELS)
+	$(PYTHON) scripts/vt_models.py --kit $(KIT_MODELS_DIR) --out $(VT_MODELS_DIR)
+
+# a check in the layout tool shows its summary, and passes only with exit status 0 and a PASS line
+# $(call layout_check,SCRIPT,SUMMARY,LOG)
+layout_check = $(PNR_CHECK_RUN) $(1) > $(3) 2>&1; status=$$?; \
+  cat $(2) 2> /dev/null || echo "$(1): FAIL, no summary, see $(3)"; \
+  test $$status -eq 0 && grep -q ': PASS' $(2)
+
+.PHONY: checks checks-selftest check-scan-shift check-reset check-utilization check-slvt check-clock-tree check-ir-modes
+checks: check-scan-shift check-reset check-utilization check-slvt check-clock-tree check-ir-modes
+
+# scan shift through every chain at once
+SCAN_SHIFT = $(PYTHON) scripts/scan_shift.py --chains $(CHECK_CHAINS) --models $(MACRO_MODELS)
+check-scan-shift: $(VT_MODELS)
+	$(SCAN_SHIFT) --netlist $(CHECK_NETLIST) --out $(CHECKS_BUILD)/scan_shift \
+	  --vcd $(CHECKS_BUILD)/scan_shift/shift.vcd --sim $(call gate_sim,$(CHECKS_BUILD)/scan_shift,scan_shift_tb)
+
+# four-state reset of the synthesized and the final netlist
+RESET_CHECK = $(PYTHON) scripts/reset_check.py --models $(MACRO_MODELS)
+check-reset: $(VT_MODELS)
+	$(RESET_CHECK) --netlist $(SYNTH_NETLIST) --out $(CHECKS_BUILD)/reset_synth \
+	  --sim $(call gate_sim,$(CHECKS_BUILD)/reset_synth,reset_check_tb)
+	$(RESET_CHECK) --netlist $(CHECK_NETLIST) --out $(CHECKS_BUILD)/reset_final \
+	  --sim $(call gate_sim,$(CHECKS_BUILD)/reset_final,reset_check_tb)
+
+# utilization at the floorplan and at every later stage built
+UTILIZATION = $(PYTHON) scripts/utilization.py --lef $(SC_LEFS) $(MACRO_LEFS) \
+  --pending-macro $(PENDING_MACRO) --payload-macro $(PAYLOAD_MACRO)
+check-utilization:
+	$(UTILIZATION) --floorplan $(FLOORPLAN_DEF) $(sort $(wildcard $(FLOW_BUILD)/[0-9]_*.def)) $(wildcard $(CHECK_DEF))
+
+# SLVT share of the final netlist
+SLVT_LEF = $(foreach lef,$(SC_LEFS),$(if $(findstring _SL_,$(notdir $(lef))),$(lef)))
+SLVT_SHARE = $(PYTHON) scripts/slvt_share.py --lef $(filter-out $(SLVT_LEF),$(SC_LEFS)) $(MACRO_LEFS) --slvt-lef $(SLVT_LEF)
+check-slvt:
+	$(SLVT_SHARE) $(CHECK_NETLIST)
+
+# clock insertion and skew at the slow and fast corners
+CLOCK_BUILD = $(CHECKS_BUILD)/clock_tree
+CLOCK_RUN = CHECK_DB=$(CHECK_DB) CLOCK_SDC=constraints/func.sdc CLOCK_REPORTS=$(CLOCK_BUILD) \
+  RCX_RULES=$(PLATFORM_DIR)/rcx_patterns.rules
+check-clock-tree:
+	@mkdir -p $(CLOCK_BUILD)
+	@$(CLOCK_RUN) CLOCK_CORNER=ss CLOCK_LIB_FILES="$(LIB_FILES)" \
+	  $(call layout_check,scripts/clock_tree.tcl,$(CLOCK_BUILD)/ss.txt,$(CLOCK_BUILD)/ss.log)
+	@$(CLOCK_RUN) CLOCK_CORNER=ff CLOCK_LIB_FILES="$(subst _SS_,_FF_,$(LIB_FILES))" \
+	  $(call layout_check,scripts/clock_tree.tcl,$(CLOCK_BUILD)/ff.txt,$(CLOCK_BUILD)/ff.log)
+
+# static drop in BIST and shift, with the activity of gate-level runs of each mode
+IR_BUILD = $(CHECKS_BUILD)/ir_modes
+MBIST_ACTIVITY = $(PYTHON) scripts/mbist_activity.py --models $(MACRO_MODELS) \
+  --groups $(PENDING_MACRO) $(PAYLOAD_MACRO) $(LOG_MACRO)
+# IR_MACRO_MW holds for a macro accessed in every cycle of the functional clock
+IR_RUN = IR_ACCESS_PERIOD_PS=1111 IR_REPORTS=$(IR_BUILD)
+IR_MBIST = IR_MODE=mbist IR_SDC=constraints/mbist.sdc IR_SCOPE=mbist_activity_tb/dut
+IR_SHIFT = IR_MODE=shift IR_SDC=constraints/shift.sdc IR_SCOPE=scan_shift_tb/dut
+check-ir-modes: check-scan-shift $(VT_MODELS)
+	$(MBIST_ACTIVITY) --netlist $(CHECK_NETLIST) --out $(CHECKS_BUILD)/mbist \
+	  --sim $(call gate_sim,$(CHECKS_BUILD)/mbist,mbist_activity_tb)
+	@mkdir -p $(IR_BUILD)
+	@$(IR_RUN) $(IR_MBIST) CHECK_DB=$(CHECK_DB) IR_SOURCES=$(FLOW_BUILD)/power_sources.toml \
+	  IR_VCD=$(CHECKS_BUILD)/mbist/mbist.vcd IR_WINDOWS=$(CHECKS_BUILD)/mbist/windows.txt \
+	  $(call layout_check,scripts/ir_modes.tcl,$(IR_BUILD)/mbist.txt,$(IR_BUILD)/mbist.log)
+	@$(IR_RUN) $(IR_SHIFT) CHECK_DB=$(CHECK_DB) IR_SOURCES=$(FLOW_BUILD)/power_sources.toml \
+	  IR_VCD=$(CHECKS_BUILD)/scan_shift/shift.vcd IR_WINDOWS=$(CHECKS_BUILD)/scan_shift/windows.txt \
+	  $(call layout_check,scripts/ir_modes.tcl,$(IR_BUILD)/shift.txt,$(IR_BUILD)/shift.log)
+
+# every check must fail on its bad input in tests/cases, with the reason that the case's expected.txt
+# gives. The netlist cases edit a copy of the placed netlist.
+SELFTEST = $(CHECKS_BUILD)/selftest
+SELFTEST_NETLIST = $(FLOW_BUILD)/5_detail_place.v
+SELFTEST_DB = $(FLOW_BUILD)/5_detail_place.odb
+# $(call expect_failure,CASE,COMMAND)
+expect_failure = { $(2); } > $(SELFTEST)/$(1).txt 2>&1; status=$$?; \
+  if test $$status -eq 0; then echo "$(1): passed its bad input, see $(SELFTEST)/$(1).txt"; exit 1; fi; \
+  grep -qF -f tests/cases/$(1)/expected.txt $(SELFTEST)/$(1).txt || \
+    { echo "$(1): failed without the expected reason, see $(SELFTEST)/$(1).txt"; exit 1; }; \
+  echo "$(1) rejects its bad input: $$(grep -m 1 ': FAIL' $(SELFTEST)/$(1).txt)"
+
+checks-selftest: $(VT_MODELS)
+	@test -f $(SELFTEST_NETLIST) -a -f $(SELFTEST_DB) || { echo "checks-selftest: FAIL, no placed design"; exit 1; }
+	@mkdir -p $(SELFTEST)
+	@$(call expect_failure,scan_shift,$(SCAN_SHIFT) --netlist $(SELFTEST_NETLIST) --out $(SELFTEST)/scan_shift \
+	  --cut tests/cases/scan_shift/cut_scan_input.json --sim $(call gate_sim,$(SELFTEST)/scan_shift,scan_shift_tb))
+	@$(call expect_failure,reset_check,$(RESET_CHECK) --netlist $(SELFTEST_NETLIST) --out $(SELFTEST)/reset \
+	  --tie tests/cases/reset_check/core_reset_lost.json --sim $(call gate_sim,$(SELFTEST)/reset,reset_check_tb))
+	@$(call expect_failure,utilization,$(UTILIZATION) --floorplan tests/cases/utilization/overfull.def)
+	@$(call expect_failure,slvt_share,$(SLVT_SHARE) tests/cases/slvt_share/over_limit.v)
+	@$(call expect_failure,clock_tree,CHECK_DB=tests/cases/clock_tree/no_tree.def \
+	  CLOCK_SDC=tests/cases/clock_tree/clocks.sdc CLOCK_REPORTS=$(SELFTEST)/clock_tree CLOCK_CORNER=ss \
+	  CLOCK_LIB_FILES="$(LIB_FILES)" RCX_RULES=$(PLATFORM_DIR)/rcx_patterns.rules \
+	  $(call layout_check,scripts/clock_tree.tcl,$(SELFTEST)/clock_tree/ss.txt,$(SELFTEST)/clock_tree/ss.log))
+	@$(MBIST_ACTIVITY) --netlist $(SELFTEST_NETLIST) --out $(SELFTEST)/mbist \
+	  --sim $(call gate_sim,$(SELFTEST)/mbist,mbist_activity_tb) > $(SELFTEST)/mbist.txt
+	@mkdir -p $(SELFTEST)/ir_modes
+	@$(call expect_failure,ir_modes,IR_ACCESS_PERIOD_PS=1111 IR_REPORTS=$(SELFTEST)/ir_modes $(IR_MBIST) \
+	  CHECK_DB=$(SELFTEST_DB) IR_SOURCES=tests/cases/ir_modes/corner_bumps.toml \
+	  IR_VCD=$(SELFTEST)/mbist/mbist.vcd IR_WINDOWS=$(SELFTEST)/mbist/windows.txt \
+	  $(call layout_check,scripts/ir_modes.tcl,$(SELFTEST)/ir_modes/mbist.txt,$(SELFTEST)/ir_modes/mbist.log))
