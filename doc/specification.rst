@@ -303,6 +303,13 @@ The window sits as one cluster beside the response hash in the west, the reporte
 
 The outline is a rectangle twice as wide as tall, sized for a starting utilization of 56% of the core by standard cells and macros together.
 The 19 macros take 5,337 um2.
+The core is derived from the synthesized netlist, with each flop counted at the area of its scan equivalent, since the scan netlist is what is placed: (cell area + macro area) / 0.56, at a height of half the width.
+The first synthesis gave 6,085 um2 of cells on that count, so the core is 201.5 x 101.3 um inside a 1.08 um margin (die 203.6 x 103.4 um).
+
+The macro rows stand flush with the north and south edges of the core, so that no row shorter than 14 um is left beside them without taps.
+Pending and payload macros stand in pairs [0 1] [2 3] [4 5] [6 7], back to back, with lane 8 beside the log macro at the east end; pin channels between pairs are 16.2 um wide, which leaves 14 um of rows after the 1.08 um halos.
+``exp_data`` lane i enters from the north in the channel of lane i, ``rsp_data`` from the west across the middle band, lane 0 at the top, and ``res_data`` leaves on the east edge level with the band.
+The middle band between the rows is 140 x 40 um.
 
 Clock and power
 ===============
@@ -316,6 +323,26 @@ M8 and M9 carry the mesh and the block's supply pins, and sparse M7 straps join 
 Signals use M1 to M7.
 Static IR drop is held to 3% per rail in every mode, with 3 mW for each macro accessed every cycle.
 The grid is sized for supply feeds at a pitch of 50 um per rail over the block, which the chip must provide; a wider feed pitch raises the drop roughly with its square and is an integration condition.
+The feed points of each rail form a 50 um lattice centred on the die, with VDD and VSS offset by half a pitch in both directions, each a 16 um pad that touches every M9 strap of its net beneath it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layer
+     - Supply wires
+   * - M1, M2
+     - cell rails
+   * - M5
+     - 0.12 um every 5.4 um, and every 1.08 um over each macro, joining its M4 supply pins
+   * - M6
+     - 0.288 um every 5.4 um
+   * - M7
+     - 0.544 um every 10.8 um
+   * - M8, M9
+     - 2.0 um every 7.2 um; the block's supply pins are on M9
+
+The macros alone draw 57 mW at 3 mW each, so most of the drop forms over the macro rows; dense M5 over each macro took the flow's own estimate from 3.5% to 2.6%, and the M8 and M9 mesh took it to 2.3% at the typical corner.
+Halving the M7 pitch gained only 0.04 points, so M7 stays sparse.
 
 Timing budgets
 ==============

@@ -4,8 +4,9 @@ foreach lef [concat $::env(SC_LEFS) $::env(MACRO_LEFS)] {
 }
 read_def $::env(PICTURE_DEF)
 
-gui::set_display_controls "Layers/*" visible false
-gui::set_display_controls "Nets/*" visible false
+set wires [info exists ::env(PICTURE_WIRES)]
+gui::set_display_controls "Layers/*" visible $wires
+gui::set_display_controls "Nets/*" visible $wires
 gui::set_display_controls "Instances/*" visible true
 gui::set_display_controls "Instances/Physical/*" visible false
 gui::set_display_controls "Misc/Instances/*" visible true

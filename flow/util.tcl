@@ -117,3 +117,19 @@ proc write_stage {name} {
   write_db $path.odb
   write_def $path.def
 }
+
+# violations in the router's report, which must exist
+proc route_violations {report} {
+  if {![file exists $report]} {
+    error "no router report $report"
+  }
+  set file [open $report]
+  set count 0
+  while {[gets $file line] >= 0} {
+    if {[string match "violation type:*" [string trim $line]]} {
+      incr count
+    }
+  }
+  close $file
+  return $count
+}
