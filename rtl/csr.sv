@@ -3,7 +3,7 @@ module csr (
   input  logic         reset_n,
   input  logic         access_valid,
   input  logic         access_write,
-  input  logic [11:0]  access_addr,
+  input  logic [9:0]   access_addr,
   input  logic [15:0]  access_wdata,
   output logic         access_done,
   output logic [31:0]  access_rdata,
@@ -31,19 +31,20 @@ module csr (
   input  logic [15:0]  bist_cycles
 );
 
-  localparam logic [11:0] CTRL_ADDRESS = 12'h000;
-  localparam logic [11:0] STATUS_ADDRESS = 12'h004;
-  localparam logic [11:0] TIMEOUT_ADDRESS = 12'h008;
-  localparam logic [11:0] PRESCALE_ADDRESS = 12'h00c;
-  localparam logic [11:0] TICK_ADDRESS = 12'h010;
-  localparam logic [11:0] LOG_POINTER_ADDRESS = 12'h014;
-  localparam logic [11:0] LOG_INDEX_ADDRESS = 12'h018;
-  localparam logic [11:0] LOG_DATA_LO_ADDRESS = 12'h01c;
-  localparam logic [11:0] LOG_DATA_HI_ADDRESS = 12'h020;
-  localparam logic [11:0] COUNTER_ADDRESS = 12'h040;
-  localparam logic [11:0] BIST_CTRL_ADDRESS = 12'h080;
-  localparam logic [11:0] BIST_STATUS_ADDRESS = 12'h084;
-  localparam logic [11:0] BIST_CYCLES_ADDRESS = 12'h088;
+  // word addresses, bits 11:2 of the byte address
+  localparam logic [9:0] CTRL_ADDRESS = 10'h000;
+  localparam logic [9:0] STATUS_ADDRESS = 10'h001;
+  localparam logic [9:0] TIMEOUT_ADDRESS = 10'h002;
+  localparam logic [9:0] PRESCALE_ADDRESS = 10'h003;
+  localparam logic [9:0] TICK_ADDRESS = 10'h004;
+  localparam logic [9:0] LOG_POINTER_ADDRESS = 10'h005;
+  localparam logic [9:0] LOG_INDEX_ADDRESS = 10'h006;
+  localparam logic [9:0] LOG_DATA_LO_ADDRESS = 10'h007;
+  localparam logic [9:0] LOG_DATA_HI_ADDRESS = 10'h008;
+  localparam logic [9:0] COUNTER_ADDRESS = 10'h010;
+  localparam logic [9:0] BIST_CTRL_ADDRESS = 10'h020;
+  localparam logic [9:0] BIST_STATUS_ADDRESS = 10'h021;
+  localparam logic [9:0] BIST_CYCLES_ADDRESS = 10'h022;
   localparam int COUNTERS = 7;
 
   logic        enable;
@@ -84,7 +85,7 @@ module csr (
         default: read_value = '0;
       endcase
       for (int index = 0; index < COUNTERS; index++) begin
-        if (access_addr == COUNTER_ADDRESS + 12'(4 * index))
+        if (access_addr == COUNTER_ADDRESS + 10'(index))
           read_value = counters[32 * index +: 32];
       end
     end
@@ -124,7 +125,7 @@ module csr (
           default: ;
         endcase
         for (int index = 0; index < COUNTERS; index++) begin
-          if (access_addr == COUNTER_ADDRESS + 12'(4 * index))
+          if (access_addr == COUNTER_ADDRESS + 10'(index))
             counter_clear[index] <= 1'b1;
         end
       end

@@ -10,7 +10,7 @@ module reg_front (
   output logic [31:0] reg_rdata,
   output logic        link_request,
   output logic        link_write,
-  output logic [11:0] link_addr,
+  output logic [9:0]  link_addr,
   output logic [15:0] link_wdata,
   input  logic        link_done,
   input  logic [31:0] link_rdata
@@ -56,7 +56,7 @@ module reg_front (
   always_ff @(posedge clk) begin
     if (take) begin
       link_write <= reg_write;
-      link_addr <= reg_addr;
+      link_addr <= reg_addr[11:2];
       link_wdata <= reg_wdata[15:0];
     end
   end

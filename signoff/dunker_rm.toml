@@ -101,6 +101,11 @@ what = "unread_input"
 names = ["reg_wdata*"]
 reason = "no register has writable bits above bit 15, so reg_wdata[31:16] is not read"
 
+[[allow]]
+what = "unread_input"
+names = ["reg_addr*"]
+reason = "registers are 32-bit words, so bits 1:0 of the byte address select nothing and are not read"
+
 [power]
 mode = "func"
 workload = "test=workload"

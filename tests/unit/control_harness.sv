@@ -56,13 +56,13 @@ module control_harness (
 
   logic         link_request;
   logic         link_write;
-  logic [11:0]  link_addr;
+  logic [9:0]   link_addr;
   logic [15:0]  link_wdata;
   logic         link_done;
   logic [31:0]  link_rdata;
   logic         access_valid;
   logic         access_write;
-  logic [11:0]  access_addr;
+  logic [9:0]   access_addr;
   logic [15:0]  access_wdata;
   logic         access_done;
   logic [31:0]  access_rdata;

@@ -585,7 +585,7 @@ module control_tb;
     logic [31:0] high;
     logic [8:0] tick_seen;
     int period;
-    logic [11:0] unmapped [9] = '{12'h001, 12'h002, 12'h024, 12'h03c, 12'h05c, 12'h07c, 12'h08c, 12'h800, 12'hffc};
+    logic [11:0] unmapped [7] = '{12'h024, 12'h03c, 12'h05c, 12'h07c, 12'h08c, 12'h800, 12'hffc};
     int prescales [3] = '{0, 3, 10};
     int entries [6] = '{0, 3, 43, 44, 200, 255};
 
