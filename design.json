@@ -26,27 +26,74 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "clk_core", "period_ns": 1.111, "target_ns": 1.111},
-    {"port": "clk_reg", "period_ns": 5.0, "target_ns": 5.0}
+    {
+      "port": "clk_core",
+      "period_ns": 1.111,
+      "target_ns": 1.111
+    },
+    {
+      "port": "clk_reg",
+      "period_ns": 5.0,
+      "target_ns": 5.0
+    }
   ],
-  "reset": {"port": "rst_core_n", "active": "low", "sync": false},
+  "reset": {
+    "port": "rst_core_n",
+    "active": "low",
+    "sync": false
+  },
   "more_resets": [
-    {"port": "rst_reg_n", "active": "low", "sync": false}
+    {
+      "port": "rst_reg_n",
+      "active": "low",
+      "sync": false
+    }
   ],
   "bench": {
     "top": "dunker_rm_tb",
-    "files": ["tb/dunker_rm_tb.sv"],
+    "files": [
+      "tb/dunker_rm_tb.sv"
+    ],
     "inc": [],
-    "data": ["tests/cases"],
+    "data": [
+      "tests/cases"
+    ],
     "seconds": 40,
     "timescale": "1ns/1ps",
-    "plusargs": ["+test=workload"]
+    "plusargs": [
+      "+test=workload",
+      "+test=lossy",
+      "+test=queue_full",
+      "+test=directed",
+      "+test=backpressure",
+      "+test=resets",
+      "+test=registers",
+      "+test=mbist",
+      "+test=mbist_fault +sram_fault=u_payload_store.u_lane3,17,5,1",
+      "+test=mbist_fault +sram_fault=u_event_log,200,40,0",
+      "+test=mbist_fault +sram_fault=u_pending_queue.u_lane7,100,63,0"
+    ]
   },
   "spec": "doc/specification.rst",
   "model": "model/dunker_model.py",
-  "macros": ["fakeregfile_128x64", "fakeregfile_64x64", "fakeram_256x64"],
+  "macros": [
+    "fakeregfile_128x64",
+    "fakeregfile_64x64",
+    "fakeram_256x64"
+  ],
   "platform": "asap7",
-  "flow": {"config": "flow/flow.mk", "sdc": ["constraints/flow.sdc"]},
-  "goal": {"figure": "cells", "claimed": null},
-  "lineage": {"kind": "own", "documents": []}
+  "flow": {
+    "config": "flow/flow.mk",
+    "sdc": [
+      "constraints/flow.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "cells",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }

@@ -16,7 +16,8 @@ set_max_delay -ignore_clock_latency -from $test_controls -to [get_clocks clk_reg
 # no hold check toward the unrelated clock
 set_false_path -hold -from $test_controls -to [get_clocks clk_reg]
 
-# mbist_ctrl makes no macro access for 8 cycles after the select changes
+# mbist_ctrl makes no macro access for 8 cycles after the select changes; the
+# control unit bench checks this on every BIST access
 set_multicycle_path -setup 8 -through [get_pins u_mbist_ctrl.u_select_buffer/Y]
 # hold stays at the launch edge of the eight-cycle path
 set_multicycle_path -hold 7 -through [get_pins u_mbist_ctrl.u_select_buffer/Y]

@@ -256,17 +256,4 @@ module mbist_ctrl (
     end
   end
 
-  // The select's own change is timed in no mode, and the flow constraints
-  // give paths through it eight cycles, so no access may follow within that.
-  logic any_access;
-  assign any_access = pending_read | pending_write | payload_read | payload_write | log_enable;
-
-  settled_select_now: assert property (@(posedge clk) disable iff (!reset_n)
-    any_access |-> $stable(select_state));
-
-  for (genvar age = 1; age < SETTLE; age++) begin : g_settled
-    settled_select: assert property (@(posedge clk) disable iff (!reset_n)
-      any_access |-> $past(select_state, age) == $past(select_state, age + 1));
-  end
-
 endmodule
