@@ -1,0 +1,226 @@
+============
+Verification
+============
+
+dunker-rm is verified at three levels: a reference model that states the specification's rules in Python, unit benches for each group of units, and a self-checking top-level testbench that the sign-off command runs on the RTL and on the netlists.
+The project's own checks then cover the targets that the sign-off command does not measure.
+
+Reference model
+===============
+
+The model (model/dunker_model.py) is a cycle-level model of the matching path, described in model/README.rst.
+Its tests (``python3 tests/test_model.py``) check the signature against catalogue values, reordering at ``WINDOW_DEPTH`` - 1 with the queue holding records, the outcomes of the interface document's table of requests that meet, and the searchable depth after a burst of lost responses.
+``model/make_cases.py`` writes the directed cases into tests/cases/, and its ``--check`` mode fails when the committed files differ from what it would write.
+
+Unit benches
+============
+
+Each bench in tests/unit/ is self-checking and runs in the four-state simulator from ``make unit`` with three seeds.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bench
+     - Units
+     - Checks
+   * - ``match_window_tb``
+     - window
+     - against a list model of the window with a general expired-prefix count: random appends, searches, timeouts, collisions, full windows, enable drops and a reset; the stale bound of k + 2 cycles
+   * - ``matcher_tb``
+     - loader, slot pool, window
+     - against a behavioural model; every retirement case, including an expired head hit beside a neighbour with the same signature
+   * - ``window_loader_tb``
+     - loader, slot pool
+     - grant rule, lowest free slot, free map, append registers and signature
+   * - ``sig_hash_tb``
+     - signature
+     - the catalogue check value, every single bit and 2,000 random records against a bit-serial CRC, and the lane partials' XOR
+   * - ``rsp_ingress_tb``
+     - response ingress
+     - signature and delay line alignment
+   * - ``pending_queue_tb``
+     - expected ingress, pending queue
+     - ``exp_ready`` in every cycle, full and empty queue, back-to-back pushes and pops, BIST capture
+   * - ``payload_compare_tb``
+     - payload store, compare
+     - capture data and lane flags on every read, capture after a BIST read
+   * - ``reporter_tb``
+     - reporter
+     - against a cycle model: bypass latency, stale fill, stale overflow, FIFO full under back-pressure, counter clears
+   * - ``control_tb``
+     - register front end, handshake, registers, BIST, event log
+     - handshake under core and register-port resets in every cycle, every register, BIST on the three wrapper groups with and without planted faults, and the 8-cycle wait after every BIST select change, which the flow's multicycle path through the select relies on
+
+Each bench was seen to fail on deliberately broken copies of its units.
+
+Top-level testbench
+===================
+
+The testbench ``dunker_rm_tb`` (``tb/dunker_rm_tb.sv``) is written from the specification and the interface document, and sees the block through its ports alone.
+It generates expected records, keeps each one with its signature and transfer cycle, and returns responses through a model of the device under test, which answers every record after a fixed round trip and permutes the answers within blocks of records.
+A scoreboard pairs every event word with the response or the lost record it belongs to and checks its kind, signature, lane flags, issue time, event time and sequence number, and the counters are read back against its tally at the end of each phase.
+The signatures of outstanding records are kept distinct, so that a response meets a collision only in the directed cases that ask for one.
+
+``clk_core`` runs at the period given by ``+period_ns`` and ``clk_reg`` at 5.0 ns, with a phase set by ``+seed``.
+Inputs change and outputs are sampled at the falling edge of ``clk_core``, and the register port is driven at the falling edge of ``clk_reg``.
+Every run starts with both resets held for the minimum of 20 ns, and a watchdog ends a run that overstays its time with a failure.
+
+The tick cannot be seen at the ports.
+The testbench therefore keeps every prescaler phase that agrees with the issue times seen so far, and checks each later issue time and event time against those phases.
+A constant offset between the tick and the testbench's cycle count is not checked, but any change of it between records is.
+
+Runs
+----
+
+The sign-off command runs each line below once, with ``+period_ns=1.111`` added.
+A run passes when its last line is ``BENCH PASS``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Plusargs
+     - What is checked
+   * - ``+test=workload``
+     - One record and one response in every cycle for 20,000 cycles, with a round trip of 150 cycles so that the pending queue holds records, and responses permuted within blocks of ``WINDOW_DEPTH`` records (about one block in four reversed, so 60 places at most). Every response matches, no record is refused, the latency is 7 cycles, and STATUS shows at least ``WINDOW_DEPTH`` entries in the window halfway.
+   * - ``+test=lossy``
+     - 6,000 records at one a cycle with about one in 80 responses lost or corrupted (some in neighbouring pairs) and one in 100 altered to a miscompare. Each lost record gives one stale event, after its timeout and no later than the timeout plus 200 cycles and the stale queue's wait, and nothing else is unmatched.
+   * - ``+test=queue_full``
+     - The queue and window are filled to 128 and 64 records, which is where ``exp_ready`` stays low, and two records issued into a full queue are lost. Their stale events carry the issue time of the transfer, not of the window entry.
+   * - ``+test=directed``
+     - The directed cases of ``tests/cases/``, each from a core reset, against the events of the reference model, in the cycle ranges it gives.
+   * - ``+test=backpressure``
+     - Result back-pressure at random and in long stalls. Dropped events leave gaps in the sequence that match ``RESULT_DROP_COUNT``, exactly nine events survive a long stall, a short stall loses none, and dropped events are still in the log.
+   * - ``+test=resets``
+     - Each reset alone and both together in mid-traffic, and each in every core cycle of a register read and write. Outputs are low in reset, no transfer is taken, requests complete or are abandoned as the interface document states, and an access in the first ``clk_reg`` cycle after a reset is served.
+   * - ``+test=registers``
+     - Reset values, field widths, ignored address bits, read-only and unlisted addresses, the tick rate, every counter and its clear (also amid events), TIMEOUT 0, the STATUS fields, ``CTRL.ENABLE`` cleared with records held and amid traffic, and the event log (refused reads while logging and during BIST, read-back, the stop of logging amid events, wrap).
+   * - ``+test=mbist``
+     - A BIST start refused while the matcher is enabled, two full passes on all 19 macros (traffic offered and ignored during the first, ``CTRL.ENABLE`` written during the second), the cycle count, and the log and window left empty.
+   * - ``+test=mbist_fault +sram_fault=u_payload_store.u_lane3,17,5,1``
+     - BIST fails and names macro 12 and address 17.
+   * - ``+test=mbist_fault +sram_fault=u_event_log,200,40,0``
+     - BIST fails and names macro 18 and address 200.
+   * - ``+test=mbist_fault +sram_fault=u_pending_queue.u_lane7,100,63,0``
+     - BIST fails and names macro 7 and address 100.
+
+The runs print these figures.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Run
+     - Goal
+   * - ``accepted_per_cycle``
+     - workload
+     - 1.0
+   * - ``matched_per_cycle``
+     - workload
+     - 1.0
+   * - ``latency_max_cycles``
+     - workload
+     - at most 8 (the specification gives 7)
+   * - ``mbist_cycles``
+     - mbist
+     - below 8,000, and at least the 4,480 cycles of the march itself
+
+Limits of the checks
+--------------------
+
+The cycle in which a register write is performed cannot be seen at the ports.
+A counter cleared amid one event a cycle is therefore checked only against the events built between the request and its acknowledge, and a clear in the same cycle as an event cannot be told apart from a clear one cycle later.
+The payload slot of an event is checked only where it must be 0 and in the directed cases.
+The wait of 8 cycles after the BIST select changes is internal and is checked by the control unit bench, not here.
+
+Own checks
+==========
+
+Sign-off measures function, timing, layout and the static drop of the functional mode.
+The remaining targets are measured by the project's own checks.
+Each is a make target that prints one PASS or FAIL line with its figure and exits non-zero on a miss.
+A check that cannot run, for lack of a file, a report section or a tool, fails.
+By default the checks read the final netlist and database; ``CHECK_NETLIST``, ``CHECK_DB`` and ``CHECK_DEF`` name another stage.
+``make checks`` runs them all, and ``make checks-selftest`` runs each on its failing case in tests/cases/.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - Requirement
+     - Passes when
+   * - ``check-scan-shift``
+     - every flop scanned, 16 chains
+     - a pattern leaves every chain intact after the chain's length
+   * - ``check-reset``
+     - known outputs after reset
+     - no control output is unknown after both resets
+   * - ``check-utilization``
+     - starting utilization 56%
+     - the floorplan is within 2 points of 56%
+   * - ``check-slvt``
+     - SLVT at most 25% of cells
+     - SLVT cells are at most 25% of the standard cells
+   * - ``check-clock-tree``
+     - clock insertion and skew
+     - a tree exists and every sink has an arrival
+   * - ``check-ir-modes``
+     - static drop at most 3% per rail in every mode
+     - the worst drop in BIST and in shift is at most 3% on each rail
+
+Scan shift
+----------
+
+The netlist is simulated at gate level with the kit's cell models and no timing.
+The testbench is generated from the scan-chain descriptions.
+It holds ``test_mode`` and ``scan_en`` at 1, runs both clocks at 10 ns and shifts a different random pattern into every chain at once.
+Each bit must appear at ``scan_out``, inverted where the description says the chain inverts, exactly a chain length later.
+The pattern is 200 bits longer than the longest chain, so a skipped or added flop garbles it.
+
+Reset
+-----
+
+The synthesized and the final netlist are simulated in four states from an unknown start.
+Both resets are held low for their minimum of 20 ns with the clocks running, and every other input is held at 0.
+For 200 ns after release, ``exp_ready``, ``res_valid`` and ``reg_ack`` are sampled after every rising edge of either clock and must never be X or Z.
+The data outputs, ``scan_out`` included, are listed but not judged.
+
+Utilization
+-----------
+
+Utilization is the area of the standard cells, taps included, and the macros over the core, with the core taken from the placement rows.
+Fill and decap cells are not counted.
+It is held to 56% at the floorplan with the scan flops in place, and reported at every later stage together with the cell density of the middle band between the macro rows.
+
+SLVT share
+----------
+
+The share is the number of SLVT cells over all standard cells of the final netlist.
+Fill, decap and tap cells and the macros are not counted.
+
+Clock insertion and skew
+------------------------
+
+Every flop clock pin and every macro clock pin is traced back to its clock port through buffers, inverters and clock gates.
+The latest rising arrival at each sink gives the insertion delay, without on-chip variation.
+Extracted parasitics are used on a routed database and placement estimates otherwise.
+The minimum, maximum, mean and skew (maximum less minimum) are reported at SS and FF, for the ``clk_core`` flops, its macros and both together, and for ``clk_reg``.
+A design whose clock ports drive their sinks with no buffer fails.
+
+Static drop in BIST and shift
+-----------------------------
+
+Each rail is fed at the grid's feed points on M9, and the drop is computed at the typical corner as a share of 0.7 V.
+Cell power takes its activity from gate-level runs of the final netlist.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - Activity
+     - Macro power
+   * - BIST
+     - a BIST run started through the register port, one window for each macro group
+     - 3 mW for each macro of the group under test, leakage for the others
+   * - shift
+     - the scan shift run, over 200 cycles in which every flop holds pattern bits
+     - 3 mW scaled to the 10 ns shift clock (0.33 mW) for every macro, since scan data reaches the macro enables
