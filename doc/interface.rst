@@ -130,6 +130,7 @@ Every data port of the response, expected and result interfaces is registered at
      - scan chain outputs
 
 In functional use ``scan_en`` and ``test_mode`` are tied low.
+With ``test_mode`` high each reset pin drives its domain's reset directly, bypassing its two-flop synchronizer, so that the tester controls the reset; a domain then enters and leaves reset at the first clock edge after the pin changes instead of the third.
 
 Expected and response ports
 ===========================
@@ -193,6 +194,7 @@ Register port
 
 The requester raises ``reg_req`` with ``reg_write``, ``reg_addr`` and ``reg_wdata`` and holds them until ``reg_ack``, a one-cycle pulse on ``clk_reg`` with ``reg_rdata`` for a read.
 ``reg_req`` high in the cycle after ``reg_ack`` starts a new request.
+The block samples ``reg_write``, ``reg_addr`` and ``reg_wdata`` at the ``clk_reg`` edge at which it takes the request, the first edge with ``reg_req`` high while the port is idle and both domains are out of reset; a change of the fields after that edge and before ``reg_ack`` has no effect on the request.
 A request passes to ``clk_core`` through a four-phase handshake and takes about 4 ``clk_reg`` cycles, plus the access, which is one core cycle for most registers and a few for a log read.
 
 The port takes no request while either domain is in reset.

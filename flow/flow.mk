@@ -88,11 +88,13 @@ export HOLD_CELLS = HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R 
 export HOLD_BUFFER_PERCENT = 30
 
 # routing
+export MACRO_PIN_VIA_KEEPOUT = 0.1
+export MACRO_PIN_VIA_LAYERS = V3 V4
 export ROUTE_SEED = 1
 export RCX_RULES = $(PLATFORM_DIR)/rcx_patterns.rules
 
 # finish and stream
-export FILL_CELLS = FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_R
+export FILL_CELLS = $(foreach vt,R L SL,FILLERxp5_ASAP7_75t_$(vt) FILLER_ASAP7_75t_$(vt))
 export LAYER_MAP = $(PLATFORM_DIR)/KLayout/asap7.lyt
 export CELL_GDS = $(foreach vt,R L SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
 export GDS_ALLOW_EMPTY = fake.*
@@ -136,7 +138,8 @@ $(FLOW_BUILD)/final.gds: $(FLOW_BUILD)/final.odb $(FLOW_DIR)/gds.py
 
 # the routed picture shows the wires too
 $(FLOW_BUILD)/final.png: $(FLOW_BUILD)/final.odb $(FLOW_DIR)/picture.tcl
-	PICTURE_WIRES=1 PICTURE_DEF=$(abspath $(FLOW_BUILD)/final.def) PICTURE_PNG=$(abspath $@) QT_QPA_PLATFORM=offscreen \
+	PICTURE_WIRES=1 PICTURE_DEF=$(abspath $(FLOW_BUILD)/final.def) PICTURE_PNG=$(abspath $@) PICTURE_RESOLUTION=0.1 PICTURE_DENSITY=0 \
+	  QT_QPA_PLATFORM=offscreen \
 	  $(OPENROAD) -gui -no_splash -log $(FLOW_LOGS)/final.picture.log $(FLOW_DIR)/picture.tcl
 
 $(FLOW_BUILD)/placed.png: $(FLOW_BUILD)/5_detail_place.png

@@ -7,6 +7,9 @@ read_def $::env(PICTURE_DEF)
 set wires [info exists ::env(PICTURE_WIRES)]
 gui::set_display_controls "Layers/*" visible $wires
 gui::set_display_controls "Nets/*" visible $wires
+# signal and clock wires only, since the supply mesh would cover them
+gui::set_display_controls "Nets/Power" visible false
+gui::set_display_controls "Nets/Ground" visible false
 gui::set_display_controls "Instances/*" visible true
 gui::set_display_controls "Instances/Physical/*" visible false
 gui::set_display_controls "Misc/Instances/*" visible true
