@@ -46,7 +46,7 @@ unit:
 
 # sign-off groups that need only the sources
 bench:
-	$(SIGNOFF) run $(CONFIG) --only lock,design,bench --out build/signoff_bench
+	$(SIGNOFF) run $(CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff_bench
 
 # constraints and taps on the placed design
 early: $(FLOW_BUILD)/5_detail_place.def

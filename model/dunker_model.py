@@ -95,9 +95,10 @@ class Config:
 # The specification fixes some internal delays only through bounds, so every
 # combination below is a legal implementation and ranges are taken over all.
 # A queue latency of 3 is the shortest that the stage list allows, 5 gives
-# the six-cycle searchable point.
+# the six-cycle searchable point. A scan delay above 1 would retire an
+# expired head more than two cycles after its age passes the timeout.
 QUEUE_LATENCIES = (3, 4, 5)
-SCAN_DELAYS = (0, 1, 2)
+SCAN_DELAYS = (0, 1)
 STALE_DELAYS = (1, 2)
 
 
@@ -261,8 +262,7 @@ class ReferenceModel:
                     break
 
         stale = self.stale_retirement(hit)
-        examined = self.prefix
-        found = examined < len(window) and examined != hit and self.expired(window[examined], cycle)
+        found = self.examine(window, self.prefix, hit, cycle)
 
         removed = set()
         if stale:
@@ -305,6 +305,12 @@ class ReferenceModel:
 
     def stale_retirement(self, hit):
         return self.prefix > 0 and hit != 0
+
+    def examine(self, window, position, hit, cycle):
+        # an entry that a hit retires in the cycle it is examined passes no result to the entry behind it
+        if position >= len(window) or position == hit:
+            return False
+        return self.expired(window[position], cycle)
 
     def grant(self, cycle):
         # the free map is seen as it stood before this edge

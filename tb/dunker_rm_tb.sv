@@ -21,6 +21,7 @@ module dunker_rm_tb;
   localparam int EDGE_MAP = 8192;
   localparam int CASE_STIMULI = 16384;
   localparam int CASE_EVENTS = 8192;
+  localparam int CASE_INDEX = 64;
 
   // register map
   localparam logic [11:0] ADDR_CTRL = 12'h000;
@@ -850,6 +851,7 @@ module dunker_rm_tb;
 
   // directed cases
 
+  bit [255:0] case_index [CASE_INDEX];
   bit [639:0] case_stimulus [CASE_STIMULI];
   bit [127:0] case_events [CASE_EVENTS];
   bit [31:0]  case_config [8];
@@ -2506,17 +2508,34 @@ module dunker_rm_tb;
     $display("directed: %s, %0d stimulus words, %0d events", name, case_stimulus_count, case_next_event);
   endtask
 
+  // each index word holds one case name in ASCII, right-aligned
+  function automatic string index_name(input bit [255:0] word);
+    string name;
+    name = "";
+    for (int position = 31; position >= 0; position--)
+      if (word[8 * position +: 8] != 8'h0)
+        name = $sformatf("%s%c", name, word[8 * position +: 8]);
+    return name;
+  endfunction
+
   task automatic test_directed();
     string directory;
     string only;
     string names [$];
     if (!$value$plusargs("case_dir=%s", directory))
       directory = "tests/cases";
-    if ($value$plusargs("case=%s", only))
+    if ($value$plusargs("case=%s", only)) begin
       names.push_back(only);
-    else
-      names = '{"close_spacing", "collision", "corrupted", "expired_head_hit", "miscompare", "reorder",
-                "stale_and_hit", "two_responses"};
+    end
+    else begin
+      for (int index = 0; index < CASE_INDEX; index++)
+        case_index[index] = '0;
+      $readmemh({directory, "/cases.hex"}, case_index);
+      for (int index = 0; index < CASE_INDEX && case_index[index] != '0; index++)
+        names.push_back(index_name(case_index[index]));
+      if (names.size() == 0)
+        fail($sformatf("%s/cases.hex lists no case", directory));
+    end
     foreach (names[index])
       run_case(directory, names[index]);
   endtask

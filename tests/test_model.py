@@ -360,7 +360,7 @@ def test_ranges():
     expected = rm.expected_events(rm.Config(timeout=30), [(0, lost), (1, kept)], [(10, kept)])
     assert [event.kind for event in expected] == [rm.MATCH, rm.STALE]
     assert expected[0].exact
-    assert (expected[1].earliest, expected[1].latest) == (35, 38)
+    assert (expected[1].earliest, expected[1].latest) == (35, 37)
     assert (expected[1].word >> 53) & 0x1FF == 33
 
 
