@@ -63,5 +63,16 @@ placed-checks: place
 ci: model unit bench synth equiv-synth place flow-check flow-check-selftest flow-faults equiv-layout \
   placed-checks checks-selftest early
 
+# every result from a clean checkout to GDS, the whole sign-off and the own
+# checks; a failure stops none of the others, and any failure fails the target
+SIGNOFF_OUT = build/signoff/dunker_rm
+.PHONY: signoff
+signoff:
+	@status=0; \
+	$(MAKE) final || status=1; \
+	$(SIGNOFF) run $(CONFIG) --out $(SIGNOFF_OUT) || status=1; \
+	$(MAKE) -k checks || status=1; \
+	exit $$status
+
 clean-flow:
 	rm -rf $(FLOW_BUILD)

@@ -1,4 +1,4 @@
-include = "signoff/dunker_rm.limits.toml"
+include = ["signoff/dunker_rm.limits.toml", "signoff/power_sources.toml"]
 design = "design.json"
 patience = 4
 
@@ -109,6 +109,11 @@ reason = "registers are 32-bit words, so bits 1:0 of the byte address select not
 [power]
 mode = "func"
 workload = "test=workload"
+
+# the feed points follow the die, fixed at RTL freeze
+[[rebuilt]]
+committed = "signoff/power_sources.toml"
+built = "build/flow/power_sources.toml"
 
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }
