@@ -144,6 +144,9 @@ module dunker_rm_tb;
 
   // clocks
 
+  // a test may slow clk_core for a while through core_period
+  real core_period;
+
   initial begin
     realtime high;
     realtime low;
@@ -151,9 +154,10 @@ module dunker_rm_tb;
     period_ns = 1.111;
     if (!$value$plusargs("period_ns=%f", period_ns))
       period_ns = 1.111;
-    high = $rtoi(period_ns * 500.0 + 0.5) / 1000.0;
-    low = period_ns - high;
+    core_period = period_ns;
     forever begin
+      high = $rtoi(core_period * 500.0 + 0.5) / 1000.0;
+      low = core_period - high;
       #(low);
       clk_core = 1'b1;
       #(high);
@@ -1083,6 +1087,8 @@ module dunker_rm_tb;
   realtime     ack_consumed_at;
   longint      access_raise_edge;
   longint      access_ack_edge;
+  longint      access_raise_reg_edge;
+  longint      access_ack_reg_edge;
   realtime     access_ack_time;
   realtime     access_raise_time;
   int          reg_timeout_cycles;
@@ -1125,31 +1131,50 @@ module dunker_rm_tb;
   // one agent process drives the register port, so that each access in a test stays a few statements
   // long. a request is raised at a falling clk_reg edge and held until reg_ack, and one posted at the edge
   // that saw the previous acknowledge is raised in the next cycle.
-  bit          command_pending;
-  bit          command_write;
-  logic [11:0] command_address;
-  logic [31:0] command_data;
-  logic [31:0] command_value;
-  int          command_outcome;
+  // fields queued in command_changes replace the request's own, one set at each falling edge after the
+  // raise. with command_stamp the write data is the number of the next clk_reg edge, and command_in_reset
+  // raises the request without waiting for the register-port reset to end.
+  typedef struct packed {
+    logic        write;
+    logic [11:0] address;
+    logic [31:0] data;
+  } request_fields_t;
+
+  bit              command_pending;
+  bit              command_write;
+  logic [11:0]     command_address;
+  logic [31:0]     command_data;
+  logic [31:0]     command_value;
+  int              command_outcome;
+  request_fields_t command_changes [$];
+  bit              command_stamp;
+  bit              command_in_reset;
+  longint          reg_edge_count;
+
+  always @(posedge clk_reg)
+    reg_edge_count = reg_edge_count + 1;
 
   initial begin : register_agent
     int waited;
+    bit released;
     command_pending = 1'b0;
     forever begin
       wait (command_pending === 1'b1);
       command_value = 32'h0;
       if (ack_consumed_at != $realtime || clk_reg !== 1'b0)
         @(negedge clk_reg);
-      while (!rst_reg_n)
+      while (!rst_reg_n && !command_in_reset)
         @(negedge clk_reg);
       reg_write = command_write;
       reg_addr = command_address;
-      reg_wdata = command_data;
+      reg_wdata = command_stamp ? 32'(reg_edge_count + 1) : command_data;
       reg_req = 1'b1;
       reg_waiting = 1'b1;
       access_raise_edge = edge_count;
+      access_raise_reg_edge = reg_edge_count;
       access_raise_time = $realtime;
       waited = 0;
+      released = rst_reg_n;
       command_outcome = -1;
       while (command_outcome < 0) begin
         @(negedge clk_reg);
@@ -1159,10 +1184,11 @@ module dunker_rm_tb;
             fail($sformatf("reg_rdata of %s is unknown: %h", register_names[command_address[11:2]], reg_rdata));
           ack_consumed_at = $realtime;
           access_ack_edge = edge_count;
+          access_ack_reg_edge = reg_edge_count;
           access_ack_time = $realtime;
           command_outcome = ACCESS_DONE;
         end
-        else if (!rst_reg_n) begin
+        else if (!rst_reg_n && released) begin
           command_outcome = ACCESS_ABANDONED;
         end
         else begin
@@ -1173,7 +1199,15 @@ module dunker_rm_tb;
             command_outcome = ACCESS_TIMED_OUT;
           end
         end
+        released = released || rst_reg_n;
+        if (command_outcome < 0 && command_changes.size() > 0)
+          {reg_write, reg_addr, reg_wdata} = command_changes.pop_front();
+        if (command_outcome < 0 && command_stamp)
+          reg_wdata = 32'(reg_edge_count + 1);
       end
+      command_changes.delete();
+      command_stamp = 1'b0;
+      command_in_reset = 1'b0;
       reg_req = 1'b0;
       reg_waiting = 1'b0;
       command_pending = 1'b0;
@@ -1693,6 +1727,50 @@ module dunker_rm_tb;
     reg_write_word(ADDR_LOG_INDEX, 0);
   endtask
 
+  // the fields are sampled at the edge that takes the request, so later changes must have no effect. the
+  // port stays idle for a while first, so that the take is the first edge after the raise.
+  task automatic changed_fields(input bit write, input logic [11:0] address, input logic [31:0] data);
+    repeat (8) @(posedge clk_reg);
+    for (int cycle = 0; cycle < 40; cycle++)
+      command_changes.push_back('{write, address, data ^ 32'(cycle)});
+  endtask
+
+  task automatic check_field_sampling(input real period);
+    logic [31:0] value;
+    phase = $sformatf("registers: field sampling, clk_core at %0.3f ns", period);
+    core_period = period;
+    wait_cycles(2);
+    reg_write_word(ADDR_TIMEOUT, 32'h21);
+    reg_write_word(ADDR_PRESCALE, 32'h0);
+
+    // new write data in every cycle after the take
+    changed_fields(1'b1, ADDR_PRESCALE, ~32'h2D4B);
+    reg_write_word(ADDR_PRESCALE, 32'h2D4B);
+    expect_register(ADDR_PRESCALE, 32'h2D4B);
+
+    // a write that turns into a read of another register
+    changed_fields(1'b0, ADDR_TIMEOUT, 32'h0);
+    reg_write_word(ADDR_PRESCALE, 32'h0C1E);
+    expect_register(ADDR_PRESCALE, 32'h0C1E);
+    expect_register(ADDR_TIMEOUT, 32'h21);
+
+    // a read that turns into a write of another register
+    changed_fields(1'b1, ADDR_PRESCALE, 32'h7777);
+    reg_read(ADDR_TIMEOUT, value);
+    check_value("TIMEOUT read whose fields changed after it was taken", value, 32'h21);
+    expect_register(ADDR_PRESCALE, 32'h0C1E);
+
+    // a write whose address moves to another writable register
+    changed_fields(1'b1, ADDR_TIMEOUT, 32'h7F);
+    reg_write_word(ADDR_LOG_INDEX, 32'hA6);
+    expect_register(ADDR_LOG_INDEX, 32'hA6);
+    expect_register(ADDR_TIMEOUT, 32'h21);
+    reg_write_word(ADDR_TIMEOUT, 0);
+    reg_write_word(ADDR_LOG_INDEX, 0);
+    core_period = period_ns;
+    wait_cycles(2);
+  endtask
+
   // two TICK reads against the cycles between them
   task automatic check_tick_rate(input int prescale);
     logic [31:0] first;
@@ -2061,6 +2139,10 @@ module dunker_rm_tb;
     check_reset_values(release_edge);
     phase = "registers: access";
     check_access();
+    check_field_sampling(period_ns);
+
+    // with clk_core slower than clk_reg the core loads the fields several clk_reg cycles after the take
+    check_field_sampling(10.0);
     phase = "registers: tick";
     check_tick_rate(0);
     check_tick_rate(3);
@@ -2424,6 +2506,172 @@ module dunker_rm_tb;
     $display("resets: %s, performed before the reset by offset: %s", label, pattern);
   endtask
 
+  // test mode bypasses the reset synchronizers, so that each domain enters and leaves reset at the first
+  // clock edge after its pin changes instead of the third
+
+  task automatic core_reset_edges(input bit bypass);
+    logic [31:0] value;
+    int          lag;
+    int          fall_edge;
+    lag = bypass ? 1 : 3;
+    phase = $sformatf("resets: core reset edges, test_mode %0d", bypass);
+    configure(0, 0, 1'b0);
+
+    // exp_ready is a register that the reset clears
+    engine_on = 1'b0;
+    @(posedge clk_core);
+    #(0.2);
+    rst_core_n = 1'b0;
+    fall_edge = 0;
+    for (int edge_index = 1; edge_index <= 4; edge_index++) begin
+      @(posedge clk_core);
+      @(negedge clk_core);
+      check_value($sformatf("exp_ready after core edge %0d of the reset", edge_index), exp_ready, edge_index < lag);
+      if (exp_ready === 1'b0 && fall_edge == 0)
+        fall_edge = edge_index;
+    end
+
+    // a response at each edge from the last one in reset on, counted as ignored once the core is out
+    #(RESET_MINIMUM);
+    @(negedge clk_core);
+    rsp_valid = 1'b1;
+    rsp_data = random_word();
+    @(posedge clk_core);
+    #(0.2);
+    rst_core_n = 1'b1;
+    repeat (3) @(posedge clk_core);
+    @(negedge clk_core);
+    rsp_valid = 1'b0;
+    forget_core();
+    engine_on = 1'b1;
+    wait_cycles(20);
+    reg_read(ADDR_IGNORED_COUNT, value);
+    check_value("IGNORED_COUNT for responses at the last edge in reset and the three after it", value, 4 - lag);
+    $display("resets: test_mode %0d, exp_ready fell at core edge %0d of the reset, %0d of 4 responses counted as ignored",
+             bypass, fall_edge, value);
+    ignored_expected = 4 - lag;
+    check_counters();
+    clear_counters();
+  endtask
+
+  // the port is left idle and the next request is taken at an even clk_reg edge. two clk_reg cycles are
+  // almost exactly nine core cycles, so every trial sees nearly the same phase of clk_core and the same
+  // handshake latency.
+  task automatic align_register_port();
+    repeat (12) @(posedge clk_reg);
+    wait_cycles(4);
+    do
+      @(negedge clk_reg);
+    while (reg_edge_count % 2 != 0);
+  endtask
+
+  // clk_reg edges from the take of a read to its acknowledge
+  task automatic ack_latency(output int latency);
+    logic [31:0] value;
+    align_register_port();
+    reg_read(ADDR_TIMEOUT, value);
+    latency = int'(access_ack_reg_edge - access_raise_reg_edge - 1);
+  endtask
+
+  // a register-port reset whose pin falls between edges take + offset and take + offset + 1 of a read
+  task automatic reset_in_read(input int offset, output bit acknowledged);
+    logic [31:0] value;
+    int          outcome;
+    align_register_port();
+    fork
+      reg_access(1'b0, ADDR_TIMEOUT, 32'h0, value, outcome);
+      begin
+        wait (reg_waiting === 1'b1);
+        repeat (offset + 1)
+          @(posedge clk_reg);
+        #(REG_PERIOD / 2.0 + 0.3);
+        rst_reg_n = 1'b0;
+        #(RESET_MINIMUM);
+        rst_reg_n = 1'b1;
+      end
+    join
+    acknowledged = (outcome == ACCESS_DONE);
+    if (acknowledged && value !== 32'h21)
+      fail($sformatf("TIMEOUT read across a register-port reset returned 0x%0h", value));
+  endtask
+
+  // whether the acknowledge of a read at edge A gets out when the reset pin falls just after edge A - back.
+  // the latency is measured on both sides of the trial and the trial repeated if the clocks' drift moved it.
+  task automatic ack_before_reset(input int back, input bit expected);
+    int    earlier;
+    int    later;
+    bit    acknowledged;
+    string seen;
+    string wanted;
+    for (int attempt = 0; attempt < 4; attempt++) begin
+      ack_latency(earlier);
+      reset_in_read(earlier - back, acknowledged);
+      ack_latency(later);
+      if (earlier == later)
+        break;
+    end
+    seen = "suppressed";
+    if (acknowledged)
+      seen = "let through";
+    wanted = "suppressed";
+    if (expected)
+      wanted = "let through";
+    if (earlier != later)
+      fail($sformatf("the acknowledge latency moved between %0d and %0d clk_reg cycles in every attempt", earlier, later));
+    else if (acknowledged != expected)
+      fail($sformatf("the acknowledge at edge A was %s by a reset falling just after edge A-%0d, expected %s", seen,
+                     back, wanted));
+    $display("resets: test_mode %0d, acknowledge at edge A = take + %0d %s by a reset falling just after edge A-%0d",
+             test_mode, earlier, seen, back);
+  endtask
+
+  task automatic register_reset_edges(input bit bypass);
+    logic [31:0] value;
+    longint      rise;
+    int          lag;
+    int          outcome;
+    lag = bypass ? 1 : 3;
+    phase = $sformatf("resets: register-port reset edges, test_mode %0d", bypass);
+    reg_write_word(ADDR_TIMEOUT, 32'h21);
+
+    // entering: the acknowledge is suppressed from the edge at which the reset acts
+    if (bypass) begin
+      ack_before_reset(1, 1'b0);
+      ack_before_reset(0, 1'b1);
+    end
+    else begin
+      ack_before_reset(3, 1'b0);
+      ack_before_reset(1, 1'b1);
+    end
+
+    // leaving: a write held through the reset carries the number of each edge, so PRESCALE shows the
+    // edge that took it
+    align_register_port();
+    @(posedge clk_reg);
+    #(0.3);
+    rst_reg_n = 1'b0;
+    command_in_reset = 1'b1;
+    command_stamp = 1'b1;
+    fork
+      reg_access(1'b1, ADDR_PRESCALE, 32'h0, value, outcome);
+      begin
+        #(RESET_MINIMUM);
+        @(posedge clk_reg);
+        #(0.3);
+        rise = reg_edge_count;
+        rst_reg_n = 1'b1;
+      end
+    join
+    if (outcome != ACCESS_DONE)
+      fail("a write held through a register-port reset was not acknowledged");
+    reg_read(ADDR_PRESCALE, value);
+    check_value("PRESCALE written by the edge that took the request", value, (rise + lag) & 16'hFFFF);
+    $display("resets: test_mode %0d, a request held through a register-port reset taken %0d edges after the pin rose",
+             bypass, (value - rise) & 16'hFFFF);
+    reg_write_word(ADDR_PRESCALE, 0);
+    reg_write_word(ADDR_TIMEOUT, 0);
+  endtask
+
   task automatic test_resets(input longint release_edge);
     logic [31:0] value;
     int          span;
@@ -2443,6 +2691,14 @@ module dunker_rm_tb;
     reset_across_access(1'b0, 1'b1, 1'b1, span);
     reset_across_access(1'b1, 1'b1, 1'b0, span);
     reset_across_access(1'b1, 1'b1, 1'b1, span);
+
+    // the synchronizer bypass, then functional use again
+    core_reset_edges(1'b0);
+    register_reset_edges(1'b0);
+    test_mode = 1'b1;
+    core_reset_edges(1'b1);
+    register_reset_edges(1'b1);
+    test_mode = 1'b0;
 
     // normal operation afterwards
     phase = "resets: traffic after";
@@ -2522,6 +2778,7 @@ module dunker_rm_tb;
     string directory;
     string only;
     string names [$];
+    phase = "directed";
     if (!$value$plusargs("case_dir=%s", directory))
       directory = "tests/cases";
     if ($value$plusargs("case=%s", only)) begin
@@ -2589,6 +2846,11 @@ module dunker_rm_tb;
     reorder_max = 0;
     responses_while_changing = 1'b0;
     reg_waiting = 1'b0;
+    reg_edge_count = 0;
+    command_stamp = 1'b0;
+    command_in_reset = 1'b0;
+    access_raise_reg_edge = 0;
+    access_ack_reg_edge = 0;
     ack_consumed_at = -1.0;
     access_raise_edge = 0;
     access_ack_edge = 0;

@@ -6,6 +6,7 @@ from pathlib import Path
 sys.path.insert(0, str(Path(__file__).resolve().parent.parent / "model"))
 
 import dunker_model as rm
+import make_cases
 
 GENERATOR = 0x11021
 
@@ -315,6 +316,17 @@ def test_searchable_depth_after_lost_burst():
         assert model.counters["stale"] + model.counters["stale_drop"] == len(lost)
 
 
+def test_stale_bound_at_every_lag():
+    # the head's age first exceeds 30 in cycle 31, and the bound is k + 2 cycles for position k
+    lost, second = distinct_records(2, 20)
+    for config in rm.variants(rm.Config(timeout=30)):
+        model = rm.ReferenceModel(config)
+        model.run([(0, lost), (1, second)], [])
+        first, behind = [cycle for cycle, _, _ in model.retired]
+        assert first <= 31 + 2
+        assert behind <= 32 + 3
+
+
 def test_prescale_and_timeout():
     first, second = distinct_records(2, 17)
     model = run([(0, first), (5, second)], [], timeout=10, prescale=3)
@@ -353,6 +365,30 @@ def test_collision_outcomes():
     assert miscompare.flags == rm.lane_flags(older, younger)
     assert stale.issue_time == 1 and stale.slot == 1
     assert unmatched.sig == rm.signature(older)
+
+
+class PassedExamination(rm.ReferenceModel):
+    # a flawed window that keeps the result of examining an entry that a hit retires in that cycle
+    def examine(self, window, position, hit, cycle):
+        if position >= len(window):
+            return False
+        return self.expired(window[position], cycle)
+
+
+def test_hit_at_expiry_case():
+    plan = make_cases.hit_at_expiry(make_cases.Records("hit_at_expiry"))
+    config = rm.Config(timeout=plan["timeout"])
+    expected = rm.expected_events(config, plan["expected"], plan["responses"])
+    assert [rm.KIND_NAMES[event.kind] for event in expected] == plan["kinds"]
+    reference = [event.word & ~rm.EVENT_TIME_MASK for event in expected]
+
+    # at every lag the specification allows, some trial hits the entry in the cycle it is found expired
+    for variant in rm.variants(config):
+        flawed = PassedExamination(variant)
+        flawed.run(plan["expected"], plan["responses"])
+        words = [event.word & ~rm.EVENT_TIME_MASK for event in flawed.events]
+        assert words != reference, f"{variant} does not separate the flawed window"
+        assert flawed.counters["stale"] > sum(kind == "stale" for kind in plan["kinds"])
 
 
 def test_ranges():
