@@ -61,7 +61,7 @@ It generates expected records, keeps each one with its signature and transfer cy
 A scoreboard pairs every event word with the response or the lost record it belongs to and checks its kind, signature, lane flags, issue time, event time and sequence number, and the counters are read back against its tally at the end of each phase.
 The signatures of outstanding records are kept distinct, so that a response meets a collision only in the directed cases that ask for one.
 
-``clk_core`` runs at the period given by ``+period_ns`` and ``clk_reg`` at 5.0 ns, with a phase set by ``+seed``.
+``clk_core`` runs at the period given by ``+period_ns`` and ``clk_reg`` at 5.0 ns, with a phase set by ``+seed``; one phase of the registers run slows ``clk_core`` to 10 ns, below ``clk_reg``.
 Inputs change and outputs are sampled at the falling edge of ``clk_core``, and the register port is driven at the falling edge of ``clk_reg``.
 Every run starts with both resets held for the minimum of 20 ns, and a watchdog ends a run that overstays its time with a failure.
 
@@ -87,13 +87,13 @@ A run passes when its last line is ``BENCH PASS``.
    * - ``+test=queue_full``
      - The queue and window are filled to 128 and 64 records, which is where ``exp_ready`` stays low, and two records issued into a full queue are lost. Their stale events carry the issue time of the transfer, not of the window entry.
    * - ``+test=directed``
-     - The directed cases of ``tests/cases/``, each from a core reset, against the events of the reference model, in the cycle ranges it gives.
+     - Every directed case listed in the index tests/cases/cases.hex, each from a core reset, against the events of the reference model, in the cycle ranges it gives. ``hit_at_expiry`` sweeps a response to an old record around the cycle its age passes the timeout, with a young record behind it that must not go stale.
    * - ``+test=backpressure``
      - Result back-pressure at random and in long stalls. Dropped events leave gaps in the sequence that match ``RESULT_DROP_COUNT``, exactly nine events survive a long stall, a short stall loses none, and dropped events are still in the log.
    * - ``+test=resets``
-     - Each reset alone and both together in mid-traffic, and each in every core cycle of a register read and write. Outputs are low in reset, no transfer is taken, requests complete or are abandoned as the interface document states, and an access in the first ``clk_reg`` cycle after a reset is served.
+     - Each reset alone and both together in mid-traffic, and each in every core cycle of a register read and write. Outputs are low in reset, no transfer is taken, requests complete or are abandoned as the interface document states, and an access in the first ``clk_reg`` cycle after a reset is served. With ``test_mode`` high each reset takes effect at the first edge of its clock after the pin changes, entering and leaving, against the third edge in functional mode.
    * - ``+test=registers``
-     - Reset values, field widths, ignored address bits, read-only and unlisted addresses, the tick rate, every counter and its clear (also amid events), TIMEOUT 0, the STATUS fields, ``CTRL.ENABLE`` cleared with records held and amid traffic, and the event log (refused reads while logging and during BIST, read-back, the stop of logging amid events, wrap).
+     - Reset values, field widths, ignored address bits, read-only and unlisted addresses, the tick rate, every counter and its clear (also amid events), TIMEOUT 0, the STATUS fields, ``CTRL.ENABLE`` cleared with records held and amid traffic, and the event log (refused reads while logging and during BIST, read-back, the stop of logging amid events, wrap). Request fields changed after the request is taken, at 1.111 ns and with ``clk_core`` at 10 ns, leave the original access in place.
    * - ``+test=mbist``
      - A BIST start refused while the matcher is enabled, two full passes on all 19 macros (traffic offered and ignored during the first, ``CTRL.ENABLE`` written during the second), the cycle count, and the log and window left empty.
    * - ``+test=mbist_fault +sram_fault=u_payload_store.u_lane3,17,5,1``
