@@ -1,4 +1,4 @@
-# layout stages, floorplan to detailed placement
+# layout stages, floorplan to GDS
 # the tool commands PNR and OPENROAD come from tools/tools.mk
 
 ifndef PNR
@@ -81,9 +81,11 @@ export PORT_BUFFER = BUFx2_ASAP7_75t_R
 export CTS_BUFFERS = BUFx4_ASAP7_75t_R BUFx6f_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12_ASAP7_75t_R BUFx16f_ASAP7_75t_R BUFx24_ASAP7_75t_R
 export CTS_MACRO_BUFFERS = BUFx6f_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12_ASAP7_75t_R BUFx16f_ASAP7_75t_R BUFx24_ASAP7_75t_R
 export CTS_MACRO_CANDIDATES = 6
-export CTS_MAX_SKEW = 30
+# tight enough that gated branches are balanced too, since port registers sit on them
+export CTS_MAX_SKEW = 20
 export SETUP_MARGIN = 20
 export HOLD_MARGIN = 10
+# delay cells, which DONT_USE_CELLS bars, serve hold repair alone
 export HOLD_CELLS = HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R
 export HOLD_BUFFER_PERCENT = 30
 

@@ -59,6 +59,23 @@ proc repair_hold {} {
   set_dont_use $::env(HOLD_CELLS)
 }
 
+# paths, slack by corner and limits after a stage
+proc report_stage_timing {stage} {
+  set reports $::env(FLOW_BUILD)/reports
+  file mkdir $reports
+  report_checks -path_delay max -group_path_count 20 -sort_by_slack -fields {slew capacitance fanout} -digits 1 > $reports/${stage}_setup.rpt
+  report_checks -path_delay min -group_path_count 20 -sort_by_slack -fields {slew capacitance fanout} -digits 1 > $reports/${stage}_hold.rpt
+  foreach corner {slow fast} {
+    puts "corner $corner"
+    report_checks -path_delay min_max -scenes $corner -format slack_only -digits 1
+  }
+  report_worst_slack -max -digits 1
+  report_worst_slack -min -digits 1
+  report_tns -digits 1
+  report_tns -min -digits 1
+  report_check_types -max_slew -max_capacitance -max_fanout -violators -digits 1
+}
+
 # an endpoint that no constraint reaches stops the flow
 proc check_constrained {report} {
   check_setup -verbose -unconstrained_endpoints > $report

@@ -1,0 +1,157 @@
+source $::env(FLOW_DIR)/util.tcl
+source $::env(FLOW_DIR)/clocks.tcl
+
+read_db $::env(FLOW_BUILD)/5_detail_place.odb
+set hold_corner 1
+source $::env(FLOW_DIR)/timing.tcl
+set reports $::env(FLOW_BUILD)/reports
+file mkdir $reports
+
+# clock wires are priced at M5, which the tree is routed on, since the platform's estimate is nearly
+# three times M5's resistance
+set_wire_rc -clock -layer M5
+
+# macro clock pins come off their nets before the tree is built
+# a macro's 50 fF on a register leaf would break the clock slew limit there
+set block [ord::get_db_block]
+set db [ord::get_db]
+set macro_clocks {}
+foreach inst [block_macros] {
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || ![$iterm isInputSignal]} {
+      continue
+    }
+    set pin [get_pins -quiet [$inst getName]/[[$iterm getMTerm] getName]]
+    if {$pin eq "" || ![get_property $pin is_clock]} {
+      continue
+    }
+    dict lappend macro_clocks [$net getName] $iterm
+    $iterm disconnect
+  }
+}
+if {[dict size $macro_clocks] == 0} {
+  error "no macro clock pin found"
+}
+
+# buffers alone, so that a macro can join the tree beside any leaf
+clock_tree_synthesis -buf_list $::env(CTS_BUFFERS) -max_skew $::env(CTS_MAX_SKEW) -no_inverters
+report_cts
+
+# each macro goes on a leaf buffer of its own, in front of its clock pins
+set macro_buffers {}
+dict for {net_name iterms} $macro_clocks {
+  set parents {}
+  foreach leaf [tree_leaves [$block findNet $net_name]] {
+    set parent [[buffer_input $leaf] getNet]
+    foreach iterm [$parent getITerms] {
+      if {[$iterm isOutputSignal]} {
+        dict set parents $parent [[$iterm getInst] getLocation]
+      }
+    }
+  }
+  if {[dict size $parents] == 0} {
+    error "clock net $net_name has no leaf buffer"
+  }
+  set by_macro {}
+  foreach iterm $iterms {
+    dict lappend by_macro [$iterm getInst] $iterm
+  }
+  dict for {inst pins} $by_macro {
+    set x 0
+    set y 0
+    foreach iterm $pins {
+      lassign [$iterm getAvgXY] found pin_x pin_y
+      incr x $pin_x
+      incr y $pin_y
+    }
+    set x [expr {$x / [llength $pins]}]
+    set y [expr {$y / [llength $pins]}]
+
+    # nets that drive leaves, nearest first by their driver
+    set ranked {}
+    dict for {parent location} $parents {
+      lassign $location driver_x driver_y
+      lappend ranked [list $parent [expr {abs($driver_x - $x) + abs($driver_y - $y)}]]
+    }
+    set candidates [lmap item [lrange [lsort -integer -index 1 $ranked] 0 $::env(CTS_MACRO_CANDIDATES)-1] {lindex $item 0}]
+
+    set name [string map {. _ / _ [ _ ] _} [$inst getName]]
+    set master [$db findMaster [lindex $::env(CTS_MACRO_BUFFERS) 0]]
+    set buffer [odb::dbInst_create $block $master clkbuf_macro_$name]
+    set output [odb::dbNet_create $block clknet_macro_$name]
+    $output setSigType CLOCK
+    [buffer_input $buffer] connect [lindex $candidates 0]
+    [buffer_output $buffer] connect $output
+    foreach iterm $pins {
+      $iterm connect $output
+    }
+
+    # outside the macro's halo
+    set box [$inst getBBox]
+    set halo [dbu $::env(MACRO_HALO)]
+    if {$x <= [$box xMin]} {
+      set x [expr {[$box xMin] - $halo - [$master getWidth]}]
+    } elseif {$x >= [$box xMax]} {
+      set x [expr {[$box xMax] + $halo}]
+    }
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    lappend macro_buffers [list $buffer $inst $candidates]
+  }
+}
+global_connect
+detailed_placement
+
+# of the nearest nets above the leaves and the buffer sizes, each macro takes the pair whose
+# arrival at the slow corner lies nearest the mean of the registers, so that it is clocked at leaf depth
+set ::clock_tree_built 1
+estimate_parasitics -placement
+foreach item $macro_buffers {
+  lassign $item buffer inst candidates
+  set loads [buffer_loads $buffer]
+  set clock [get_name [lindex [get_property [lindex $loads 0] clocks] 0]]
+  set mean [mean_clock_arrival $clock slow]
+  set input [buffer_input $buffer]
+  set best {}
+  foreach parent $candidates {
+    $input disconnect
+    $input connect $parent
+    foreach master $::env(CTS_MACRO_BUFFERS) {
+      replace_cell [$buffer getName] $master
+      set arrival [pin_arrival [lindex $loads 0] slow]
+      set gap [expr {abs($arrival - $mean)}]
+      if {[llength $best] == 0 || $gap < [lindex $best 2]} {
+        set best [list $parent $master $gap $arrival]
+      }
+    }
+  }
+  lassign $best parent master gap arrival
+  $input disconnect
+  $input connect $parent
+  replace_cell [$buffer getName] $master
+  puts [format "macro clock: %s on %s from %s, %.1f ps at the slow corner, %+.1f ps from the mean of %s" \
+    [$inst getName] $master [$parent getName] $arrival [expr {$arrival - $mean}] $clock]
+}
+detailed_placement
+
+# port budgets follow the tree
+read_constraints
+estimate_parasitics -placement
+report_clock_tree $reports/6_clock_tree.rpt
+
+# setup at the slow corner, hold at both
+repair_timing -setup -setup_margin $::env(SETUP_MARGIN)
+repair_hold
+detailed_placement
+optimize_mirroring
+check_placement -verbose
+global_connect
+check_supply_pins
+
+estimate_parasitics -placement
+report_stage_timing 6
+report_design_area
+report_clock_tree $reports/6_clock_tree_repaired.rpt
+
+write_stage 6_clock_tree
