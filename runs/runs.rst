@@ -6,6 +6,7 @@ One row for each run of the flow that decided something.
 WNS and TNS are setup figures at SS in the flow's own timing (ideal clocks before the clock tree), in ps; hold is the worst hold slack where the stage times it.
 Area is standard-cell area in um2 (macros add 5,337 um2).
 Figures rest on the abstract SRAM models and are estimates.
+The runs of the clock tree and routing stages that led to R7 are in their own record, and the mutants runs in theirs (`mutants <mutants.rst>`_).
 
 .. list-table::
    :header-rows: 1
@@ -50,3 +51,13 @@ Figures rest on the abstract SRAM models and are estimates.
      - not routed
      - 38,631
      - 6,520
+   * - `clock tree and routing, R7 <clock_tree_and_route.rst>`_
+     - 1ebf6ef
+     - GDS
+     - +73 (sign-off, SS)
+     - 0
+     - +8.1 (sign-off, FF)
+     - 0
+     - 0
+     - 46,605
+     - 7,113
