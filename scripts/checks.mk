@@ -108,6 +108,7 @@ checks-selftest: $(VT_MODELS)
 	  --tie tests/cases/reset_check/core_reset_lost.json --sim $(call gate_sim,$(SELFTEST)/reset,reset_check_tb))
 	@$(call expect_failure,utilization,$(UTILIZATION) --floorplan tests/cases/utilization/overfull.def)
 	@$(call expect_failure,slvt_share,$(SLVT_SHARE) tests/cases/slvt_share/over_limit.v)
+	@mkdir -p $(SELFTEST)/clock_tree
 	@$(call expect_failure,clock_tree,CHECK_DB=tests/cases/clock_tree/no_tree.def \
 	  CLOCK_SDC=tests/cases/clock_tree/clocks.sdc CLOCK_REPORTS=$(SELFTEST)/clock_tree CLOCK_CORNER=ss \
 	  CLOCK_LIB_FILES="$(LIB_FILES)" RCX_RULES=$(PLATFORM_DIR)/rcx_patterns.rules \
