@@ -54,12 +54,6 @@ modes = ["func", "mbist"]
 reason = "reset pins, each into a two-flop synchronizer in the domain it resets (u_core_reset, u_reg_reset, u_link_reset)"
 
 [[crossing]]
-scheme = "other"
-from = ["rst_core_n", "rst_reg_n"]
-modes = ["shift"]
-reason = "in test mode the tester drives each domain's reset through the synchronizer bypass"
-
-[[crossing]]
 scheme = "synchroniser"
 from = ["u_reg_front.link_request*"]
 reason = "register request into u_reg_cdc.u_request_sync"
