@@ -304,7 +304,8 @@ The window sits as one cluster beside the response hash in the west, the reporte
 The outline is a rectangle twice as wide as tall, sized for a starting utilization of 56% of the core by standard cells and macros together.
 The 19 macros take 5,337 um2.
 The core is derived from the synthesized netlist, with each flop counted at the area of its scan equivalent, since the scan netlist is what is placed: (cell area + macro area) / 0.56, at a height of half the width.
-The first synthesis gave 6,085 um2 of cells on that count, so the core is 201.5 x 101.3 um inside a 1.08 um margin (die 203.6 x 103.4 um).
+At RTL freeze the netlist gave 6,175 um2 of cells on that count, and the outline was fixed there: a core of 202.50 x 101.52 um (376 rows of 0.27 um, 3,750 sites of 0.054 um) inside a 1.08 um margin, and a die of 204.66 x 103.68 um, 21,219 um2.
+Later netlists are placed in the same outline.
 
 The macro rows stand flush with the north and south edges of the core, so that no row shorter than 14 um is left beside them without taps.
 Pending and payload macros stand in pairs [0 1] [2 3] [4 5] [6 7], back to back, with lane 8 beside the log macro at the east end; pin channels between pairs are 16.2 um wide, which leaves 14 um of rows after the 1.08 um halos.
@@ -319,11 +320,12 @@ Macro clock pins are taken off before the tree is built and joined to the regist
 ``clk_reg`` has a small tree in the south band.
 
 Rails run on M1 and M2 and straps on M5 and M6; the macros' M4 supply pins join M5 straps over them.
-M8 and M9 carry the mesh and the block's supply pins, and sparse M7 straps join M6 to M8.
+M8 and M9 carry the mesh and the block's supply pins, and dense M7 straps join M6 to M8.
 Signals use M1 to M7.
 Static IR drop is held to 3% per rail in every mode, with 3 mW for each macro accessed every cycle.
 The grid is sized for supply feeds at a pitch of 50 um per rail over the block, which the chip must provide; a wider feed pitch raises the drop roughly with its square and is an integration condition.
-The feed points of each rail form a 50 um lattice centred on the die, with VDD and VSS offset by half a pitch in both directions, each a 16 um pad that touches every M9 strap of its net beneath it.
+The feed points of each rail form a 50 um lattice, with VDD and VSS offset by half a pitch in both directions, each a 16 um pad that touches every M9 strap of its net beneath it.
+The VDD columns and the VSS rows lie on the die's centre lines, so that each rail has a row of feeds within 27 um of the north and of the south edge, where the macro rows draw most of the current.
 
 .. list-table::
    :header-rows: 1
@@ -337,12 +339,16 @@ The feed points of each rail form a 50 um lattice centred on the die, with VDD a
    * - M6
      - 0.288 um every 5.4 um
    * - M7
-     - 0.544 um every 10.8 um
+     - 0.544 um every 2.7 um
    * - M8, M9
      - 2.0 um every 7.2 um; the block's supply pins are on M9
 
-The macros alone draw 57 mW at 3 mW each, so most of the drop forms over the macro rows; dense M5 over each macro took the flow's own estimate from 3.5% to 2.6%, and the M8 and M9 mesh took it to 2.3% at the typical corner.
-Halving the M7 pitch gained only 0.04 points, so M7 stays sparse.
+The macros alone draw 57 mW at 3 mW each, and the sign-off workload gives the block about 180 mW at the typical corner.
+At that power the drop is spread evenly over the die, 15 to 21 mV in every 25 um square, so most of it forms in the via stack between the rails and M8 rather than along the top metal.
+The first full sign-off run, with M7 straps of 0.544 um every 10.8 um and the feed lattice offset by a quarter pitch from the centre lines, read 4.6% on VDD and 4.0% on VSS.
+Moving the lattice to the centre lines gave 2.8% and 3.1%, and M7 straps every 2.7 um took the estimate at placement from 2.8% to 2.0% on VDD and to 2.2% on VSS; widening M6 or doubling the M5 density gained little.
+M7 may be no wider than 0.64 um, so its straps are narrow and dense, and they leave 60% of M7 to signals.
+The figures rest on the abstract SRAM models and are estimates.
 
 Timing budgets
 ==============

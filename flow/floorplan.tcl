@@ -44,9 +44,19 @@ set rows [expr {int(ceil(sqrt($core_area * $::env(CORE_ASPECT_RATIO)) / $row_hei
 set core_height [expr {$rows * $row_height}]
 set sites [expr {int(ceil($core_area / $core_height / $site_width))}]
 set core_width [expr {$sites * $site_width}]
-set margin $::env(CORE_MARGIN)
-puts [format "floorplan: cells %.1f um2, macros %.1f um2, core %.2f x %.2f um (%d rows, %d sites)" \
+puts [format "floorplan: cells %.1f um2, macros %.1f um2, derived core %.2f x %.2f um (%d rows, %d sites)" \
   $cell_area $macro_area $core_width $core_height $rows $sites]
+
+# the outline is fixed at RTL freeze; later netlists are placed in it
+if {$::env(CORE_ROWS) ne ""} {
+  set rows $::env(CORE_ROWS)
+  set sites $::env(CORE_SITES)
+  set core_height [expr {$rows * $row_height}]
+  set core_width [expr {$sites * $site_width}]
+  puts [format "floorplan: fixed core %.2f x %.2f um (%d rows, %d sites), starting utilization %.1f%%" \
+    $core_width $core_height $rows $sites [expr {100.0 * ($cell_area + $macro_area) / ($core_width * $core_height)}]]
+}
+set margin $::env(CORE_MARGIN)
 
 initialize_floorplan -site $::env(PLACE_SITE) \
   -die_area [list 0 0 [expr {$core_width + 2 * $margin}] [expr {$core_height + 2 * $margin}]] \

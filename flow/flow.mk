@@ -38,6 +38,10 @@ export DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFL* DFFASR* DHL* DL
 export CORE_UTILIZATION = 56
 export CORE_ASPECT_RATIO = 0.5
 export CORE_MARGIN = 1.08
+# outline fixed at RTL freeze: 376 rows of 0.27 um and 3,750 sites of 0.054 um,
+# the core that the frozen netlist gave at 56%; empty to derive it again
+export CORE_ROWS = 376
+export CORE_SITES = 3750
 export LANES = 9
 export PENDING_MACRO = fakeregfile_128x64
 export PAYLOAD_MACRO = fakeregfile_64x64

@@ -9,13 +9,16 @@ global_connect
 set_voltage_domain -name CORE -power VDD -ground VSS
 
 # core grid
-# sparse M7 straps join M6 to M8, and the cut pitches keep V6 and V8 at their spacing rules
+# M7 straps at half the M6 pitch join M6 to M8: with a 50 um feed pitch most of the
+# drop forms in the stack between the rails and M8. M7 may be no wider than 0.64 um,
+# so the straps are narrow and dense. The cut pitches keep V6 and V8 at their
+# spacing rules
 define_pdn_grid -name core -voltage_domains CORE -pins $::env(POWER_PIN_LAYERS)
 add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
-add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.256 -pitch 10.8 -offset 2.0
+add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.256 -pitch 2.7 -offset 2.0
 add_pdn_stripe -grid core -layer M8 -width 2.0 -spacing 1.6 -pitch 7.2 -offset 1.0
 add_pdn_stripe -grid core -layer M9 -width 2.0 -spacing 1.6 -pitch 7.2 -offset 1.0
 add_pdn_connect -grid core -layers {M1 M2}
