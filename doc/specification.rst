@@ -375,3 +375,9 @@ Timing budgets
 
 Every macro input needs about 55 ps of hold at each corner (50 ps in the view, plus derate), which hold buffers provide.
 These figures rest on the abstract SRAM models and are estimates.
+
+RTL freeze
+==========
+
+The RTL was frozen at commit 15e5f71, after the first whole sign-off run called for no RTL change, and the outline was fixed with it (die 204.66 x 103.68 um, core 202.50 x 101.52 um).
+A later RTL change needs a reason from a report, a review or a failing test.

@@ -6,7 +6,7 @@ One row for each run of the flow that decided something.
 WNS and TNS are setup figures at SS in the flow's own timing (ideal clocks before the clock tree), in ps; hold is the worst hold slack where the stage times it.
 Area is standard-cell area in um2 (macros add 5,337 um2).
 Figures rest on the abstract SRAM models and are estimates.
-The runs of the clock tree and routing stages that led to R7 are in their own record, and the mutants runs in theirs (`mutants <mutants.rst>`_).
+The runs of the clock tree and routing stages that led to R7 are in their own record, the mutants runs in theirs (`mutants <mutants.rst>`_), and the first whole sign-off run, which failed on crossings and static drop, in `first whole sign-off <signoff_first.rst>`_.
 
 .. list-table::
    :header-rows: 1
@@ -61,3 +61,13 @@ The runs of the clock tree and routing stages that led to R7 are in their own re
      - 0
      - 46,605
      - 7,113
+   * - `whole sign-off, pass <signoff_pass.rst>`_
+     - 1d808d2
+     - GDS, SIGNOFF PASS
+     - +52 (sign-off, SS)
+     - 0
+     - +8.4 (sign-off, FF)
+     - 0
+     - 0
+     - 46,641
+     - 7,098
