@@ -1,6 +1,7 @@
 include tools/tools.mk
 include flow/flow.mk
 include scripts/checks.mk
+include flow/handoff.mk
 
 PYTHON ?= python3
 SIGNOFF ?= signoff
@@ -63,8 +64,9 @@ placed-checks: place
 ci: model unit bench synth equiv-synth place flow-check flow-check-selftest flow-faults equiv-layout \
   placed-checks checks-selftest early
 
-# every result from a clean checkout to GDS, the whole sign-off and the own
-# checks; a failure stops none of the others, and any failure fails the target
+# every result from a clean checkout to GDS, the whole sign-off, the own checks
+# and the hand-off views; a failure stops none of the others, and any failure
+# fails the target
 SIGNOFF_OUT = build/signoff/dunker_rm
 .PHONY: signoff
 signoff:
@@ -72,6 +74,7 @@ signoff:
 	$(MAKE) final || status=1; \
 	$(SIGNOFF) run $(CONFIG) --out $(SIGNOFF_OUT) || status=1; \
 	$(MAKE) -k checks || status=1; \
+	$(MAKE) handoff || status=1; \
 	exit $$status
 
 clean-flow:
