@@ -49,7 +49,7 @@ Bench runs are named by their plusargs; flow and sign-off runs by their stage or
      - The BIST select's own change is timed in no mode, so a first march write could miss a far macro.
      - minor
      - ``mbist_ctrl`` waits 8 cycles after switching the select, before the first access and before handing back the macros.
-     - assertion in ``mbist_ctrl``, exercised by bench ``test=mbist``
+     - monitor in the control unit bench on every BIST access (it fails on a copy that waits 7 cycles); bench ``test=mbist`` runs the whole sequence
    * - R8
      - With ``scan_en`` held at 1 the flow sees no clock through the ICG cells and skips hold repair on those shift paths.
      - minor
@@ -64,7 +64,7 @@ Bench runs are named by their plusargs; flow and sign-off runs by their stage or
      - A macro's clock pin on a flop leaf gives about 134 ps of clock slew against the 60 ps limit.
      - minor
      - Each macro gets its own leaf buffer at leaf depth.
-     - sign-off ``clocks``
+     - sign-off ``clocks`` for the flops; own clock check for the macro clock pins (insertion 295 to 320 ps at SS)
    * - R11
      - Payload macros standing R0 or MY put their read pins at the far end from the compare.
      - minor

@@ -149,7 +149,7 @@ Window and slots
 ================
 
 The window keeps up to ``SLOTS`` = ``WINDOW_DEPTH`` + 3 entries, oldest first with no holes.
-Each entry holds a 16-bit signature, a 6-bit payload slot, a 9-bit issue time and a valid bit (32 flops).
+Each entry holds a 16-bit signature, a 6-bit payload slot and a 9-bit issue time (31 flops); a 7-bit count register marks the valid entries, so no entry needs a valid flop of its own.
 
 Every entry owns one payload slot, and a slot comes back to the free map only after its payload read address has been sampled.
 A slot therefore spends three edges outside the window after each retirement: awaiting its read in the retire register, being granted from the free map, and in the append register.
