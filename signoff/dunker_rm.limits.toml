@@ -81,3 +81,8 @@ max = 8
 [[goal]]
 figure = "bench_mbist_cycles"
 max = 7999
+
+# outline fixed at RTL freeze: die 204.66 x 103.68 um
+[[goal]]
+figure = "die_area_um2"
+max = 21220
