@@ -26,4 +26,16 @@ if {$::env(PICTURE_DENSITY)} {
 set die [[ord::get_db_block] getDieArea]
 set area [lmap value [list [$die xMin] [$die yMin] [$die xMax] [$die yMax]] {ord::dbu_to_microns $value}]
 save_image -area $area -resolution $::env(PICTURE_RESOLUTION) $::env(PICTURE_PNG)
+
+# note the generator in a text chunk behind the PNG header, which save_image cannot write
+if {[info exists ::env(PICTURE_NOTE)]} {
+  set file [open $::env(PICTURE_PNG) rb]
+  set image [read $file]
+  close $file
+  set text "Comment\0$::env(PICTURE_NOTE)"
+  set chunk [binary format I [string length $text]]tEXt$text[binary format I [zlib crc32 tEXt$text]]
+  set file [open $::env(PICTURE_PNG) wb]
+  puts -nonewline $file [string range $image 0 32]$chunk[string range $image 33 end]
+  close $file
+}
 exit
