@@ -267,7 +267,7 @@ BIST muxes sit only on macro inputs, inside the SRAM wrappers.
 Read data is checked after the functional capture registers, so nothing but wire lies between a macro's read data and its capture flop.
 A miscompare records the first failing macro and its address.
 BIST starts only while the matcher is disabled, keeps the matcher disabled (so ``exp_ready`` stays low and responses are counted as ignored), and leaves the pending queue, window and event log empty.
-With one group of nine running at a time, macro power in BIST is below that of functional mode, where all nineteen macros are accessed.
+One group of nine runs at a time, but the clocks of all nineteen macros keep running, and the drop analysis adds 3 mW to every macro whatever its activity, so macro power in BIST is taken as nearly that of functional mode.
 
 Scan and clock gating
 =====================
@@ -275,6 +275,8 @@ Scan and clock gating
 Every flop is a scan flop.
 Flops are replaced by their scan equivalents after the floorplan and stitched by placement into 16 chains of at most 720 flops.
 The ``clk_reg`` flops form a chain of their own, so no chain mixes clocks, and no chain ends on a synchronizer's first stage.
+Within a chain the flops behind one clock gate follow each other, so that a shift path leaves a gated branch of the clock tree only at the ends of the group.
+Shift paths between the branches of two gates share little of the tree, so their on-chip variation and skew would call for a hold buffer on most of them.
 ASAP7's scan flops have only an inverted output, so a chain may invert; the scan-chain description records it.
 Clock gates are ICG cells behind the ``clock_gate`` wrapper, with their test enable on ``scan_en``.
 
@@ -316,7 +318,11 @@ Clock and power
 ===============
 
 The ``clk_core`` root is at the centre of the south edge.
-Macro clock pins are taken off before the tree is built and joined to the register tree after it, each macro on a leaf buffer of its own at leaf depth, because a macro's 50 fF on a flop leaf would break the 60 ps clock slew limit.
+Macro clock pins are taken off before the tree is built and joined to it afterwards, each macro on a buffer of its own beside its clock pins, because a macro's 50 fF on a flop leaf would break the 60 ps clock slew limit.
+Each macro is clocked about 70 ps ahead of the mean register arrival at SS.
+The macros need 50 ps of hold on every input, while paths into and out of them keep over 100 ps of setup slack, so the early clock replaces the hold buffers that their inputs would otherwise need.
+A small tap buffer beside the driver of an inner net of the tree carries the long wire to the macro's own buffer, so the inner net gains a single small load and the registers below it keep their arrival.
+The tap's net, its size and the macro buffer's size are chosen by the arrival and the clock-pin slew that they give.
 ``clk_reg`` has a small tree in the south band.
 
 Rails run on M1 and M2 and straps on M5 and M6; the macros' M4 supply pins join M5 straps over them.

@@ -38,17 +38,36 @@ if {[dict size $macro_clocks] == 0} {
 clock_tree_synthesis -buf_list $::env(CTS_BUFFERS) -max_skew $::env(CTS_MAX_SKEW) -no_inverters
 report_cts
 
-# each macro goes on a leaf buffer of its own, in front of its clock pins
+# beside the driver of a net
+proc tap_location {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver [$iterm getInst]
+      lassign [$driver getLocation] x y
+      return [list [expr {$x + [[$driver getMaster] getWidth]}] $y]
+    }
+  }
+  foreach bterm [$net getBTerms] {
+    set box [$bterm getBBox]
+    return [list [$box xMin] [$box yMin]]
+  }
+  error "net [$net getName] has no driver"
+}
+
+# each macro goes on a buffer of its own, in front of its clock pins
 set macro_buffers {}
 dict for {net_name iterms} $macro_clocks {
   set parents {}
-  foreach leaf [tree_leaves [$block findNet $net_name]] {
-    set parent [[buffer_input $leaf] getNet]
-    foreach iterm [$parent getITerms] {
-      if {[$iterm isOutputSignal]} {
-        dict set parents $parent [[$iterm getInst] getLocation]
+  set level 0
+  foreach nets [tree_levels [$block findNet $net_name]] {
+    foreach parent $nets {
+      foreach iterm [$parent getITerms] {
+        if {[$iterm isOutputSignal]} {
+          dict set parents $parent [list $level {*}[[$iterm getInst] getLocation]]
+        }
       }
     }
+    incr level
   }
   if {[dict size $parents] == 0} {
     error "clock net $net_name has no leaf buffer"
@@ -68,24 +87,39 @@ dict for {net_name iterms} $macro_clocks {
     set x [expr {$x / [llength $pins]}]
     set y [expr {$y / [llength $pins]}]
 
-    # nets that drive leaves, nearest first by their driver
+    # the nearest nets of each level of the tree, by their driver
     set ranked {}
     dict for {parent location} $parents {
-      lassign $location driver_x driver_y
-      lappend ranked [list $parent [expr {abs($driver_x - $x) + abs($driver_y - $y)}]]
+      lassign $location level driver_x driver_y
+      dict lappend ranked $level [list $parent [expr {abs($driver_x - $x) + abs($driver_y - $y)}]]
     }
-    set candidates [lmap item [lrange [lsort -integer -index 1 $ranked] 0 $::env(CTS_MACRO_CANDIDATES)-1] {lindex $item 0}]
+    set candidates {}
+    dict for {level nets} $ranked {
+      foreach item [lrange [lsort -integer -index 1 $nets] 0 $::env(CTS_MACRO_CANDIDATES)-1] {
+        lappend candidates [lindex $item 0]
+      }
+    }
 
     set name [string map {. _ / _ [ _ ] _} [$inst getName]]
     set master [$db findMaster [lindex $::env(CTS_MACRO_BUFFERS) 0]]
     set buffer [odb::dbInst_create $block $master clkbuf_macro_$name]
     set output [odb::dbNet_create $block clknet_macro_$name]
     $output setSigType CLOCK
-    [buffer_input $buffer] connect [lindex $candidates 0]
     [buffer_output $buffer] connect $output
     foreach iterm $pins {
       $iterm connect $output
     }
+
+    # a small tap beside the driver of the chosen net carries the long wire to the macro, so that
+    # the tree's inner nets see one small input and their other sinks keep their arrival
+    set tap [odb::dbInst_create $block [$db findMaster [lindex $::env(CTS_MACRO_TAP_BUFFERS) 0]] clkbuf_macro_tap_$name]
+    set tap_net [odb::dbNet_create $block clknet_macro_tap_$name]
+    $tap_net setSigType CLOCK
+    [buffer_input $tap] connect [lindex $candidates 0]
+    [buffer_output $tap] connect $tap_net
+    [buffer_input $buffer] connect $tap_net
+    $tap setLocation {*}[tap_location [lindex $candidates 0]]
+    $tap setPlacementStatus PLACED
 
     # outside the macro's halo
     set box [$inst getBBox]
@@ -97,41 +131,52 @@ dict for {net_name iterms} $macro_clocks {
     }
     $buffer setLocation $x $y
     $buffer setPlacementStatus PLACED
-    lappend macro_buffers [list $buffer $inst $candidates]
+    lappend macro_buffers [list $buffer $tap $inst $candidates]
   }
 }
 global_connect
 detailed_placement
 
-# of the nearest nets above the leaves and the buffer sizes, each macro takes the pair whose
-# arrival at the slow corner lies nearest the mean of the registers, so that it is clocked at leaf depth
+# of the nearest nets and the buffer sizes, each macro takes the pair whose arrival at the slow corner
+# lies nearest CTS_MACRO_ADVANCE ahead of the mean of the registers, among those whose slew at the
+# macro's clock pins stays within CTS_MACRO_MAX_SLEW
+# The macros need 50 ps of hold on every input and have over 170 ps of setup slack in both
+# directions, so an early macro clock takes the place of most hold buffers on their inputs.
 set ::clock_tree_built 1
 estimate_parasitics -placement
 foreach item $macro_buffers {
-  lassign $item buffer inst candidates
+  lassign $item buffer tap inst candidates
   set loads [buffer_loads $buffer]
   set clock [get_name [lindex [get_property [lindex $loads 0] clocks] 0]]
-  set mean [mean_clock_arrival $clock slow]
-  set input [buffer_input $buffer]
+  set target [expr {[mean_clock_arrival $clock slow] - $::env(CTS_MACRO_ADVANCE)}]
+  set input [buffer_input $tap]
   set best {}
   foreach parent $candidates {
     $input disconnect
     $input connect $parent
-    foreach master $::env(CTS_MACRO_BUFFERS) {
-      replace_cell [$buffer getName] $master
-      set arrival [pin_arrival [lindex $loads 0] slow]
-      set gap [expr {abs($arrival - $mean)}]
-      if {[llength $best] == 0 || $gap < [lindex $best 2]} {
-        set best [list $parent $master $gap $arrival]
+    $tap setLocation {*}[tap_location $parent]
+    foreach tap_master $::env(CTS_MACRO_TAP_BUFFERS) {
+      replace_cell [$tap getName] $tap_master
+      foreach master $::env(CTS_MACRO_BUFFERS) {
+        replace_cell [$buffer getName] $master
+        set arrival [pin_arrival [lindex $loads 0] slow]
+        set gap [expr {abs($arrival - $target)}]
+        set slew [tcl::mathfunc::max {*}[lmap pin $loads {get_property $pin slew_max}]]
+        set over [expr {max(0.0, $slew - $::env(CTS_MACRO_MAX_SLEW))}]
+        if {[llength $best] == 0 || $over < [lindex $best 5] || ($over == [lindex $best 5] && $gap < [lindex $best 3])} {
+          set best [list $parent $tap_master $master $gap $arrival $over $slew]
+        }
       }
     }
   }
-  lassign $best parent master gap arrival
+  lassign $best parent tap_master master gap arrival over slew
   $input disconnect
   $input connect $parent
+  $tap setLocation {*}[tap_location $parent]
+  replace_cell [$tap getName] $tap_master
   replace_cell [$buffer getName] $master
-  puts [format "macro clock: %s on %s from %s, %.1f ps at the slow corner, %+.1f ps from the mean of %s" \
-    [$inst getName] $master [$parent getName] $arrival [expr {$arrival - $mean}] $clock]
+  puts [format "macro clock: %s on %s and %s from %s, %.1f ps at the slow corner, %+.1f ps from the target, %.0f ps ahead of the mean of %s, slew %.1f ps" \
+    [$inst getName] $tap_master $master [$parent getName] $arrival [expr {$arrival - $target}] $::env(CTS_MACRO_ADVANCE) $clock $slew]
 }
 detailed_placement
 

@@ -68,6 +68,25 @@ proc tree_leaves {net} {
   return $leaves
 }
 
+# nets of a clock net's tree by level, the root first, through buffers alone
+proc tree_levels {net} {
+  set levels {}
+  set nets [list $net]
+  while {[llength $nets]} {
+    lappend levels $nets
+    set next {}
+    foreach current $nets {
+      foreach iterm [$current getITerms] {
+        if {[$iterm isInputSignal] && [is_buffer [$iterm getInst]]} {
+          lappend next [[buffer_output [$iterm getInst]] getNet]
+        }
+      }
+    }
+    set nets $next
+  }
+  return $levels
+}
+
 # clock arrival at a pin, midway between early and late, in ps
 proc pin_arrival {pin scene} {
   with_output_to_variable text [list report_arrival -scene $scene -digits 3 $pin]

@@ -84,7 +84,11 @@ export PORT_BUFFER = BUFx2_ASAP7_75t_R
 # clock tree and timing repair
 export CTS_BUFFERS = BUFx4_ASAP7_75t_R BUFx6f_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12_ASAP7_75t_R BUFx16f_ASAP7_75t_R BUFx24_ASAP7_75t_R
 export CTS_MACRO_BUFFERS = BUFx6f_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12_ASAP7_75t_R BUFx16f_ASAP7_75t_R BUFx24_ASAP7_75t_R
-export CTS_MACRO_CANDIDATES = 6
+export CTS_MACRO_TAP_BUFFERS = BUFx4_ASAP7_75t_R BUFx6f_ASAP7_75t_R
+export CTS_MACRO_CANDIDATES = 2
+export CTS_MACRO_ADVANCE ?= 70
+# at the slow corner, in the placement estimate; the typical corner then reads about two thirds of it
+export CTS_MACRO_MAX_SLEW = 60
 # tight enough that gated branches are balanced too, since port registers sit on them
 export CTS_MAX_SKEW = 20
 export SETUP_MARGIN = 20

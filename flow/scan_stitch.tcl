@@ -244,6 +244,50 @@ proc column_count {insts} {
   return [expr {max(2, 2 * int(round($columns / 2.0)))}]
 }
 
+# clock gate that a flop's clock passes, through buffers alone; empty for an ungated flop
+proc gate_of {inst} {
+  set net [[$inst findITerm CLK] getNet]
+  for {set depth 0} {$depth < 64 && $net ne "NULL"} {incr depth} {
+    lassign [driver_of $net] kind driver
+    if {$kind ne "pin"} {
+      return ""
+    }
+    set driver_inst [$driver getInst]
+    if {[string match ICG* [[$driver_inst getMaster] getName]]} {
+      return [$driver_inst getName]
+    }
+    set input [passed_input $driver_inst]
+    if {$input eq ""} {
+      return ""
+    }
+    set net [$input getNet]
+  }
+  return ""
+}
+
+# the flops behind one clock gate follow each other, at the place of the first of them, so that a
+# shift path leaves a gated branch of the clock tree only at the group's ends
+# Shift paths between branches of different gates share little of the tree and took most of the
+# hold buffers of the scan chains.
+proc group_by_gate {order} {
+  set members {}
+  foreach inst $order {
+    dict lappend members [gate_of $inst] $inst
+  }
+  set grouped {}
+  set placed {}
+  foreach inst $order {
+    set gate [gate_of $inst]
+    if {$gate eq ""} {
+      lappend grouped $inst
+    } elseif {![dict exists $placed $gate]} {
+      dict set placed $gate 1
+      lappend grouped {*}[dict get $members $gate]
+    }
+  }
+  return $grouped
+}
+
 # the other clock's flops go in vertical strips of equal count, one chain each, west to east
 # like the scan ports, and the flops of SCAN_OWN_CLOCK form the last chain
 set orders {}
@@ -255,9 +299,9 @@ for {set strip 0} {$strip < $strips} {incr strip} {
   foreach item [lrange $by_x [expr {$strip * $count / $strips}] [expr {($strip + 1) * $count / $strips - 1}]] {
     lappend part [lindex $item 0]
   }
-  lappend orders [snake $part [column_count $part]]
+  lappend orders [group_by_gate [snake $part [column_count $part]]]
 }
-lappend orders [snake $own [column_count $own]]
+lappend orders [group_by_gate [snake $own [column_count $own]]]
 
 # no chain ends on a flop that captures another clock's data: the last other flop moves to the end
 set ends_fixed 0
