@@ -60,6 +60,26 @@ PLACED_CHECKS = CHECK_NETLIST=$(FLOW_BUILD)/5_detail_place.v CHECK_DEF=$(FLOW_BU
 placed-checks: place
 	$(MAKE) check-scan-shift check-reset check-utilization check-slvt $(PLACED_CHECKS)
 
+# worst setup paths at SS and hold paths at FF of the final database in each mode, with the
+# hand-off SPEF, and the worst path of each interface in func; a report, not a check
+WORST_BUILD = build/checks/worst_paths
+WORST_LIB_FILES_ss = $(LIB_FILES)
+WORST_LIB_FILES_ff = $(FAST_LIB_FILES)
+WORST_REPORTS = $(foreach mode,func mbist shift,$(foreach corner,ss ff,$(WORST_BUILD)/$(mode)_$(corner).txt))
+.PHONY: worst-paths
+worst-paths: $(WORST_REPORTS)
+	@for report in $^; do tail -1 $$report; done
+
+$(WORST_BUILD)/%.txt: $(FLOW_BUILD)/final.odb scripts/worst_paths.tcl constraints/func.sdc constraints/mbist.sdc \
+  constraints/shift.sdc $(HANDOFF)/spef/$(DESIGN)_ss.spef $(HANDOFF)/spef/$(DESIGN)_ff.spef
+	@mkdir -p $(@D)
+	@mode=$(word 1,$(subst _, ,$*)); corner=$(word 2,$(subst _, ,$*)); \
+	CHECK_DB=$(FLOW_BUILD)/final.odb WORST_MODE=$$mode WORST_CORNER=$$corner WORST_SDC=constraints/$$mode.sdc \
+	  WORST_LIB_FILES="$(WORST_LIB_FILES_$(word 2,$(subst _, ,$*)))" WORST_SPEF=$(HANDOFF)/spef/$(DESIGN)_$$corner.spef \
+	  WORST_REPORT=$@.part $(PNR_CHECK_RUN) scripts/worst_paths.tcl > $(@:.txt=.log) 2>&1 \
+	  || { cat $@.part 2> /dev/null; echo "worst paths $*: FAIL, see $(@:.txt=.log)"; exit 1; }
+	@mv $@.part $@
+
 # what CI runs on every landing
 ci: model unit bench synth equiv-synth place flow-check flow-check-selftest flow-faults equiv-layout \
   placed-checks checks-selftest early

@@ -203,7 +203,9 @@ Clock insertion and skew
 Every flop clock pin and every macro clock pin is traced back to its clock port through buffers, inverters and clock gates.
 The latest rising arrival at each sink gives the insertion delay, without on-chip variation.
 Extracted parasitics are used on a routed database and placement estimates otherwise.
-The minimum, maximum, mean and skew (maximum less minimum) are reported at SS and FF, for the ``clk_core`` flops, its macros and both together, and for ``clk_reg``.
+The minimum, maximum, mean and skew (maximum less minimum) are reported at SS, TT and FF, for the ``clk_core`` flops, its macros and both together, and for ``clk_reg``.
+The macros are clocked ahead of the registers on purpose, so the skew over flops and macros together is large by design.
+The worst slew at a macro clock pin is reported at each corner and held at TT to the 60 ps that sign-off applies to register clock pins, which its own check does not count at macros.
 A design whose clock ports drive their sinks with no buffer fails.
 
 Static drop in BIST and shift
@@ -220,7 +222,17 @@ Cell power takes its activity from gate-level runs of the final netlist.
      - Macro power
    * - BIST
      - a BIST run started through the register port, one window for each macro group
-     - 3 mW for each macro of the group under test, leakage for the others
+     - Liberty power under the window's activity, plus 3 mW for every macro
    * - shift
      - the scan shift run, over 200 cycles in which every flop holds pattern bits
-     - 3 mW scaled to the 10 ns shift clock (0.33 mW) for every macro, since scan data reaches the macro enables
+     - Liberty power under the shift activity, plus 3 mW for every macro
+
+The macro power follows sign-off's drop check in functional mode, which adds the 3 mW of each macro's ``macro_mw`` entry to its Liberty power whatever its activity, so the three modes compare.
+A macro master without that entry fails the check.
+
+Reports
+=======
+
+Two make targets write reports that judge nothing and fail only when they cannot run.
+``make hold-census`` follows every chain of hold cells in the final database to the pins that it feeds, and counts chains, cells and area by the endpoint they serve (input ports, macro input pins, scan inputs, other flops, output ports), with the share that joins flops behind different clock gates.
+``make worst-paths`` times the final database in each mode with the hand-off SPEF, and writes the worst setup path at SS, the worst hold path at FF, the worst path of each interface in func, and the worst paths into and out of the macros in func and mbist.

@@ -57,7 +57,8 @@ SLVT_SHARE = $(PYTHON) scripts/slvt_share.py --lef $(filter-out $(SLVT_LEF),$(SC
 check-slvt:
 	$(SLVT_SHARE) $(CHECK_NETLIST)
 
-# clock insertion and skew at the slow and fast corners
+# clock insertion and skew at the slow and fast corners, and macro clock-pin slew at the typical
+# corner against the 60 ps that sign-off holds register clock pins to
 CLOCK_BUILD = $(CHECKS_BUILD)/clock_tree
 CLOCK_RUN = CHECK_DB=$(CHECK_DB) CLOCK_SDC=constraints/func.sdc CLOCK_REPORTS=$(CLOCK_BUILD) \
   RCX_RULES=$(PLATFORM_DIR)/rcx_patterns.rules
@@ -67,13 +68,24 @@ check-clock-tree:
 	  $(call layout_check,scripts/clock_tree.tcl,$(CLOCK_BUILD)/ss.txt,$(CLOCK_BUILD)/ss.log)
 	@$(CLOCK_RUN) CLOCK_CORNER=ff CLOCK_LIB_FILES="$(subst _SS_,_FF_,$(LIB_FILES))" \
 	  $(call layout_check,scripts/clock_tree.tcl,$(CLOCK_BUILD)/ff.txt,$(CLOCK_BUILD)/ff.log)
+	@$(CLOCK_RUN) CLOCK_CORNER=tt CLOCK_LIB_FILES="$(TYPICAL_LIB_FILES)" CLOCK_PIN_SLEW_LIMIT=60 \
+	  $(call layout_check,scripts/clock_tree.tcl,$(CLOCK_BUILD)/tt.txt,$(CLOCK_BUILD)/tt.log)
+
+# hold buffers of the final database by the kind of endpoint that they serve; a report, not a check
+HOLD_BUILD = $(CHECKS_BUILD)/hold_census
+.PHONY: hold-census
+hold-census:
+	@mkdir -p $(HOLD_BUILD)
+	@CHECK_DB=$(CHECK_DB) HOLD_PREFIX=hold HOLD_REPORT=$(HOLD_BUILD)/census.txt \
+	  $(call layout_check,scripts/hold_census.tcl,$(HOLD_BUILD)/census.txt,$(HOLD_BUILD)/census.log)
 
 # static drop in BIST and shift, with the activity of gate-level runs of each mode
 IR_BUILD = $(CHECKS_BUILD)/ir_modes
 MBIST_ACTIVITY = $(PYTHON) scripts/mbist_activity.py --models $(MACRO_MODELS) \
   --groups $(PENDING_MACRO) $(PAYLOAD_MACRO) $(LOG_MACRO)
-# IR_MACRO_MW holds for a macro accessed in every cycle of the functional clock
-IR_RUN = IR_ACCESS_PERIOD_PS=1111 IR_REPORTS=$(IR_BUILD)
+# macros take sign-off's power model: their Liberty power plus its macro_mw
+IR_POWER_FILES = $(CONFIG) signoff/dunker_rm.limits.toml
+IR_RUN = IR_REPORTS=$(IR_BUILD) IR_POWER_FILES="$(IR_POWER_FILES)"
 IR_MBIST = IR_MODE=mbist IR_SDC=constraints/mbist.sdc IR_SCOPE=mbist_activity_tb/dut
 IR_SHIFT = IR_MODE=shift IR_SDC=constraints/shift.sdc IR_SCOPE=scan_shift_tb/dut
 check-ir-modes: check-scan-shift $(VT_MODELS)
@@ -113,10 +125,20 @@ checks-selftest: $(VT_MODELS)
 	  CLOCK_SDC=tests/cases/clock_tree/clocks.sdc CLOCK_REPORTS=$(SELFTEST)/clock_tree CLOCK_CORNER=ss \
 	  CLOCK_LIB_FILES="$(LIB_FILES)" RCX_RULES=$(PLATFORM_DIR)/rcx_patterns.rules \
 	  $(call layout_check,scripts/clock_tree.tcl,$(SELFTEST)/clock_tree/ss.txt,$(SELFTEST)/clock_tree/ss.log))
+	@mkdir -p $(SELFTEST)/clock_tree_slew
+	@$(call expect_failure,clock_tree_slew,CHECK_DB=tests/cases/clock_tree_slew/slow_macro_clock.def \
+	  CLOCK_SDC=tests/cases/clock_tree/clocks.sdc CLOCK_REPORTS=$(SELFTEST)/clock_tree_slew CLOCK_CORNER=tt \
+	  CLOCK_LIB_FILES="$(TYPICAL_LIB_FILES)" CLOCK_PIN_SLEW_LIMIT=60 RCX_RULES=$(PLATFORM_DIR)/rcx_patterns.rules \
+	  $(call layout_check,scripts/clock_tree.tcl,$(SELFTEST)/clock_tree_slew/tt.txt,$(SELFTEST)/clock_tree_slew/tt.log))
 	@$(MBIST_ACTIVITY) --netlist $(SELFTEST_NETLIST) --out $(SELFTEST)/mbist \
 	  --sim $(call gate_sim,$(SELFTEST)/mbist,mbist_activity_tb) > $(SELFTEST)/mbist.txt
-	@mkdir -p $(SELFTEST)/ir_modes
-	@$(call expect_failure,ir_modes,IR_ACCESS_PERIOD_PS=1111 IR_REPORTS=$(SELFTEST)/ir_modes $(IR_MBIST) \
+	@mkdir -p $(SELFTEST)/ir_modes $(SELFTEST)/ir_modes_macro_power
+	@$(call expect_failure,ir_modes,IR_REPORTS=$(SELFTEST)/ir_modes IR_POWER_FILES="$(IR_POWER_FILES)" $(IR_MBIST) \
 	  CHECK_DB=$(SELFTEST_DB) IR_SOURCES=tests/cases/ir_modes/corner_bumps.toml \
 	  IR_VCD=$(SELFTEST)/mbist/mbist.vcd IR_WINDOWS=$(SELFTEST)/mbist/windows.txt \
 	  $(call layout_check,scripts/ir_modes.tcl,$(SELFTEST)/ir_modes/mbist.txt,$(SELFTEST)/ir_modes/mbist.log))
+	@$(call expect_failure,ir_modes/macro_power,IR_REPORTS=$(SELFTEST)/ir_modes_macro_power \
+	  IR_POWER_FILES=tests/cases/ir_modes/macro_power/limits.toml $(IR_MBIST) \
+	  CHECK_DB=$(SELFTEST_DB) IR_SOURCES=$(FLOW_BUILD)/power_sources.toml \
+	  IR_VCD=$(SELFTEST)/mbist/mbist.vcd IR_WINDOWS=$(SELFTEST)/mbist/windows.txt \
+	  $(call layout_check,scripts/ir_modes.tcl,$(SELFTEST)/ir_modes_macro_power/mbist.txt,$(SELFTEST)/ir_modes_macro_power/mbist.log))

@@ -142,6 +142,34 @@ dict for {port sinks} $trees {
 if {[llength $unclocked]} {
   fail "[llength $unclocked] sinks without a clock arrival, such as [lrange $unclocked 0 2]"
 }
-say [format "clock tree %s: PASS, skew over flops and macros %.1f ps on clk_core and %.1f ps on clk_reg" \
-  $corner [dict get $skews clk_core] [dict get $skews clk_reg]]
+# slew at the macro clock pins, which sign-off's clock slew check leaves out
+set worst_slew -1.0
+set worst_pin ""
+dict for {port sinks} $trees {
+  foreach iterm $sinks {
+    set inst [$iterm getInst]
+    if {![[$inst getMaster] isBlock]} {
+      continue
+    }
+    set pin [get_pins "[$inst getName]/[[$iterm getMTerm] getName]"]
+    set slew [get_property $pin slew_max]
+    if {$slew eq "" || ![string is double $slew]} {
+      fail "no slew at [get_full_name $pin]"
+    }
+    if {$slew > $worst_slew} {
+      set worst_slew $slew
+      set worst_pin [get_full_name $pin]
+    }
+  }
+}
+if {$worst_pin eq ""} {
+  fail "no macro clock pin"
+}
+say [format "macro clock pins: worst slew %.1f ps at %s" $worst_slew $worst_pin]
+if {[info exists ::env(CLOCK_PIN_SLEW_LIMIT)] && $worst_slew > $::env(CLOCK_PIN_SLEW_LIMIT)} {
+  fail [format "macro clock-pin slew %.1f ps at %s, over %s ps" $worst_slew $worst_pin $::env(CLOCK_PIN_SLEW_LIMIT)]
+}
+
+say [format "clock tree %s: PASS, skew over flops and macros %.1f ps on clk_core and %.1f ps on clk_reg, macro clock-pin slew %.1f ps" \
+  $corner [dict get $skews clk_core] [dict get $skews clk_reg] $worst_slew]
 exit 0

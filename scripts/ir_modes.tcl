@@ -16,10 +16,42 @@ proc fail {message} {
   exit 1
 }
 
+foreach name {CHECK_DB IR_SDC IR_VCD IR_WINDOWS IR_SOURCES IR_POWER_FILES IR_SCOPE IR_SUPPLY IR_SOURCE_SIZE \
+    RC_TCL TYPICAL_LIB_FILES} {
+  if {![info exists ::env($name)]} {
+    fail "$name is not set"
+  }
+}
 foreach name {CHECK_DB IR_SDC IR_VCD IR_WINDOWS IR_SOURCES} {
   if {![file exists $::env($name)]} {
     fail "no $::env($name)"
   }
+}
+
+# power added to each macro instance, from sign-off's configuration
+set added [dict create]
+foreach file $::env(IR_POWER_FILES) {
+  if {![file exists $file]} {
+    fail "no $file"
+  }
+  set handle [open $file]
+  set section ""
+  while {[gets $handle line] >= 0} {
+    if {[regexp {^\s*\[+\s*([\w.]+)\s*\]+} $line -> section] || $section ne "power"} {
+      continue
+    }
+    if {![regexp {^\s*macro_mw\s*\.} $line]} {
+      continue
+    }
+    if {![regexp {^\s*macro_mw\.(\w+)\s*=\s*([0-9.]+)\s*(#.*)?$} $line -> master value]} {
+      fail "unparsed line in $file: [string trim $line]"
+    }
+    if {[dict exists $added $master]} {
+      fail "macro_mw.$master given twice"
+    }
+    dict set added $master $value
+  }
+  close $handle
 }
 
 # design at the typical corner
@@ -80,42 +112,76 @@ foreach net {VDD VSS} voltage [list $supply 0] {
   set_pdnsim_net_voltage -net $net -voltage $voltage
 }
 
-# macros by master
+# macros by master, and their outlines in um
+set block [ord::get_db_block]
+set microns [$block getDbUnitsPerMicron]
 set macros {}
-foreach inst [[ord::get_db_block] getInsts] {
-  if {[[$inst getMaster] isBlock]} {
-    dict lappend macros [[$inst getMaster] getName] [$inst getName]
+set outlines {}
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} {
+    continue
   }
+  set master [[$inst getMaster] getName]
+  if {![dict exists $added $master]} {
+    fail "no macro_mw.$master in $::env(IR_POWER_FILES)"
+  }
+  dict lappend macros $master [$inst getName]
+  set box [$inst getBBox]
+  lappend outlines [$inst getName] [list [expr {[$box xMin] / double($microns)}] [expr {[$box yMin] / double($microns)}] \
+    [expr {[$box xMax] / double($microns)}] [expr {[$box yMax] / double($microns)}]]
 }
 if {[dict size $macros] == 0} {
   fail "no macros in $database"
 }
+set added_text {}
+dict for {master names} $macros {
+  lappend added_text "[llength $names] $master at [dict get $added $master] mW"
+}
+say "macro power: Liberty power of the window's activity plus macro_mw, [join $added_text {, }]"
 
-# a figure from the power report, in watts: a group's total, or an instance's leakage
-proc reported_power {group field args} {
+# a group's figure from the power report, in watts
+proc reported_power {group field} {
   set file $::reports/power.json
-  report_power {*}$args -format json > $file
+  report_power -digits 6 -format json > $file
   set handle [open $file]
   set text [read $handle]
   close $handle
-  if {![regexp "\"$group\": \{?\[^\}\]*\"$field\": (\[-0-9.e+\]+)" $text -> value]} {
+  if {![regexp "\"$group\": \{\[^\}\]*\"$field\": (\[-0-9.e+\]+)" $text -> value]} {
     fail "no $group $field in the power report"
   }
   return $value
 }
 
-# a macro under test is accessed every cycle and draws IR_MACRO_MW. In shift the scan data reaches the
-# macro enables, so every macro is taken as accessed in every shift cycle, at the same energy an access.
-# An idle macro draws its leakage only, because the abstract view's clock power is no measure of it.
-proc macro_power {master window} {
-  if {$::mode eq "shift"} {
-    set period [get_property [get_clocks clk_core] period]
-    return [expr {$::env(IR_MACRO_MW) * 1e-3 * $::env(IR_ACCESS_PERIOD_PS) / $period}]
+# the Liberty power of each named instance, in watts
+proc instance_power {names} {
+  set file $::reports/instances.json
+  report_power -instances [get_cells $names] -digits 6 -format json > $file
+  set handle [open $file]
+  set text [read $handle]
+  close $handle
+  set powers [dict create]
+  foreach {all name value} [regexp -all -inline {"name": "([^"]+)",[^\}]*"total": ([-0-9.e+]+)} $text] {
+    dict set powers $name $value
   }
-  if {$master eq $window} {
-    return [expr {$::env(IR_MACRO_MW) * 1e-3}]
+  foreach name $names {
+    if {![dict exists $powers $name]} {
+      fail "no power of $name in the power report"
+    }
   }
-  return ""
+  return $powers
+}
+
+# the macro nearest to a point, and its distance in um
+proc nearest_macro {x y} {
+  set nearest ""
+  foreach {name outline} $::outlines {
+    lassign $outline left bottom right top
+    set distance [expr {hypot(max($left - $x, 0, $x - $right), max($bottom - $y, 0, $y - $top))}]
+    if {$nearest eq "" || $distance < [lindex $nearest 1]} {
+      set nearest [list $name $distance]
+    }
+  }
+  return $nearest
 }
 
 # window times in the dump's own time steps
@@ -130,21 +196,32 @@ if {![regexp {\$timescale\s+(1|10|100)\s*(fs|ps|ns)\s+\$end} $header -> step uni
 }
 set vcd_scale [expr {[dict get {fs 1e6 ps 1e3 ns 1.0} $unit] / $step}]
 
+# Sign-off adds macro_mw to every macro instance whatever its activity, so it is added here in every mode
+# and window too, which keeps the modes comparable. In shift, at a tenth of the functional clock, that is
+# pessimistic.
 set worst 0.0
 set worst_case ""
+set worst_point ""
 set results {}
 foreach window $windows {
   lassign $window name begin_ns end_ns
+  if {[dict exists $macros $name]} {
+    set names [dict get $macros $name]
+    set blocks [lsort -unique [lmap inst $names {lindex [split $inst .] 0}]]
+    set count [llength $names]
+    set label "$name ($count macro[expr {$count == 1 ? {} : {s}}] of [join $blocks {, }] under test)"
+  } else {
+    set label $name
+  }
+  say [format "window %s, %.1f to %.1f ns" $label $begin_ns $end_ns]
   read_vcd -scope $::env(IR_SCOPE) -nets \
     -begin_time [expr {round($begin_ns * $vcd_scale)}] -end_time [expr {round($end_ns * $vcd_scale)}] $::env(IR_VCD)
 
   set macro_total 0.0
+  set liberty [instance_power [concat {*}[dict values $macros]]]
   dict for {master names} $macros {
     foreach inst $names {
-      set power [macro_power $master $name]
-      if {$power eq ""} {
-        set power [reported_power name leakage -instances [get_cells $inst]]
-      }
+      set power [expr {[dict get $liberty $inst] + [dict get $added $master] * 1e-3}]
       set_pdnsim_inst_power -inst $inst -power $power
       set macro_total [expr {$macro_total + $power}]
     }
@@ -158,30 +235,45 @@ foreach window $windows {
     gets $handle
     set extreme ""
     while {[gets $handle line] >= 0} {
-      set voltage [lindex [split $line ,] end]
+      set fields [split $line ,]
+      if {[llength $fields] < 6 || ![string is double -strict [lindex $fields end]]} {
+        fail "unparsed line in $voltages: $line"
+      }
+      set voltage [lindex $fields end]
       if {$extreme eq "" || ($net eq "VDD" && $voltage < $extreme) || ($net eq "VSS" && $voltage > $extreme)} {
         set extreme $voltage
+        set place [list [join [lrange $fields 0 end-5] ,] [lindex $fields end-2] [lindex $fields end-1]]
       }
     }
     close $handle
     if {$extreme eq ""} {
       fail "no pin voltages for $net in $voltages"
     }
+    lassign $place inst x y
+    lassign [nearest_macro $x $y] macro distance
+    if {$inst eq $macro} {
+      set point [format "(%.2f, %.2f) um, on macro %s" $x $y $macro]
+    } else {
+      set point [format "(%.2f, %.2f) um, cell %s, %.1f um from macro %s" $x $y $inst $distance $macro]
+    }
+
     set drop [expr {$net eq "VDD" ? $supply - $extreme : $extreme}]
     set drop_pct [expr {100.0 * $drop / $supply}]
-    lappend results [format "%-8s %-20s %-4s %8.2f %9.2f %8.1f %7.2f" \
-      $mode $name $net [expr {$cell_total * 1e3}] [expr {$macro_total * 1e3}] [expr {$drop * 1e3}] $drop_pct]
+    lappend results [format "%-8s %-20s %-4s %8.2f %9.2f %8.2f %7.2f  %s" $mode $name $net \
+      [expr {$cell_total * 1e3}] [expr {$macro_total * 1e3}] [expr {$drop * 1e3}] $drop_pct $point]
     if {$drop_pct > $worst} {
       set worst $drop_pct
       set worst_case "$net, $name"
+      set worst_point "$net in window $label at $point"
     }
   }
 }
 
-say [format "%-8s %-20s %-4s %8s %9s %8s %7s" mode window rail "cells mW" "macros mW" "drop mV" "drop %"]
+say [format "%-8s %-20s %-4s %8s %9s %8s %7s  %s" mode window rail "cells mW" "macros mW" "drop mV" "drop %" "worst point"]
 foreach line $results {
   say $line
 }
+say "worst point: $worst_point"
 set verdict [expr {$worst <= $limit_pct ? "PASS" : "FAIL"}]
 say [format "ir drop %s: %s worst %.2f%% of %.2f V (%s), limit %.0f%% per rail" \
   $mode $verdict $worst $supply $worst_case $limit_pct]

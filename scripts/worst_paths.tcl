@@ -1,0 +1,90 @@
+set mode $::env(WORST_MODE)
+set corner $::env(WORST_CORNER)
+set summary [open $::env(WORST_REPORT) w]
+
+proc say {line} {
+  puts $line
+  puts $::summary $line
+  flush $::summary
+}
+
+proc fail {message} {
+  say "worst paths $::mode $::corner: FAIL, $message"
+  exit 1
+}
+
+foreach name {CHECK_DB WORST_SDC WORST_SPEF} {
+  if {![file exists $::env($name)]} {
+    fail "no $::env($name)"
+  }
+}
+read_db $::env(CHECK_DB)
+foreach lib $::env(WORST_LIB_FILES) {
+  read_liberty $lib
+}
+set clock_tree_built 1
+read_sdc $::env(WORST_SDC)
+set_propagated_clock [all_clocks]
+read_spef $::env(WORST_SPEF)
+
+# setup at the slow corner, hold at the fast one
+set kind [expr {$corner eq "ff" ? "min" : "max"}]
+set check [expr {$corner eq "ff" ? "hold" : "setup"}]
+
+# the worst path over every path group
+proc path_report {args} {
+  with_output_to_variable text [list report_checks -path_delay $::kind -group_path_count 1 \
+    -fields {slew cap fanout} -digits 1 {*}$args]
+  set worst ""
+  foreach block [lrange [split [string map {Startpoint: \x01Startpoint:} $text] \x01] 1 end] {
+    if {![regexp {(-?[0-9.]+)\s+slack \((MET|VIOLATED)\)} $block -> slack]} {
+      fail "no slack in a path of the report of $args"
+    }
+    if {$worst eq "" || $slack < [lindex $worst 0]} {
+      set worst [list $slack $block]
+    }
+  }
+  if {$worst eq ""} {
+    fail "no path in the report of $args"
+  }
+  say [string trimright [lindex $worst 1]]
+  return [lindex $worst 0]
+}
+
+say "== worst $check path, $mode, $corner"
+set worst [path_report]
+
+# worst path of each interface's inputs and outputs, in func
+set lines {}
+if {$mode eq "func"} {
+  set interfaces {
+    rsp {rsp_valid rsp_data[*]} {}
+    exp {exp_valid exp_data[*]} {exp_ready}
+    res {res_ready} {res_valid res_data[*]}
+    reg {reg_req reg_write reg_addr[*] reg_wdata[*]} {reg_ack reg_rdata[*]}
+  }
+  foreach {name inputs outputs} $interfaces {
+    if {[llength $inputs]} {
+      say "== worst $check path from the $name inputs, $mode, $corner"
+      lappend lines [format "%s inputs %.1f ps" $name [path_report -from [get_ports $inputs]]]
+    }
+    if {[llength $outputs]} {
+      say "== worst $check path to the $name outputs, $mode, $corner"
+      lappend lines [format "%s outputs %.1f ps" $name [path_report -to [get_ports $outputs]]]
+    }
+  }
+}
+# paths into and out of the macros, the BIST mux among them in mbist
+if {$mode ne "shift"} {
+  set macros [get_cells -hierarchical *u_macro]
+  if {[llength $macros] == 0} {
+    fail "no macro instance"
+  }
+  say "== worst $check path into the macros, $mode, $corner"
+  lappend lines [format "into macros %.1f ps" [path_report -to $macros]]
+  say "== worst $check path out of the macros, $mode, $corner"
+  lappend lines [format "out of macros %.1f ps" [path_report -from $macros]]
+}
+
+say [format "worst paths %s %s: PASS, %s slack %.1f ps%s" $mode $corner $check $worst \
+  [expr {[llength $lines] ? ", [join $lines {, }]" : ""}]]
