@@ -20,7 +20,7 @@ A view is written again only when one of its inputs has changed.
      - Contents
    * - layout
      - ``dunker_rm.gds``
-     - the routed design's GDS as streamed by the flow
+     - the routed design's GDS as streamed by the flow, with the 19 SRAM macros as empty cells
    * - abstract
      - ``dunker_rm.lef``
      - the outline, 1,338 signal pins, ``VDD`` and ``VSS`` on M8 and M9, and an obstruction over the whole outline on every layer from M1 to M9
@@ -28,24 +28,31 @@ A view is written again only when one of its inputs has changed.
      - ``dunker_rm.v``
      - the final netlist with taps, without fillers
    * - timing models
-     - ``lib/dunker_rm_ss.lib``, ``lib/dunker_rm_tt.lib``, ``lib/dunker_rm_ff.lib``
-     - one cell each, in the ``func`` mode
+     - ``lib/dunker_rm_<mode>_<corner>.lib`` for the modes ``func``, ``mbist`` and ``shift`` and the corners ``ss``, ``tt`` and ``ff``
+     - nine libraries, each named as its file and holding the one cell ``dunker_rm``
    * - parasitics
      - ``spef/dunker_rm_ss.spef``, ``spef/dunker_rm_tt.spef``, ``spef/dunker_rm_ff.spef``
-     - the routed design, extracted with the flow's rules
+     - the routed design, extracted with sign-off's rules and via resistances
    * - constraints
-     - ``sdc/constraints/``
-     - the ``func``, ``mbist`` and ``shift`` modes and the clock and interface files that they source
+     - ``sdc/dunker_rm_func.sdc``, ``sdc/dunker_rm_mbist.sdc``, ``sdc/dunker_rm_shift.sdc``
+     - each mode in one file that sources nothing, with every port budget referred to a register's clock pin
    * - scan
      - ``dunker_rm_scan.json``
      - each chain's ports, length, clock and inversion, and the held ports and clock periods of shift
+   * - scan chains for test tools
+     - ``dunker_rm_scan.def``
+     - a DEF ``SCANCHAINS`` section with each chain's ports, its flops in order with their scan pins, and its clock as the partition
    * - BIST
      - ``dunker_rm_bist.json``
-     - the registers, the start sequence, the groups with the number and instance of each macro, and the cycle count
+     - the registers and fields, the start sequence, the failure fields, the groups in test order with the number and instance of each macro, the cycle count, and the gate-level runs behind it
 
-Each timing model is written in a session of its own with one corner's cell libraries, from that corner's parasitics and the ``func`` constraints.
+Each timing model is written in a session of its own with one corner's cell libraries and that corner's parasitics, from the mode's constraints (``constraints/func.sdc``, ``mbist.sdc`` or ``shift.sdc``, case analysis included).
+With several corners loaded, the fast model would take the slow corner's clock-to-output delays and hide hold misses at the chip level.
 The ``set_driving_cell`` line is left out of the constraints there, so that no arc of the model counts the driving cell's delay.
 The macros have a typical view only, which serves at every corner.
+The ``func`` and ``mbist`` models came out the same apart from their library names.
+The insertion delays below are the models' clock tree paths at a sharp rising edge, early to late with the derates, from the ``make handoff`` run on the final database of commit 86888b6.
+The early end is that of the macros, which are clocked about 70 ps ahead of the registers at SS (specification, Clock and power).
 
 .. list-table::
    :header-rows: 1
@@ -58,25 +65,55 @@ The macros have a typical view only, which serves at every corner.
    * - SS
      - 0.63 V
      - 100 C
-     - 237 to 283 ps
+     - 191 to 304 ps
      - 63 to 68 ps
    * - TT
      - 0.70 V
      - 25 C
-     - 169 to 203 ps
-     - 45 to 48 ps
+     - 134 to 220 ps
+     - 46 to 50 ps
    * - FF
      - 0.77 V
      - 0 C
-     - 129 to 158 ps
-     - 34 to 38 ps
+     - 101 to 172 ps
+     - 35 to 40 ps
 
-The flow's extraction rules hold one process model, so the three SPEF files are the same extraction.
-The mode files source the clock and interface files by paths that start at constraints/, so they are read from build/handoff/sdc/.
-The interface file also sources the sign-off command's SDC helper, which places each port budget at the mean clock arrival at the block's port registers.
+The parasitics are extracted by OpenROAD from the final DEF, with the platform's ``rcx_patterns.rules`` and the via resistances of the platform's RC settings (V9 takes V8's value).
+These are the rules and settings of sign-off's extraction.
+The rules hold one process model, so the three SPEF files are the same extraction.
+The layout tool's own extraction, which the flow stages keep, gives 61.7 pF with the same rules, so OpenROAD stands in for it here.
+The table compares the SPEF of the ``make handoff`` run with sign-off's SPEF of the same layout and with the flow's extraction, each timed by the layout tool's timer in the ``func`` mode with the project's constraints and one corner loaded.
 
-The BIST cycle count is measured.
-``make handoff`` runs the top-level testbench's BIST test on the final netlist and takes the value that it reads from ``BIST_CYCLES``.
+.. list-table::
+   :header-rows: 1
+
+   * - SPEF
+     - Total capacitance
+     - Worst setup slack at SS
+     - Worst hold slack at FF
+   * - hand-off (OpenROAD, sign-off's settings)
+     - 55.9 pF
+     - 106.6 ps
+     - 6.7 ps
+   * - sign-off's
+     - 55.9 pF
+     - 106.6 ps
+     - 6.7 ps
+   * - the flow's extraction
+     - 61.7 pF
+     - 102.7 ps
+     - 7.6 ps
+
+The hand-off SPEF equals sign-off's line for line apart from its date, over 46,342 nets, so the remaining difference is 0.0 pF and 0.0 ps.
+Sign-off's own timer reads +104.0 ps and +6.2 ps from its SPEF, so the 2.6 ps of setup and 0.5 ps of hold lie between the two timers, not in the parasitics.
+The flow's extraction reads 10% more capacitance, which makes its hold figures about 1 ps optimistic.
+
+The constraints of each mode are written by the timer once it has read the mode's file on the final database, with the three corners' libraries and parasitics loaded.
+The mode files source the sign-off command's SDC helper, which places each port budget at the mean clock arrival at the block's port registers.
+In the written file each budget names the register clock pin that the helper chose (``-reference_pin``), the one nearest that mean at all three corners, so the file needs neither the helper nor the project's constraints folder.
+The writer names the SS library in every ``set_driving_cell``. That option is dropped, so that a session with one corner's libraries reads the file too.
+
+The BIST cycle count and failure reports are measured on the final netlist (Memory BIST below).
 
 Checks of the views
 -------------------
@@ -86,21 +123,103 @@ Checks of the views
 
    * - View
      - Checked against the final database
+   * - layout
+     - the cells without layout are exactly the masters of the database's macros, each a ``CLASS BLOCK`` macro of the kit's macro LEF under the same name, with as many instances as the database and each instance at its origin and orientation there
    * - abstract
-     - the outline, every port with its direction, use, layers and shapes, no other pin, and an obstruction on every routing layer up to the supply pins
+     - the outline, every port with its direction, use, layers and shapes, no other pin, and an obstruction over the whole outline on every routing layer up to the supply pins
    * - timing models
-     - one cell, every port with its direction, both clocks marked as clocks, and an arc from ``clk_core`` or ``clk_reg`` on every other port but the two that the ``func`` mode holds (``scan_en``, ``test_mode``) and the 18 unread inputs (``reg_addr[1:0]``, ``reg_wdata[31:16]``)
+     - one cell in a library named for the mode and corner, every port with its direction, both clocks marked as clocks, an arc from ``clk_core`` or ``clk_reg`` on exactly the ports that the block's own timing in that mode and corner reaches, and each clock's minimum period within 2 ps of the block's own
    * - parasitics
      - every net that joins two or more pins, with a connection for each pin, and no net that the database lacks
    * - constraints
-     - each mode read from build/handoff/sdc/ on the routed design, with every query matching
+     - no ``source`` line, no call of the sign-off helper and no library named in ``set_driving_cell``, every query matching with the three corners loaded, and the worst setup and hold slack at each corner equal, to 0.005 ps, to those that the mode's own constraints gave in the session that wrote the file
    * - scan
      - each chain traced from its scan input to its scan output, with its length, clock and inversion, and every scan flop on a chain
+   * - scan chains for test tools
+     - each chain's ``START`` and ``STOP`` ports against the traced chain, its flops in the traced order with their pins, its partition against its clock, and every scan flop on a chain
    * - BIST
-     - every macro in its group, numbered by group and lane, the groups' cycles adding up, and the measured count no smaller than the March count
+     - every macro in its group, numbered by group and lane, the groups' cycles adding up, each register's address and fields against the register block's decode in the RTL, the start sequence on them, failure fields wide enough for every macro number and word, the simulated count between the March count and the specification's bound, and each planted fault reported at its macro's number and word after as many cycles as a passing run
 
 The results stand in build/handoff/checks/.
-``make handoff-selftest`` puts one fault into a copy of each view (a missing pin, register-port pins without arcs, a missing net, a misspelt port, a wrong chain length, a renumbered macro), and passes only when each check fails on its copy and names that fault.
+The ``make handoff`` run on the final database of commit 86888b6 gave the figures below.
+The slacks are those of the written constraints with the three corners loaded, which equal those of the project's constraints in the same session.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - Corner
+     - Worst setup slack
+     - Worst hold slack
+     - ``clk_core`` minimum period, model and block
+   * - ``func``, ``mbist``
+     - SS
+     - 104.95 ps
+     - 24.59 ps
+     - 994.5 ps, 994.1 ps
+   * - ``func``, ``mbist``
+     - TT
+     - 244.98 ps
+     - 13.52 ps
+     - 701.5 ps, 701.2 ps
+   * - ``func``, ``mbist``
+     - FF
+     - 311.90 ps
+     - 5.29 ps
+     - 545.6 ps, 545.5 ps
+   * - ``shift``
+     - SS
+     - 5,646.63 ps
+     - 24.59 ps
+     - 1077.9 ps, 1077.5 ps
+   * - ``shift``
+     - TT
+     - 5,755.12 ps
+     - 13.52 ps
+     - 762.7 ps, 762.4 ps
+   * - ``shift``
+     - FF
+     - 5,815.86 ps
+     - 5.29 ps
+     - 589.1 ps, 588.9 ps
+
+``make handoff-selftest`` makes copies of the views with one fault in each (a missing pin, a shortened obstruction, a renamed macro cell, register-port pins without arcs, a wrong minimum period, a missing net, a changed clock uncertainty, a sourced SDC helper, a wrong chain length, two flops swapped in the scan DEF, a renumbered macro, a moved register field), and passes only when each check fails on its copy and names that fault.
+
+Memory macros
+=============
+
+The kit's memories have an abstract view only, a LEF and a typical Liberty, so the GDS holds each of the 19 macros as an empty cell named as the macro in the kit's LEF.
+The chip's stream must replace each of these cells with the memory's own layout, drawn to the origin and outline of that LEF.
+The macros stand as below in the final database.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cell
+     - Count
+     - Instances
+     - Size
+     - Placement
+   * - ``fakeregfile_128x64``
+     - 9
+     - ``u_pending_queue.u_lane<i>.u_macro``, i = 0 to 8
+     - 8.36 x 33.6 um
+     - upper row, lower edge at y = 68.88 um
+   * - ``fakeregfile_64x64``
+     - 9
+     - ``u_payload_store.u_lane<i>.u_macro``, i = 0 to 8
+     - 8.36 x 28.0 um
+     - lower row, lower edge at y = 1.112 um
+   * - ``fakeram_256x64``
+     - 1
+     - ``u_event_log.u_log.u_macro``
+     - 16.72 x 42.0 um
+     - lower left corner at (186.858, 60.48) um, ``R0``
+
+Lane i has the same x in both rows, with its lower left corner at 30.618, 55.178, 63.538, 88.098, 96.458, 121.018, 129.378, 153.938 and 162.298 um for i = 0 to 8.
+The even lanes are placed ``MY`` in the upper row and ``R180`` in the lower row, the odd lanes ``R0`` and ``MX``, and lanes 1 and 2, 3 and 4, 5 and 6, and 7 and 8 abut in pairs.
+The layout check reads the GDS with KLayout and holds these cells, their counts and their placements to the final database and to the kit's LEF.
+A memory whose outline or pins differ from the kit's LEF needs the block to be laid out again.
 
 Clocks and resets
 =================
@@ -158,18 +277,27 @@ The pads' centres, from the lower left corner of the outline, are:
      - 1.84, 51.84, 101.84 um
      - 12
 
-With these feeds sign-off estimated a static drop of 2.14% on ``VDD`` and 2.53% on ``VSS`` in the ``func`` mode, against a limit of 3% for each rail.
+With these feeds sign-off estimated a static drop of 2.03% on ``VDD`` and 2.52% on ``VSS`` in the ``func`` mode, against a limit of 3% for each rail, and the project's own runs 2.35% in BIST and 1.06% in shift.
 A wider pitch raises the drop roughly with its square, so ``VSS`` would reach 3% at a pitch of about 54 um.
 The phase counts as well.
 With the lattice a quarter pitch off the centre lines, an earlier grid read 4.6% on ``VDD`` where the centred lattice gave 2.8% (specification, Clock and power).
-The block draws an estimated 180 mW at TT in the sign-off workload, 57 mW of it in the macros.
+The block draws an estimated 179 mW at TT in the sign-off workload, 150 mW of it in the macros, of which 57 mW are the 3 mW that the drop analysis adds to each macro.
+
+Routing over the block
+======================
+
+The abstract obstructs every routing layer from M1 to M9 over the whole outline, so Pad, the kit's layer above M9, is the only layer that the chip can route on over the block.
+M1 to M7 carry the block's own wiring, with M1 inside the cells, signals and the clock tree on M2 to M7, and supply straps of 0.544 um at a pitch of 2.7 um on M7 as well.
+M8 and M9 carry the supply mesh, straps of 2.0 um with gaps of 1.6 um between them, and these straps are the supply pins.
+The gaps are closed to the chip because the block's timing was signed off with its own extraction, which has no wire above M7 but the mesh, and a chip wire over the block would couple into the block's nets unseen.
+The chip's signals must therefore be routed around the outline, and its supply feeds reach the M9 straps from above.
 
 Port budgets
 ============
 
 Every data port is registered at the block edge (interface, Ports).
 The constraints leave the chip the times below outside the block, counted from the clock edge at the block's port registers.
-Those registers are clocked within 30 ps of their mean arrival (13.0 ps at sign-off).
+Those registers are clocked within 30 ps of their mean arrival (11.9 ps at sign-off).
 Every minimum delay is 0, so an input must not change before that edge, and an output may change from it on.
 Inputs are assumed to be driven by a ``BUFx4_ASAP7_75t_L`` and outputs to drive 5 fF.
 
@@ -281,44 +409,124 @@ ASAP7's scan flop has an inverting output only, so a chain of odd length inverts
 ``scan_en`` is also the test enable of every clock gate, so every gate is open while it is high.
 While ``test_mode`` is high each reset pin drives its domain's reset directly, bypassing its synchronizer, so the tester controls the reset (interface, Ports).
 
-BIST is run through the register port, with the registers that the interface document specifies (interface, Registers).
+The scan DEF gives the chains to test tools.
+Chain n is ``chain_<n>``, from ``START PIN scan_in[n]`` to ``STOP PIN scan_out[n]``, with its flops ``ORDERED`` as the routed netlist connects them, each as ``( IN SI ) ( OUT QN )``.
+The partition of each chain is its clock, ``clk_core`` or ``clk_reg``, so that a tool can tell which chains share a clock.
+The order is fixed, since the chains are routed.
+DEF has no field for a chain's inversion, which the JSON description gives.
 
-#. Write 0 to ``CTRL``, since a start is ignored while ``CTRL.ENABLE`` is set.
-#. Write 1 to ``BIST_CTRL``.
-#. Read ``BIST_STATUS`` until ``BUSY`` is 0.
-#. The run passed when ``DONE`` is 1 and ``FAIL`` is 0. Otherwise ``FAIL_MACRO`` and ``FAIL_ADDRESS`` name the first failing macro and word.
-#. ``BIST_CYCLES`` gives the length of the run, 4,498 core cycles on the final netlist, of which 4,480 are March C- operations.
+Memory BIST
+-----------
 
-``FAIL_MACRO`` numbers the macros as the interface document gives, and the numbers stand for these instances:
+BIST is run through the register port, with these registers of the interface document (interface, Registers).
 
 .. list-table::
    :header-rows: 1
 
-   * - ``FAIL_MACRO``
+   * - Register
+     - Address
+     - Fields
+   * - ``CTRL``
+     - 0x000
+     - [0] ``ENABLE``
+   * - ``STATUS``
+     - 0x004
+     - [1] ``BIST_ACTIVE``
+   * - ``BIST_CTRL``
+     - 0x080
+     - [0] ``START``, write 1 to start
+   * - ``BIST_STATUS``
+     - 0x084
+     - [0] ``BUSY``, [1] ``DONE``, [2] ``FAIL``, [12:8] ``FAIL_MACRO``, [23:16] ``FAIL_ADDRESS``
+   * - ``BIST_CYCLES``
+     - 0x088
+     - [15:0] core cycles from start to done of the last run
+
+A run is started and read in these steps.
+
+#. Write 0x00000000 to ``CTRL`` (0x000), since a start is ignored while ``CTRL.ENABLE`` is set.
+#. Write 0x00000001 to ``BIST_CTRL`` (0x080).
+#. Read ``BIST_STATUS`` (0x084) until ``BUSY`` is 0.
+#. The run passed when ``DONE`` is 1 and ``FAIL`` is 0.
+#. Read ``BIST_CYCLES`` (0x088) for the length of the run.
+
+``CTRL`` must be written again afterwards to restart the matcher and the event log.
+The controller runs March C-, 10 operations per word, on the three groups in turn, with all macros of a group in the same cycles.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Order
      - Group
-     - Instance
-     - Macro
-   * - 0 to 8
-     - pending queue, lanes 0 to 8
+     - Instances
+     - ``FAIL_MACRO``
+     - Words
+     - March cycles
+   * - 1
+     - pending queue
      - ``u_pending_queue.u_lane<i>.u_macro``
-     - ``fakeregfile_128x64``
-   * - 9 to 17
-     - payload store, lanes 0 to 8
+     - i, 0 to 8
+     - 128
+     - 1,280
+   * - 2
+     - payload store
      - ``u_payload_store.u_lane<i>.u_macro``
-     - ``fakeregfile_64x64``
-   * - 18
+     - 9 + i, 9 to 17
+     - 64
+     - 640
+   * - 3
      - event log
      - ``u_event_log.u_log.u_macro``
-     - ``fakeram_256x64``
+     - 18
+     - 256
+     - 2,560
+
+A run adds 8 cycles before the first access and 10 after the last, while the memory select switches and settles, so the ``mbist`` run below took 4,498 core cycles (5.0 us at 900 MHz), under the specification's bound of 8,000 (interface, Registers).
+``FAIL`` is set by the first miscompare of a run, and ``FAIL_MACRO`` and ``FAIL_ADDRESS`` keep the macro number and the word address of that read.
+Where several lanes miscompare in the same read, the lowest number is kept, and the failing bit is not reported.
+A failing run still goes on to its end, so ``BUSY`` falls and ``BIST_CYCLES`` reads the same as after a passing run.
+The next start clears ``FAIL``, ``FAIL_MACRO`` and ``FAIL_ADDRESS``.
+
+``make handoff`` runs the testbench's ``mbist`` test and three of its ``mbist_fault`` tests on the final netlist (build/flow/final.v) at gate level, with the kit's cell models and the testbench's models of the memories and without timing.
+Each ``mbist_fault`` test plants one stuck-at bit in one memory model, and the BIST description carries the figures of all four runs.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Test
+     - Planted fault
+     - ``BIST_STATUS``
+     - ``BIST_CYCLES``
+   * - ``mbist``
+     - none
+     - ``DONE`` 1, ``FAIL`` 0
+     - 4,498
+   * - ``mbist_fault``
+     - ``u_pending_queue.u_lane7``, word 100, bit 63 stuck at 0
+     - ``FAIL`` 1, ``FAIL_MACRO`` 7, ``FAIL_ADDRESS`` 100
+     - 4,498
+   * - ``mbist_fault``
+     - ``u_payload_store.u_lane3``, word 17, bit 5 stuck at 1
+     - ``FAIL`` 1, ``FAIL_MACRO`` 12, ``FAIL_ADDRESS`` 17
+     - 4,498
+   * - ``mbist_fault``
+     - ``u_event_log``, word 200, bit 40 stuck at 0
+     - ``FAIL`` 1, ``FAIL_MACRO`` 18, ``FAIL_ADDRESS`` 200
+     - 4,498
+
+The fault runs rest on the testbench's models of the kit's abstract memories, so their reports are estimates for the real memories.
 
 Not checked
 ===========
 
 - Figures that rest on the abstract SRAM models are estimates: the drop, the power, and the timing into and out of the macros, which have a typical view only.
-- The GDS holds the 19 macros as empty cells named after their masters, since the kit has no layout for them. The chip's stream must supply them.
-- The timing models cover the ``func`` mode alone. The ``mbist`` and ``shift`` modes are handed over as constraints only.
-- The models leave out path exceptions with ``-through`` or ``-to``. In the ``func`` mode none of these reaches a port, since they cover the register-port crossings inside the block, the test controls and the BIST select, and the mode holds the last two constant.
-- The models were not compared with flat timing of the chip. The sessions that wrote them read a worst setup slack of +61.5 ps at SS and a worst hold slack of +7.5 ps at FF, where sign-off read +51.9 ps and +8.4 ps with its own extraction (56.3 pF in all, against 62.1 pF in the hand-off SPEF). The hold margin inside the block at FF is thin, and flat timing of the chip may read it a few picoseconds worse.
+- The GDS holds the 19 macros as empty cells (Memory macros), so nothing within their outlines was checked with the memories' own layout.
+- The scan DEF is checked against the database by the project's own reader. No chip test tool has read it.
+- The models leave out path exceptions with ``-through`` or ``-to``. In all three modes these are the register-handshake bounds and the hold exclusions between the two clocks, which start and end inside the block, so no arc of a port depends on them.
+- The models count no driving cell at the inputs. The chip's own drivers take that place.
+- The models were not compared with flat timing of the chip. Without driving cells, the sessions that wrote the ``func`` models read a worst setup slack of +114.3 ps at SS and a worst hold slack of +5.2 ps at FF, where sign-off read +104.0 ps and +6.2 ps with them. The hold margin inside the block at FF is thin, and flat timing of the chip may read it a few picoseconds worse.
+- The SPEF files hold one process model for all three corners, as the kit's rules have only one.
+- The written constraints refer each port budget to one register for all three corners. Timed one corner at a time, as sign-off does, the project's own constraints choose a register for each corner and read worst slacks up to 1.6 ps apart from the written file, which is the more pessimistic (``func`` in the layout tool: setup at SS 106.6 ps against 105.0 ps, hold at FF 6.7 ps against 5.3 ps).
 - The abstract carries no antenna values for the pins.
 - No ATPG was run. The chains were only shifted through at gate level (verification, Scan shift).
 - The drop was estimated for the block with the feed lattice above, not for the chip's own grid and bumps.

@@ -17,6 +17,9 @@ HANDOFF_MODES = func mbist shift
 HANDOFF_LIB_FILES_ss = $(LIB_FILES)
 HANDOFF_LIB_FILES_tt = $(TYPICAL_LIB_FILES)
 HANDOFF_LIB_FILES_ff = $(FAST_LIB_FILES)
+# libraries and parasitics of every corner, for a session that loads them all
+HANDOFF_ALL_CORNERS = HANDOFF_CORNERS="$(HANDOFF_CORNERS)" $(foreach corner,$(HANDOFF_CORNERS),\
+  HANDOFF_LIB_FILES_$(corner)="$(HANDOFF_LIB_FILES_$(corner))" HANDOFF_SPEF_$(corner)=$(HANDOFF)/spef/$(DESIGN)_$(corner).spef)
 
 HANDOFF_MODE_SDC = $(foreach mode,$(HANDOFF_MODES),constraints/$(mode).sdc)
 # the mode files and the constraint files that they source
@@ -26,18 +29,21 @@ HANDOFF_SDC_SOURCES = $(sort $(HANDOFF_MODE_SDC) \
 HANDOFF_GDS = $(HANDOFF)/$(DESIGN).gds
 HANDOFF_NETLIST = $(HANDOFF)/$(DESIGN).v
 HANDOFF_LEF = $(HANDOFF)/$(DESIGN).lef
-HANDOFF_LIBERTY = $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/lib/$(DESIGN)_$(corner).lib)
+HANDOFF_LIBERTY = $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),\
+  $(HANDOFF)/lib/$(DESIGN)_$(mode)_$(corner).lib))
 HANDOFF_SPEF = $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/spef/$(DESIGN)_$(corner).spef)
-HANDOFF_SDC = $(addprefix $(HANDOFF)/sdc/,$(HANDOFF_SDC_SOURCES))
+HANDOFF_SDC = $(foreach mode,$(HANDOFF_MODES),$(HANDOFF)/sdc/$(DESIGN)_$(mode).sdc)
 HANDOFF_SCAN = $(HANDOFF)/$(DESIGN)_scan.json
+HANDOFF_SCAN_DEF = $(HANDOFF)/$(DESIGN)_scan.def
 HANDOFF_BIST = $(HANDOFF)/$(DESIGN)_bist.json
 HANDOFF_VIEWS = $(HANDOFF_GDS) $(HANDOFF_NETLIST) $(HANDOFF_LEF) $(HANDOFF_LIBERTY) $(HANDOFF_SPEF) $(HANDOFF_SDC) \
-  $(HANDOFF_SCAN) $(HANDOFF_BIST)
+  $(HANDOFF_SCAN) $(HANDOFF_SCAN_DEF) $(HANDOFF_BIST)
 
-HANDOFF_REPORTS = $(HANDOFF_CHECKS)/lef.txt \
-  $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_CHECKS)/liberty_$(corner).txt $(HANDOFF_CHECKS)/spef_$(corner).txt) \
+HANDOFF_REPORTS = $(HANDOFF_CHECKS)/gds.txt $(HANDOFF_CHECKS)/lef.txt \
+  $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_CHECKS)/liberty_$(mode)_$(corner).txt)) \
+  $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_CHECKS)/spef_$(corner).txt) \
   $(foreach mode,$(HANDOFF_MODES),$(HANDOFF_CHECKS)/sdc_$(mode).txt) \
-  $(HANDOFF_CHECKS)/scan.txt $(HANDOFF_CHECKS)/bist.txt
+  $(HANDOFF_CHECKS)/scan.txt $(HANDOFF_CHECKS)/scan_def.txt $(HANDOFF_CHECKS)/bist.txt
 
 .PHONY: handoff handoff-selftest
 handoff: $(HANDOFF_VIEWS) $(HANDOFF_REPORTS)
@@ -56,40 +62,69 @@ $(HANDOFF_NETLIST): $(FLOW_BUILD)/final.v | $(HANDOFF_LOGS)
 $(HANDOFF_LEF): $(HANDOFF_DB) $(FLOW_DIR)/handoff_lef.tcl | $(HANDOFF_LOGS)
 	HANDOFF_LEF=$@ $(PNR_HANDOFF_RUN) $(FLOW_DIR)/handoff_lef.tcl > $(HANDOFF_LOGS)/lef.log 2>&1 || { rm -f $@; exit 1; }
 
-# each corner in a session of its own
-$(HANDOFF)/spef/$(DESIGN)_%.spef: $(HANDOFF_DB) $(FLOW_DIR)/handoff_spef.tcl | $(HANDOFF_LOGS)
+# parasitics with sign-off's extraction rules and via resistances, from the DEF
+$(HANDOFF)/spef/$(DESIGN)_%.spef: $(FLOW_BUILD)/final.def $(FLOW_DIR)/handoff_spef.tcl | $(HANDOFF_LOGS)
 	@mkdir -p $(@D)
-	HANDOFF_SPEF=$@ $(PNR_HANDOFF_RUN) $(FLOW_DIR)/handoff_spef.tcl > $(HANDOFF_LOGS)/spef_$*.log 2>&1 || { rm -f $@; exit 1; }
-
-$(HANDOFF)/lib/$(DESIGN)_%.lib: $(HANDOFF)/spef/$(DESIGN)_%.spef $(HANDOFF_DB) $(FLOW_DIR)/handoff_liberty.tcl \
-  $(HANDOFF_SDC_SOURCES) | $(HANDOFF_LOGS)
-	@mkdir -p $(@D)
-	HANDOFF_CORNER=$* HANDOFF_LIB_FILES="$(HANDOFF_LIB_FILES_$*)" HANDOFF_FUNC_SDC=constraints/func.sdc HANDOFF_SPEF=$< \
-	  HANDOFF_LIBERTY=$@ $(PNR_HANDOFF_RUN) $(FLOW_DIR)/handoff_liberty.tcl > $(HANDOFF_LOGS)/liberty_$*.log 2>&1 \
+	HANDOFF_DEF=$< HANDOFF_SPEF=$@ $(OPENROAD_HANDOFF_RUN) $(FLOW_DIR)/handoff_spef.tcl > $(HANDOFF_LOGS)/spef_$*.log 2>&1 \
 	  || { rm -f $@; exit 1; }
 
-$(HANDOFF)/sdc/constraints/%.sdc: constraints/%.sdc
+# a model for each mode and corner, in a session of its own with one corner loaded: MODE_CORNER
+handoff_mode = $(word 1,$(subst _, ,$(1)))
+handoff_corner = $(word 2,$(subst _, ,$(1)))
+handoff_mode_settings = HANDOFF_MODE=$(call handoff_mode,$(1)) HANDOFF_MODE_SDC=constraints/$(call handoff_mode,$(1)).sdc \
+  HANDOFF_CORNER=$(call handoff_corner,$(1)) HANDOFF_LIB_FILES="$(HANDOFF_LIB_FILES_$(call handoff_corner,$(1)))" \
+  HANDOFF_SPEF=$(HANDOFF)/spef/$(DESIGN)_$(call handoff_corner,$(1)).spef
+
+$(HANDOFF)/lib/$(DESIGN)_%.lib: $(HANDOFF_SPEF) $(HANDOFF_DB) $(FLOW_DIR)/handoff_liberty.tcl $(HANDOFF_SDC_SOURCES) \
+  | $(HANDOFF_LOGS)
 	@mkdir -p $(@D)
-	cp $< $@
+	$(call handoff_mode_settings,$*) HANDOFF_LIBERTY=$@ $(PNR_HANDOFF_RUN) $(FLOW_DIR)/handoff_liberty.tcl \
+	  > $(HANDOFF_LOGS)/liberty_$*.log 2>&1 || { rm -f $@; exit 1; }
 
-$(HANDOFF_SCAN): $(HANDOFF_DB) $(wildcard $(FLOW_BUILD)/scan_chains/chain_*.json) $(FLOW_DIR)/handoff_scan.tcl \
-  constraints/shift.sdc | $(HANDOFF_LOGS)
-	HANDOFF_SCAN=$@ HANDOFF_SHIFT_SDC=constraints/shift.sdc $(PNR_HANDOFF_RUN) $(FLOW_DIR)/handoff_scan.tcl \
-	  > $(HANDOFF_LOGS)/scan.log 2>&1 || { rm -f $@; exit 1; }
+# each mode as the timer writes it, with the port budgets referred to their registers, and
+# the worst slacks that it must reproduce
+$(HANDOFF)/sdc/$(DESIGN)_%.sdc $(HANDOFF_CHECKS)/sdc_%.slacks: $(HANDOFF_SPEF) $(HANDOFF_DB) $(FLOW_DIR)/handoff_sdc.tcl \
+  $(HANDOFF_SDC_SOURCES) | $(HANDOFF_LOGS) $(HANDOFF_CHECKS)
+	@mkdir -p $(HANDOFF)/sdc
+	$(HANDOFF_ALL_CORNERS) HANDOFF_MODE_SDC=constraints/$*.sdc HANDOFF_SDC=$(HANDOFF)/sdc/$(DESIGN)_$*.sdc \
+	  HANDOFF_SLACKS=$(HANDOFF_CHECKS)/sdc_$*.slacks $(PNR_HANDOFF_RUN) $(FLOW_DIR)/handoff_sdc.tcl \
+	  > $(HANDOFF_LOGS)/sdc_$*.log 2>&1 || { rm -f $(HANDOFF)/sdc/$(DESIGN)_$*.sdc $(HANDOFF_CHECKS)/sdc_$*.slacks; exit 1; }
 
-# the testbench's BIST test on the final netlist gives the cycle count
+handoff-selftest: $(foreach mode,$(HANDOFF_MODES),$(HANDOFF_CHECKS)/sdc_$(mode).slacks)
+
+$(HANDOFF_SCAN) $(HANDOFF_SCAN_DEF) &: $(HANDOFF_DB) $(wildcard $(FLOW_BUILD)/scan_chains/chain_*.json) \
+  $(FLOW_DIR)/handoff_scan.tcl constraints/shift.sdc | $(HANDOFF_LOGS)
+	HANDOFF_SCAN=$(HANDOFF_SCAN) HANDOFF_SCAN_DEF=$(HANDOFF_SCAN_DEF) HANDOFF_SHIFT_SDC=constraints/shift.sdc \
+	  $(PNR_HANDOFF_RUN) $(FLOW_DIR)/handoff_scan.tcl > $(HANDOFF_LOGS)/scan.log 2>&1 \
+	  || { rm -f $(HANDOFF_SCAN) $(HANDOFF_SCAN_DEF); exit 1; }
+
+# the testbench's BIST tests on the final netlist: a passing run gives the cycle count, and a
+# stuck-at bit in one macro of each group shows how a failure is reported
 HANDOFF_BIST_RUN = $(HANDOFF)/bist
-$(HANDOFF_BIST_RUN)/mbist.log: $(FLOW_BUILD)/final.v tb/dunker_rm_tb.sv $(MACRO_MODELS) $(VT_MODELS)
+HANDOFF_BIST_FAULTS = pending payload log
+HANDOFF_BIST_FAULT_pending = u_pending_queue.u_lane7,100,63,0
+HANDOFF_BIST_FAULT_payload = u_payload_store.u_lane3,17,5,1
+HANDOFF_BIST_FAULT_log = u_event_log,200,40,0
+HANDOFF_BIST_LOGS = $(HANDOFF_BIST_RUN)/mbist.log $(foreach fault,$(HANDOFF_BIST_FAULTS),$(HANDOFF_BIST_RUN)/fault_$(fault).log)
+
+$(HANDOFF_BIST_RUN)/files.f: $(FLOW_BUILD)/final.v tb/dunker_rm_tb.sv $(MACRO_MODELS)
 	@mkdir -p $(@D)
-	printf '%s\n' $(MACRO_MODELS) $(FLOW_BUILD)/final.v tb/dunker_rm_tb.sv > $(@D)/files.f
-	$(call SIM_BENCH_GATE,$(@D)/files.f,$(CELL_MODELS),mbist) > $@.part 2>&1 && grep -q '^BENCH PASS$$' $@.part \
+	printf '%s\n' $(MACRO_MODELS) $(FLOW_BUILD)/final.v tb/dunker_rm_tb.sv > $@
+
+$(HANDOFF_BIST_RUN)/mbist.log: $(HANDOFF_BIST_RUN)/files.f $(VT_MODELS)
+	$(call SIM_BENCH_GATE,$<,$(CELL_MODELS),mbist) > $@.part 2>&1 && grep -q '^BENCH PASS$$' $@.part \
 	  || { tail -5 $@.part; exit 1; }
 	mv $@.part $@
 
-$(HANDOFF_BIST): $(HANDOFF_BIST_RUN)/mbist.log $(HANDOFF_DB) $(FLOW_DIR)/handoff_bist.tcl $(FLOW_DIR)/util.tcl rtl/csr.sv \
+$(HANDOFF_BIST_RUN)/fault_%.log: $(HANDOFF_BIST_RUN)/files.f $(VT_MODELS)
+	$(call SIM_BENCH_GATE,$<,$(CELL_MODELS),mbist_fault) +sram_fault=$(HANDOFF_BIST_FAULT_$*) > $@.part 2>&1 \
+	  && grep -q '^BENCH PASS$$' $@.part || { tail -5 $@.part; exit 1; }
+	mv $@.part $@
+
+$(HANDOFF_BIST): $(HANDOFF_BIST_LOGS) $(HANDOFF_DB) $(FLOW_DIR)/handoff_bist.tcl $(FLOW_DIR)/util.tcl rtl/csr.sv \
   | $(HANDOFF_LOGS)
-	HANDOFF_BIST=$@ HANDOFF_BIST_LOG=$< HANDOFF_CSR=rtl/csr.sv $(PNR_HANDOFF_RUN) $(FLOW_DIR)/handoff_bist.tcl \
-	  > $(HANDOFF_LOGS)/bist.log 2>&1 || { rm -f $@; exit 1; }
+	HANDOFF_BIST=$@ HANDOFF_BIST_LOGS="$(HANDOFF_BIST_LOGS)" HANDOFF_CSR=rtl/csr.sv $(PNR_HANDOFF_RUN) \
+	  $(FLOW_DIR)/handoff_bist.tcl > $(HANDOFF_LOGS)/bist.log 2>&1 || { rm -f $@; exit 1; }
 
 # checks against the database; a report stands only for a check that passed, and a failed
 # check shows its faults
@@ -101,23 +136,29 @@ handoff_check = rm -f $(3).part; $(4) HANDOFF_CHECK=$(1) HANDOFF_VIEW=$(2) HANDO
 
 HANDOFF_CHECK_INPUTS = $(HANDOFF_DB) $(FLOW_DIR)/handoff_check.tcl $(FLOW_DIR)/util.tcl | $(HANDOFF_CHECKS)
 
+$(HANDOFF_CHECKS)/gds.txt: $(HANDOFF_GDS) $(FLOW_DIR)/handoff_gds.py $(HANDOFF_CHECK_INPUTS)
+	@$(call handoff_check,gds,$<,$@,HANDOFF_PYTHON=$(PYTHON))
+
 $(HANDOFF_CHECKS)/lef.txt: $(HANDOFF_LEF) $(HANDOFF_CHECK_INPUTS)
 	@$(call handoff_check,lef,$<,$@)
 
-$(HANDOFF_CHECKS)/liberty_%.txt: $(HANDOFF)/lib/$(DESIGN)_%.lib constraints/func.sdc $(HANDOFF_CHECK_INPUTS)
-	@$(call handoff_check,liberty,$<,$@,HANDOFF_CORNER=$* HANDOFF_FUNC_SDC=constraints/func.sdc)
+$(HANDOFF_CHECKS)/liberty_%.txt: $(HANDOFF)/lib/$(DESIGN)_%.lib $(HANDOFF_SPEF) $(HANDOFF_SDC_SOURCES) $(HANDOFF_CHECK_INPUTS)
+	@$(call handoff_check,liberty,$<,$@,$(call handoff_mode_settings,$*))
 
 $(HANDOFF_CHECKS)/spef_%.txt: $(HANDOFF)/spef/$(DESIGN)_%.spef $(HANDOFF_CHECK_INPUTS)
 	@$(call handoff_check,spef,$<,$@)
 
-$(HANDOFF_CHECKS)/sdc_%.txt: $(HANDOFF)/sdc/constraints/%.sdc $(HANDOFF_SDC) $(FLOW_DIR)/timing.tcl $(HANDOFF_CHECK_INPUTS)
-	@$(call handoff_check,sdc,$<,$@)
+$(HANDOFF_CHECKS)/sdc_%.txt: $(HANDOFF)/sdc/$(DESIGN)_%.sdc $(HANDOFF_CHECKS)/sdc_%.slacks $(HANDOFF_SPEF) $(HANDOFF_CHECK_INPUTS)
+	@$(call handoff_check,sdc,$<,$@,$(HANDOFF_ALL_CORNERS) HANDOFF_SLACKS=$(HANDOFF_CHECKS)/sdc_$*.slacks)
 
 $(HANDOFF_CHECKS)/scan.txt: $(HANDOFF_SCAN) $(HANDOFF_CHECK_INPUTS)
 	@$(call handoff_check,scan,$<,$@)
 
-$(HANDOFF_CHECKS)/bist.txt: $(HANDOFF_BIST) $(HANDOFF_CHECK_INPUTS)
-	@$(call handoff_check,bist,$<,$@)
+$(HANDOFF_CHECKS)/scan_def.txt: $(HANDOFF_SCAN_DEF) $(HANDOFF_CHECK_INPUTS)
+	@$(call handoff_check,scan,$<,$@)
+
+$(HANDOFF_CHECKS)/bist.txt: $(HANDOFF_BIST) rtl/csr.sv $(HANDOFF_CHECK_INPUTS)
+	@$(call handoff_check,bist,$<,$@,HANDOFF_CSR=rtl/csr.sv)
 
 # every check must fail on a copy of its view with one fault put in, and name that fault
 HANDOFF_SELFTEST = $(HANDOFF)/selftest
@@ -133,15 +174,37 @@ handoff-selftest: $(HANDOFF_VIEWS)
 	@mkdir -p $(HANDOFF_SELFTEST)/sdc
 	@sed '/^  PIN rsp_data\[5\]$$/,/^  END rsp_data\[5\]$$/d' $(HANDOFF_LEF) > $(HANDOFF_SELFTEST)/pin_missing.lef
 	@$(call handoff_reject,lef,$(HANDOFF_SELFTEST)/pin_missing.lef,port rsp_data[5] is missing from the LEF)
-	@sed '/related_pin : "clk_reg";/d' $(HANDOFF)/lib/$(DESIGN)_ss.lib > $(HANDOFF_SELFTEST)/register_port_unclocked.lib
+	@sed '/^    LAYER M8 ;$$/{n;s/RECT  0 0 /RECT  0 10 /}' $(HANDOFF_LEF) > $(HANDOFF_SELFTEST)/obstruction_short.lef
+	@$(call handoff_reject,lef,$(HANDOFF_SELFTEST)/obstruction_short.lef,the obstruction on M8 does not cover the whole outline)
+# a macro cell renamed in place, to a name of the same length so that the stream's records keep their sizes
+	@LC_ALL=C sed 's/fakeregfile_64x64/fakeregfile_64x46/g' $(HANDOFF_GDS) > $(HANDOFF_SELFTEST)/macro_renamed.gds
+	@$(call handoff_reject,gds,$(HANDOFF_SELFTEST)/macro_renamed.gds,cell fakeregfile_64x46 has no layout and is no MACRO,\
+	  HANDOFF_PYTHON=$(PYTHON))
+	@sed '/related_pin : "clk_reg";/d' $(HANDOFF)/lib/$(DESIGN)_func_ss.lib > $(HANDOFF_SELFTEST)/register_port_unclocked.lib
 	@$(call handoff_reject,liberty,$(HANDOFF_SELFTEST)/register_port_unclocked.lib,pin reg_ack has no arc from clk_core or clk_reg,\
-	  HANDOFF_CORNER=ss HANDOFF_FUNC_SDC=constraints/func.sdc)
-	@sed '/^\*D_NET \*1 /,/^\*END/d' $(HANDOFF)/spef/$(DESIGN)_ss.spef > $(HANDOFF_SELFTEST)/net_missing.spef
+	  $(call handoff_mode_settings,func_ss))
+	@sed '/timing_type : minimum_period;/,/}/s/values("/values("1/' $(HANDOFF)/lib/$(DESIGN)_shift_ff.lib \
+	  > $(HANDOFF_SELFTEST)/period_wrong.lib
+	@$(call handoff_reject,liberty,$(HANDOFF_SELFTEST)/period_wrong.lib,minimum period of clk_core,\
+	  $(call handoff_mode_settings,shift_ff))
+	@awk '/^\*D_NET / && !done { skip = 1 } !skip { print } skip && /^\*END/ { skip = 0; done = 1 }' \
+	  $(HANDOFF)/spef/$(DESIGN)_ss.spef > $(HANDOFF_SELFTEST)/net_missing.spef
 	@$(call handoff_reject,spef,$(HANDOFF_SELFTEST)/net_missing.spef,pins and has no parasitics)
-	@cp -r $(HANDOFF)/sdc/constraints $(HANDOFF_SELFTEST)/sdc
-	@sed -i 's/get_ports test_mode/get_ports test_mod/' $(HANDOFF_SELFTEST)/sdc/constraints/func.sdc
-	@$(call handoff_reject,sdc,$(HANDOFF_SELFTEST)/sdc/constraints/func.sdc,nothing matches get_ports test_mod)
+	@sed 's/^set_clock_uncertainty -setup 33.0000 clk_core$$/set_clock_uncertainty -setup 23.0000 clk_core/' \
+	  $(HANDOFF)/sdc/$(DESIGN)_func.sdc > $(HANDOFF_SELFTEST)/sdc/uncertainty_changed.sdc
+	@$(call handoff_reject,sdc,$(HANDOFF_SELFTEST)/sdc/uncertainty_changed.sdc,worst setup slack at ss,\
+	  $(HANDOFF_ALL_CORNERS) HANDOFF_SLACKS=$(HANDOFF_CHECKS)/sdc_func.slacks)
+	@{ echo 'source /opt/signoff/sdc.tcl'; cat $(HANDOFF)/sdc/$(DESIGN)_mbist.sdc; } > $(HANDOFF_SELFTEST)/sdc/helper_sourced.sdc
+	@$(call handoff_reject,sdc,$(HANDOFF_SELFTEST)/sdc/helper_sourced.sdc,line 1 sources /opt/signoff/sdc.tcl,\
+	  $(HANDOFF_ALL_CORNERS) HANDOFF_SLACKS=$(HANDOFF_CHECKS)/sdc_mbist.slacks)
 	@sed 's/\("chain": 3, .*"length": \)[0-9]*/\10/' $(HANDOFF_SCAN) > $(HANDOFF_SELFTEST)/chain_empty.json
 	@$(call handoff_reject,scan,$(HANDOFF_SELFTEST)/chain_empty.json,flops against 0 described)
+	@awk '/^  - chain_3$$/ { chain = 1 } chain && /\( IN / { flop++ } chain && flop == 6 && !held { held = $$0; next } \
+	  { print } chain && flop == 7 && held { print held; chain = 0 }' $(HANDOFF_SCAN_DEF) > $(HANDOFF_SELFTEST)/flops_swapped.def
+	@$(call handoff_reject,scan,$(HANDOFF_SELFTEST)/flops_swapped.def,chain_3: flop 5 is)
 	@sed 's/"number": 12, /"number": 13, /' $(HANDOFF_BIST) > $(HANDOFF_SELFTEST)/macro_renumbered.json
-	@$(call handoff_reject,bist,$(HANDOFF_SELFTEST)/macro_renumbered.json,stands in lane 3 of a group numbered from 9)
+	@$(call handoff_reject,bist,$(HANDOFF_SELFTEST)/macro_renumbered.json,stands in lane 3 of a group numbered from 9,\
+	  HANDOFF_CSR=rtl/csr.sv)
+	@sed 's/"FAIL_MACRO": "12:8"/"FAIL_MACRO": "13:9"/' $(HANDOFF_BIST) > $(HANDOFF_SELFTEST)/field_moved.json
+	@$(call handoff_reject,bist,$(HANDOFF_SELFTEST)/field_moved.json,field BIST_STATUS.FAIL_MACRO is 13:9 in the description,\
+	  HANDOFF_CSR=rtl/csr.sv)

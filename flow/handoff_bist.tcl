@@ -40,10 +40,41 @@ proc macro_size {master} {
 # March C-: w0; up r0,w1; up r1,w0; down r0,w1; down r1,w0; r0
 set operations 10
 
-# cycle count of the testbench's BIST test on the final netlist
-set log [read_text $::env(HANDOFF_BIST_LOG)]
-if {![regexp -line {^BENCH PASS$} $log] || ![regexp -line {^FIGURE mbist_cycles ([0-9]+)$} $log -> measured]} {
-  error "the BIST run in $::env(HANDOFF_BIST_LOG) did not pass"
+# the testbench's BIST tests on the final netlist: the passing run's cycle count, and each
+# planted fault with the macro and address that BIST_STATUS reported for it
+set measured ""
+set fault_lines {}
+foreach path $::env(HANDOFF_BIST_LOGS) {
+  set log [read_text $path]
+  if {![regexp -line {^BENCH PASS$} $log]} {
+    error "the BIST run in $path did not pass"
+  }
+  if {[regexp -line {^FIGURE mbist_cycles ([0-9]+)$} $log -> cycles]} {
+    if {$measured ne ""} {
+      error "two passing BIST runs given"
+    }
+    set measured $cycles
+    set measured_log $path
+    continue
+  }
+  set planted [regexp -all -inline -line {^sram_fault: (\S+) word ([0-9]+) bit ([0-9]+) stuck at ([01])$} $log]
+  if {[llength $planted] != 5} {
+    error "$path plants [expr {[llength $planted] / 5}] faults, not one"
+  }
+  lassign $planted -> path_name word bit value
+  if {![regexp -line {^mbist_fault: \S+ address [0-9]+ reported as macro ([0-9]+) address ([0-9]+) after ([0-9]+) cycles$} \
+    $log -> macro address cycles]} {
+    error "$path reports no failing macro"
+  }
+  regsub {^dunker_rm_tb\.dut\.} [string map {\\ ""} $path_name] "" instance
+  lappend fault_lines [format {    {"test": "mbist_fault", "log": "%s", "instance": "%s", "word": %d, "bit": %d, "stuck_at": %d, "fail_macro": %d, "fail_address": %d, "cycles": %d}} \
+    $path $instance $word $bit $value $macro $address $cycles]
+}
+if {$measured eq ""} {
+  error "no passing BIST run among $::env(HANDOFF_BIST_LOGS)"
+}
+if {[llength $fault_lines] == 0} {
+  error "no BIST run with a planted fault among $::env(HANDOFF_BIST_LOGS)"
 }
 
 # groups in the order of the test, numbered on from one group to the next
@@ -89,11 +120,17 @@ set register_lines [list \
   "    {\"name\": \"BIST_STATUS\", \"address\": \"[address BIST_STATUS]\", \"fields\": {\"BUSY\": \"0\", \"DONE\": \"1\", \"FAIL\": \"2\", \"FAIL_MACRO\": \"12:8\", \"FAIL_ADDRESS\": \"23:16\"}}" \
   "    {\"name\": \"BIST_CYCLES\", \"address\": \"[address BIST_CYCLES]\", \"fields\": {\"CYCLES\": \"15:0\"}}"]
 set start_lines [list \
-  "    {\"write\": \"CTRL\", \"value\": \"0x00000000\"}" \
-  "    {\"write\": \"BIST_CTRL\", \"value\": \"0x00000001\"}" \
-  "    {\"poll\": \"BIST_STATUS\", \"until\": \"BUSY = 0\"}" \
-  "    {\"read\": \"BIST_STATUS\", \"pass\": \"DONE = 1 and FAIL = 0\"}" \
-  "    {\"read\": \"BIST_CYCLES\"}"]
+  "    {\"write\": \"CTRL\", \"address\": \"[address CTRL]\", \"value\": \"0x00000000\"}" \
+  "    {\"write\": \"BIST_CTRL\", \"address\": \"[address BIST_CTRL]\", \"value\": \"0x00000001\"}" \
+  "    {\"poll\": \"BIST_STATUS\", \"address\": \"[address BIST_STATUS]\", \"until\": \"BUSY = 0\"}" \
+  "    {\"read\": \"BIST_STATUS\", \"address\": \"[address BIST_STATUS]\", \"pass\": \"DONE = 1 and FAIL = 0\"}" \
+  "    {\"read\": \"BIST_CYCLES\", \"address\": \"[address BIST_CYCLES]\"}"]
+
+# the first miscompare of a run is kept, and the run goes on to its end
+set failure {"failure": {"flag": "BIST_STATUS.FAIL", "macro": "BIST_STATUS.FAIL_MACRO", "address": "BIST_STATUS.FAIL_ADDRESS", "first_only": true, "stops_run": false},}
+
+# the specification's bound on a full run, in core cycles
+set cycle_limit 8000
 
 set file [open $::env(HANDOFF_BIST) w]
 puts $file "{"
@@ -107,11 +144,18 @@ puts $file "  \],"
 puts $file "  \"start\": \["
 puts $file [join $start_lines ",\n"]
 puts $file "  \],"
+puts $file "  $failure"
 puts $file "  \"groups\": \["
 puts $file [join $groups ",\n"]
 puts $file "  \],"
 puts $file "  \"march_cycles\": $march,"
-puts $file "  \"measured_cycles\": $measured"
+puts $file "  \"cycle_limit\": $cycle_limit,"
+puts $file [format {  "simulation": {"test": "mbist", "log": "%s", "netlist": "%s", "cycles": %d},} \
+  $measured_log $::env(FLOW_BUILD)/final.v $measured]
+puts $file "  \"fault_simulations\": \["
+puts $file [join $fault_lines ",\n"]
+puts $file "  \]"
 puts $file "}"
 close $file
-puts "BIST description: [llength $groups] groups, $number macros, $march March cycles, $measured measured"
+puts "BIST description: [llength $groups] groups, $number macros, $march March cycles, $measured simulated,\
+  [llength $fault_lines] planted faults"

@@ -15,6 +15,7 @@ proc header_value {text key path} {
 
 # chains, as stitching wrote them
 set chains {}
+set chain_ports {}
 set flops 0
 for {set chain 0} {$chain < $::env(SCAN_CHAINS)} {incr chain} {
   set path $::env(FLOW_BUILD)/scan_chains/chain_$chain.json
@@ -28,6 +29,8 @@ for {set chain 0} {$chain < $::env(SCAN_CHAINS)} {incr chain} {
     error "$path gives length $length and lists $listed flops"
   }
   incr flops $length
+  dict set chain_ports $chain [list [header_value $text scan_in $path] [header_value $text scan_out $path] \
+    [header_value $text clock $path]]
   lappend chains [format {    {"chain": %d, "scan_in": "%s", "scan_out": "%s", "length": %d, "clock": "%s", "inverting": %s}} \
     $chain [header_value $text scan_in $path] [header_value $text scan_out $path] $length \
     [header_value $text clock $path] [header_value $text inverting $path]]
@@ -65,3 +68,108 @@ puts $file "  \]"
 puts $file "}"
 close $file
 puts "scan description: [llength $chains] chains, $flops flops"
+
+# the flop scan inputs and scan-out ports that a net reaches through buffers and inverters
+proc chain_successors {net scan_outs} {
+  set found {}
+  set nets [list $net]
+  for {set depth 0} {$depth < 32 && [llength $nets]} {incr depth} {
+    set next {}
+    foreach current $nets {
+      foreach bterm [$current getBTerms] {
+        if {[$bterm getName] in $scan_outs} {
+          lappend found [list port [$bterm getName]]
+        }
+      }
+      foreach iterm [$current getITerms] {
+        if {![$iterm isInputSignal]} {
+          continue
+        }
+        set inst [$iterm getInst]
+        if {[[$iterm getMTerm] getName] eq "SI"} {
+          lappend found [list flop $iterm]
+        } elseif {[regexp {^(BUF|HB|INV)} [[$inst getMaster] getName]]} {
+          foreach output [$inst getITerms] {
+            if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+              lappend next [$output getNet]
+            }
+          }
+        }
+      }
+    }
+    set nets $next
+  }
+  return $found
+}
+
+# scan DEF: each chain traced in the final database from its scan input to its scan output
+read_db $::env(FLOW_BUILD)/final.odb
+set block [ord::get_db_block]
+set scan_outs {}
+dict for {chain ports} $chain_ports {
+  lappend scan_outs [lindex $ports 1]
+}
+set limit [llength [$block getInsts]]
+set def_chains {}
+set traced 0
+dict for {chain ports} $chain_ports {
+  lassign $ports scan_in scan_out clock
+  set port [$block findBTerm $scan_in]
+  if {$port eq "NULL" || [$port getNet] eq "NULL"} {
+    error "chain $chain: no connected port $scan_in"
+  }
+  set net [$port getNet]
+  set elements {}
+  while {1} {
+    set found [chain_successors $net $scan_outs]
+    if {[llength $found] != 1} {
+      error "chain $chain: [llength $found] successors after [llength $elements] flops"
+    }
+    lassign [lindex $found 0] kind item
+    if {$kind eq "port"} {
+      if {$item ne $scan_out} {
+        error "chain $chain ends at $item, not $scan_out"
+      }
+      break
+    }
+    set inst [$item getInst]
+    set outputs {}
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+        lappend outputs $iterm
+      }
+    }
+    if {[llength $outputs] != 1} {
+      error "chain $chain: [$inst getName] has [llength $outputs] connected outputs"
+    }
+    set output [lindex $outputs 0]
+    lappend elements "      [$inst getName] ( IN [[$item getMTerm] getName] ) ( OUT [[$output getMTerm] getName] )"
+    if {[llength $elements] > $limit} {
+      error "chain $chain runs in a loop"
+    }
+    set net [$output getNet]
+  }
+  incr traced [llength $elements]
+
+  # a partition per clock, so that flops move only between chains of one clock
+  set lines [list "  - chain_$chain" "    + PARTITION $clock" "    + START PIN $scan_in"]
+  if {[llength $elements]} {
+    lappend lines "    + ORDERED" {*}$elements
+  }
+  lappend lines "    + STOP PIN $scan_out ;"
+  lappend def_chains [join $lines \n]
+}
+
+set file [open $::env(HANDOFF_SCAN_DEF) w]
+puts $file "VERSION 5.8 ;"
+puts $file "DIVIDERCHAR \"/\" ;"
+puts $file "BUSBITCHARS \"\[\]\" ;"
+puts $file "DESIGN $::env(DESIGN) ;"
+puts $file ""
+puts $file "SCANCHAINS [llength $def_chains] ;"
+puts $file [join $def_chains \n]
+puts $file "END SCANCHAINS"
+puts $file ""
+puts $file "END DESIGN"
+close $file
+puts "scan DEF: [llength $def_chains] chains, $traced flops traced"
