@@ -387,3 +387,11 @@ RTL freeze
 
 The RTL was frozen at commit 15e5f71, after the first whole sign-off run called for no RTL change, and the outline was fixed with it (die 204.66 x 103.68 um, core 202.50 x 101.52 um).
 A later RTL change needs a reason from a report, a review or a failing test.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Change after the freeze
+     - Reason
+   * - The event log's read capture register is clocked through a clock gate instead of a load-enable mux.
+     - The check of the macro outputs found the log macro's 64 read-data pins feeding the enable mux (AO32 cells) in front of the capture flops, where the requirements allow nothing but wire. The pending-queue and payload captures were already gated this way.

@@ -430,7 +430,8 @@ module dunker_rm #(
     .bist_enable  (bist_log_enable),
     .bist_write   (bist_log_write),
     .bist_address (bist_log_address),
-    .bist_data    (bist_log_data)
+    .bist_data    (bist_log_data),
+    .scan_en      (scan_en)
   );
 
   // scan chains are stitched after placement

@@ -15,7 +15,8 @@ module event_log (
   input  logic        bist_enable,
   input  logic        bist_write,
   input  logic [7:0]  bist_address,
-  input  logic        bist_data
+  input  logic        bist_data,
+  input  logic        scan_en
 );
 
   logic        store;
@@ -25,6 +26,7 @@ module event_log (
   logic        bist_fetch_issued;
   logic [7:0]  macro_address;
   logic [63:0] macro_read_data;
+  logic        capture_clk;
 
   // a write wins over a read at the same edge, and the read waits
   assign store = write & log_enable & ~bist_active;
@@ -74,9 +76,17 @@ module event_log (
   end
 
   // read capture, also loaded after a BIST read
-  always_ff @(posedge clk) begin
-    if (fetch_issued || bist_fetch_issued)
-      read_data <= macro_read_data;
+  // The load enable gates the clock, so that nothing but wire lies between the
+  // macro's read data and the capture flops.
+  clock_gate u_capture_gate (
+    .clk         (clk),
+    .enable      (fetch_issued | bist_fetch_issued),
+    .test_enable (scan_en),
+    .gated_clk   (capture_clk)
+  );
+
+  always_ff @(posedge capture_clk) begin
+    read_data <= macro_read_data;
   end
 
 endmodule

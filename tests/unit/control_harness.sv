@@ -252,7 +252,8 @@ module control_harness (
     .bist_enable  (bist_log_enable),
     .bist_write   (bist_log_write),
     .bist_address (bist_log_address),
-    .bist_data    (bist_log_data)
+    .bist_data    (bist_log_data),
+    .scan_en      (1'b0)
   );
 
 endmodule
