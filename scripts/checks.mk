@@ -28,8 +28,9 @@ layout_check = $(PNR_CHECK_RUN) $(1) > $(3) 2>&1; status=$$?; \
   cat $(2) 2> /dev/null || echo "$(1): FAIL, no summary, see $(3)"; \
   test $$status -eq 0 && grep -q ': PASS' $(2)
 
-.PHONY: checks checks-selftest check-scan-shift check-reset check-utilization check-slvt check-clock-tree check-ir-modes
-checks: check-scan-shift check-reset check-utilization check-slvt check-clock-tree check-ir-modes
+.PHONY: checks checks-selftest check-scan-shift check-reset check-utilization check-slvt check-clock-tree check-ir-modes \
+  check-macro-outputs
+checks: check-scan-shift check-reset check-utilization check-slvt check-clock-tree check-ir-modes check-macro-outputs
 
 # scan shift through every chain at once
 SCAN_SHIFT = $(PYTHON) scripts/scan_shift.py --chains $(CHECK_CHAINS) --models $(MACRO_MODELS)
@@ -70,6 +71,13 @@ check-clock-tree:
 	  $(call layout_check,scripts/clock_tree.tcl,$(CLOCK_BUILD)/ff.txt,$(CLOCK_BUILD)/ff.log)
 	@$(CLOCK_RUN) CLOCK_CORNER=tt CLOCK_LIB_FILES="$(TYPICAL_LIB_FILES)" CLOCK_PIN_SLEW_LIMIT=60 \
 	  $(call layout_check,scripts/clock_tree.tcl,$(CLOCK_BUILD)/tt.txt,$(CLOCK_BUILD)/tt.log)
+
+# nothing but wire between each macro's read data and its capture flops
+MACRO_OUTPUTS_BUILD = $(CHECKS_BUILD)/macro_outputs
+check-macro-outputs:
+	@mkdir -p $(MACRO_OUTPUTS_BUILD)
+	@CHECK_DB=$(CHECK_DB) MACRO_OUTPUTS_REPORT=$(MACRO_OUTPUTS_BUILD)/summary.txt \
+	  $(call layout_check,scripts/macro_outputs.tcl,$(MACRO_OUTPUTS_BUILD)/summary.txt,$(MACRO_OUTPUTS_BUILD)/check.log)
 
 # hold buffers of the final database by the kind of endpoint that they serve; a report, not a check
 HOLD_BUILD = $(CHECKS_BUILD)/hold_census
@@ -125,6 +133,10 @@ checks-selftest: $(VT_MODELS)
 	  CLOCK_SDC=tests/cases/clock_tree/clocks.sdc CLOCK_REPORTS=$(SELFTEST)/clock_tree CLOCK_CORNER=ss \
 	  CLOCK_LIB_FILES="$(LIB_FILES)" RCX_RULES=$(PLATFORM_DIR)/rcx_patterns.rules \
 	  $(call layout_check,scripts/clock_tree.tcl,$(SELFTEST)/clock_tree/ss.txt,$(SELFTEST)/clock_tree/ss.log))
+	@mkdir -p $(SELFTEST)/macro_outputs
+	@$(call expect_failure,macro_outputs,CHECK_DB=tests/cases/macro_outputs/gate_after_read.def \
+	  MACRO_OUTPUTS_REPORT=$(SELFTEST)/macro_outputs/summary.txt \
+	  $(call layout_check,scripts/macro_outputs.tcl,$(SELFTEST)/macro_outputs/summary.txt,$(SELFTEST)/macro_outputs/check.log))
 	@mkdir -p $(SELFTEST)/clock_tree_slew
 	@$(call expect_failure,clock_tree_slew,CHECK_DB=tests/cases/clock_tree_slew/slow_macro_clock.def \
 	  CLOCK_SDC=tests/cases/clock_tree/clocks.sdc CLOCK_REPORTS=$(SELFTEST)/clock_tree_slew CLOCK_CORNER=tt \
