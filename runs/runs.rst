@@ -6,7 +6,7 @@ One row for each run of the flow that decided something.
 WNS and TNS are setup figures at SS in the flow's own timing (ideal clocks before the clock tree), in ps; hold is the worst hold slack where the stage times it.
 Area is standard-cell area in um2 (macros add 5,337 um2).
 Figures rest on the abstract SRAM models and are estimates.
-The runs of the clock tree and routing stages that led to R7 are in their own record, the mutants runs in theirs (`mutants <mutants.rst>`_), and the first whole sign-off run, which failed on crossings and static drop, in `first whole sign-off <signoff_first.rst>`_.
+The runs of the clock tree and routing stages that led to R7 are in their own record, as are the runs that cut the hold cells (`hold cells <hold_cells.rst>`_), the mutants runs in theirs (`mutants <mutants.rst>`_), and the first whole sign-off run, which failed on crossings and static drop, in `first whole sign-off <signoff_first.rst>`_.
 
 .. list-table::
    :header-rows: 1
@@ -71,3 +71,53 @@ The runs of the clock tree and routing stages that led to R7 are in their own re
      - 0
      - 46,641
      - 7,098
+   * - `hold cells, A1 <hold_cells.rst>`_
+     - b8fb05d and changes
+     - GDS
+     - +66 (flow)
+     - 0
+     - +9.1 (flow)
+     - 0
+     - 0
+     - 5,287 hold cells
+     - not recorded
+   * - `hold cells, A3 <hold_cells.rst>`_
+     - b8fb05d and changes
+     - GDS
+     - +74 (flow)
+     - 0
+     - +8.9 (flow)
+     - 0
+     - 0
+     - 3,746 hold cells
+     - not recorded
+   * - `hold cells, A5 <hold_cells.rst>`_
+     - 86888b6, hold margin 13 ps
+     - GDS
+     - +67 (flow)
+     - 0
+     - +6.7 (layout tool, sign-off parasitics)
+     - 0
+     - 0
+     - 4,162 hold cells
+     - not recorded
+   * - `whole sign-off, closure <signoff_closure.rst>`_
+     - 86888b6
+     - GDS, SIGNOFF PASS
+     - +104 (sign-off, SS)
+     - 0
+     - +6.2 (sign-off, FF)
+     - 0
+     - 0
+     - 43,901
+     - 6,874
+   * - `whole sign-off, closure <signoff_closure.rst>`_
+     - 86b39eb, event log capture gated
+     - GDS, SIGNOFF PASS
+     - +54 (sign-off, SS)
+     - 0
+     - +9.3 (sign-off, FF)
+     - 0
+     - 0
+     - 43,974
+     - 6,916

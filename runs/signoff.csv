@@ -4,16 +4,16 @@ dunker_rm,bench_cycles,20643
 dunker_rm,bench_latency_max_cycles,7
 dunker_rm,bench_matched_per_cycle,1
 dunker_rm,bench_mbist_cycles,4498
-dunker_rm,cell_area_um2,7097.5
+dunker_rm,cell_area_um2,6916.11
 dunker_rm,core_area_um2,20557.8
 dunker_rm,die_area_um2,21219.1
 dunker_rm,excepted_endpoints,1500
 dunker_rm,exceptions,16
-dunker_rm,hold_slack_ns,0.008403
+dunker_rm,hold_slack_ns,0.009283
 dunker_rm,max_delays_ns,11.111
 dunker_rm,period_ns,1.111
-dunker_rm,power_mw,179.678
-dunker_rm,setup_slack_ns,0.051943
-dunker_rm,synth_cells,35284
-dunker_rm,timed_endpoints,63241
-dunker_rm,wire_length_um,338019
+dunker_rm,power_mw,179.508
+dunker_rm,setup_slack_ns,0.054385
+dunker_rm,synth_cells,35222
+dunker_rm,timed_endpoints,63244
+dunker_rm,wire_length_um,339912
