@@ -51,7 +51,7 @@ With several corners loaded, the fast model would take the slow corner's clock-t
 The ``set_driving_cell`` line is left out of the constraints there, so that no arc of the model counts the driving cell's delay.
 The macros have a typical view only, which serves at every corner.
 The ``func`` and ``mbist`` models came out the same apart from their library names.
-The insertion delays below are the models' clock tree paths at a sharp rising edge, early to late with the derates, from the ``make handoff`` run on the final database of commit 86888b6.
+The insertion delays below are the models' clock tree paths at a sharp rising edge, early to late with the derates, from the ``make handoff`` run on the final database of commit 86b39eb.
 The early end is that of the macros, which are clocked about 70 ps ahead of the registers at SS (specification, Clock and power).
 
 .. list-table::
@@ -65,23 +65,23 @@ The early end is that of the macros, which are clocked about 70 ps ahead of the 
    * - SS
      - 0.63 V
      - 100 C
-     - 191 to 304 ps
-     - 63 to 68 ps
+     - 176 to 286 ps
+     - 64 to 70 ps
    * - TT
      - 0.70 V
      - 25 C
-     - 134 to 220 ps
-     - 46 to 50 ps
+     - 123 to 208 ps
+     - 47 to 51 ps
    * - FF
      - 0.77 V
      - 0 C
-     - 101 to 172 ps
-     - 35 to 40 ps
+     - 93 to 164 ps
+     - 37 to 41 ps
 
 The parasitics are extracted by OpenROAD from the final DEF, with the platform's ``rcx_patterns.rules`` and the via resistances of the platform's RC settings (V9 takes V8's value).
 These are the rules and settings of sign-off's extraction.
 The rules hold one process model, so the three SPEF files are the same extraction.
-The layout tool's own extraction, which the flow stages keep, gives 61.7 pF with the same rules, so OpenROAD stands in for it here.
+The layout tool's own extraction, which the flow stages keep, gives 62.2 pF with the same rules, so OpenROAD stands in for it here.
 The table compares the SPEF of the ``make handoff`` run with sign-off's SPEF of the same layout and with the flow's extraction, each timed by the layout tool's timer in the ``func`` mode with the project's constraints and one corner loaded.
 
 .. list-table::
@@ -92,21 +92,21 @@ The table compares the SPEF of the ``make handoff`` run with sign-off's SPEF of 
      - Worst setup slack at SS
      - Worst hold slack at FF
    * - hand-off (OpenROAD, sign-off's settings)
-     - 55.9 pF
-     - 106.6 ps
-     - 6.7 ps
+     - 56.5 pF
+     - 57.2 ps
+     - 9.4 ps
    * - sign-off's
-     - 55.9 pF
-     - 106.6 ps
-     - 6.7 ps
+     - 56.5 pF
+     - 57.2 ps
+     - 9.4 ps
    * - the flow's extraction
-     - 61.7 pF
-     - 102.7 ps
-     - 7.6 ps
+     - 62.2 pF
+     - 55.6 ps
+     - 9.9 ps
 
-The hand-off SPEF equals sign-off's line for line apart from its date, over 46,342 nets, so the remaining difference is 0.0 pF and 0.0 ps.
-Sign-off's own timer reads +104.0 ps and +6.2 ps from its SPEF, so the 2.6 ps of setup and 0.5 ps of hold lie between the two timers, not in the parasitics.
-The flow's extraction reads 10% more capacitance, which makes its hold figures about 1 ps optimistic.
+The hand-off SPEF equals sign-off's line for line apart from its date, over 46,415 nets, so the remaining difference is 0.0 pF and 0.0 ps.
+Sign-off's own timer reads +54.4 ps and +9.3 ps from its SPEF, so the 2.8 ps of setup and 0.1 ps of hold lie between the two timers, not in the parasitics.
+The flow's extraction reads 10% more capacitance, which makes its hold figures about 0.5 ps optimistic.
 
 The constraints of each mode are written by the timer once it has read the mode's file on the final database, with the three corners' libraries and parasitics loaded.
 The mode files source the sign-off command's SDC helper, which places each port budget at the mean clock arrival at the block's port registers.
@@ -141,7 +141,7 @@ Checks of the views
      - every macro in its group, numbered by group and lane, the groups' cycles adding up, each register's address and fields against the register block's decode in the RTL, the start sequence on them, failure fields wide enough for every macro number and word, the simulated count between the March count and the specification's bound, and each planted fault reported at its macro's number and word after as many cycles as a passing run
 
 The results stand in build/handoff/checks/.
-The ``make handoff`` run on the final database of commit 86888b6 gave the figures below.
+The ``make handoff`` run on the final database of commit 86b39eb gave the figures below.
 The slacks are those of the written constraints with the three corners loaded, which equal those of the project's constraints in the same session.
 
 .. list-table::
@@ -154,34 +154,34 @@ The slacks are those of the written constraints with the three corners loaded, w
      - ``clk_core`` minimum period, model and block
    * - ``func``, ``mbist``
      - SS
-     - 104.95 ps
-     - 24.59 ps
-     - 994.5 ps, 994.1 ps
+     - 54.88 ps
+     - 26.38 ps
+     - 1012.2 ps, 1012.1 ps
    * - ``func``, ``mbist``
      - TT
-     - 244.98 ps
-     - 13.52 ps
-     - 701.5 ps, 701.2 ps
+     - 222.26 ps
+     - 15.33 ps
+     - 722.1 ps, 722.0 ps
    * - ``func``, ``mbist``
      - FF
-     - 311.90 ps
-     - 5.29 ps
-     - 545.6 ps, 545.5 ps
+     - 303.29 ps
+     - 9.38 ps
+     - 573.0 ps, 573.0 ps
    * - ``shift``
      - SS
-     - 5,646.63 ps
-     - 24.59 ps
-     - 1077.9 ps, 1077.5 ps
+     - 5,656.57 ps
+     - 26.38 ps
+     - 1142.3 ps, 1142.3 ps
    * - ``shift``
      - TT
-     - 5,755.12 ps
-     - 13.52 ps
-     - 762.7 ps, 762.4 ps
+     - 5,744.96 ps
+     - 15.33 ps
+     - 802.4 ps, 802.4 ps
    * - ``shift``
      - FF
-     - 5,815.86 ps
-     - 5.29 ps
-     - 589.1 ps, 588.9 ps
+     - 5,796.67 ps
+     - 9.38 ps
+     - 615.0 ps, 615.0 ps
 
 ``make handoff-selftest`` makes copies of the views with one fault in each (a missing pin, a shortened obstruction, a renamed macro cell, register-port pins without arcs, a wrong minimum period, a missing net, a changed clock uncertainty, a sourced SDC helper, a wrong chain length, two flops swapped in the scan DEF, a renumbered macro, a moved register field), and passes only when each check fails on its copy and names that fault.
 
@@ -277,11 +277,11 @@ The pads' centres, from the lower left corner of the outline, are:
      - 1.84, 51.84, 101.84 um
      - 12
 
-With these feeds sign-off estimated a static drop of 2.03% on ``VDD`` and 2.52% on ``VSS`` in the ``func`` mode, against a limit of 3% for each rail, and the project's own runs 2.35% in BIST and 1.06% in shift.
-A wider pitch raises the drop roughly with its square, so ``VSS`` would reach 3% at a pitch of about 54 um.
+With these feeds sign-off estimated a static drop of 2.58% on ``VDD`` and 2.59% on ``VSS`` in the ``func`` mode, against a limit of 3% for each rail, and the project's own runs 2.33% in BIST and 1.06% in shift.
+A wider pitch raises the drop roughly with its square, so either rail would reach 3% at a pitch of about 54 um.
 The phase counts as well.
 With the lattice a quarter pitch off the centre lines, an earlier grid read 4.6% on ``VDD`` where the centred lattice gave 2.8% (specification, Clock and power).
-The block draws an estimated 179 mW at TT in the sign-off workload, 150 mW of it in the macros, of which 57 mW are the 3 mW that the drop analysis adds to each macro.
+The block draws an estimated 180 mW at TT in the sign-off workload, 150 mW of it in the macros, of which 57 mW are the 3 mW that the drop analysis adds to each macro.
 
 Routing over the block
 ======================
@@ -297,7 +297,7 @@ Port budgets
 
 Every data port is registered at the block edge (interface, Ports).
 The constraints leave the chip the times below outside the block, counted from the clock edge at the block's port registers.
-Those registers are clocked within 30 ps of their mean arrival (11.9 ps at sign-off).
+Those registers are clocked within 55.5 ps (5% of the period) of their mean arrival, and sign-off measured 7.8 ps.
 Every minimum delay is 0, so an input must not change before that edge, and an output may change from it on.
 Inputs are assumed to be driven by a ``BUFx4_ASAP7_75t_L`` and outputs to drive 5 fF.
 
@@ -524,9 +524,9 @@ Not checked
 - The scan DEF is checked against the database by the project's own reader. No chip test tool has read it.
 - The models leave out path exceptions with ``-through`` or ``-to``. In all three modes these are the register-handshake bounds and the hold exclusions between the two clocks, which start and end inside the block, so no arc of a port depends on them.
 - The models count no driving cell at the inputs. The chip's own drivers take that place.
-- The models were not compared with flat timing of the chip. Without driving cells, the sessions that wrote the ``func`` models read a worst setup slack of +114.3 ps at SS and a worst hold slack of +5.2 ps at FF, where sign-off read +104.0 ps and +6.2 ps with them. The hold margin inside the block at FF is thin, and flat timing of the chip may read it a few picoseconds worse.
+- The models were not compared with flat timing of the chip. Without driving cells, the sessions that wrote the ``func`` models read a worst setup slack of +63.3 ps at SS and a worst hold slack of +8.4 ps at FF, where sign-off read +54.4 ps and +9.3 ps with them. The hold margin inside the block at FF is thin, and flat timing of the chip may read it a few picoseconds worse.
 - The SPEF files hold one process model for all three corners, as the kit's rules have only one.
-- The written constraints refer each port budget to one register for all three corners. Timed one corner at a time, as sign-off does, the project's own constraints choose a register for each corner and read worst slacks up to 1.6 ps apart from the written file, which is the more pessimistic (``func`` in the layout tool: setup at SS 106.6 ps against 105.0 ps, hold at FF 6.7 ps against 5.3 ps).
+- The written constraints refer each port budget to one register for all three corners. Timed one corner at a time, as sign-off does, the project's own constraints choose a register for each corner and read worst slacks up to 2.3 ps apart from the written file, which is the more pessimistic (``func`` in the layout tool: setup at SS 57.2 ps against 54.9 ps, hold at FF 9.4 ps against 9.4 ps).
 - The abstract carries no antenna values for the pins.
 - No ATPG was run. The chains were only shifted through at gate level (verification, Scan shift).
 - The drop was estimated for the block with the feed lattice above, not for the chip's own grid and bumps.
