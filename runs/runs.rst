@@ -121,3 +121,13 @@ The runs of the clock tree and routing stages that led to R7 are in their own re
      - 0
      - 43,974
      - 6,916
+   * - `DRC draws <drc_draws.rst>`_
+     - 86b39eb
+     - drc only, nine seeds
+     - 
+     - 
+     - 
+     - 
+     - 0 judged
+     - 
+     - 
