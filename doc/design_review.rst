@@ -63,8 +63,8 @@ Bench runs are named by their plusargs; flow and sign-off runs by their stage or
    * - R10
      - A macro's clock pin on a flop leaf gives about 134 ps of clock slew against the 60 ps limit.
      - minor
-     - Each macro gets its own leaf buffer at leaf depth.
-     - sign-off ``clocks`` for the flops; own clock check for the macro clock pins (insertion 295 to 320 ps at SS)
+     - Each macro gets its own clock buffer beside its clock pins, chosen for a slew within bounds and an arrival about 70 ps ahead of the registers.
+     - sign-off ``clocks`` for the flops; own clock check for the macro clock pins (41.9 ps of slew at TT against 60 ps, insertion 207 to 227 ps at SS)
    * - R11
      - Payload macros standing R0 or MY put their read pins at the far end from the compare.
      - minor

@@ -138,7 +138,7 @@ The scan stitch keeps the flops of one clock gate together within a chain, which
 
 Skew and spread are the flow's figures after detailed routing.
 Each macro's tap, tap size and buffer size are chosen from the two nearest nets of every level of the tree, by the arrival and slew that they give at the macro's clock pins.
-The macros now arrive at 212 to 235 ps at SS against a register mean of 300 ps.
+At commit 86888b6 the macros arrived at 212 to 235 ps at SS against a register mean of 300 ps, in the flow's figures.
 
 Results
 =======
