@@ -208,6 +208,13 @@ The macros are clocked ahead of the registers on purpose, so the skew over flops
 The worst slew at a macro clock pin is reported at each corner and held at TT to the 60 ps that sign-off applies to register clock pins, which its own check does not count at macros.
 A design whose clock ports drive their sinks with no buffer fails.
 
+Macro outputs
+-------------
+
+Every read-data pin of every macro must drive the data pins of flops alone, so that nothing but wire lies between a macro's read data and its capture flop.
+A pin that drives nothing, a port or any other cell fails the check.
+CI runs it on the placed design and ``make checks`` on the final one.
+
 Static drop in BIST and shift
 -----------------------------
 
