@@ -131,3 +131,13 @@ The runs of the clock tree and routing stages that led to R7 are in their own re
      - 0 judged
      - 
      - 
+   * - `release 1.0 <release.rst>`_
+     - 15a11e7 (release run), 6ef916b (clean rebuild)
+     - GDS, SIGNOFF PASS with --release
+     - +54 (sign-off, SS)
+     - 0
+     - +9.3 (sign-off, FF)
+     - 0
+     - 0
+     - 43,974
+     - 6,916
