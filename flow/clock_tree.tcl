@@ -38,6 +38,18 @@ if {[dict size $macro_clocks] == 0} {
 clock_tree_synthesis -buf_list $::env(CTS_BUFFERS) -max_skew $::env(CTS_MAX_SKEW) -no_inverters
 report_cts
 
+# spare flops are held from here on, like the other spares since their insertion; the tree builder
+# needs them free
+set block [ord::get_db_block]
+set held 0
+foreach inst [$block getInsts] {
+  if {[string match $::env(SPARE_PREFIX)_* [$inst getName]] && ![$inst isDoNotTouch]} {
+    $inst setDoNotTouch 1
+    incr held
+  }
+}
+puts "spares: $held flops held"
+
 # beside the driver of a net
 proc tap_location {net} {
   foreach iterm [$net getITerms] {

@@ -73,6 +73,21 @@ export SCAN_MAX_LENGTH = 720
 export SCAN_OWN_CLOCK = clk_reg
 export SCAN_ASYNC_PORTS = rst_core_n rst_reg_n
 
+# spare cells, in clusters on a grid of the pin-channel pitch
+# flops on the core clock in every cluster, and on the register clock beside the register front,
+# which global placement puts at x 109 to 141 um in the south
+export SPARE_PREFIX = spare
+export SPARE_CLOCK = clk_core
+export SPARE_CELLS = SDFHx1_ASAP7_75t_L 8 ICGx1_ASAP7_75t_R 1 \
+  NAND2x1_ASAP7_75t_R 8 NOR2x1_ASAP7_75t_R 8 INVx1_ASAP7_75t_R 8 \
+  AOI21x1_ASAP7_75t_R 4 OAI21x1_ASAP7_75t_R 4 AOI22x1_ASAP7_75t_R 2 OAI22x1_ASAP7_75t_R 2 \
+  XOR2x1_ASAP7_75t_R 4 XNOR2x1_ASAP7_75t_R 4 BUFx2_ASAP7_75t_R 4 BUFx4_ASAP7_75t_R 2
+export SPARE_REG_CELLS = SDFHx1_ASAP7_75t_L 4
+export SPARE_REG_CLUSTERS = r0c3 r0c4
+export SPARE_TIE_CELL = TIELOx1_ASAP7_75t_R
+export SPARE_BLOCK_ROWS = 8
+export SPARE_EDGE_MIN = 8
+
 # placement and routing layers
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
@@ -96,6 +111,8 @@ export HOLD_MARGIN = 10
 # delay cells, which DONT_USE_CELLS bars, serve hold repair alone
 export HOLD_CELLS = HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R
 export HOLD_BUFFER_PERCENT = 30
+# in ps at the slow corner; input ports with less keep their buffer through hold repair
+export HOLD_PORT_SETUP_GUARD = 200
 
 # routing
 export MACRO_PIN_VIA_KEEPOUT = 0.1
@@ -125,7 +142,10 @@ $(FLOW_BUILD)/2_power.odb: $(FLOW_BUILD)/1_floorplan.odb $(FLOW_DIR)/power.tcl $
 $(FLOW_BUILD)/3_scan_swap.odb: $(FLOW_BUILD)/2_power.odb $(FLOW_DIR)/scan_swap.tcl $(FLOW_COMMON)
 	$(FLOW_RUN) -log $(FLOW_LOGS)/3_scan_swap.log $(FLOW_DIR)/scan_swap.tcl
 
-$(FLOW_BUILD)/4_global_place.odb: $(FLOW_BUILD)/3_scan_swap.odb $(FLOW_DIR)/global_place.tcl $(FLOW_DIR)/scan_stitch.tcl $(FLOW_DIR)/timing.tcl $(FLOW_SDC) $(FLOW_COMMON)
+$(FLOW_BUILD)/3_spares.odb: $(FLOW_BUILD)/3_scan_swap.odb $(FLOW_DIR)/spares.tcl $(FLOW_COMMON)
+	$(FLOW_RUN) -log $(FLOW_LOGS)/3_spares.log $(FLOW_DIR)/spares.tcl
+
+$(FLOW_BUILD)/4_global_place.odb: $(FLOW_BUILD)/3_spares.odb $(FLOW_DIR)/global_place.tcl $(FLOW_DIR)/scan_stitch.tcl $(FLOW_DIR)/timing.tcl $(FLOW_SDC) $(FLOW_COMMON)
 	$(FLOW_RUN) -log $(FLOW_LOGS)/4_global_place.log $(FLOW_DIR)/global_place.tcl
 
 $(FLOW_BUILD)/5_detail_place.odb: $(FLOW_BUILD)/4_global_place.odb $(FLOW_DIR)/detail_place.tcl $(FLOW_DIR)/timing.tcl $(FLOW_SDC) $(FLOW_COMMON)
@@ -164,7 +184,7 @@ $(FLOW_BUILD)/reports/ir.log: $(FLOW_BUILD)/5_detail_place.odb $(FLOW_DIR)/ir_es
 	LIB_FILES="$(TYPICAL_LIB_FILES)" $(FLOW_RUN) -log $@ $(FLOW_DIR)/ir_estimate.tcl
 
 .PHONY: floorplan place cts route final ir flow-check flow-check-selftest flow-faults
-floorplan: $(FLOW_BUILD)/3_scan_swap.odb
+floorplan: $(FLOW_BUILD)/3_spares.odb
 place: $(FLOW_BUILD)/5_detail_place.odb $(FLOW_BUILD)/placed.png
 cts: $(FLOW_BUILD)/6_clock_tree.odb
 route: $(FLOW_BUILD)/7_2_detail_route.odb

@@ -1,6 +1,6 @@
 source $::env(FLOW_DIR)/util.tcl
 
-read_db $::env(FLOW_BUILD)/3_scan_swap.odb
+read_db $::env(FLOW_BUILD)/3_spares.odb
 source $::env(FLOW_DIR)/timing.tcl
 
 # cells that constraints name or that stand as written keep their size and place in the netlist

@@ -99,11 +99,11 @@ def middle_band(components, cells, units, pending, payload):
     return (right - left, top - bottom, 100.0 * area / ((right - left) * (top - bottom)))
 
 
-def stage_figures(path, cells, pending, payload):
+def stage_figures(path, cells, pending, payload, spare_prefix):
     units, rows, components = read_def(path)
     x1, y1, x2, y2 = core_box(units, rows, cells)
     core = (x2 - x1) * (y2 - y1)
-    areas = {"cells": 0.0, "taps": 0.0, "fill": 0.0, "macros": 0.0}
+    areas = {"cells": 0.0, "taps": 0.0, "fill": 0.0, "macros": 0.0, "spares": 0.0}
     unknown = sorted({c["master"] for c in components if c["master"] not in cells})
     if unknown:
         raise ValueError(f"masters in no LEF: {', '.join(unknown[:5])}")
@@ -117,9 +117,12 @@ def stage_figures(path, cells, pending, payload):
             areas["fill"] += cell.area
         else:
             areas["cells"] += cell.area
+            if component["name"].startswith(spare_prefix):
+                areas["spares"] += cell.area
     utilization = 100.0 * (areas["cells"] + areas["taps"] + areas["macros"]) / core
+    plain = utilization - 100.0 * areas["spares"] / core
     band = middle_band(components, cells, units, pending, payload)
-    return core, (x2 - x1, y2 - y1), areas, utilization, band
+    return core, (x2 - x1, y2 - y1), areas, (utilization, plain), band
 
 
 def main():
@@ -128,6 +131,7 @@ def main():
     parser.add_argument("--floorplan", required=True, help="the floorplan's DEF, held to the target")
     parser.add_argument("--pending-macro", required=True)
     parser.add_argument("--payload-macro", required=True)
+    parser.add_argument("--spare-prefix", required=True, help="name prefix of the spare cells and their ties")
     parser.add_argument("stages", nargs="*", help="DEF files of every stage, in flow order")
     arguments = parser.parse_args()
 
@@ -142,27 +146,28 @@ def main():
         if path not in paths:
             paths.append(path)
     paths.sort(key=lambda path: (arguments.stages + [path]).index(path))
-    print(f"{'stage':<16} {'cells um2':>10} {'taps um2':>9} {'macros um2':>10} {'fill um2':>9} "
-          f"{'core um2':>9} {'util %':>7} {'band %':>7}")
+    print(f"{'stage':<16} {'cells um2':>10} {'spares um2':>10} {'taps um2':>9} {'macros um2':>10} {'fill um2':>9} "
+          f"{'core um2':>9} {'util %':>7} {'no spares':>9} {'band %':>7}")
     for path in paths:
         stage = re.sub(r"\.def$", "", os.path.basename(path))
         try:
             core, size, areas, utilization, band = stage_figures(path, cells, arguments.pending_macro,
-                                                                 arguments.payload_macro)
+                                                                 arguments.payload_macro, arguments.spare_prefix)
         except (OSError, ValueError, IndexError, KeyError) as error:
             print(f"utilization: FAIL, cannot read {path}: {error}")
             return 1
         band_text = f"{band[2]:7.1f}" if band else "      -"
-        print(f"{stage:<16} {areas['cells']:10.1f} {areas['taps']:9.1f} {areas['macros']:10.1f} "
-              f"{areas['fill']:9.1f} {core:9.1f} {utilization:7.1f} {band_text}")
+        print(f"{stage:<16} {areas['cells']:10.1f} {areas['spares']:10.1f} {areas['taps']:9.1f} {areas['macros']:10.1f} "
+              f"{areas['fill']:9.1f} {core:9.1f} {utilization[0]:7.1f} {utilization[1]:9.1f} {band_text}")
         if path == arguments.floorplan:
             floorplan = (utilization, size, band)
 
-    utilization, size, band = floorplan
+    (utilization, plain), size, band = floorplan
     print(f"core {size[0]:.2f} x {size[1]:.2f} um at the floorplan")
+    print(f"utilization {utilization:.1f}% at the floorplan with the spare cells, {plain:.1f}% without them")
     if band:
         print(f"middle band {band[0]:.2f} x {band[1]:.2f} um, between the macro rows and across their columns")
-    print("utilization counts standard cells (taps included) and macros, never fill or decap cells")
+    print("utilization counts standard cells (taps and spares included) and macros, never fill or decap cells")
     verdict = "PASS" if abs(utilization - TARGET) <= TOLERANCE else "FAIL"
     print(f"utilization: {verdict} {utilization:.1f}% at the floorplan "
           f"({os.path.basename(arguments.floorplan)}), target {TARGET:.0f} +- {TOLERANCE:.0f}%")
