@@ -52,11 +52,52 @@ set_dont_use $::env(DONT_USE_CELLS)
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
   -clock $::env(MIN_CLOCK_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 
+# input port buffers on paths with little setup slack
+# Hold repair would otherwise turn such a buffer into a delay cell for the port's shortest branch,
+# and the delay would then lie on every path from the port. Held, they leave the delay to the
+# short branch alone.
+proc setup_critical_port_buffers {} {
+  set buffers {}
+  set clock_ports {}
+  foreach clock [all_clocks] {
+    foreach source [get_property $clock sources] {
+      lappend clock_ports [get_full_name $source]
+    }
+  }
+  foreach port [all_inputs] {
+    if {[get_full_name $port] in $clock_ports} {
+      continue
+    }
+    foreach pin [get_pins -quiet -of_objects [get_nets -of_objects $port]] {
+      if {[get_property $pin direction] ne "input"} {
+        continue
+      }
+      set inst [get_cells -of_objects $pin]
+      if {![string match BUF* [get_property [get_property $inst liberty_cell] name]]} {
+        continue
+      }
+      set output [get_pins -of_objects $inst -filter "direction == output"]
+      if {[get_property $output slack_max] < $::env(HOLD_PORT_SETUP_GUARD)} {
+        lappend buffers $inst
+      }
+    }
+  }
+  return $buffers
+}
+
 # hold repair alone may use the delay cells, which DONT_USE_CELLS bars
 proc repair_hold {} {
+  set held [setup_critical_port_buffers]
+  puts "hold repair: [llength $held] port buffers held: [lmap inst $held {get_full_name $inst}]"
+  if {[llength $held]} {
+    set_dont_touch $held
+  }
   unset_dont_use $::env(HOLD_CELLS)
   repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -max_buffer_percent $::env(HOLD_BUFFER_PERCENT)
   set_dont_use $::env(HOLD_CELLS)
+  if {[llength $held]} {
+    unset_dont_touch $held
+  }
 }
 
 # paths, slack by corner and limits after a stage
