@@ -87,6 +87,8 @@ export SPARE_REG_CLUSTERS = r0c3 r0c4
 export SPARE_TIE_CELL = TIELOx1_ASAP7_75t_R
 export SPARE_BLOCK_ROWS = 8
 export SPARE_EDGE_MIN = 8
+# room for a tap that a cluster's row steps over
+export SPARE_TAP_ROOM = 1
 
 # placement and routing layers
 export MIN_ROUTING_LAYER = M2

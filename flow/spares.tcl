@@ -29,11 +29,13 @@ foreach inst [block_macros] {
 }
 set north [lsort -integer -index 0 $north]
 set columns {}
+set channel 1e12
 for {set index 1} {$index < [llength $north]} {incr index} {
   set left [lindex $north [expr {$index - 1}] 1]
   set right [lindex $north $index 0]
   if {$right - $left > [dbu 1.0]} {
     lappend columns [expr {($left + $right) / 2}]
+    set channel [expr {min($channel, $right - $left)}]
   }
 }
 if {[llength $columns] < 2} {
@@ -46,8 +48,6 @@ while {[lindex $columns 0] - $column_pitch > [$core xMin] + [dbu $::env(SPARE_ED
 set middle [expr {($payload_top + $pending_bottom) / 2}]
 set row_pitch [expr {$middle - ($payload_bottom + $payload_top) / 2}]
 set rows [list [expr {$middle - $row_pitch}] $middle [expr {$middle + $row_pitch}]]
-puts [format "spares: %d x %d clusters, pitch %.2f x %.2f um" [llength $columns] [llength $rows] \
-  [microns $column_pitch] [microns $row_pitch]]
 
 # clock nets: the port's own net, ahead of any clock gate
 proc clock_net {port} {
@@ -98,18 +98,19 @@ proc obstacles {} {
   return $boxes
 }
 
-# the rows of a cluster: those nearest its centre that reach a cluster width either side
+# the rows of a cluster: the count nearest its centre, each reaching far enough either side
 proc cluster_rows {x y reach count} {
   set candidates {}
   foreach row [[ord::get_db_block] getRows] {
     set box [$row getBBox]
-    if {[$box xMin] <= $x - $reach && [$box xMax] >= $x + $reach} {
-      lappend candidates [list $row [expr {abs(([$box yMin] + [$box yMax]) / 2 - $y)}]]
+    set distance [expr {abs(([$box yMin] + [$box yMax]) / 2 - $y)}]
+    if {$distance <= $count * [$box dy] && [$box xMin] <= $x - $reach && [$box xMax] >= $x + $reach} {
+      lappend candidates [list $row $distance]
     }
   }
   set candidates [lsort -integer -index 1 $candidates]
   if {[llength $candidates] < $count} {
-    error "spares: only [llength $candidates] rows reach the cluster at [microns $x], [microns $y]"
+    error "spares: only [llength $candidates] rows near the cluster at [microns $x], [microns $y] reach [microns $reach] um either side"
   }
   return [lmap item [lrange $candidates 0 [expr {$count - 1}]] {lindex $item 0}]
 }
@@ -161,6 +162,44 @@ foreach mterm [$tie_master getMTerms] {
   }
 }
 set block_rows $::env(SPARE_BLOCK_ROWS)
+
+# cells go to the block row with the least width so far, each row starting with its tie cell
+proc cluster_layout {name tie_width block_rows} {
+  set filled [lrepeat $block_rows $tie_width]
+  set members [lrepeat $block_rows {}]
+  foreach cell [cluster_cells $name] {
+    set emptiest 0
+    for {set index 1} {$index < $block_rows} {incr index} {
+      if {[lindex $filled $index] < [lindex $filled $emptiest]} {
+        set emptiest $index
+      }
+    }
+    lset filled $emptiest [expr {[lindex $filled $emptiest] + [lindex $cell 2]}]
+    lset members $emptiest [concat [lindex $members $emptiest] [list $cell]]
+  }
+  return [list $filled $members]
+}
+set layouts [dict create]
+set widest 0
+for {set row_index 0} {$row_index < [llength $rows]} {incr row_index} {
+  for {set column_index 0} {$column_index < [llength $columns]} {incr column_index} {
+    set layout [cluster_layout r${row_index}c${column_index} [$tie_master getWidth] $block_rows]
+    dict set layouts r${row_index}c${column_index} $layout
+    set widest [expr {max($widest, [tcl::mathfunc::max {*}[lindex $layout 0]])}]
+  }
+}
+
+# the grid moves east or west to even out its margins at the core's edges, as far as the rows
+# of the narrowest pin channel leave room for the widest cluster
+set site [[lindex [$block getRows] 0] getSite]
+set room [expr {$channel / 2 - [dbu $::env(MACRO_HALO)] - $widest / 2 - [dbu $::env(SPARE_TAP_ROOM)]}]
+set shift [expr {([$core xMax] - [lindex $columns end] - [lindex $columns 0] + [$core xMin]) / 2}]
+set shift [expr {max(-$room, min($room, $shift))}]
+set shift [expr {int(double($shift) / [$site getWidth]) * [$site getWidth]}]
+set columns [lmap column $columns {expr {$column + $shift}}]
+puts [format "spares: %d x %d clusters, pitch %.2f x %.2f um, columns %.2f um off the channel centres" \
+  [llength $columns] [llength $rows] [microns $column_pitch] [microns $row_pitch] [microns $shift]]
+
 set boxes [obstacles]
 set inserted [dict create]
 set cluster_count 0
@@ -171,23 +210,9 @@ for {set row_index 0} {$row_index < [llength $rows]} {incr row_index} {
     set cluster r${row_index}c${column_index}
     set x [lindex $columns $column_index]
     set y [lindex $rows $row_index]
-    set cells [cluster_cells $cluster]
-
-    # cells go to the block row with the least width so far, each row starting with its tie cell
-    set filled [lrepeat $block_rows [$tie_master getWidth]]
-    set members [lrepeat $block_rows {}]
-    foreach cell $cells {
-      set emptiest 0
-      for {set index 1} {$index < $block_rows} {incr index} {
-        if {[lindex $filled $index] < [lindex $filled $emptiest]} {
-          set emptiest $index
-        }
-      }
-      lset filled $emptiest [expr {[lindex $filled $emptiest] + [lindex $cell 2]}]
-      lset members $emptiest [concat [lindex $members $emptiest] [list $cell]]
-    }
+    lassign [dict get $layouts $cluster] filled members
     set width [tcl::mathfunc::max {*}$filled]
-    set chosen [cluster_rows $x $y $width $block_rows]
+    set chosen [cluster_rows $x $y [expr {$width / 2}] $block_rows]
 
     set counts [dict create]
     for {set index 0} {$index < $block_rows} {incr index} {
