@@ -38,8 +38,8 @@ if {[dict size $macro_clocks] == 0} {
 clock_tree_synthesis -buf_list $::env(CTS_BUFFERS) -max_skew $::env(CTS_MAX_SKEW) -no_inverters
 report_cts
 
-# spare flops are held from here on, like the other spares since their insertion; the tree builder
-# needs them free
+# spare flops and clock gates are held from here on, like the other spares since their insertion;
+# the tree builder needs them free
 set block [ord::get_db_block]
 set held 0
 foreach inst [$block getInsts] {
@@ -48,7 +48,7 @@ foreach inst [$block getInsts] {
     incr held
   }
 }
-puts "spares: $held flops held"
+puts "spares: $held flops and clock gates held"
 
 # beside the driver of a net
 proc tap_location {net} {

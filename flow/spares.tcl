@@ -138,16 +138,17 @@ proc free_x {x width row boxes} {
   return $x
 }
 
-# tied inputs: every input but a flop's clock, scan enable and scan input
+# tied inputs: every input but the clock and scan enable of a flop or clock gate, and a flop's scan
+# input
 proc tied_inputs {inst} {
   set pins {}
-  set flop [string match SDF* [[$inst getMaster] getName]]
+  set master_name [[$inst getMaster] getName]
   foreach iterm [$inst getITerms] {
     if {![$iterm isInputSignal]} {
       continue
     }
     set pin [[$iterm getMTerm] getName]
-    if {$flop && $pin in {CLK SE SI}} {
+    if {([string match SDF* $master_name] && $pin in {CLK SE SI}) || ([string match ICG* $master_name] && $pin in {CLK SE})} {
       continue
     }
     lappend pins $iterm
@@ -240,7 +241,9 @@ for {set row_index 0} {$row_index < [llength $rows]} {incr row_index} {
         foreach iterm [tied_inputs $inst] {
           $iterm connect $tie_net
         }
-        if {[string match SDF* $master_name]} {
+        # a spare clock gate stands on the tree like a flop, and is open in shift like the design's
+        # gates, so that flops moved behind it by a change still shift
+        if {[string match SDF* $master_name] || [string match ICG* $master_name]} {
           [$inst findITerm CLK] connect [clock_net $clock]
           [$inst findITerm SE] connect $scan_enable
         }
@@ -261,12 +264,12 @@ for {set row_index 0} {$row_index < [llength $rows]} {incr row_index} {
         set position [$box xMax]
       }
 
-      # the flow's optimization leaves spares as placed; flops are held only after the clock tree,
-      # which the tree builder needs free
+      # the flow's optimization leaves spares as placed; flops and clock gates are held only after
+      # the clock tree, which the tree builder needs free
       $tie setDoNotTouch 1
       $tie_net setDoNotTouch 1
       foreach inst $placed {
-        if {![string match SDF* [[$inst getMaster] getName]]} {
+        if {![regexp {^(SDF|ICG)} [[$inst getMaster] getName]]} {
           $inst setDoNotTouch 1
         }
       }
