@@ -6,7 +6,7 @@ CHECK_NETLIST ?= $(FLOW_BUILD)/final.v
 CHECK_DEF ?= $(FLOW_BUILD)/final.def
 CHECK_DB ?= $(FLOW_BUILD)/final.odb
 CHECK_CHAINS ?= $(FLOW_BUILD)/scan_chains
-FLOORPLAN_DEF ?= $(FLOW_BUILD)/3_scan_swap.def
+FLOORPLAN_DEF ?= $(FLOW_BUILD)/3_spares.def
 
 # simulation models: the kit's cells, the other flavors written from them, and the macros
 KIT_MODELS_DIR = $(FLOW_HOME)/platforms/asap7/verilog/stdcell
@@ -29,8 +29,9 @@ layout_check = $(PNR_CHECK_RUN) $(1) > $(3) 2>&1; status=$$?; \
   test $$status -eq 0 && grep -q ': PASS' $(2)
 
 .PHONY: checks checks-selftest check-scan-shift check-reset check-utilization check-slvt check-clock-tree check-ir-modes \
-  check-macro-outputs
-checks: check-scan-shift check-reset check-utilization check-slvt check-clock-tree check-ir-modes check-macro-outputs
+  check-macro-outputs check-spares
+checks: check-scan-shift check-reset check-utilization check-slvt check-clock-tree check-ir-modes check-macro-outputs \
+  check-spares
 
 # scan shift through every chain at once
 SCAN_SHIFT = $(PYTHON) scripts/scan_shift.py --chains $(CHECK_CHAINS) --models $(MACRO_MODELS)
@@ -48,7 +49,7 @@ check-reset: $(VT_MODELS)
 
 # utilization at the floorplan and at every later stage built
 UTILIZATION = $(PYTHON) scripts/utilization.py --lef $(SC_LEFS) $(MACRO_LEFS) \
-  --pending-macro $(PENDING_MACRO) --payload-macro $(PAYLOAD_MACRO)
+  --pending-macro $(PENDING_MACRO) --payload-macro $(PAYLOAD_MACRO) --spare-prefix $(SPARE_PREFIX)_
 check-utilization:
 	$(UTILIZATION) --floorplan $(FLOORPLAN_DEF) $(sort $(wildcard $(FLOW_BUILD)/[0-9]_*.def)) $(wildcard $(CHECK_DEF))
 
@@ -78,6 +79,13 @@ check-macro-outputs:
 	@mkdir -p $(MACRO_OUTPUTS_BUILD)
 	@CHECK_DB=$(CHECK_DB) MACRO_OUTPUTS_REPORT=$(MACRO_OUTPUTS_BUILD)/summary.txt \
 	  $(call layout_check,scripts/macro_outputs.tcl,$(MACRO_OUTPUTS_BUILD)/summary.txt,$(MACRO_OUTPUTS_BUILD)/check.log)
+
+# spare cells against their plan, with their ties, scan chains, clocks and reach
+SPARES_BUILD = $(CHECKS_BUILD)/spares
+check-spares:
+	@mkdir -p $(SPARES_BUILD)
+	@CHECK_DB=$(CHECK_DB) SPARES_REPORT=$(SPARES_BUILD)/summary.txt \
+	  $(call layout_check,scripts/spare_check.tcl,$(SPARES_BUILD)/summary.txt,$(SPARES_BUILD)/check.log)
 
 # hold buffers of the final database by the kind of endpoint that they serve; a report, not a check
 HOLD_BUILD = $(CHECKS_BUILD)/hold_census
@@ -112,6 +120,9 @@ check-ir-modes: check-scan-shift $(VT_MODELS)
 SELFTEST = $(CHECKS_BUILD)/selftest
 SELFTEST_NETLIST = $(FLOW_BUILD)/5_detail_place.v
 SELFTEST_DB = $(FLOW_BUILD)/5_detail_place.odb
+# the spare case has one flop and one gate a cluster, a register flop in r0c1 and a single chain
+SPARES_CASE_PLAN = SPARE_CELLS="SDFHx1_ASAP7_75t_L 1 NAND2x1_ASAP7_75t_R 1" SPARE_REG_CELLS="SDFHx1_ASAP7_75t_L 1" \
+  SPARE_REG_CLUSTERS=r0c1 SPARE_BLOCK_ROWS=1 SCAN_CHAINS=1
 # $(call expect_failure,CASE,COMMAND)
 expect_failure = { $(2); } > $(SELFTEST)/$(1).txt 2>&1; status=$$?; \
   if test $$status -eq 0; then echo "$(1): passed its bad input, see $(SELFTEST)/$(1).txt"; exit 1; fi; \
@@ -137,6 +148,9 @@ checks-selftest: $(VT_MODELS)
 	@$(call expect_failure,macro_outputs,CHECK_DB=tests/cases/macro_outputs/gate_after_read.def \
 	  MACRO_OUTPUTS_REPORT=$(SELFTEST)/macro_outputs/summary.txt \
 	  $(call layout_check,scripts/macro_outputs.tcl,$(SELFTEST)/macro_outputs/summary.txt,$(SELFTEST)/macro_outputs/check.log))
+	@mkdir -p $(SELFTEST)/spares
+	@$(call expect_failure,spares,CHECK_DB=tests/cases/spares/faults.def SPARES_REPORT=$(SELFTEST)/spares/summary.txt \
+	  $(SPARES_CASE_PLAN) $(call layout_check,scripts/spare_check.tcl,$(SELFTEST)/spares/summary.txt,$(SELFTEST)/spares/check.log))
 	@mkdir -p $(SELFTEST)/clock_tree_slew
 	@$(call expect_failure,clock_tree_slew,CHECK_DB=tests/cases/clock_tree_slew/slow_macro_clock.def \
 	  CLOCK_SDC=tests/cases/clock_tree/clocks.sdc CLOCK_REPORTS=$(SELFTEST)/clock_tree_slew CLOCK_CORNER=tt \

@@ -1,0 +1,811 @@
+source $::env(FLOW_DIR)/util.tcl
+
+set summary [open $::env(SPARES_REPORT) w]
+
+proc say {line} {
+  puts $line
+  puts $::summary $line
+  flush $::summary
+}
+
+proc fail {message} {
+  say "spares: FAIL, $message"
+  exit 1
+}
+
+set faults {}
+set fault_counts [dict create]
+proc fault {class message} {
+  dict incr ::fault_counts $class
+  lappend ::faults $message
+}
+
+set started [clock milliseconds]
+set database $::env(CHECK_DB)
+if {![file exists $database]} {
+  fail "no $database"
+}
+if {[file extension $database] eq ".odb"} {
+  read_db $database
+} else {
+  read_lef $::env(TECH_LEF)
+  foreach lef [concat $::env(SC_LEFS) $::env(MACRO_LEFS)] {
+    read_lef $lef
+  }
+  read_def $database
+}
+set block [ord::get_db_block]
+set prefix $::env(SPARE_PREFIX)
+set tie_cell $::env(SPARE_TIE_CELL)
+set scan_enable scan_en
+
+# A tie serves the row of a cluster that it starts, a run of about 5 um, and the next cluster lies
+# 33 um away, so 10 um covers the cluster and still flags a tie borrowed from elsewhere.
+set tie_reach 10.0
+# a cluster is about 5 um by 2.2 um around its place on the grid
+set cluster_reach 10.0
+# the plan puts a spare of every type within 30 um of any point of the rows
+set spare_reach 30.0
+set sample_step 0.5
+
+proc centre {inst} {
+  set box [$inst getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2.0}] [expr {([$box yMin] + [$box yMax]) / 2.0}]]
+}
+
+proc distance {first second} {
+  lassign $first x1 y1
+  lassign $second x2 y2
+  return [microns [expr {hypot($x1 - $x2, $y1 - $y2)}]]
+}
+
+proc pin_name {iterm} {
+  return "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+}
+
+proc is_buffer {inst} {
+  return [regexp {^(BUF|HB)} [[$inst getMaster] getName]]
+}
+
+proc is_inverter {inst} {
+  return [regexp {^(INV|CKINV)} [[$inst getMaster] getName]]
+}
+
+proc is_flop {inst} {
+  return [regexp {^(DFF|SDF)} [[$inst getMaster] getName]]
+}
+
+proc signal_input {inst} {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isInputSignal]} {
+      return $iterm
+    }
+  }
+  return NULL
+}
+
+proc signal_output {inst} {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return $iterm
+    }
+  }
+  return NULL
+}
+
+# driver of a net as {pin iterm} or {port bterm}, empty when it has none or several
+proc driver_of {net} {
+  set drivers {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      lappend drivers [list pin $iterm]
+    }
+  }
+  foreach bterm [$net getBTerms] {
+    if {[$bterm getIoType] eq "INPUT"} {
+      lappend drivers [list port $bterm]
+    }
+  }
+  if {[llength $drivers] != 1} {
+    return ""
+  }
+  return [lindex $drivers 0]
+}
+
+# loads of a net other than the given pin: input pins and output ports
+proc loads_of {net {except NULL}} {
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {$iterm ne $except && [$iterm isInputSignal]} {
+      lappend loads [list pin $iterm]
+    }
+  }
+  foreach bterm [$net getBTerms] {
+    if {[$bterm getIoType] ne "INPUT"} {
+      lappend loads [list port $bterm]
+    }
+  }
+  return $loads
+}
+
+# walk from a net back to a port through buffers and inverters, and clock gates when gates is set
+# returns {port inversions gate_names}, with an empty port and the blocking cell when it ends elsewhere
+proc source_port {net gates} {
+  set inversions 0
+  set gated {}
+  for {set depth 0} {$depth < 100} {incr depth} {
+    if {$net eq "NULL"} {
+      return [list "" $inversions $gated "no net"]
+    }
+    set driver [driver_of $net]
+    if {$driver eq ""} {
+      return [list "" $inversions $gated "net [$net getName] without a single driver"]
+    }
+    lassign $driver kind object
+    if {$kind eq "port"} {
+      return [list [$object getName] $inversions $gated ""]
+    }
+    set inst [$object getInst]
+    if {[string match ICG* [[$inst getMaster] getName]]} {
+      lappend gated [$inst getName]
+      if {!$gates} {
+        return [list "" $inversions $gated "clock gate [$inst getName]"]
+      }
+      set net [[$inst findITerm CLK] getNet]
+    } elseif {[is_buffer $inst] || [is_inverter $inst]} {
+      incr inversions [is_inverter $inst]
+      set net [[signal_input $inst] getNet]
+    } else {
+      return [list "" $inversions $gated "[$inst getName] ([[$inst getMaster] getName])"]
+    }
+  }
+  return [list "" $inversions $gated "more than 100 stages"]
+}
+
+# clock port of a design flop, through the tree and its gates, remembered by net
+proc clock_port {net} {
+  if {$net eq "NULL"} {
+    return ""
+  }
+  if {![info exists ::clock_ports($net)]} {
+    set ::clock_ports($net) [lindex [source_port $net 1] 0]
+  }
+  return $::clock_ports($net)
+}
+
+# macro rows and regions
+set west_edge ""
+set east_edge ""
+set payload_top ""
+set pending_bottom ""
+set log_bottom 1e30
+set north_row {}
+foreach inst [block_macros] {
+  set box [$inst getBBox]
+  set master [[$inst getMaster] getName]
+  set west_edge [expr {$west_edge eq "" ? [$box xMin] : min($west_edge, [$box xMin])}]
+  if {$master eq $::env(PAYLOAD_MACRO)} {
+    set payload_top [expr {$payload_top eq "" ? [$box yMax] : max($payload_top, [$box yMax])}]
+    set payload_bottom [expr {[info exists payload_bottom] ? min($payload_bottom, [$box yMin]) : [$box yMin]}]
+  } else {
+    lappend north_row [list [$box xMin] [$box xMax]]
+  }
+  if {$master eq $::env(PENDING_MACRO)} {
+    set pending_bottom [expr {$pending_bottom eq "" ? [$box yMin] : min($pending_bottom, [$box yMin])}]
+  }
+  if {$master in [list $::env(PAYLOAD_MACRO) $::env(PENDING_MACRO)]} {
+    set east_edge [expr {$east_edge eq "" ? [$box xMax] : max($east_edge, [$box xMax])}]
+  }
+  if {$master eq $::env(LOG_MACRO)} {
+    set log_bottom [expr {min($log_bottom, [$box yMin])}]
+  }
+}
+if {$payload_top eq "" || $pending_bottom eq ""} {
+  fail "no $::env(PAYLOAD_MACRO) or no $::env(PENDING_MACRO) macro in $database, so no regions"
+}
+set regions {west south middle north east}
+
+proc region {point} {
+  lassign $point x y
+  if {$x < $::west_edge} {
+    return west
+  }
+  if {$x > $::east_edge && $y < $::log_bottom} {
+    return east
+  }
+  if {$y < $::payload_top} {
+    return south
+  }
+  if {$y > $::pending_bottom} {
+    return north
+  }
+  return middle
+}
+
+# cluster grid of the plan
+# columns stand in the channels of the north row and at their pitch west of them, rows in the
+# middle band and a pitch south and north of it
+set core [$block getCoreArea]
+set channels {}
+set north_row [lsort -integer -index 0 $north_row]
+for {set index 1} {$index < [llength $north_row]} {incr index} {
+  set left [lindex $north_row [expr {$index - 1}] 1]
+  set right [lindex $north_row $index 0]
+  if {$right - $left > [dbu 1.0]} {
+    lappend channels [expr {($left + $right) / 2}]
+  }
+}
+if {[llength $channels] < 2} {
+  fail "[llength $channels] channels in the north row, too few for the cluster grid"
+}
+set column_pitch [expr {([lindex $channels end] - [lindex $channels 0]) / ([llength $channels] - 1)}]
+while {[lindex $channels 0] - $column_pitch > [$core xMin] + [dbu $::env(SPARE_EDGE_MIN)]} {
+  set channels [linsert $channels 0 [expr {[lindex $channels 0] - $column_pitch}]]
+}
+set middle [expr {($payload_top + $pending_bottom) / 2}]
+set row_pitch [expr {$middle - ($payload_bottom + $payload_top) / 2}]
+set grid [dict create]
+set grid_rows [list [expr {$middle - $row_pitch}] $middle [expr {$middle + $row_pitch}]]
+for {set row 0} {$row < 3} {incr row} {
+  for {set column 0} {$column < [llength $channels]} {incr column} {
+    dict set grid r${row}c${column} [list [lindex $channels $column] [lindex $grid_rows $row]]
+  }
+}
+
+# plan: per cluster, each type with its master and count
+proc spare_type {master clock} {
+  set type [string tolower [lindex [split $master _] 0]]
+  if {[string match SDF* $master]} {
+    append type _$clock
+  }
+  return $type
+}
+
+set plan [dict create]
+set type_masters [dict create]
+set type_clusters [dict create]
+dict for {cluster point} $grid {
+  set cells [list $::env(SPARE_CLOCK) $::env(SPARE_CELLS)]
+  if {$cluster in $::env(SPARE_REG_CLUSTERS)} {
+    lappend cells $::env(SCAN_OWN_CLOCK) $::env(SPARE_REG_CELLS)
+  }
+  foreach {clock list} $cells {
+    foreach {master count} $list {
+      set type [spare_type $master $clock]
+      dict set type_masters $type $master
+      dict set plan $cluster $type [list $master [expr {[dict exists $plan $cluster $type] ? [lindex [dict get $plan $cluster $type] 1] + $count : $count}]]
+      dict set type_clusters $type $cluster 1
+    }
+  }
+  dict set plan $cluster tie [list $tie_cell $::env(SPARE_BLOCK_ROWS)]
+}
+foreach cluster $::env(SPARE_REG_CLUSTERS) {
+  if {![dict exists $grid $cluster]} {
+    fault plan "SPARE_REG_CLUSTERS names $cluster, which is not on the [llength $channels] x 3 grid"
+  }
+}
+
+# spares in the design, by name
+set spares [dict create]
+set ties [dict create]
+set found [dict create]
+set pattern "^[string map {. \\.} $prefix]_(r\[0-9\]+c\[0-9\]+)_(.+)_(\[0-9\]+)\$"
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![string match ${prefix}_* $name]} {
+    continue
+  }
+  if {![regexp $pattern $name -> cluster type number]} {
+    fault extra "$name is not named as a spare of a cluster"
+    continue
+  }
+  dict set found $cluster $type $number $inst
+  if {$type eq "tie"} {
+    dict set ties $name [list $inst $cluster]
+  } else {
+    dict set spares $name [list $inst $cluster $type]
+  }
+}
+if {[dict size $spares] == 0} {
+  fail "no cell named ${prefix}_* in $database"
+}
+
+# each cluster against the plan
+set clusters_matched 0
+foreach cluster [lsort -dictionary [lsort -unique [concat [dict keys $plan] [dict keys $found]]]] {
+  set before [llength $faults]
+  set planned [expr {[dict exists $plan $cluster] ? [dict get $plan $cluster] : {}}]
+  dict for {type item} $planned {
+    lassign $item master count
+    for {set number 0} {$number < $count} {incr number} {
+      set name ${prefix}_${cluster}_${type}_$number
+      if {![dict exists $found $cluster $type $number]} {
+        fault missing "$name ($master) is missing"
+        continue
+      }
+      set actual [[[dict get $found $cluster $type $number] getMaster] getName]
+      if {$actual ne $master} {
+        fault resized "$name is $actual, not $master"
+      }
+    }
+  }
+  if {[dict exists $found $cluster]} {
+    dict for {type numbers} [dict get $found $cluster] {
+      set count [expr {[dict exists $planned $type] ? [lindex [dict get $planned $type] 1] : 0}]
+      dict for {number inst} $numbers {
+        if {$number >= $count} {
+          fault extra "[$inst getName] ([[$inst getMaster] getName]) is not in the plan"
+        }
+      }
+    }
+  }
+  if {[dict exists $grid $cluster] && [dict exists $found $cluster]} {
+    set place [dict get $grid $cluster]
+    dict for {type numbers} [dict get $found $cluster] {
+      dict for {number inst} $numbers {
+        set away [distance [centre $inst] $place]
+        if {$away > $cluster_reach} {
+          fault placement [format "%s is %.1f um from its cluster's place (%.1f, %.1f)" [$inst getName] $away \
+            [microns [lindex $place 0]] [microns [lindex $place 1]]]
+        }
+      }
+    }
+  }
+  if {[llength $faults] == $before} {
+    incr clusters_matched
+  }
+}
+
+# counts by type and region
+set counts [dict create]
+set positions [dict create]
+dict for {name item} $spares {
+  lassign $item inst cluster type
+  set point [centre $inst]
+  dict incr counts "$type [region $point]"
+  dict lappend positions $type $point
+}
+
+# ties: own net, loads on spares of the cluster alone
+set tied_pins 0
+dict for {name item} $ties {
+  lassign $item inst cluster
+  set output [signal_output $inst]
+  set net [expr {$output eq "NULL" ? "NULL" : [$output getNet]}]
+  if {$net eq "NULL"} {
+    continue
+  }
+  regsub {_tie_([0-9]+)$} $name {_tied_\1} net_name
+  if {[$net getName] ne $net_name} {
+    fault tie "tie $name drives net [$net getName], not $net_name"
+  }
+  foreach load [loads_of $net $output] {
+    lassign $load kind object
+    if {$kind eq "port"} {
+      fault shared "tie $name drives port [$object getName]"
+      continue
+    }
+    set load_name [[$object getInst] getName]
+    if {![dict exists $spares $load_name] || [lindex [dict get $spares $load_name] 1] ne $cluster} {
+      fault shared "tie $name drives [pin_name $object], which is no spare of $cluster"
+    }
+  }
+}
+
+# pins of every spare
+set flops {}
+set clock_pins 0
+set enable_pins 0
+dict for {name item} $spares {
+  lassign $item inst cluster type
+  set flop [string match SDF* [[$inst getMaster] getName]]
+  set gate [string match ICG* [[$inst getMaster] getName]]
+  if {$flop} {
+    lappend flops $name
+  }
+  foreach iterm [$inst getITerms] {
+    set pin [[$iterm getMTerm] getName]
+    set net [$iterm getNet]
+    if {[$iterm isOutputSignal]} {
+      if {$flop && $pin eq "QN"} {
+        continue
+      }
+      if {$net ne "NULL" && [llength [loads_of $net $iterm]]} {
+        set loads [lmap load [loads_of $net $iterm] {
+          expr {[lindex $load 0] eq "port" ? [[lindex $load 1] getName] : [pin_name [lindex $load 1]]}
+        }]
+        fault output "$name/$pin drives [join [lrange $loads 0 2] {, }][expr {[llength $loads] > 3 ? " and [expr {[llength $loads] - 3}] more" : ""}]"
+      }
+      continue
+    }
+    if {![$iterm isInputSignal] || ($flop && $pin eq "SI")} {
+      continue
+    }
+    if {($flop || $gate) && $pin eq "CLK"} {
+      incr clock_pins
+      set clock [expr {$gate ? $::env(SPARE_CLOCK) : [lindex [regexp -inline {_(clk_.*)$} $type] 1]}]
+      lassign [source_port $net 0] port inversions gated blocked
+      if {[llength $gated]} {
+        fault clock "$name/CLK is behind clock gate [lindex $gated 0]"
+      } elseif {$port eq ""} {
+        fault clock "$name/CLK does not reach a clock port through buffers: stopped at $blocked"
+      } elseif {$clock ne "" && $port ne $clock} {
+        fault clock "$name/CLK comes from $port, not $clock"
+      }
+      continue
+    }
+    if {($flop || $gate) && $pin eq "SE"} {
+      incr enable_pins
+      lassign [source_port $net 0] port inversions gated blocked
+      if {$port ne $scan_enable || $inversions % 2} {
+        fault enable "$name/SE does not follow $scan_enable: [expr {$port eq "" ? "stopped at $blocked" : "$port with $inversions inversions"}]"
+      }
+      continue
+    }
+    incr tied_pins
+    set driver [expr {$net eq "NULL" ? "" : [driver_of $net]}]
+    if {$driver eq ""} {
+      fault input "$name/$pin is on no driven net"
+      continue
+    }
+    lassign $driver kind object
+    set tie_name [expr {$kind eq "pin" ? [[$object getInst] getName] : ""}]
+    if {![dict exists $ties $tie_name] || [[[$object getInst] getMaster] getName] ne $tie_cell} {
+      set source [expr {$kind eq "port" ? "port [$object getName]" : [pin_name $object]}]
+      fault input "$name/$pin is on [$net getName] from $source, not on a spare tie"
+      continue
+    }
+    set tie [$object getInst]
+    set away [distance [centre $tie] [centre $inst]]
+    if {[lindex [dict get $ties $tie_name] 1] ne $cluster || $away > $tie_reach} {
+      fault reach [format "%s/%s is on tie %s, %.1f um away" $name $pin $tie_name $away]
+    }
+  }
+}
+
+# a spare's scan output passes buffers, delay cells and inverters to exactly one scan input or scan port
+foreach name $flops {
+  set inst [lindex [dict get $spares $name] 0]
+  set output [$inst findITerm QN]
+  set net [$output getNet]
+  set from $output
+  while {$net ne "NULL"} {
+    set loads [loads_of $net $from]
+    if {[llength $loads] == 0} {
+      break
+    }
+    if {[llength $loads] > 1} {
+      fault scan_output "$name/QN reaches [llength $loads] pins on net [$net getName]"
+      break
+    }
+    lassign [lindex $loads 0] kind object
+    if {$kind eq "port" || [[$object getMTerm] getName] eq "SI"} {
+      break
+    }
+    set next [$object getInst]
+    if {![is_buffer $next] && ![is_inverter $next]} {
+      fault scan_output "$name/QN drives [pin_name $object] ([[$next getMaster] getName])"
+      break
+    }
+    set from [signal_output $next]
+    set net [$from getNet]
+  }
+}
+
+# the scan source of a net: the flop whose QN or the port that drives it, back through buffers, delay
+# cells and inverters, since repair may put a scan load behind an inverter pair
+proc scan_source {net} {
+  for {set depth 0} {$depth < 100 && $net ne "NULL"} {incr depth} {
+    set driver [driver_of $net]
+    if {$driver eq ""} {
+      return ""
+    }
+    lassign $driver kind object
+    if {$kind eq "port"} {
+      return [list port [$object getName]]
+    }
+    set inst [$object getInst]
+    if {[string match SDF* [[$inst getMaster] getName]] && [[$object getMTerm] getName] eq "QN"} {
+      return [list flop [$inst getName]]
+    }
+    if {![is_buffer $inst] && ![is_inverter $inst]} {
+      return ""
+    }
+    set net [[signal_input $inst] getNet]
+  }
+  return ""
+}
+
+# each scan flop and scan output after its source
+set followers [dict create]
+foreach inst [$block getInsts] {
+  if {![string match SDF* [[$inst getMaster] getName]]} {
+    continue
+  }
+  set source [scan_source [[$inst findITerm SI] getNet]]
+  if {$source ne ""} {
+    dict lappend followers $source [list flop [$inst getName]]
+  }
+}
+set chain_count $::env(SCAN_CHAINS)
+for {set chain 0} {$chain < $chain_count} {incr chain} {
+  set port [$block findBTerm "scan_out\[$chain\]"]
+  if {$port ne "NULL"} {
+    set source [scan_source [$port getNet]]
+    if {$source ne ""} {
+      dict lappend followers $source [list port "scan_out\[$chain\]"]
+    }
+  }
+}
+
+# chains from scan_in to scan_out
+set on_chain [dict create]
+set lengths {}
+for {set chain 0} {$chain < $chain_count} {incr chain} {
+  set out_name "scan_out\[$chain\]"
+  set length 0
+  set last [list port "scan_in\[$chain\]"]
+  while 1 {
+    set next [expr {[dict exists $followers $last] ? [dict get $followers $last] : {}}]
+    if {[llength $next] != 1} {
+      fault chain_broken "chain $chain [expr {[llength $next] ? "forks to [llength $next] scan inputs" : "ends"}] after [lindex $last 1]"
+      break
+    }
+    lassign [lindex $next 0] kind name
+    if {$kind eq "port"} {
+      if {$name ne $out_name} {
+        fault chain_broken "chain $chain reaches port $name after [lindex $last 1]"
+      }
+      break
+    }
+    if {[dict exists $on_chain $name]} {
+      fault chain_broken "chain $chain meets $name again, already on chain [dict get $on_chain $name]"
+      break
+    }
+    dict set on_chain $name $chain
+    incr length
+    set last [list flop $name]
+  }
+  lappend lengths $length
+  if {$length > $::env(SCAN_MAX_LENGTH)} {
+    fault chain_length "chain $chain holds $length flops, over $::env(SCAN_MAX_LENGTH)"
+  }
+}
+set chained 0
+foreach name $flops {
+  if {[dict exists $on_chain $name]} {
+    incr chained
+  } else {
+    fault off_chain "$name is on no scan chain"
+  }
+}
+
+# farthest point of the rows from each type
+# Rows at one height share a centre line. On each line the squared distance to a spare is a
+# parabola in x, so the lower envelope of those parabolas gives the nearest spare at every sample in
+# one pass over the sorted samples.
+proc line_farthest {points y samples} {
+  set centres {}
+  set heights {}
+  foreach point $points {
+    lassign $point px py
+    set height [expr {($py - $y) * ($py - $y)}]
+    if {[llength $centres] && [lindex $centres end] == $px} {
+      if {$height < [lindex $heights end]} {
+        lset heights end $height
+      }
+      continue
+    }
+    lappend centres $px
+    lappend heights $height
+  }
+  set hull [list 0]
+  set bounds [list -1e30 1e30]
+  for {set index 1} {$index < [llength $centres]} {incr index} {
+    set cx [lindex $centres $index]
+    set offset [expr {[lindex $heights $index] + $cx * $cx}]
+    while 1 {
+      set last [lindex $hull end]
+      set lx [lindex $centres $last]
+      set cross [expr {($offset - [lindex $heights $last] - $lx * $lx) / (2.0 * ($cx - $lx))}]
+      if {$cross > [lindex $bounds end-1]} {
+        break
+      }
+      set hull [lrange $hull 0 end-1]
+      set bounds [lreplace $bounds end-1 end-1]
+    }
+    lappend hull $index
+    lset bounds end $cross
+    lappend bounds 1e30
+  }
+  set position 0
+  set worst -1.0
+  set worst_x 0.0
+  foreach x $samples {
+    while {[lindex $bounds [expr {$position + 1}]] < $x} {
+      incr position
+    }
+    set nearest [lindex $hull $position]
+    set gap [expr {$x - [lindex $centres $nearest]}]
+    set square [expr {$gap * $gap + [lindex $heights $nearest]}]
+    if {$square > $worst} {
+      set worst $square
+      set worst_x $x
+    }
+  }
+  return [list $worst $worst_x]
+}
+
+set lines [dict create]
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  dict lappend lines [expr {([$box yMin] + [$box yMax]) / 2.0}] [list [$box xMin] [$box xMax]]
+}
+if {[dict size $lines] == 0} {
+  fail "no rows in $database"
+}
+set step [dbu $sample_step]
+set samples [dict create]
+set sample_count 0
+dict for {y segments} $lines {
+  set xs {}
+  foreach segment [lsort -integer -index 0 $segments] {
+    lassign $segment x1 x2
+    for {set x $x1} {$x < $x2} {incr x $step} {
+      lappend xs [expr {double($x)}]
+    }
+    lappend xs [expr {double($x2)}]
+  }
+  dict set samples $y $xs
+  incr sample_count [llength $xs]
+}
+
+set farthest [dict create]
+dict for {type points} $positions {
+  set points [lsort -real -index 0 $points]
+  set worst -1.0
+  dict for {y xs} $samples {
+    lassign [line_farthest $points $y $xs] square x
+    if {$square > $worst} {
+      set worst $square
+      set worst_point [list $x $y]
+    }
+  }
+  dict set farthest $type [list [microns [expr {sqrt($worst)}]] $worst_point rows]
+}
+
+# design flops on the register clock against its spare flops
+set own_clock $::env(SCAN_OWN_CLOCK)
+set own_flops 0
+set farthest_own [dict create]
+foreach inst [$block getInsts] {
+  if {![is_flop $inst] || [dict exists $spares [$inst getName]]} {
+    continue
+  }
+  set clock_pin [$inst findITerm CLK]
+  if {$clock_pin eq "NULL" || [clock_port [$clock_pin getNet]] ne $own_clock} {
+    continue
+  }
+  incr own_flops
+  set point [centre $inst]
+  dict for {type clusters} $type_clusters {
+    if {[dict size $clusters] == [dict size $grid] || ![string match *_$own_clock $type]} {
+      continue
+    }
+    set nearest 1e30
+    foreach spare [expr {[dict exists $positions $type] ? [dict get $positions $type] : {}}] {
+      set nearest [expr {min($nearest, [distance $point $spare])}]
+    }
+    if {![dict exists $farthest_own $type] || $nearest > [lindex [dict get $farthest_own $type] 0]} {
+      dict set farthest_own $type [list $nearest $point [$inst getName]]
+    }
+  }
+}
+foreach type [dict keys $type_clusters] {
+  if {[dict size [dict get $type_clusters $type]] == [dict size $grid]} {
+    set limit $spare_reach
+  } elseif {[string match *_$own_clock $type]} {
+    if {$own_flops == 0} {
+      fault reach_far "no design flop on $own_clock to measure $type against"
+      continue
+    }
+    lassign [dict get $farthest_own $type] gap point flop
+    dict set farthest $type [list $gap $point flops]
+    set limit $spare_reach
+  } else {
+    continue
+  }
+  if {![dict exists $farthest $type]} {
+    fault reach_far "no $type spare to measure"
+    continue
+  }
+  lassign [dict get $farthest $type] gap point
+  if {$gap > $limit} {
+    fault reach_far [format "%s lies %.1f um from (%.1f, %.1f), over %.0f um" $type $gap \
+      [microns [lindex $point 0]] [microns [lindex $point 1]] $limit]
+  }
+}
+
+# summary
+say "spares of $database"
+say [format "%d spares and %d ties in %d clusters, on a grid of %d x 3 at %.2f x %.2f um, %d of %d clusters as planned" \
+  [dict size $spares] [dict size $ties] [dict size $found] [llength $channels] [microns $column_pitch] \
+  [microns $row_pitch] $clusters_matched [dict size $grid]]
+set east_limit ""
+if {$log_bottom < 1e30} {
+  set east_limit [format " below y %.2f" [microns $log_bottom]]
+}
+say [format "regions: west x < %.2f, east x > %.2f%s, south y < %.2f, north y > %.2f, middle between" \
+  [microns $west_edge] [microns $east_edge] $east_limit [microns $payload_top] [microns $pending_bottom]]
+say ""
+set header [format "%-18s %-20s" type master]
+foreach region $regions {
+  append header [format " %6s" $region]
+}
+append header [format " %6s %6s %9s  %s" total plan farthest at]
+say $header
+set totals [dict create]
+foreach type [lsort -unique [concat [dict keys $type_masters] [dict keys $positions]]] {
+  set master [expr {[dict exists $type_masters $type] ? [dict get $type_masters $type] : "(not planned)"}]
+  set line [format "%-18s %-20s" $type $master]
+  set total 0
+  foreach region $regions {
+    set count [expr {[dict exists $counts "$type $region"] ? [dict get $counts "$type $region"] : 0}]
+    append line [format " %6d" $count]
+    incr total $count
+    dict incr totals $region $count
+  }
+  set planned 0
+  dict for {cluster types} $plan {
+    if {[dict exists $types $type]} {
+      incr planned [lindex [dict get $types $type] 1]
+    }
+  }
+  append line [format " %6d %6d" $total $planned]
+  if {[dict exists $farthest $type]} {
+    lassign [dict get $farthest $type] gap point kind
+    append line [format " %6.1f um  %s (%.1f, %.1f)" $gap [expr {$kind eq "rows" ? "row" : "flop"}] \
+      [microns [lindex $point 0]] [microns [lindex $point 1]]]
+  }
+  say $line
+}
+set line [format "%-18s %-20s" total ""]
+set total 0
+foreach region $regions {
+  append line [format " %6d" [dict get $totals $region]]
+  incr total [dict get $totals $region]
+}
+say "$line [format { %6d} $total]"
+say ""
+say [format "farthest: %d points every %.1f um on the centre lines of %d rows, limit %.0f um" \
+  $sample_count $sample_step [llength [$block getRows]] $spare_reach]
+say [format "farthest %s flop: from the %d design flops on %s, limit %.0f um" $own_clock $own_flops $own_clock $spare_reach]
+say [format "ties: %d inputs checked for a tie of their cluster within %.0f um" $tied_pins $tie_reach]
+say [format "chains: %d traced, %d flops, longest %d with a limit of %d, %d of %d spare flops on them" \
+  $chain_count [dict size $on_chain] [tcl::mathfunc::max {*}$lengths] $::env(SCAN_MAX_LENGTH) $chained [llength $flops]]
+say [format "clocks: %d spare clock pins checked for an ungated branch, %d scan enable pins for %s" \
+  $clock_pins $enable_pins $scan_enable]
+say [format "run time: %.1f s" [expr {([clock milliseconds] - $started) / 1000.0}]]
+
+set labels [list plan "cluster off the grid" missing missing extra extra resized resized \
+  placement "away from its cluster" input "input not on a tie" reach "tie out of reach" tie "misnamed tie net" \
+  shared "tie load outside its cluster" output "loaded output" scan_output "scan output with other loads" \
+  chain_broken "broken chain" chain_length "chain too long" off_chain "flop on no chain" \
+  clock "clock not an ungated branch" enable "scan enable off $scan_enable" reach_far "type out of reach"]
+if {[llength $faults] == 0} {
+  say "faults: none"
+  say "spares: PASS"
+  exit 0
+}
+say ""
+say "faults: [llength $faults][expr {[llength $faults] > 20 ? ", the first 20" : ""}]"
+foreach message [lrange $faults 0 19] {
+  say "  $message"
+}
+set classes {}
+foreach {class label} $labels {
+  if {[dict exists $fault_counts $class]} {
+    lappend classes "$label [dict get $fault_counts $class]"
+  }
+}
+fail "[llength $faults] faults: [join $classes {, }]"
