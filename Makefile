@@ -58,7 +58,7 @@ PLACED_CHECKS = CHECK_NETLIST=$(FLOW_BUILD)/5_detail_place.v CHECK_DEF=$(FLOW_BU
   CHECK_DB=$(FLOW_BUILD)/5_detail_place.odb
 .PHONY: placed-checks
 placed-checks: place
-	$(MAKE) check-scan-shift check-reset check-utilization check-slvt check-macro-outputs $(PLACED_CHECKS)
+	$(MAKE) check-scan-shift check-reset check-utilization check-slvt check-macro-outputs check-spares $(PLACED_CHECKS)
 
 # worst setup paths at SS and hold paths at FF of the final database in each mode, with the
 # hand-off SPEF, and the worst path of each interface in func; a report, not a check
