@@ -22,6 +22,11 @@ source $::env(FLOW_DIR)/scan_stitch.tcl
 # a buffer at every port, the scan outputs included once they are stitched
 buffer_ports -buffer_cell $::env(PORT_BUFFER)
 
+# port nets are held, so that no later repair takes a port's buffer away
+set port_nets [get_nets -of_objects [concat [all_inputs -no_clocks] [all_outputs]]]
+set_dont_touch $port_nets
+puts "ports: [llength $port_nets] port nets held"
+
 # slew, load and fanout after stitching, scan_en included
 estimate_parasitics -placement
 repair_design
