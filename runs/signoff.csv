@@ -4,16 +4,16 @@ dunker_rm,bench_cycles,20643
 dunker_rm,bench_latency_max_cycles,7
 dunker_rm,bench_matched_per_cycle,1
 dunker_rm,bench_mbist_cycles,4498
-dunker_rm,cell_area_um2,6916.11
+dunker_rm,cell_area_um2,7096.51
 dunker_rm,core_area_um2,20557.8
 dunker_rm,die_area_um2,21219.1
 dunker_rm,excepted_endpoints,1500
 dunker_rm,exceptions,16
-dunker_rm,hold_slack_ns,0.009283
+dunker_rm,hold_slack_ns,0.008154
 dunker_rm,max_delays_ns,11.111
 dunker_rm,period_ns,1.111
-dunker_rm,power_mw,179.508
-dunker_rm,setup_slack_ns,0.054385
+dunker_rm,power_mw,180.106
+dunker_rm,setup_slack_ns,0.103191
 dunker_rm,synth_cells,35222
-dunker_rm,timed_endpoints,63244
-dunker_rm,wire_length_um,339912
+dunker_rm,timed_endpoints,63700
+dunker_rm,wire_length_um,341494
