@@ -3,6 +3,7 @@ Design review
 =============
 
 The plan was reviewed against the requirements before design work by reviewers who had no part in it, and again by a second reading of the plan.
+The spare-cell plan (specification, Spare cells) had the same review before its release, as items P1 to P7.
 Each row gives the failing case, its severity, what was done, and the test or run that covers it.
 Bench runs are named by their plusargs; flow and sign-off runs by their stage or check.
 
@@ -100,3 +101,38 @@ Bench runs are named by their plusargs; flow and sign-off runs by their stage or
      - serious
      - Log reads are refused with 0 and ``STATUS.LOG_ERROR`` while BIST owns the macros, settling waits included; the log is empty after BIST.
      - bench ``test=registers`` (log read during BIST)
+   * - P1
+     - A change builds a register on the spare clock gate while the gate's test enable is tied low; in shift its enable follows logic fed by shifting flops, so the flops behind it miss shift clocks and their chain shifts wrong data. The steps also left out moving the flops' clock pins to the gate's output, and the gate's delay on their shift paths.
+     - serious
+     - The spare gate's test enable is on ``scan_en`` and its clock on an ungated ``clk_core`` leaf from insertion, so it is open in shift like the design's gates. The integration notes give the clock-pin move and require the change's sign-off to time those shift paths for hold.
+     - own spare check (170 clock and 170 scan enable pins of spare flops and gates on ungated branches and ``scan_en``); sign-off ``constrained`` (the gates' test enables are timed)
+   * - P2
+     - The 30 um reach holds only in a straight line: along the wires the farthest point of the rows, at the east edge midway between two cluster rows, lies 38 um from its cluster.
+     - minor
+     - No fix: a cluster at the cell centres of the grid would double the spares. The specification states the reach in a straight line (27.7 um at most) and gives the 38 um along the wires.
+     - own spare check, farthest point of the rows for each type
+   * - P3
+     - An 8-bit readable counter needs about 52 gates with 16 inversions, since the scan flops have an inverted output only; a cluster of 8 inverters and 4 OAI21 cannot hold it, and near the core's edges only one cluster is in reach.
+     - serious
+     - Each cluster holds 16 inverters and 6 OAI21, 60 gates in all.
+     - own spare check, counts against the plan
+   * - P4
+     - The spares are 2.4% of the final cell area, over the 1 to 2% asked, if the share is taken of the cells rather than of the standard-cell area of the floorplan.
+     - minor
+     - The specification gives both shares: 1.1% of the core outside the macros, and 2.4% of the cell area.
+     - own utilization check, spare area at every stage
+   * - P5
+     - The plan did not say where the register front stands, so the choice of the two clusters with ``clk_reg`` flops could not be checked.
+     - minor
+     - The specification gives the register front's place after global placement, x = 109 to 141 um in the south, between clusters r0c3 and r0c4.
+     - own spare check, farthest ``clk_reg`` flop from a ``clk_reg`` spare (12.9 um)
+   * - P6
+     - The grid's shift was described as evening out the margins, but leaves 16.5 um west and 21.4 um east.
+     - note
+     - The shift stops where the channels' rows leave room for the widest cluster and a tap; the specification says so and gives both margins.
+     - flow log of the spare stage
+   * - P7
+     - The steps of a metal-only change proved nothing of a hand-mapped patch, in which a missed inversion at a scan flop passes timing and DRC.
+     - serious
+     - The steps add an equivalence proof of the edited netlist against the patched RTL and a scan shift through every chain.
+     - integration notes, Spare cells and metal-only changes (not run: no change has been made)

@@ -404,7 +404,8 @@ Test modes
      - 0
 
 Every flop is on one of 16 scan chains.
-Chains 0 to 14 are clocked by ``clk_core`` and hold 642 or 643 flops, and chain 15 holds the 67 ``clk_reg`` flops, so no chain mixes clocks and both clocks must run while shifting.
+Chains 0 to 14 are clocked by ``clk_core`` and hold 652 or 653 flops, and chain 15 holds the 75 ``clk_reg`` flops, so no chain mixes clocks and both clocks must run while shifting.
+The spare flops are among them (Spare cells and metal-only changes).
 ASAP7's scan flop has an inverting output only, so a chain of odd length inverts, and the scan description states it for each chain.
 ``scan_en`` is also the test enable of every clock gate, so every gate is open while it is high.
 While ``test_mode`` is high each reset pin drives its domain's reset directly, bypassing its synchronizer, so the tester controls the reset (interface, Ports).
@@ -515,6 +516,41 @@ Each ``mbist_fault`` test plants one stuck-at bit in one memory model, and the B
      - 4,498
 
 The fault runs rest on the testbench's models of the kit's abstract memories, so their reports are estimates for the real memories.
+
+Spare cells and metal-only changes
+==================================
+
+The block carries 1,250 spare cells and their 144 tie cells in 18 clusters, so that a late change can be made without new base layers (specification, Spare cells).
+The clusters stand on a grid of 32.92 x 33.88 um: six columns, in the west block and in the five pin channels of the pending row, 3.46 um east of the channel centres, and three rows, at the centre of the middle band and halfway up the macro rows' pin channels.
+Each cluster holds 8 scan flops on ``clk_core``, one clock gate on ``clk_core`` and 60 gates, and the two clusters beside the register front (r0c3 and r0c4) hold 4 scan flops on ``clk_reg`` as well.
+Every spare is named ``spare_<cluster>_<cell>_<n>``, every tie cell ``spare_<cluster>_tie_<n>`` and its net ``spare_<cluster>_tied_<n>``.
+
+A metal-only change may touch M1 to M7 and the vias V1 to V6.
+Every cell, fill cell and tap stays where it stands, with its master, and the M8 and M9 grid, the supply pins and the signal pins are unchanged.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - In this flow
+   * - the change
+     - the RTL change as a patch, synthesized on a copy; no tool computes a functional patch, so the changed logic is mapped by hand onto spare cells of the cluster nearest to it
+   * - the edit
+     - a script on the final database that moves each used spare input from its tie net to its new net, and connects the used spare outputs and flops; no cell is added, removed, moved or resized
+   * - routing
+     - incremental global routing, the wires of every touched net destroyed, then detailed routing of those nets on M1 to M7
+   * - checks
+     - the edited netlist proved equal to the patched RTL, and the scan chains shifted through at gate level
+   * - sign-off
+     - its own configuration with the same limits and a frozen table against the release database, holding base layers, placement, pins and outline, with the used spares named as the exceptions
+   * - hand-off
+     - the views written again from the changed database
+
+A spare flop taken by a change keeps its place on its scan chain, so the chains still shift through it, and the scan descriptions are unchanged.
+The data input of a used spare flop moves from its tie cell to the new logic.
+A change that needs a clock gate uses the cluster's spare gate, which already stands on a ``clk_core`` leaf with its test enable on ``scan_en``; the change moves the clock pins of the flops behind it to the gate's output and its enable to the new logic, and the change's sign-off times the shift paths into those flops for hold, since they now lie one gate delay later on the tree.
+
+No metal-only change has been made on this release, so these steps have not been run.
 
 Not checked
 ===========

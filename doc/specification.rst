@@ -273,7 +273,7 @@ Scan and clock gating
 =====================
 
 Every flop is a scan flop.
-Flops are replaced by their scan equivalents after the floorplan and stitched by placement into 16 chains of at most 720 flops.
+Flops are replaced by their scan equivalents after the floorplan and stitched by placement into 16 chains of at most 720 flops, the spare flops among them.
 The ``clk_reg`` flops form a chain of their own, so no chain mixes clocks, and no chain ends on a synchronizer's first stage.
 Within a chain the flops behind one clock gate follow each other, so that a shift path leaves a gated branch of the clock tree only at the ends of the group.
 Shift paths between the branches of two gates share little of the tree, so their on-chip variation and skew would call for a hold buffer on most of them.
@@ -313,6 +313,89 @@ The macro rows stand flush with the north and south edges of the core, so that n
 Pending and payload macros stand in pairs [0 1] [2 3] [4 5] [6 7], back to back, with lane 8 beside the log macro at the east end; pin channels between pairs are 16.2 um wide, which leaves 14 um of rows after the 1.08 um halos.
 ``exp_data`` lane i enters from the north in the channel of lane i, ``rsp_data`` from the west across the middle band, lane 0 at the top, and ``res_data`` leaves on the east edge level with the band.
 The middle band between the rows is 140 x 40 um.
+
+Spare cells
+===========
+
+Spare cells stand in the base layers so that a late change can be made on M1 to M7 and their vias alone, with every placed cell, fill and tap kept where it stands.
+They are sized for the changes this design is likely to see: a status or counter field in the register block, a changed condition in the reporter or the stale check, or a gate added to the retire or compare logic.
+The plan is a change of up to 8 flops and about 50 gates, made within 30 um of the logic that it joins, anywhere in the standard-cell area.
+
+The spares stand in 18 clusters on a regular grid of 6 columns and 3 rows.
+The columns follow the five pin channels of the pending row, with one more a channel pitch further west in the west block, so the column pitch is the lane-pair pitch of 32.92 um.
+Centred in the channels, the grid would leave 13 um to the west edge of the core and 25 um to the east edge, and the east edge would lie 30.4 um from the nearest spare flop.
+The columns therefore stand 3.46 um east of the channel centres, as far as the channels' rows leave room for the widest cluster and a tap beside it, which leaves 16.5 um to the west edge and 21.4 um to the east edge.
+The rows stand at the centre of the middle band and one pitch of 33.88 um south and north of it, which places the outer rows halfway up the macro rows' pin channels.
+Every point of the standard-cell rows then lies within 27.7 um of a spare of each type in a straight line.
+Along the wires, which run in x and y, the farthest point is 38 um from its nearest cluster, at the east edge midway between two rows of clusters.
+Near the core's edges a single cluster lies within 30 um, so each cluster holds a whole change on its own.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cell
+     - Each cluster
+     - Total
+     - Reason
+   * - ``SDFHx1`` (LVT) on ``clk_core``
+     - 8
+     - 144
+     - a field or counter of up to 8 bits; the design's own flop
+   * - ``SDFHx1`` (LVT) on ``clk_reg``
+     - 4 in clusters r0c3 and r0c4
+     - 8
+     - a change in the register front, whose ``clk_reg`` flops global placement puts at x = 109 to 141 um in the south, between these two clusters
+   * - ``ICGx1``
+     - 1
+     - 18
+     - a new enabled register group, clocked through a gate as the design's registers are
+   * - ``NAND2x1``, ``NOR2x1``
+     - 8 each
+     - 288
+     - any logic function
+   * - ``INVx1``
+     - 16
+     - 288
+     - inversions, which the scan flops' inverted output calls for at every flop of a counter
+   * - ``AOI21x1``, ``OAI21x1``
+     - 4 and 6
+     - 180
+     - and-or conditions, which make up most of the synthesized logic, and the merge of a new field into the read data
+   * - ``AOI22x1``, ``OAI22x1``
+     - 2 each
+     - 72
+     - two-way selects
+   * - ``XOR2x1``, ``XNOR2x1``
+     - 4 each
+     - 144
+     - counters, compares and signature bits
+   * - ``BUFx2``, ``BUFx4``
+     - 4 and 2
+     - 108
+     - new wires, the stronger one across a macro channel
+   * - ``TIELOx1``
+     - 8
+     - 144
+     - one for each row of the cluster
+
+The gates take the regular threshold voltage, as most of the design's logic does.
+An 8-bit counter readable in the register block fits one cluster: 8 XOR or XNOR gates for the sum, about 14 gates for the carry, 8 for its clear, about 6 for the address decode and 16 to merge it into the read data.
+The 1,250 spares and 144 tie cells take 169.8 um2, 1.1% of the 15,221 um2 of the core outside the macros, which is the standard-cell area of the floorplan; as a share of the final cell area they are 2.4%.
+
+Each cluster is a block of 8 cell rows about 4 um wide at its grid point.
+It is inserted after scan replacement and before global placement, with every cell FIRM, so that the placer arranges the logic around the clusters and no later step moves them.
+Each block row starts with its own tie cell, which holds every input of the spares in that row low, within 5 um.
+The exceptions are the clock and scan enable pins of the flops and clock gates and the flops' scan inputs.
+Outputs are left open.
+Every spare instance and net is named with the prefix ``spare_`` and the cluster, such as ``spare_r1c2_nand2x1_3`` in row 1 and column 2 counted from the south-west, so that a comparison of the base layers can name them.
+Spare gates, tie cells and tie nets are marked dont_touch at insertion, and spare flops and clock gates once the clock tree is built, since the tree builder cannot connect a dont_touch sink.
+
+Spare flops are scan flops like every other flop.
+Each takes its clock from the root net of its clock before the tree is built, so the tree builder puts it on an ungated leaf, and its scan enable from ``scan_en``; its data input is tied.
+The chain stitching takes the spare flops like any other, so they sit on the 16 chains and the chains shift through them.
+A flop taken by a change is therefore already scanned: the change moves its data input from the tie cell to the new logic and adds functional loads beside its scan output.
+The spare clock gate stands on an ungated leaf of the ``clk_core`` tree with its test enable on ``scan_en`` and its enable tied low, so its output is held low until a change uses it.
+A change that puts flops behind it moves their clock pins from their leaf to the gate's output and its enable to the new logic; the gate is open in shift, so those flops still shift, one gate delay later than before, which the change's sign-off must time for hold.
 
 Clock and power
 ===============

@@ -166,6 +166,12 @@ By default the checks read the final netlist and database; ``CHECK_NETLIST``, ``
    * - ``check-ir-modes``
      - static drop at most 3% per rail in every mode
      - the worst drop in BIST and in shift is at most 3% on each rail
+   * - ``check-macro-outputs``
+     - nothing but wire after a macro's read data
+     - every read-data pin drives flop data pins alone
+   * - ``check-spares``
+     - spare cells for a metal-only change
+     - every cluster holds its planned cells, tied, unloaded, scanned and within reach
 
 Scan shift
 ----------
@@ -189,7 +195,7 @@ Utilization
 
 Utilization is the area of the standard cells, taps included, and the macros over the core, with the core taken from the placement rows.
 Fill and decap cells are not counted.
-It is held to 56% at the floorplan with the scan flops in place, and reported at every later stage together with the cell density of the middle band between the macro rows.
+It is held to 56% at the floorplan with the scan flops and the spare cells in place, and reported at every later stage together with the spare cells' area, the utilization without them, and the cell density of the middle band between the macro rows.
 
 SLVT share
 ----------
@@ -214,6 +220,33 @@ Macro outputs
 Every read-data pin of every macro must drive the data pins of flops alone, so that nothing but wire lies between a macro's read data and its capture flop.
 A pin that drives nothing, a port or any other cell fails the check.
 CI runs it on the placed design and ``make checks`` on the final one.
+
+Spare cells
+-----------
+
+The check reads the database and finds the spares by their name prefix and cluster (specification, Spare cells).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Fails when
+   * - plan
+     - a cluster lacks a planned cell, holds one that is not planned or of another size, or a cell lies more than 10 um from its cluster's grid point
+   * - ties
+     - an input other than a clock, scan enable or scan input is not on a spare tie cell of its own cluster within 10 um, or a tie cell drives anything else
+   * - outputs
+     - a gate or clock gate output has a load, or a flop's scan output reaches more than the next element of its chain
+   * - scan
+     - a chain, traced back from each scan input through buffers, delay cells and inverters, breaks, forks or exceeds 720 flops, or a spare flop lies on no chain
+   * - clocks
+     - a spare flop's or clock gate's clock does not reach its clock port through buffers and inverters alone, or its scan enable does not follow ``scan_en``
+   * - reach
+     - a point of the rows lies more than 30 um in a straight line from the nearest spare of a type that every cluster holds, or a ``clk_reg`` flop of the design more than 30 um from the nearest ``clk_reg`` spare
+
+The reach is sampled every 0.5 um along the centre line of every row.
+Counts are reported by type and by region (west block, south and north channels, middle band, east), with the farthest point for each type.
+CI runs it on the placed design, ``make checks`` on the final one, and its failing case is a small layout with a missing gate, an untied input, a loaded output and a flop on no chain.
 
 Static drop in BIST and shift
 -----------------------------
