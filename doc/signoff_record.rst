@@ -2,9 +2,9 @@
 Sign-off record
 =================
 
-dunker-rm was signed off as one flat block, ``dunker_rm``, in ASAP7, from the RTL and scripts of commit 86b39eb.
+dunker-rm release 1.1 was signed off as one flat block, ``dunker_rm``, in ASAP7, from the RTL and scripts of commit 7b661cb.
 Every figure below comes from the whole sign-off run with ``--record`` on that commit (SIGNOFF PASS in the ``func``, ``mbist`` and ``shift`` modes at SS, TT and FF) or from the project's own checks on the same final database, and the run that gave it is named.
-The release run with ``--release`` on the release commit, whose design is the same, gave the same verdict, and ``make signoff`` from a clean checkout reproduced the figures (run record, Release 1.0).
+The release run with ``--release`` on the release commit, whose design is the same, gave the same verdict, and ``make signoff`` from a clean checkout reproduced the figures (run record, Release 1.1).
 
 Targets
 =======
@@ -18,11 +18,11 @@ Targets
      - Run
    * - core clock at SS (0.63 V, 100 C), ``func`` and ``mbist``
      - 1.111 ns, 33 ps setup uncertainty, 5% OCV, 10% on the macros
-     - setup slack +54.4 ps
+     - setup slack +103.2 ps
      - sign-off, slack
    * - hold at FF and SS, every mode
      - 8 ps hold uncertainty
-     - +9.3 ps at FF, +26.4 ps at SS
+     - +8.2 ps at FF, +26.8 ps at SS
      - sign-off, slack
    * - register port clock, asynchronous
      - 5.0 ns
@@ -30,15 +30,15 @@ Targets
      - sign-off, slack and crossings
    * - scan shift
      - 10 ns on both clocks
-     - setup slack +5,678.6 ps at SS, hold +9.3 ps at FF
+     - setup slack +5,713.6 ps at SS, hold +8.2 ps at FF
      - sign-off, slack
    * - port budgets
      - response in 445 ps, expected in and out 555 ps, result out and in 500 ps, register port 2.0 ns
-     - met in every mode and corner; port registers within 7.8 ps of their mean (limit 55.5 ps)
+     - met in every mode and corner; port registers within 12.2 ps of their mean (limit 55.5 ps)
      - sign-off, slack and clocks
    * - clock-pin slew
      - 60 ps at TT
-     - 27.4 ps at register clock pins, 41.9 ps at macro clock pins
+     - 27.4 ps at register clock pins, 42.8 ps at macro clock pins
      - sign-off, clocks; own clock-tree check
    * - sustained rate
      - one expected record and one response every cycle
@@ -58,11 +58,11 @@ Targets
      - sign-off, goals
    * - starting utilization
      - 56%
-     - 56.5% at the floorplan, taps included
+     - 57.3% at the floorplan with taps and spare cells, 56.5% without the spare cells
      - own utilization check
    * - cells
      - about 49,000 with scan and BIST (an estimate)
-     - 35,222 after synthesis, 43,974 placed, 6,916.1 um2
+     - 35,222 after synthesis, 45,467 placed, 7,096.5 um2, the spare cells included
      - sign-off, size and power
    * - pin edges
      - response west, expected north, result east, register port and test pins south
@@ -74,19 +74,19 @@ Targets
      - sign-off, routing
    * - Vt mix
      - SLVT at most 25% of cells
-     - 0.2% (78 of 43,974 cells)
+     - 0.3% (150 of 45,467 cells)
      - own SLVT check
    * - static IR drop, ``func``
      - 3% per rail, 3 mW for each macro
-     - 2.58% on VDD, 2.59% on VSS (estimates)
+     - 2.16% on VDD, 2.51% on VSS (estimates)
      - sign-off, ir
    * - static IR drop, BIST and shift
      - 3% per rail
-     - 2.33% in BIST, 1.06% in shift (estimates)
+     - 2.34% in BIST, 1.06% in shift (estimates)
      - own drop check
    * - scan
      - every flop scanned, 16 chains, none over 720 flops
-     - 9,710 flops on 16 chains, longest 643; a pattern shifted through every chain comes out intact
+     - 9,862 flops on 16 chains, the 152 spare flops among them, longest 653; a pattern shifted through every chain comes out intact
      - own scan-shift check
    * - MBIST
      - all 19 macros, March at 900 MHz, started and read through the register port, under 8,000 core cycles
@@ -108,6 +108,10 @@ Targets
      - proved
      - synthesized and final netlists equal to the RTL
      - sign-off, rtl and equiv; CI
+   * - spare cells
+     - a change of up to 8 flops and about 50 gates within 30 um anywhere in the standard-cell area; inputs tied, outputs open, flops scanned on ungated clocks, untouched by optimization
+     - 18 clusters as planned, 1,250 spares and 144 tie cells, 169.8 um2; every row point within 27.7 um of each type in a straight line (38 um along the wires); 152 spare flops on the chains
+     - own spare check
    * - coverage and mutants
      - lines and branches at least 90%; 85% and 70% of mutants
      - 99.6% of lines, 99.1% of branches; 30 of 30 and 20 of 20 mutants caught
@@ -120,14 +124,14 @@ The testbench's ``mbist`` run starts BIST through the register port, waits for `
 Three ``mbist_fault`` runs each plant one stuck bit in one memory model (pending lane 7 word 100, payload lane 3 word 17, event log word 200), and each is reported with ``FAIL_MACRO`` 7, 12 and 18 and ``FAIL_ADDRESS`` 100, 17 and 200 after the same 4,498 cycles.
 The register sequence and the meaning of each field are in the integration notes (Memory BIST).
 
-The scan-shift check simulates the final netlist at gate level with ``test_mode`` and ``scan_en`` high and both clocks at 10 ns, shifts a random pattern 843 bits long into all 16 chains at once, and finds every bit at its chain's output exactly a chain length later, inverted where the chain inverts.
+The scan-shift check simulates the final netlist at gate level with ``test_mode`` and ``scan_en`` high and both clocks at 10 ns, shifts a random pattern 853 bits long into all 16 chains at once, and finds every bit at its chain's output exactly a chain length later, inverted where the chain inverts.
 
 Not run, and estimates
 ======================
 
 - The macros are the kit's abstract memories (fakeram and fakeregfile), with a LEF, a typical Liberty view and no layout. The drop, the power and every path into and out of a macro rest on these views and on the flat 3 mW per macro of the drop analysis, so they are estimates.
 - The macros have a typical view only. Setup and hold at SS and FF time them with that view and 10% derate.
-- DRC ran on sampled windows of 10 um: the sign-off run's 47 of the die's 231, and the review draws at further seeds (run record, DRC draws). The rest of the die was not checked by the deck.
+- DRC ran on sampled windows of 10 um: the sign-off run's 47 of the die's 231, and for release 1.0 also the review draws at further seeds (run record, DRC draws). The rest of the die was not checked by the deck.
 - DRC and LVS take the macros as black boxes with their LEF pins, and LVS traces metal and vias to the pins without extracting devices, since the kit has no LVS deck.
 - The kit has no antenna rules, so no antenna check was run.
 - The grid was sized and the drop computed for supply feeds on a 50 um lattice for each rail over the block, which the chip must provide (integration notes, Supply). The chip's own bumps and grid were not analysed.
@@ -135,3 +139,4 @@ Not run, and estimates
 - No ATPG was run. The scan chains were only shifted through.
 - The timing models were not compared with flat timing of the chip.
 - Current density and dynamic drop were not checked.
+- No metal-only change was made with the spare cells, so the steps in the integration notes have not been run. Sign-off proves of the spares only that they change no output, register or macro input of the design in functional mode; their plan, ties, chains and reach rest on the own check.

@@ -7,6 +7,7 @@ WNS and TNS are setup figures at SS in the flow's own timing (ideal clocks befor
 Area is standard-cell area in um2 (macros add 5,337 um2).
 Figures rest on the abstract SRAM models and are estimates.
 The runs of the clock tree and routing stages that led to R7 are in their own record, as are the runs that cut the hold cells (`hold cells <hold_cells.rst>`_), the mutants runs in theirs (`mutants <mutants.rst>`_), and the first whole sign-off run, which failed on crossings and static drop, in `first whole sign-off <signoff_first.rst>`_.
+The spare-cell runs of release 1.1 are in `spare cells <spares.rst>`_, the two branches of ``res_ready`` before and after its hold fix in `branches of res_ready <res_ready.rst>`_, and the release runs in `release 1.1 <release_1.1.rst>`_.
 
 .. list-table::
    :header-rows: 1
@@ -141,3 +142,63 @@ The runs of the clock tree and routing stages that led to R7 are in their own re
      - 0
      - 43,974
      - 6,916
+   * - `spare cells, S1 <spares.rst>`_
+     - 9a94a62, tie nets not yet renamed
+     - GDS, sign-off could not read the netlist
+     - +85 (flow)
+     - 0
+     - +8.9 (flow)
+     - 0
+     - 0
+     - 1,214 spares
+     - not recorded
+   * - `spare cells, S2 <spares.rst>`_
+     - df07ec7
+     - GDS, sign-off passed all but record
+     - +99 (sign-off, SS)
+     - 0
+     - +9.0 (sign-off, FF)
+     - 0
+     - 0
+     - 1,214 spares
+     - 7,077
+   * - `spare cells, S3 <spares.rst>`_
+     - 8689163
+     - GDS
+     - +74 (flow)
+     - 0
+     - +7.5 (flow)
+     - 0
+     - 0
+     - 1,214 spares
+     - not recorded
+   * - `spare cells, S4 <spares.rst>`_
+     - 1604c03
+     - GDS, sign-off failed electrical
+     - +100 (flow)
+     - 0
+     - +8.3 (flow)
+     - 0
+     - 0
+     - 1,394 spares and ties
+     - not recorded
+   * - `whole sign-off, release 1.1 design <spares.rst>`_
+     - 7b661cb
+     - GDS, SIGNOFF PASS with --record
+     - +103 (sign-off, SS)
+     - 0
+     - +8.2 (sign-off, FF)
+     - 0
+     - 0
+     - 45,467
+     - 7,097
+   * - `release 1.1 <release_1.1.rst>`_
+     - 6268511 (release run), 318ddd0 (clean rebuild)
+     - GDS, SIGNOFF PASS with --release
+     - +103 (sign-off, SS)
+     - 0
+     - +8.2 (sign-off, FF)
+     - 0
+     - 0
+     - 45,467
+     - 7,097
