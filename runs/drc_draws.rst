@@ -77,3 +77,46 @@ If each draw takes 47 of the 231 windows at random and independently of the othe
 Three earlier draws (seeds 1 to 3) on the design of commit 86888b6 also found no judged marker.
 
 The macros have no layout and are checked as their LEF pins, and the deck has no antenna rules, so neither was drawn here.
+
+Release 1.1
+===========
+
+On the routed design of commit 7b661cb, with the spare cells, four further draws were run the same way (seeds 11 to 14, without ``-j``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Draw
+     - Windows
+     - Judged markers
+     - Markers of stock rules, not judged
+     - Time
+   * - whole run with ``--record``, default seed
+     - 47
+     - 0
+     - 116,460
+     - in the whole run
+   * - seed 11
+     - 47
+     - 0
+     - 113,952
+     - 297 s
+   * - seed 12
+     - 47
+     - 0
+     - 116,090
+     - 303 s
+   * - seed 13
+     - 47
+     - 0
+     - 118,352
+     - 304 s
+   * - seed 14
+     - 47
+     - 0
+     - 116,526
+     - 312 s
+
+The stock rules were those of release 1.0 and one more, GATE.ACTIVE.S.4, with a single marker at (88.84, 55.51) um in the record run and in seeds 13 and 14, among the design's own cells and not in a spare cluster.
+The spare clusters add LIG.LISD.S.7 markers where their cells abut, such as 32 of them in cluster r1c2 of the record run; the rule is one that stock blocks break too.
+Under the same assumption of independent draws, the five draws of release 1.1 leave a window unchecked with a chance of (184/231)^5, about 32%, so they would cover about 157 of the 231 windows; this is an estimate, not a count.
