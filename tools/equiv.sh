@@ -2,14 +2,17 @@
 # Equivalence of a netlist with the RTL, run from the project root:
 #   tools/equiv.sh synth                synthesized netlist, build/synth/dunker_rm.v
 #   tools/equiv.sh layout NETLIST.v     placed netlist, scan swapped and stitched
+# EQUIV_RTL_DIR, EQUIV_SYNTH_DIR and EQUIV_RUN_DIR point it at another copy of the sources.
 # Exit 0 only when eqcheck proves the two equal.
 set -euo pipefail
 
 kind=${1:?synth or layout}
 libs=${FLOW_HOME:-/opt/orfs/flow}/platforms/asap7/lib/NLDM
-stages=build/synth/stages
+synth=${EQUIV_SYNTH_DIR:-build/synth}
+sources=${EQUIV_RTL_DIR:-rtl}
+stages=$synth/stages
 case $kind in
-  synth) netlist=build/synth/dunker_rm.v ;;
+  synth) netlist=$synth/dunker_rm.v ;;
   layout) netlist=${2:?placed netlist} ;;
   *) echo "usage: $0 synth | layout NETLIST.v" >&2; exit 2 ;;
 esac
@@ -19,8 +22,9 @@ test -s tools/equiv_job.yaml
 
 # eqcheck refuses paths through links and inputs in its working folder, so
 # it runs in the real folder with its inputs one level below
-mkdir -p build/equiv_$kind
-run=$(realpath build/equiv_$kind)
+run=${EQUIV_RUN_DIR:-build/equiv_$kind}
+mkdir -p "$run"
+run=$(realpath "$run")
 rm -rf "$run"/*
 mkdir "$run/in"
 
@@ -45,7 +49,7 @@ if [ "$kind" = layout ]; then
   reference_options+=(--remove-port scan_out)
 fi
 "${SYNTH:-gatesyn}" ref --top dunker_rm "${reference_options[@]}" \
-  --findings "$run/in/ref.findings" -o "$run/in/ref.v" rtl/*.sv
+  --findings "$run/in/ref.findings" -o "$run/in/ref.v" "$sources"/*.sv
 cp -r "$stages" "$run/in/stages"
 
 # candidate

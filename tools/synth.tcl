@@ -1,6 +1,7 @@
-# run from the project root: gatesyn tools/synth.tcl [output folder]
+# run from the project root: gatesyn tools/synth.tcl [output folder [RTL folder]]
 set kit $::env(FLOW_HOME)/platforms/asap7
 set out [expr {[llength $argv] ? [lindex $argv 0] : "build/synth"}]
+set sources [expr {[llength $argv] > 1 ? [lindex $argv 1] : "rtl"}]
 file mkdir $out
 
 set_thread_count 8
@@ -50,7 +51,7 @@ set_register_policy keep
 set_keep_registers
 set_design_rules -same_polarity
 
-read_rtl -top dunker_rm [glob rtl/*.sv]
+read_rtl -top dunker_rm [glob $sources/*.sv]
 read_sdc -read_dir /opt/signoff constraints/flow.sdc
 
 # instantiated clock gates and the BIST select buffer stay as written

@@ -22,6 +22,8 @@ SIM_KIT_MODELS = $(foreach file,SEQ_RVT_TT_220101 INVBUF_RVT_TT_201020 AO_RVT_TT
 # a unit bench: $(call SIM_UNIT,FILE_LIST,TOP,SEED)
 SIM_UNIT = $(SIM) -f $(1) $(addprefix -v ,$(SIM_KIT_MODELS)) -nospecify --timescale 1ns/1ps \
   --top $(2) --seed $(3)
+# appended to a run that goes side by side with others, to hold it to N threads: $(call SIM_THREADS,N)
+SIM_THREADS = --threads $(1) --build-threads $(1)
 
 # pictures and reports that read DEF
 OPENROAD ?= openroad
@@ -39,3 +41,6 @@ tools-check:
 	  command -v $$command > /dev/null || { echo "missing tool: $$command"; exit 1; }; \
 	done
 	@echo "tools: $(TOOL_COMMANDS) found"
+
+# the ECO's changed logic, mapped onto the spare cells' masters: $(ECO_MAP_RUN) FOLDER MASTERS..
+ECO_MAP_RUN = $(SYNTH) tools/eco_map.tcl
