@@ -3,6 +3,7 @@
 #   tools/equiv.sh synth                synthesized netlist, build/synth/dunker_rm.v
 #   tools/equiv.sh layout NETLIST.v     placed netlist, scan swapped and stitched
 # EQUIV_RTL_DIR, EQUIV_SYNTH_DIR and EQUIV_RUN_DIR point it at another copy of the sources.
+# EQUIV_RENAME names a file of "instance register" pairs, for flops that the layout names otherwise.
 # Exit 0 only when eqcheck proves the two equal.
 set -euo pipefail
 
@@ -56,11 +57,19 @@ cp -r "$stages" "$run/in/stages"
 # The placed netlist loses scan_out, which the reference no longer has, and
 # the tap and filler cells, which have neither function nor Liberty.
 if [ "$kind" = layout ]; then
-  python3 - "$netlist" "$run/in/net.v" <<'EOF'
+  python3 - "$netlist" "$run/in/net.v" "${EQUIV_RENAME:-}" <<'EOF'
 import re
 import sys
 
 text = open(sys.argv[1]).read()
+# registers built from spare flops take the names of the registers they implement
+if sys.argv[3]:
+    for line in open(sys.argv[3]):
+        if line.strip() and not line.startswith("#"):
+            spare, register = line.split()
+            text, renamed = re.subn(rf"(?<=\s){re.escape(spare)}(?=\s*\()", lambda match: f"\\{register} ", text)
+            if renamed != 1:
+                sys.exit(f"{spare} is not one instance of the netlist")
 header = re.search(r"module\s+dunker_rm\s*\((.*?)\);", text, re.S)
 ports = [port.strip() for port in header.group(1).split(",")]
 kept = ", ".join(port for port in ports if port != "scan_out")
