@@ -1,0 +1,73 @@
+# the ECO on the release 1.1 database, rebuilt by the unchanged flow
+
+ECO_FLOW = $(ECO_BUILD)/flow
+ECO_BASE = $(FLOW_BUILD)/final.odb
+ECO_MAP = $(ECO_BUILD)/map
+ECO_DELTA = $(ECO_MAP)/window_peak_delta.v
+ECO_RECORD = $(ECO_FLOW)/record.csv
+ECO_LEFT = $(ECO_FLOW)/spares_left.txt
+ECO_ENV = FLOW_BUILD=$(ECO_FLOW) ECO_BASE=$(ECO_BASE) ECO_RECORD=$(ECO_RECORD)
+
+# Each cluster holds only two AOI22 and two OAI22. Mapped with them, the
+# change took 10 OAI22 and 3 AOI22 around one point, and 4 cells then lay
+# beyond the 30 um reach; without them it takes 13 more cells, all within it.
+ECO_MAP_MASTERS = DFFHQNx1_ASAP7_75t_L NAND2x1_ASAP7_75t_R NOR2x1_ASAP7_75t_R INVx1_ASAP7_75t_R \
+  AOI21x1_ASAP7_75t_R OAI21x1_ASAP7_75t_R XOR2x1_ASAP7_75t_R XNOR2x1_ASAP7_75t_R BUFx2_ASAP7_75t_R BUFx4_ASAP7_75t_R
+
+$(ECO_FLOW) $(ECO_FLOW)/logs:
+	mkdir -p $@
+
+# the base must be release 1.1's final layout, byte for byte
+$(ECO_FLOW)/base.ok: $(FLOW_BUILD)/final.def $(FLOW_BUILD)/final.gds runs/release_1.1_checksums.txt | $(ECO_FLOW)
+	grep -v '^#' runs/release_1.1_checksums.txt | sha256sum --check --strict
+	touch $@
+
+# the changed logic on the spares' masters, and each cell on its spare
+$(ECO_DELTA): eco/window_peak_delta.sv eco/window_peak_delta.sdc tools/eco_map.tcl eco/flow.mk
+	$(ECO_MAP_RUN) $(ECO_MAP) $(ECO_MAP_MASTERS) > $(ECO_MAP)/map.log 2>&1 || { tail -20 $(ECO_MAP)/map.log; exit 1; }
+
+$(ECO_RECORD): $(ECO_FLOW)/base.ok $(ECO_DELTA) eco/binding.txt scripts/eco_assign.py
+	$(PYTHON) scripts/eco_assign.py $(FLOW_BUILD)/final.def $(ECO_DELTA) eco/binding.txt $@ $(ECO_LEFT)
+	diff eco/record.csv $@
+	diff eco/spares_left.txt $(ECO_LEFT)
+
+ECO_STAGE_COMMON = $(ECO_FLOW)/base.ok $(ECO_RECORD) $(FLOW_DIR)/eco_connect.tcl $(FLOW_COMMON) | $(ECO_FLOW)/logs
+
+$(ECO_FLOW)/1_eco_connect.odb: $(FLOW_DIR)/eco.tcl $(ECO_STAGE_COMMON)
+	$(ECO_ENV) $(FLOW_RUN) -log $(ECO_FLOW)/logs/1_eco_connect.log $(FLOW_DIR)/eco.tcl
+
+$(ECO_FLOW)/2_eco_route.odb: $(ECO_FLOW)/1_eco_connect.odb $(FLOW_DIR)/eco_route.tcl $(FLOW_DIR)/clocks.tcl $(FLOW_DIR)/timing.tcl $(FLOW_SDC) $(ECO_STAGE_COMMON)
+	$(ECO_ENV) $(FLOW_RUN) -log $(ECO_FLOW)/logs/2_eco_route.log $(FLOW_DIR)/eco_route.tcl
+
+$(ECO_FLOW)/final.odb: $(ECO_FLOW)/2_eco_route.odb $(FLOW_DIR)/eco_finish.tcl $(FLOW_COMMON)
+	$(ECO_ENV) $(FLOW_RUN) -log $(ECO_FLOW)/logs/3_eco_finish.log $(FLOW_DIR)/eco_finish.tcl
+	cp $(FLOW_BUILD)/power_sources.toml $(ECO_FLOW)/power_sources.toml
+
+$(ECO_FLOW)/final.def $(ECO_FLOW)/final.v: $(ECO_FLOW)/final.odb ;
+
+$(ECO_FLOW)/final.gds: $(ECO_FLOW)/final.odb $(FLOW_DIR)/gds.py
+	$(PYTHON) $(FLOW_DIR)/gds.py $(ECO_FLOW)/final.def $@ > $(ECO_FLOW)/logs/4_gds.log
+
+.PHONY: eco-record eco-final
+eco-record: $(ECO_RECORD)
+eco-final: $(ECO_FLOW)/final.gds $(ECO_SYNTH_NETLIST)
+
+# the registers that the patched RTL changes, and the cones behind them, for the run record
+$(ECO_BUILD)/cones.txt: $(SYNTH_NETLIST) $(ECO_SYNTH_NETLIST) scripts/eco_cones.py
+	$(PYTHON) scripts/eco_cones.py $(SYNTH_NETLIST) $(ECO_SYNTH_NETLIST) $@
+
+.PHONY: eco-cones
+eco-cones: $(ECO_BUILD)/cones.txt
+
+# the ECO's routed netlist proved equal to the patched RTL, with scan held off
+# The proof pairs registers by name, so each used spare flop takes the name of
+# the register that it implements, in the copy that the proof reads.
+ECO_SCOPE = u_csr
+$(ECO_BUILD)/rename.txt: $(ECO_RECORD)
+	awk -F, '$$1 == "spare" && $$4 ~ /^SDFH/ { print $$2, "$(ECO_SCOPE)." $$5 }' $< > $@
+	test -s $@
+
+.PHONY: eco-equiv-layout
+eco-equiv-layout: $(ECO_FLOW)/final.v $(ECO_SYNTH_NETLIST) $(ECO_BUILD)/rename.txt
+	EQUIV_RTL_DIR=$(ECO_SRC)/rtl EQUIV_SYNTH_DIR=$(ECO_SYNTH) EQUIV_RUN_DIR=$(ECO_BUILD)/equiv_layout \
+	  EQUIV_RENAME=$(ECO_BUILD)/rename.txt $(EQUIV_LAYOUT) $<
