@@ -71,3 +71,10 @@ $(ECO_BUILD)/rename.txt: $(ECO_RECORD)
 eco-equiv-layout: $(ECO_FLOW)/final.v $(ECO_SYNTH_NETLIST) $(ECO_BUILD)/rename.txt
 	EQUIV_RTL_DIR=$(ECO_SRC)/rtl EQUIV_SYNTH_DIR=$(ECO_SYNTH) EQUIV_RUN_DIR=$(ECO_BUILD)/equiv_layout \
 	  EQUIV_RENAME=$(ECO_BUILD)/rename.txt $(EQUIV_LAYOUT) $<
+
+# what CI adds for release 1.2: the patched copy's model, benches, mutants and
+# synthesis proof, then the ECO stage on the rebuilt base, its proof and the
+# spare and mask checks
+.PHONY: eco-ci
+eco-ci: eco-model eco-unit eco-bench eco-mutants eco-mutants-selftest eco-synth eco-equiv-synth \
+  eco-final eco-equiv-layout eco-check-spares eco-masks

@@ -310,6 +310,105 @@ if {[dict size $spares] == 0} {
   fail "no cell named ${prefix}_* in $database"
 }
 
+# used spares and moved pins of the change record, when one is given
+set record_file [expr {[info exists ::env(SPARES_RECORD)] ? $::env(SPARES_RECORD) : ""}]
+set used [dict create]
+set record_pins [dict create]
+set moved_pins 0
+if {$record_file ne ""} {
+  if {![file exists $record_file]} {
+    fail "no $record_file"
+  }
+  set record_header "kind,instance,cluster,master,function,x_um,y_um,target_x_um,target_y_um,distance_um,connections"
+  set handle [open $record_file]
+  set header_seen 0
+  set line_number 0
+  while {[gets $handle line] >= 0} {
+    incr line_number
+    if {[string trim $line] eq "" || [string match #* $line]} {
+      continue
+    }
+    if {!$header_seen} {
+      if {$line ne $record_header} {
+        fail "$record_file line $line_number is not the record's header"
+      }
+      set header_seen 1
+      continue
+    }
+    set fields [split $line ,]
+    if {[llength $fields] != 11} {
+      fail "$record_file line $line_number has [llength $fields] fields, not 11"
+    }
+    lassign $fields kind name cluster master
+    set connections [dict create]
+    foreach connection [split [lindex $fields 10] ";"] {
+      if {![regexp {^([A-Za-z0-9_]+)=(\S+)$} $connection -> pin net_name]} {
+        fail "$record_file line $line_number: connection '$connection' not understood"
+      }
+      dict set connections $pin $net_name
+    }
+    if {[dict size $connections] == 0} {
+      fail "$record_file line $line_number names no connection"
+    }
+    switch -- $kind {
+      spare {
+        if {![dict exists $spares $name]} {
+          fault record "the record uses $name, which is no spare in $database"
+          continue
+        }
+        lassign [dict get $spares $name] inst spare_cluster
+        if {$spare_cluster ne $cluster || [[$inst getMaster] getName] ne $master} {
+          fault record "the record gives $name as $master in $cluster, the design has [[$inst getMaster] getName] in $spare_cluster"
+        }
+        if {[dict exists $used $name]} {
+          fault record "the record uses $name twice"
+        }
+        foreach pin [dict keys $connections] {
+          if {[$inst findITerm $pin] eq "NULL"} {
+            fault record "the record connects $name/$pin, a pin that [[$inst getMaster] getName] lacks"
+          }
+        }
+        if {[string match SDF* $master]} {
+          foreach pin {CLK SE SI} {
+            if {[dict exists $connections $pin]} {
+              fault record_scan "the record moves $name/$pin, which a used flop keeps"
+            }
+          }
+        }
+        dict set used $name $connections
+      }
+      pin {
+        set inst [$block findInst $name]
+        if {$inst eq "NULL"} {
+          fault record "the record moves a pin of $name, which is not in $database"
+          continue
+        }
+        dict for {pin net_name} $connections {
+          incr moved_pins
+          set iterm [$inst findITerm $pin]
+          set net [expr {$iterm eq "NULL" ? "NULL" : [$iterm getNet]}]
+          if {$net eq "NULL" || [$net getName] ne $net_name} {
+            fault connection "$name/$pin is on [expr {$net eq "NULL" ? "no net" : [$net getName]}], not on $net_name as recorded"
+          }
+        }
+      }
+      default {
+        fail "$record_file line $line_number is of kind '$kind', neither spare nor pin"
+      }
+    }
+    dict for {pin net_name} $connections {
+      dict set record_pins $name/$pin $net_name
+    }
+  }
+  close $handle
+  if {!$header_seen} {
+    fail "$record_file has no header"
+  }
+  if {[dict size $used] == 0} {
+    fail "$record_file uses no spare"
+  }
+}
+
 # each cluster against the plan
 set clusters_matched 0
 foreach cluster [lsort -dictionary [lsort -unique [concat [dict keys $plan] [dict keys $found]]]] {
@@ -396,8 +495,10 @@ dict for {name item} $ties {
 set flops {}
 set clock_pins 0
 set enable_pins 0
+set used_pins 0
 dict for {name item} $spares {
   lassign $item inst cluster type
+  set is_used [dict exists $used $name]
   set flop [string match SDF* [[$inst getMaster] getName]]
   set gate [string match ICG* [[$inst getMaster] getName]]
   if {$flop} {
@@ -406,7 +507,15 @@ dict for {name item} $spares {
   foreach iterm [$inst getITerms] {
     set pin [[$iterm getMTerm] getName]
     set net [$iterm getNet]
+    set net_name [expr {$net eq "NULL" ? "no net" : [$net getName]}]
     if {[$iterm isOutputSignal]} {
+      if {$is_used && [dict exists $used $name $pin]} {
+        incr used_pins
+        if {$net_name ne [dict get $used $name $pin]} {
+          fault connection "$name/$pin is on $net_name, not on [dict get $used $name $pin] as recorded"
+        }
+        continue
+      }
       if {$flop && $pin eq "QN"} {
         continue
       }
@@ -442,6 +551,21 @@ dict for {name item} $spares {
       }
       continue
     }
+    # a used spare must have left its tie for the recorded net
+    if {$is_used} {
+      incr used_pins
+      set driver [expr {$net eq "NULL" ? "" : [driver_of $net]}]
+      set tie_driven [expr {$driver ne "" && [lindex $driver 0] eq "pin"
+        && [dict exists $ties [[[lindex $driver 1] getInst] getName]]}]
+      if {$tie_driven || [string match ${prefix}_*_tied_* $net_name]} {
+        fault used_tied "$name/$pin is still on tie net $net_name"
+      } elseif {![dict exists $used $name $pin]} {
+        fault connection "$name/$pin is on $net_name, which the record does not name"
+      } elseif {$net_name ne [dict get $used $name $pin]} {
+        fault connection "$name/$pin is on $net_name, not on [dict get $used $name $pin] as recorded"
+      }
+      continue
+    }
     incr tied_pins
     set driver [expr {$net eq "NULL" ? "" : [driver_of $net]}]
     if {$driver eq ""} {
@@ -471,6 +595,16 @@ foreach name $flops {
   set from $output
   while {$net ne "NULL"} {
     set loads [loads_of $net $from]
+    if {$from eq $output && [dict exists $used $name]} {
+      set loads [lmap load $loads {
+        lassign $load kind object
+        if {$kind eq "pin" && [dict exists $record_pins [pin_name $object]]
+            && [dict get $record_pins [pin_name $object]] eq [$net getName]} {
+          continue
+        }
+        set load
+      }]
+    }
     if {[llength $loads] == 0} {
       break
     }
@@ -540,6 +674,7 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
 
 # chains from scan_in to scan_out
 set on_chain [dict create]
+set chain_position [dict create]
 set lengths {}
 for {set chain 0} {$chain < $chain_count} {incr chain} {
   set out_name "scan_out\[$chain\]"
@@ -564,6 +699,7 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
     }
     dict set on_chain $name $chain
     incr length
+    dict set chain_position $name [list $chain $length]
     set last [list flop $name]
   }
   lappend lengths $length
@@ -677,6 +813,7 @@ dict for {type points} $positions {
 # design flops on the register clock against its spare flops
 set own_clock $::env(SCAN_OWN_CLOCK)
 set own_flops 0
+set own_points {}
 set farthest_own [dict create]
 foreach inst [$block getInsts] {
   if {![is_flop $inst] || [dict exists $spares [$inst getName]]} {
@@ -688,6 +825,7 @@ foreach inst [$block getInsts] {
   }
   incr own_flops
   set point [centre $inst]
+  lappend own_points $point
   dict for {type clusters} $type_clusters {
     if {[dict size $clusters] == [dict size $grid] || ![string match *_$own_clock $type]} {
       continue
@@ -723,6 +861,133 @@ foreach type [dict keys $type_clusters] {
   if {$gap > $limit} {
     fault reach_far [format "%s lies %.1f um from (%.1f, %.1f), over %.0f um" $type $gap \
       [microns [lindex $point 0]] [microns [lindex $point 1]] $limit]
+  }
+}
+
+# spares left unused after the change, by type and region and by cluster, with their reach
+set left_counts [dict create]
+set left_positions [dict create]
+set left_by_cluster [dict create]
+set used_flops 0
+set used_flops_chained 0
+dict for {name item} $spares {
+  lassign $item inst cluster type
+  if {[dict exists $used $name]} {
+    if {$name in $flops} {
+      incr used_flops
+      incr used_flops_chained [dict exists $on_chain $name]
+    }
+    continue
+  }
+  set point [centre $inst]
+  dict incr left_counts "$type [region $point]"
+  dict lappend left_positions $type $point
+  dict incr left_by_cluster "$cluster $type"
+}
+set left_farthest [dict create]
+if {$record_file ne ""} {
+  dict for {type clusters} $type_clusters {
+    if {![dict exists $left_positions $type]} {
+      continue
+    }
+    set points [lsort -real -index 0 [dict get $left_positions $type]]
+    if {[dict size $clusters] == [dict size $grid]} {
+      set worst -1.0
+      dict for {y xs} $samples {
+        lassign [line_farthest $points $y $xs] square x
+        if {$square > $worst} {
+          set worst $square
+          set worst_point [list $x $y]
+        }
+      }
+      dict set left_farthest $type [list [microns [expr {sqrt($worst)}]] $worst_point rows]
+    } elseif {[string match *_$own_clock $type] && [llength $own_points]} {
+      set worst -1.0
+      foreach point $own_points {
+        set nearest 1e30
+        foreach spare $points {
+          set nearest [expr {min($nearest, [distance $point $spare])}]
+        }
+        if {$nearest > $worst} {
+          set worst $nearest
+          set worst_point $point
+        }
+      }
+      dict set left_farthest $type [list $worst $worst_point flops]
+    }
+  }
+}
+
+# the change's list of the spares left, by cluster and master
+set left_file [expr {[info exists ::env(SPARES_LEFT)] ? $::env(SPARES_LEFT) : ""}]
+set left_compared 0
+if {$left_file ne ""} {
+  if {$record_file eq ""} {
+    fail "SPARES_LEFT is given without SPARES_RECORD"
+  }
+  if {![file exists $left_file]} {
+    fail "no $left_file"
+  }
+  set handle [open $left_file]
+  set columns {}
+  set line_number 0
+  while {[gets $handle line] >= 0} {
+    incr line_number
+    if {[string trim $line] eq "" || [string match #* $line]} {
+      continue
+    }
+    set words [regexp -all -inline {\S+} $line]
+    if {[lindex $words 0] eq "cluster"} {
+      set columns [lrange $words 1 end]
+      continue
+    }
+    if {![llength $columns] || [llength $words] != [llength $columns] + 1} {
+      fail "$left_file line $line_number not understood"
+    }
+    set row [lindex $words 0]
+    foreach column $columns count [lrange $words 1 end] {
+      if {![string is integer -strict $count]} {
+        fail "$left_file line $line_number: count '$count' not understood"
+      }
+      # the list counts spare flops of the spare clock alone, the only ones a change can take
+      set type [spare_type $column $::env(SPARE_CLOCK)]
+      if {![dict exists $type_masters $type]} {
+        fault left "$left_file names $column, which is no spare type of the plan"
+        continue
+      }
+      switch -- $row {
+        total {
+          set actual 0
+          dict for {key value} $left_by_cluster {
+            if {[lindex $key 1] eq $type} {
+              incr actual $value
+            }
+          }
+        }
+        used {
+          set actual 0
+          foreach name [dict keys $used] {
+            if {[lindex [dict get $spares $name] 2] eq $type} {
+              incr actual
+            }
+          }
+        }
+        default {
+          if {![dict exists $grid $row]} {
+            fail "$left_file line $line_number names $row, which is no cluster of the grid"
+          }
+          set actual [expr {[dict exists $left_by_cluster "$row $type"] ? [dict get $left_by_cluster "$row $type"] : 0}]
+        }
+      }
+      incr left_compared
+      if {$actual != $count} {
+        fault left "$left_file gives $count $column for $row, the design leaves $actual"
+      }
+    }
+  }
+  close $handle
+  if {$left_compared == 0} {
+    fail "$left_file holds no counts"
   }
 }
 
@@ -785,13 +1050,64 @@ say [format "chains: %d traced, %d flops, longest %d with a limit of %d, %d of %
   $chain_count [dict size $on_chain] [tcl::mathfunc::max {*}$lengths] $::env(SCAN_MAX_LENGTH) $chained [llength $flops]]
 say [format "clocks: %d spare clock pins checked for an ungated branch, %d scan enable pins for %s" \
   $clock_pins $enable_pins $scan_enable]
+if {$record_file ne ""} {
+  say ""
+  say "left unused after the change in $record_file"
+  say [string map {farthest "   reach" "  plan" "  used"} $header]
+  set left_totals [dict create]
+  foreach type [lsort -unique [concat [dict keys $type_masters] [dict keys $positions]]] {
+    set master [expr {[dict exists $type_masters $type] ? [dict get $type_masters $type] : "(not planned)"}]
+    set line [format "%-18s %-20s" $type $master]
+    set total 0
+    foreach region $regions {
+      set count [expr {[dict exists $left_counts "$type $region"] ? [dict get $left_counts "$type $region"] : 0}]
+      append line [format " %6d" $count]
+      incr total $count
+      dict incr left_totals $region $count
+    }
+    set placed [expr {[dict exists $positions $type] ? [llength [dict get $positions $type]] : 0}]
+    append line [format " %6d %6d" $total [expr {$placed - $total}]]
+    if {[dict exists $left_farthest $type]} {
+      lassign [dict get $left_farthest $type] gap point kind
+      append line [format " %6.1f um  %s (%.1f, %.1f)" $gap [expr {$kind eq "rows" ? "row" : "flop"}] \
+        [microns [lindex $point 0]] [microns [lindex $point 1]]]
+    }
+    say $line
+  }
+  set line [format "%-18s %-20s" total ""]
+  set total 0
+  foreach region $regions {
+    append line [format " %6d" [dict get $left_totals $region]]
+    incr total [dict get $left_totals $region]
+  }
+  say "$line [format { %6d %6d} $total [expr {[dict size $spares] - $total}]]"
+  say ""
+  say "reach of the spares left is shown for the next change and held to no limit"
+  say [format "used: %d spares and %d moved pins in the record, %d pins of used spares checked against it" \
+    [dict size $used] $moved_pins $used_pins]
+  say [format "used flops: %d of %d on a chain, with clock and scan enable checked as above" \
+    $used_flops_chained $used_flops]
+  foreach name [lsort -dictionary [dict keys $used]] {
+    if {[dict exists $chain_position $name]} {
+      lassign [dict get $chain_position $name] chain position
+      set clock_net [[[lindex [dict get $spares $name] 0] findITerm CLK] getNet]
+      say [format "  %s on chain %d, flop %d from scan_in\[%d\], CLK on %s" $name $chain $position $chain \
+        [expr {$clock_net eq "NULL" ? "no net" : [$clock_net getName]}]]
+    }
+  }
+  if {$left_file ne ""} {
+    say "spares left: $left_compared counts compared with $left_file"
+  }
+}
 say [format "run time: %.1f s" [expr {([clock milliseconds] - $started) / 1000.0}]]
 
 set labels [list plan "cluster off the grid" missing missing extra extra resized resized \
   placement "away from its cluster" input "input not on a tie" reach "tie out of reach" tie "misnamed tie net" \
   shared "tie load outside its cluster" output "loaded output" scan_output "scan output with other loads" \
   chain_broken "broken chain" chain_length "chain too long" off_chain "flop on no chain" \
-  clock "clock not an ungated branch" enable "scan enable off $scan_enable" reach_far "type out of reach"]
+  clock "clock not an ungated branch" enable "scan enable off $scan_enable" reach_far "type out of reach" \
+  record "record entry unlike the design" record_scan "record moves a scan pin" connection "pin off its recorded net" \
+  used_tied "used spare input still tied" left "count unlike the spares-left list"]
 if {[llength $faults] == 0} {
   say "faults: none"
   say "spares: PASS"
