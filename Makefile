@@ -5,6 +5,7 @@ include flow/handoff.mk
 include eco/eco.mk
 include eco/flow.mk
 include eco/checks.mk
+include eco/handoff.mk
 
 PYTHON ?= python3
 SIGNOFF ?= signoff
@@ -104,6 +105,7 @@ signoff:
 	$(MAKE) eco-final eco-cones || status=1; \
 	$(SIGNOFF) run $(ECO_CONFIG) --out $(ECO_SIGNOFF_OUT) || status=1; \
 	$(MAKE) -k eco-checks || status=1; \
+	$(MAKE) eco-handoff eco-paths eco-paths-selftest || status=1; \
 	exit $$status
 
 clean-flow:

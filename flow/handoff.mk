@@ -6,10 +6,13 @@ ifndef CELL_MODELS
 $(error CELL_MODELS is not set: include scripts/checks.mk ahead of flow/handoff.mk)
 endif
 
-HANDOFF = build/handoff
+HANDOFF ?= build/handoff
+# the layout whose views are written: final.odb, .def, .v and .gds, and the scan_chains folder
+HANDOFF_FLOW ?= $(FLOW_BUILD)
+HANDOFF_CSR ?= rtl/csr.sv
 HANDOFF_LOGS = $(HANDOFF)/logs
 HANDOFF_CHECKS = $(HANDOFF)/checks
-HANDOFF_DB = $(FLOW_BUILD)/final.odb
+HANDOFF_DB = $(HANDOFF_FLOW)/final.odb
 HANDOFF_CORNERS = ss tt ff
 HANDOFF_MODES = func mbist shift
 
@@ -20,6 +23,9 @@ HANDOFF_LIB_FILES_ff = $(FAST_LIB_FILES)
 # libraries and parasitics of every corner, for a session that loads them all
 HANDOFF_ALL_CORNERS = HANDOFF_CORNERS="$(HANDOFF_CORNERS)" $(foreach corner,$(HANDOFF_CORNERS),\
   HANDOFF_LIB_FILES_$(corner)="$(HANDOFF_LIB_FILES_$(corner))" HANDOFF_SPEF_$(corner)=$(HANDOFF)/spef/$(DESIGN)_$(corner).spef)
+
+# the hand-off scripts read the layout from FLOW_BUILD
+HANDOFF_RUN = FLOW_BUILD=$(HANDOFF_FLOW) $(PNR_HANDOFF_RUN)
 
 HANDOFF_MODE_SDC = $(foreach mode,$(HANDOFF_MODES),constraints/$(mode).sdc)
 # the mode files and the constraint files that they source
@@ -53,17 +59,17 @@ $(HANDOFF_LOGS) $(HANDOFF_CHECKS):
 	mkdir -p $@
 
 # copies of the layout and the netlist
-$(HANDOFF_GDS): $(FLOW_BUILD)/final.gds | $(HANDOFF_LOGS)
+$(HANDOFF_GDS): $(HANDOFF_FLOW)/final.gds | $(HANDOFF_LOGS)
 	cp $< $@
 
-$(HANDOFF_NETLIST): $(FLOW_BUILD)/final.v | $(HANDOFF_LOGS)
+$(HANDOFF_NETLIST): $(HANDOFF_FLOW)/final.v | $(HANDOFF_LOGS)
 	cp $< $@
 
 $(HANDOFF_LEF): $(HANDOFF_DB) $(FLOW_DIR)/handoff_lef.tcl | $(HANDOFF_LOGS)
-	HANDOFF_LEF=$@ $(PNR_HANDOFF_RUN) $(FLOW_DIR)/handoff_lef.tcl > $(HANDOFF_LOGS)/lef.log 2>&1 || { rm -f $@; exit 1; }
+	HANDOFF_LEF=$@ $(HANDOFF_RUN) $(FLOW_DIR)/handoff_lef.tcl > $(HANDOFF_LOGS)/lef.log 2>&1 || { rm -f $@; exit 1; }
 
 # parasitics with sign-off's extraction rules and via resistances, from the DEF
-$(HANDOFF)/spef/$(DESIGN)_%.spef: $(FLOW_BUILD)/final.def $(FLOW_DIR)/handoff_spef.tcl | $(HANDOFF_LOGS)
+$(HANDOFF)/spef/$(DESIGN)_%.spef: $(HANDOFF_FLOW)/final.def $(FLOW_DIR)/handoff_spef.tcl | $(HANDOFF_LOGS)
 	@mkdir -p $(@D)
 	HANDOFF_DEF=$< HANDOFF_SPEF=$@ $(OPENROAD_HANDOFF_RUN) $(FLOW_DIR)/handoff_spef.tcl > $(HANDOFF_LOGS)/spef_$*.log 2>&1 \
 	  || { rm -f $@; exit 1; }
@@ -78,7 +84,7 @@ handoff_mode_settings = HANDOFF_MODE=$(call handoff_mode,$(1)) HANDOFF_MODE_SDC=
 $(HANDOFF)/lib/$(DESIGN)_%.lib: $(HANDOFF_SPEF) $(HANDOFF_DB) $(FLOW_DIR)/handoff_liberty.tcl $(HANDOFF_SDC_SOURCES) \
   | $(HANDOFF_LOGS)
 	@mkdir -p $(@D)
-	$(call handoff_mode_settings,$*) HANDOFF_LIBERTY=$@ $(PNR_HANDOFF_RUN) $(FLOW_DIR)/handoff_liberty.tcl \
+	$(call handoff_mode_settings,$*) HANDOFF_LIBERTY=$@ $(HANDOFF_RUN) $(FLOW_DIR)/handoff_liberty.tcl \
 	  > $(HANDOFF_LOGS)/liberty_$*.log 2>&1 || { rm -f $@; exit 1; }
 
 # each mode as the timer writes it, with the port budgets referred to their registers, and
@@ -87,15 +93,15 @@ $(HANDOFF)/sdc/$(DESIGN)_%.sdc $(HANDOFF_CHECKS)/sdc_%.slacks: $(HANDOFF_SPEF) $
   $(HANDOFF_SDC_SOURCES) | $(HANDOFF_LOGS) $(HANDOFF_CHECKS)
 	@mkdir -p $(HANDOFF)/sdc
 	$(HANDOFF_ALL_CORNERS) HANDOFF_MODE_SDC=constraints/$*.sdc HANDOFF_SDC=$(HANDOFF)/sdc/$(DESIGN)_$*.sdc \
-	  HANDOFF_SLACKS=$(HANDOFF_CHECKS)/sdc_$*.slacks $(PNR_HANDOFF_RUN) $(FLOW_DIR)/handoff_sdc.tcl \
+	  HANDOFF_SLACKS=$(HANDOFF_CHECKS)/sdc_$*.slacks $(HANDOFF_RUN) $(FLOW_DIR)/handoff_sdc.tcl \
 	  > $(HANDOFF_LOGS)/sdc_$*.log 2>&1 || { rm -f $(HANDOFF)/sdc/$(DESIGN)_$*.sdc $(HANDOFF_CHECKS)/sdc_$*.slacks; exit 1; }
 
 handoff-selftest: $(foreach mode,$(HANDOFF_MODES),$(HANDOFF_CHECKS)/sdc_$(mode).slacks)
 
-$(HANDOFF_SCAN) $(HANDOFF_SCAN_DEF) &: $(HANDOFF_DB) $(wildcard $(FLOW_BUILD)/scan_chains/chain_*.json) \
+$(HANDOFF_SCAN) $(HANDOFF_SCAN_DEF) &: $(HANDOFF_DB) $(wildcard $(HANDOFF_FLOW)/scan_chains/chain_*.json) \
   $(FLOW_DIR)/handoff_scan.tcl constraints/shift.sdc | $(HANDOFF_LOGS)
 	HANDOFF_SCAN=$(HANDOFF_SCAN) HANDOFF_SCAN_DEF=$(HANDOFF_SCAN_DEF) HANDOFF_SHIFT_SDC=constraints/shift.sdc \
-	  $(PNR_HANDOFF_RUN) $(FLOW_DIR)/handoff_scan.tcl > $(HANDOFF_LOGS)/scan.log 2>&1 \
+	  $(HANDOFF_RUN) $(FLOW_DIR)/handoff_scan.tcl > $(HANDOFF_LOGS)/scan.log 2>&1 \
 	  || { rm -f $(HANDOFF_SCAN) $(HANDOFF_SCAN_DEF); exit 1; }
 
 # the testbench's BIST tests on the final netlist: a passing run gives the cycle count, and a
@@ -107,9 +113,9 @@ HANDOFF_BIST_FAULT_payload = u_payload_store.u_lane3,17,5,1
 HANDOFF_BIST_FAULT_log = u_event_log,200,40,0
 HANDOFF_BIST_LOGS = $(HANDOFF_BIST_RUN)/mbist.log $(foreach fault,$(HANDOFF_BIST_FAULTS),$(HANDOFF_BIST_RUN)/fault_$(fault).log)
 
-$(HANDOFF_BIST_RUN)/files.f: $(FLOW_BUILD)/final.v tb/dunker_rm_tb.sv $(MACRO_MODELS)
+$(HANDOFF_BIST_RUN)/files.f: $(HANDOFF_FLOW)/final.v tb/dunker_rm_tb.sv $(MACRO_MODELS)
 	@mkdir -p $(@D)
-	printf '%s\n' $(MACRO_MODELS) $(FLOW_BUILD)/final.v tb/dunker_rm_tb.sv > $@
+	printf '%s\n' $(MACRO_MODELS) $(HANDOFF_FLOW)/final.v tb/dunker_rm_tb.sv > $@
 
 $(HANDOFF_BIST_RUN)/mbist.log: $(HANDOFF_BIST_RUN)/files.f $(VT_MODELS)
 	$(call SIM_BENCH_GATE,$<,$(CELL_MODELS),mbist) > $@.part 2>&1 && grep -q '^BENCH PASS$$' $@.part \
@@ -121,16 +127,16 @@ $(HANDOFF_BIST_RUN)/fault_%.log: $(HANDOFF_BIST_RUN)/files.f $(VT_MODELS)
 	  && grep -q '^BENCH PASS$$' $@.part || { tail -5 $@.part; exit 1; }
 	mv $@.part $@
 
-$(HANDOFF_BIST): $(HANDOFF_BIST_LOGS) $(HANDOFF_DB) $(FLOW_DIR)/handoff_bist.tcl $(FLOW_DIR)/util.tcl rtl/csr.sv \
+$(HANDOFF_BIST): $(HANDOFF_BIST_LOGS) $(HANDOFF_DB) $(FLOW_DIR)/handoff_bist.tcl $(FLOW_DIR)/util.tcl $(HANDOFF_CSR) \
   | $(HANDOFF_LOGS)
-	HANDOFF_BIST=$@ HANDOFF_BIST_LOGS="$(HANDOFF_BIST_LOGS)" HANDOFF_CSR=rtl/csr.sv $(PNR_HANDOFF_RUN) \
+	HANDOFF_BIST=$@ HANDOFF_BIST_LOGS="$(HANDOFF_BIST_LOGS)" HANDOFF_CSR=$(HANDOFF_CSR) $(HANDOFF_RUN) \
 	  $(FLOW_DIR)/handoff_bist.tcl > $(HANDOFF_LOGS)/bist.log 2>&1 || { rm -f $@; exit 1; }
 
 # checks against the database; a report stands only for a check that passed, and a failed
 # check shows its faults
 # $(call handoff_check,CHECK,VIEW,REPORT,SETTINGS)
 handoff_check = rm -f $(3).part; $(4) HANDOFF_CHECK=$(1) HANDOFF_VIEW=$(2) HANDOFF_REPORT=$(3).part \
-  $(PNR_HANDOFF_RUN) $(FLOW_DIR)/handoff_check.tcl > $(3:.txt=.log) 2>&1; status=$$?; \
+  $(HANDOFF_RUN) $(FLOW_DIR)/handoff_check.tcl > $(3:.txt=.log) 2>&1; status=$$?; \
   if test $$status -ne 0; then cat $(3).part 2> /dev/null || echo "handoff $(1) $(2): FAIL, see $(3:.txt=.log)"; fi; \
   test $$status -eq 0 && mv $(3).part $(3)
 
@@ -157,8 +163,8 @@ $(HANDOFF_CHECKS)/scan.txt: $(HANDOFF_SCAN) $(HANDOFF_CHECK_INPUTS)
 $(HANDOFF_CHECKS)/scan_def.txt: $(HANDOFF_SCAN_DEF) $(HANDOFF_CHECK_INPUTS)
 	@$(call handoff_check,scan,$<,$@)
 
-$(HANDOFF_CHECKS)/bist.txt: $(HANDOFF_BIST) rtl/csr.sv $(HANDOFF_CHECK_INPUTS)
-	@$(call handoff_check,bist,$<,$@,HANDOFF_CSR=rtl/csr.sv)
+$(HANDOFF_CHECKS)/bist.txt: $(HANDOFF_BIST) $(HANDOFF_CSR) $(HANDOFF_CHECK_INPUTS)
+	@$(call handoff_check,bist,$<,$@,HANDOFF_CSR=$(HANDOFF_CSR))
 
 # every check must fail on a copy of its view with one fault put in, and name that fault
 HANDOFF_SELFTEST = $(HANDOFF)/selftest
@@ -204,7 +210,7 @@ handoff-selftest: $(HANDOFF_VIEWS)
 	@$(call handoff_reject,scan,$(HANDOFF_SELFTEST)/flops_swapped.def,chain_3: flop 5 is)
 	@sed 's/"number": 12, /"number": 13, /' $(HANDOFF_BIST) > $(HANDOFF_SELFTEST)/macro_renumbered.json
 	@$(call handoff_reject,bist,$(HANDOFF_SELFTEST)/macro_renumbered.json,stands in lane 3 of a group numbered from 9,\
-	  HANDOFF_CSR=rtl/csr.sv)
+	  HANDOFF_CSR=$(HANDOFF_CSR))
 	@sed 's/"FAIL_MACRO": "12:8"/"FAIL_MACRO": "13:9"/' $(HANDOFF_BIST) > $(HANDOFF_SELFTEST)/field_moved.json
 	@$(call handoff_reject,bist,$(HANDOFF_SELFTEST)/field_moved.json,field BIST_STATUS.FAIL_MACRO is 13:9 in the description,\
-	  HANDOFF_CSR=rtl/csr.sv)
+	  HANDOFF_CSR=$(HANDOFF_CSR))
