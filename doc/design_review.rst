@@ -4,6 +4,7 @@ Design review
 
 The plan was reviewed against the requirements before design work by reviewers who had no part in it, and again by a second reading of the plan.
 The spare-cell plan (specification, Spare cells) had the same review before its release, as items P1 to P7.
+The window peak register of release 1.2 (interface, Registers) has its designers' own review, as items W1 to W7.
 Each row gives the failing case, its severity, what was done, and the test or run that covers it.
 Bench runs are named by their plusargs; flow and sign-off runs by their stage or check.
 
@@ -136,3 +137,38 @@ Bench runs are named by their plusargs; flow and sign-off runs by their stage or
      - serious
      - The steps add an equivalence proof of the edited netlist against the patched RTL and a scan shift through every chain.
      - integration notes, Spare cells and metal-only changes (not run: no change has been made)
+   * - W1
+     - A write that clears the peak to 0 loses the occupancy of its own cycle whenever the window falls in the next cycle, so a peak can be lost to a clear.
+     - serious
+     - A write loads the occupancy of the cycle in which it is performed, as a counter restarts from that cycle's increment.
+     - control unit bench, test ``window_peak`` (a write before a fall from 33 to 10 reads 33); own mutant ``clear_loads_zero``
+   * - W2
+     - A write and a rise in the same cycle, with the write decoded ahead of the compare, would drop the rise and keep the old peak.
+     - serious
+     - Both load the same value, the occupancy of that cycle, through one enable.
+     - control unit bench, test ``window_peak`` (a write in the cycle of a rise from 50 to 60 reads 60); own mutant ``clear_drops_rise``
+   * - W3
+     - A read in the cycle of a rise is not defined by the description of the register alone.
+     - minor
+     - The read returns the value held at the start of its access cycle, and the rise shows in the next read. The interface document states it.
+     - control unit bench, test ``window_peak`` (a read in the cycle of a rise from 30 to 50 returns 30, the next 50); own mutant ``read_after_rise``. The top-level bench cannot place an access in a given core cycle.
+   * - W4
+     - A 6-bit field, sized for ``WINDOW_DEPTH`` of 61, would read 0 for a full window of 64 entries, which the window reaches when it fills before the first responses.
+     - serious
+     - The field is 7 bits wide, as the window count of STATUS is.
+     - bench ``test=workload`` (64 at the sustained rate), ``test=registers`` (64 with the queue holding records) and ``test=mbist``; own mutants ``peak_bit6_stuck0`` and ``rise_without_bit6``
+   * - W5
+     - Clearing ``CTRL.ENABLE`` and a BIST run both empty the window; a peak that followed the window down would lose the figure it is read for.
+     - note
+     - The peak keeps its value through both and stays readable during BIST; only a write or a core reset clears it.
+     - bench ``test=registers`` (64 kept after the disable), ``test=mbist`` (20 read before, during and after a run, and 0 after a write during the next); control unit bench, test ``window_peak``
+   * - W6
+     - The peak is core state, so a register-port reset alone must not clear it, and a core reset must.
+     - note
+     - The register is reset by the core reset alone.
+     - bench ``test=resets`` (kept through a register-port reset amid traffic, 0 after a core reset and after both); control unit bench, test ``window_peak``; own mutant ``reset_lost``
+   * - W7
+     - Address 0x05C was unlisted in release 1.1 and ignored writes, which now clear the peak.
+     - note
+     - No software of release 1.1 has a reason to write an unlisted address. The benches' checks of unlisted addresses use 0x060 instead.
+     - bench ``test=registers`` (0x060 and every other unlisted address read 0 after writes; writes of IGNORED_COUNT at 0x058 and of 0x060 leave the peak); own mutants ``address_016`` and ``address_018``

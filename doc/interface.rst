@@ -296,6 +296,11 @@ Unlisted addresses read 0 and ignore writes, and unlisted bits read 0.
      - read; any write clears
      - 0
      - responses taken while the matcher was disabled
+   * - 0x05C
+     - WINDOW_PEAK (added in release 1.2)
+     - read; any write clears
+     - 0
+     - [6:0] the largest number of entries in the window (as STATUS[22:16] shows it) in any core cycle since the core reset or the last write
    * - 0x080
      - BIST_CTRL
      - write
@@ -316,6 +321,11 @@ Counters are 32 bits and wrap.
 ``RESULT_DROP_COUNT`` counts a drop one cycle after it happens.
 TIMEOUT should be changed only while the matcher is disabled: with TIMEOUT at 0 a record can age past 512 ticks, and a timeout set later may then find it up to one wrap late.
 FAIL_MACRO numbers the macros 0 to 8 for pending-queue lanes 0 to 8, 9 to 17 for payload lanes 0 to 8, and 18 for the event log.
+
+STATUS shows the window's occupancy only at the moment it is read, while ``WINDOW_PEAK`` shows how close the traffic has come to ``WINDOW_DEPTH``, which sets the reorder tolerance.
+It can reach 64, the full window, when the window fills before the first responses arrive.
+A write clears it as a write clears a counter, by restarting the peak from the occupancy of the core cycle in which the write is performed, so no peak is lost to a clear.
+A read returns the value held at the start of its core access cycle.
 
 Clearing ``CTRL.ENABLE`` empties the pending queue, the window, the slot pool and the stale queue; their records are discarded without events.
 Events already past the window are still reported.
@@ -372,3 +382,23 @@ Requests that meet
      - the request is abandoned; a write already performed stays performed
    * - result back-pressure with a full FIFO
      - new events are dropped and counted; sequence numbers show the gap
+
+``WINDOW_PEAK`` meets the window's own changes as follows.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Outcome
+   * - a write of ``WINDOW_PEAK`` and a rise of the occupancy in one cycle
+     - the peak restarts from that cycle's occupancy, so the rise is included
+   * - a read of ``WINDOW_PEAK`` in the cycle of a rise
+     - the read returns the peak held at the start of the cycle; the rise is kept and shows in the next read
+   * - ``CTRL.ENABLE`` cleared
+     - the window empties and the peak keeps its value
+   * - BIST
+     - the window is empty, since BIST starts only with ``CTRL.ENABLE`` at 0; the peak keeps its value and can be read and written during the run
+   * - a core reset
+     - the peak returns to 0
+   * - a register-port reset alone
+     - the peak keeps its value

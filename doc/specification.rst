@@ -478,3 +478,32 @@ A later RTL change needs a reason from a report, a review or a failing test.
      - Reason
    * - The event log's read capture register is clocked through a clock gate instead of a load-enable mux.
      - The check of the macro outputs found the log macro's 64 read-data pins feeding the enable mux (AO32 cells) in front of the capture flops, where the requirements allow nothing but wire. The pending-queue and payload captures were already gated this way.
+
+Release 1.2 change
+==================
+
+Release 1.2 adds one register, ``WINDOW_PEAK`` at 0x05C (interface, Registers), and makes it in metal alone on the base layers of release 1.1.
+The frozen sources stay as they are, so the flow still rebuilds the 1.1 database byte for byte.
+The change is a patch of the register block's RTL, with patches of the reference model and the testbenches, applied to a copy of the sources.
+
+The register is 7 flops that load the window's occupancy when it exceeds the held value or when ``WINDOW_PEAK`` is written, and clear on the core reset.
+The read decode returns them at word address 0x017, which the frozen decode answers with 0.
+A comparison of the frozen and the patched synthesized netlists, register by register and by the registers and ports that each register's logic reads, finds exactly 14 changed registers: the 7 new ones, whose logic reads the occupancy, the access address, valid and write flags and the core reset, and bits 6:0 of the read data register, which read them.
+
+The change is written once more as logic between the nets that the 1.1 layout already has: the occupancy, the access fields, the log's read strobe and the core reset as they appear there, mostly inverted, since every flop has only an inverting output.
+The new read data joins each bit's existing next value through an OR, since the frozen decode gives 0 at this address and a log word takes precedence.
+Synthesis maps that logic onto the spares' own masters alone.
+Mapped with all of them, it needs 10 ``OAI22`` and 3 ``AOI22`` gates around one point, where each cluster has two of each, and 4 gates would then lie up to 39.8 um from where they belong, beyond the planned 30 um.
+Without those two masters it takes 73 gates and 7 flops, 13 gates more, all within 26.4 um.
+The change is therefore larger than the plan's "about 50 gates", and fits the reach only without the two-way selects.
+
+Each mapped cell goes to a free spare of its master, nearest first to the point where the cell would stand if it were free, flops and the scarcest masters first, and then swaps and moves shorten the wires while every cell stays within 30 um of that point.
+The occupancy bits are taken from the buffered copies that already carry them across the die, since on the count registers' own outputs the extra wire cost their paths into the window 40 ps.
+The ECO record lists every used spare with its cluster, master, function and nets, and every moved pin, and the spares left by cluster and master.
+
+The edit moves pins only.
+Each used spare's inputs leave their tie nets for the new nets, its output joins its new net, and the 7 read-data flops' data pins move to the OR outputs.
+A used spare flop keeps its clock leaf, scan enable and place on its chain, and its scan output, which the next flop's scan input already reads, gains the functional loads.
+No spare clock gate is used, so the clock tree is unchanged.
+Inside one incremental global route the pins are moved and the wires of every net that lost or gained a pin are destroyed, and detailed routing then routes those nets on M2 to M7, with M1 for pin access.
+The base database must match release 1.1's final DEF and GDS checksums before the edit starts.

@@ -49,7 +49,7 @@ Each bench in tests/unit/ is self-checking and runs in the four-state simulator 
      - against a cycle model: bypass latency, stale fill, stale overflow, FIFO full under back-pressure, counter clears
    * - ``control_tb``
      - register front end, handshake, registers, BIST, event log
-     - handshake under core and register-port resets in every cycle, every register, BIST on the three wrapper groups with and without planted faults, and the 8-cycle wait after every BIST select change, which the flow's multicycle path through the select relies on
+     - handshake under core and register-port resets in every cycle, every register, BIST on the three wrapper groups with and without planted faults, the 8-cycle wait after every BIST select change, which the flow's multicycle path through the select relies on, and ``WINDOW_PEAK`` against a window count set in each core cycle
 
 Each bench was seen to fail on deliberately broken copies of its units.
 
@@ -131,6 +131,144 @@ The cycle in which a register write is performed cannot be seen at the ports.
 A counter cleared amid one event a cycle is therefore checked only against the events built between the request and its acknowledge, and a clear in the same cycle as an event cannot be told apart from a clear one cycle later.
 The payload slot of an event is checked only where it must be 0 and in the directed cases.
 The wait of 8 cycles after the BIST select changes is internal and is checked by the control unit bench, not here.
+Since the cycle of an access cannot be seen, a read or a write of ``WINDOW_PEAK`` in the cycle of a rise is checked only by the control unit bench.
+
+Window peak
+===========
+
+``WINDOW_PEAK`` was added in release 1.2 as a change in metal alone.
+Its tests extend the model tests, the control unit bench and four of the existing bench runs, so the bench keeps its eleven runs.
+The window is filled by records that get no response, which sets its occupancy exactly, and emptied by answering them.
+The peaks read back are 21, 42 and 64, which set every bit of the field, and 0, which clears them all.
+Every read compares the whole word, so bits 31:7 are checked to read 0 in each.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Where
+     - Check
+   * - reset value
+     - bench ``test=registers``, ``test=resets``
+     - 0 after power-up
+   * - tracking
+     - bench ``test=registers``
+     - 21 with 21 records in the window, and still 21 after 16 of them are answered and STATUS shows 5
+   * - clear
+     - bench ``test=registers``
+     - a write with 5 entries in the window reads back 5, one made while 37 more records arrive reads back 42 once they are in, and one with the window empty reads back 0
+   * - other accesses
+     - bench ``test=registers``
+     - repeated reads and writes of IGNORED_COUNT, of 0x060 and of TIMEOUT leave the peak at 21
+   * - full window
+     - bench ``test=workload``, ``test=registers``, ``test=mbist``
+     - 64 when the window fills before the first response
+   * - ``CTRL.ENABLE`` cleared
+     - bench ``test=registers``
+     - 64 before and after the disable, and after the matcher starts again from empty
+   * - BIST
+     - bench ``test=mbist``
+     - 20 before, during and after a BIST run, and 0 after a write during the next run
+   * - core reset
+     - bench ``test=resets``
+     - 0 after a core reset amid traffic, and after both resets together
+   * - register-port reset alone
+     - bench ``test=resets``
+     - at least the value read before the reset, since the traffic goes on
+   * - cycle by cycle
+     - control unit bench, test ``window_peak``
+     - every bit set and cleared, a read in the cycle of a rise from 30 to 50 (30, then 50), a write in the cycle of a rise from 50 to 60 (60), a write before a fall from 33 to 10 (33), accesses to other registers, a read during BIST, and each reset alone
+   * - model
+     - ``python3 tests/test_model.py``
+     - the peak after every edge against the largest occupancy so far, a write amid a fall and in the cycle of a rise, a read in the cycle of a rise, and 64 at the start of sustained traffic and 61 after a write at the sustained rate
+
+The sign-off command's draw of 30 and 20 mutants covers the whole design, so it may miss the new lines.
+The changed logic therefore has a mutation run of its own, ``make eco-mutants``, on the patched copy of the sources.
+eco/mutants.txt lists 20 mutants of the lines added to rtl/csr.sv, each as a text found exactly once and its replacement.
+For each, ``scripts/eco_mutants.py`` makes a mutated copy and runs all eleven bench runs and the control unit bench in the four-state simulator.
+It fails unless every run passes without a mutant and every mutant fails at least one run.
+A mutant listed as equivalent must pass every run instead.
+``make eco-mutants-selftest`` gives it a list with a mutant that changes nothing, one whose text is missing and one wrongly listed as equivalent, and passes only when the run rejects all three.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mutant
+     - Change
+     - Runs that fail
+   * - ``address_016``, ``address_018``
+     - the register at word 0x016 or 0x018
+     - ``workload``, ``resets``, ``registers``, ``mbist``, unit
+   * - ``read_shifted``, ``read_bit7_set``
+     - the peak read on bits 7:1, or bit 7 read as 1
+     - ``workload``, ``resets``, ``registers``, ``mbist``, unit
+   * - ``read_occupancy``
+     - the read returns the occupancy
+     - ``workload``, ``registers``, ``mbist``, unit
+   * - ``read_after_rise``
+     - a read returns the peak after the rise of its own cycle
+     - unit
+   * - ``clear_ignored``, ``clear_on_read``, ``clear_on_any_write``
+     - no clear, a clear by a read instead of a write, a clear by a write of any register
+     - ``registers``, ``mbist``, unit
+   * - ``clear_loads_zero``, ``clear_drops_rise``
+     - a write loads 0, a write in the cycle of a rise loads nothing
+     - unit
+   * - ``rise_ignored``, ``rise_less``
+     - no rise, or a load whenever the occupancy is lower
+     - ``workload``, ``resets``, ``registers``, ``mbist``, unit
+   * - ``rise_without_bit6``
+     - the compare without bit 6
+     - ``workload``, ``registers``, ``mbist``, unit
+   * - ``rise_without_bit0``
+     - the compare without bit 0
+     - ``registers``, unit
+   * - ``reset_lost``
+     - the core reset leaves the peak
+     - ``workload``, ``resets``, ``registers``, unit
+   * - ``peak_bit0_stuck0``
+     - bit 0 of the register stuck at 0
+     - ``registers``, unit
+   * - ``peak_bit2_stuck1``, ``peak_bit6_stuck0``
+     - bit 2 stuck at 1, bit 6 stuck at 0
+     - ``workload``, ``registers``, ``mbist``, unit
+   * - ``rise_at_equal``
+     - ``>=`` for ``>`` in the compare
+     - none, listed as equivalent
+
+All 19 mutants that change the function are caught, 3 of them by the control unit bench alone.
+``rise_at_equal`` is equivalent, because at equality it loads the value that the register already holds.
+An induction proof of csr with that mutant against csr without it (Yosys's equiv_simple and equiv_induct) found every register and output equal, once, outside the make targets.
+The run takes about 30 s with four simulator jobs of one thread each.
+
+On the patched copy, ``signoff run signoff/dunker_rm_eco.toml --only lock,design,bench,coverage,mutants`` passed every group after ``make eco-src``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.1
+     - Release 1.2
+   * - line coverage
+     - 99.612% (513 of 515)
+     - 99.616% (519 of 521)
+   * - branch coverage
+     - 99.061% (211 of 213)
+     - 99.078% (215 of 217)
+   * - mutants caught, all modules
+     - 30 of 30
+     - 30 of 30
+   * - mutants caught, control logic
+     - 20 of 20
+     - 20 of 20
+   * - cycles of ``test=registers``, ``test=mbist``, ``test=resets``
+     - 20,961, 10,616, 36,863
+     - 22,298, 10,751, 37,277
+
+The lines and branches left out are those of release 1.1: the else of the LOG_ERROR clear in csr, and two lines and a branch of the reporter.
+The draw took two mutants of the new lines (the address compare of the clear stuck at 1, and the clear stuck at 0 in the register's enable), and both were caught.
+The eleven runs of the sign-off's Verilator build took under a second together (0.6 to 0.9 s in repeated runs), against its limit of 40 s.
+The sign-off command's gate-level runs (gatesim) were not made on the patched copy for these figures.
 
 Own checks
 ==========
