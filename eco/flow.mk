@@ -24,6 +24,7 @@ $(ECO_FLOW)/base.ok: $(FLOW_BUILD)/final.def $(FLOW_BUILD)/final.gds runs/releas
 
 # the changed logic on the spares' masters, and each cell on its spare
 $(ECO_DELTA): eco/window_peak_delta.sv eco/window_peak_delta.sdc tools/eco_map.tcl eco/flow.mk
+	@mkdir -p $(ECO_MAP)
 	$(ECO_MAP_RUN) $(ECO_MAP) $(ECO_MAP_MASTERS) > $(ECO_MAP)/map.log 2>&1 || { tail -20 $(ECO_MAP)/map.log; exit 1; }
 
 $(ECO_RECORD): $(ECO_FLOW)/base.ok $(ECO_DELTA) eco/binding.txt scripts/eco_assign.py
