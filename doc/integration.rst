@@ -11,6 +11,7 @@ Views
 
 ``make handoff`` writes the views into build/handoff/ from the routed design that ``make final`` builds, and checks each of them against the final database.
 A view is written again only when one of its inputs has changed.
+The views of release 1.2 come from its ECO database instead: ``make eco-handoff`` writes them into build/eco/handoff/ with the same names and checks (Spare cells and metal-only changes).
 
 .. list-table::
    :header-rows: 1
@@ -384,6 +385,62 @@ Pin sides
      - x = 7.8 to 196.9 um
      - M7
 
+Registers
+=========
+
+The register port reaches these registers (interface, Registers), 32 bits each at byte addresses.
+Unlisted addresses read 0 and ignore writes.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Address
+     - Register
+     - Access
+     - Since
+   * - 0x000
+     - ``CTRL``
+     - read/write
+     - 1.0
+   * - 0x004
+     - ``STATUS``
+     - read; write 1 to clear LOG_ERROR
+     - 1.0
+   * - 0x008, 0x00C
+     - ``TIMEOUT``, ``PRESCALE``
+     - read/write
+     - 1.0
+   * - 0x010, 0x014
+     - ``TICK``, ``LOG_POINTER``
+     - read
+     - 1.0
+   * - 0x018
+     - ``LOG_INDEX``
+     - read/write
+     - 1.0
+   * - 0x01C, 0x020
+     - ``LOG_DATA_LO``, ``LOG_DATA_HI``
+     - read
+     - 1.0
+   * - 0x040 to 0x058
+     - the seven event counters
+     - read; any write clears
+     - 1.0
+   * - 0x05C
+     - ``WINDOW_PEAK``, the largest window occupancy since the core reset or the last write
+     - read; any write clears
+     - 1.2
+   * - 0x080
+     - ``BIST_CTRL``
+     - write
+     - 1.0
+   * - 0x084, 0x088
+     - ``BIST_STATUS``, ``BIST_CYCLES``
+     - read
+     - 1.0
+
+Software written for release 1.1 that wrote 0x05C, then unlisted, now clears ``WINDOW_PEAK``.
+
 Test modes
 ==========
 
@@ -533,16 +590,20 @@ Every cell, fill cell and tap stays where it stands, with its master, and the M8
 
    * - Step
      - In this flow
+   * - the base
+     - the release database rebuilt by the unchanged flow, checked against the checksums of its final DEF and GDS
    * - the change
-     - the RTL change as a patch, synthesized on a copy; no tool computes a functional patch, so the changed logic is mapped by hand onto spare cells of the cluster nearest to it
+     - the RTL change as a patch, synthesized on a copy; no tool computes a functional patch, so the changed logic is written once more between the nets of the release database and synthesized onto the spares' masters alone
+   * - the assignment
+     - each mapped cell to a free spare of its master, nearest first to where the cell would stand, within 30 um; the ECO record lists every used spare and moved pin
    * - the edit
      - a script on the final database that moves each used spare input from its tie net to its new net, and connects the used spare outputs and flops; no cell is added, removed, moved or resized
    * - routing
-     - incremental global routing, the wires of every touched net destroyed, then detailed routing of those nets on M1 to M7
+     - incremental global routing, the wires of every touched net destroyed, then detailed routing of those nets on M2 to M7, with M1 for pin access
    * - checks
-     - the edited netlist proved equal to the patched RTL, and the scan chains shifted through at gate level
+     - the edited netlist proved equal to the patched RTL, the scan chains shifted through at gate level, the spares checked against the ECO record, and the GDS compared with the release's layer by layer
    * - sign-off
-     - its own configuration with the same limits and a frozen table against the release database, holding base layers, placement, pins and outline, with the used spares named as the exceptions
+     - its own configuration with the same limits and a frozen table against the release database, holding base layers, placement, pins, pin order, outline, ports, the clock tree and every layer from M8 up
    * - hand-off
      - the views written again from the changed database
 
@@ -550,7 +611,37 @@ A spare flop taken by a change keeps its place on its scan chain, so the chains 
 The data input of a used spare flop moves from its tie cell to the new logic.
 A change that needs a clock gate uses the cluster's spare gate, which already stands on a ``clk_core`` leaf with its test enable on ``scan_en``; the change moves the clock pins of the flops behind it to the gate's output and its enable to the new logic, and the change's sign-off times the shift paths into those flops for hold, since they now lie one gate delay later on the tree.
 
-No metal-only change has been made on this release, so these steps have not been run.
+Release 1.2 ran these steps once, for the register ``WINDOW_PEAK`` (specification, Release 1.2 change).
+The figures below come from its whole sign-off run and the project's own checks on its database (runs/release_1.2.rst).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Release 1.2
+   * - the base
+     - final DEF and GDS equal to the checksums of release 1.1 as built from its tag
+   * - the change
+     - 14 registers changed in the patched synthesis (7 new, and bits 6:0 of the read data); the change took 75 gates and 7 flops on the spares' masters, without ``AOI22`` and ``OAI22`` and with a fanout of at most 4
+   * - the assignment
+     - 82 spares in clusters r0c3 (22), r0c4 (13), r1c2 (2), r1c3 (38) and r1c4 (7), each within 30.0 um of where its cell would stand; 7 read-data flops with a moved data pin
+   * - the edit and routing
+     - 136 nets touched, 0 router violations; the ECO stage takes under a minute
+   * - checks
+     - the routed netlist proved equal to the patched RTL; the 7 used flops on chain 9, which shifts intact; every spare pin against the ECO record
+   * - sign-off
+     - SIGNOFF PASS in func, mbist and shift at SS, TT and FF, with ``frozen`` passed: 0 cells added, removed, resized or moved, 227 nets rerouted
+   * - masks
+     - M1 to M7 and V1 to V6 differ, and every layer below M1 and from V7 up is unchanged; M1 differs in its shapes, but its merged area is unchanged
+   * - hand-off
+     - every view written again by ``make eco-handoff`` into build/eco/handoff/ and checked; the abstract and the scan descriptions are identical to release 1.1's
+
+The router rerouted 227 nets, 91 more than the 136 that the edit touched, since it also moves neighbouring wires.
+No except entry was needed under ``[frozen]``, since its comparison named none of the used spares.
+The mask list for an order of release 1.2 is therefore M1 to M7 and V1 to V6, thirteen layers (runs/eco_masks.txt).
+
+The spares that remain are listed by cluster and master in eco/spares_left.txt: 1,168 of 1,250, and every master is left in every cluster but ``OAI21x1`` in r0c3 and r1c3 and ``AOI21x1`` in r1c3.
+Clusters r0c3 and r1c3, beside the register block, have given most of theirs, so the next change near the register block reaches farther: an ``OAI21x1`` is now up to 36.6 um and an ``AOI21x1`` up to 32.6 um from a point of the rows, against 27.7 um before.
 
 Not checked
 ===========

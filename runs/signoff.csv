@@ -27,11 +27,11 @@ dunker_rm_eco,core_area_um2,20557.8
 dunker_rm_eco,die_area_um2,21219.1
 dunker_rm_eco,excepted_endpoints,1514
 dunker_rm_eco,exceptions,16
-dunker_rm_eco,hold_slack_ns,0.008151
+dunker_rm_eco,hold_slack_ns,0.008125
 dunker_rm_eco,max_delays_ns,11.111
 dunker_rm_eco,period_ns,1.111
 dunker_rm_eco,power_mw,180.114
-dunker_rm_eco,setup_slack_ns,0.102296
+dunker_rm_eco,setup_slack_ns,0.101497
 dunker_rm_eco,synth_cells,35354
 dunker_rm_eco,timed_endpoints,63721
-dunker_rm_eco,wire_length_um,343080
+dunker_rm_eco,wire_length_um,343223
