@@ -136,7 +136,7 @@ Bench runs are named by their plusargs; flow and sign-off runs by their stage or
      - The steps of a metal-only change proved nothing of a hand-mapped patch, in which a missed inversion at a scan flop passes timing and DRC.
      - serious
      - The steps add an equivalence proof of the edited netlist against the patched RTL and a scan shift through every chain.
-     - integration notes, Spare cells and metal-only changes (not run: no change has been made)
+     - integration notes, Spare cells and metal-only changes; run for release 1.2: the ECO's routed netlist proved equal to the patched RTL, and the 7 used spare flops shifted through on chain 9 (run record, Release 1.2)
    * - W1
      - A write that clears the peak to 0 loses the occupancy of its own cycle whenever the window falls in the next cycle, so a peak can be lost to a clear.
      - serious

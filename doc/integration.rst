@@ -630,13 +630,13 @@ The figures below come from its whole sign-off run and the project's own checks 
    * - checks
      - the routed netlist proved equal to the patched RTL; the 7 used flops on chain 9, which shifts intact; every spare pin against the ECO record
    * - sign-off
-     - SIGNOFF PASS in func, mbist and shift at SS, TT and FF, with ``frozen`` passed: 0 cells added, removed, resized or moved, 227 nets rerouted
+     - SIGNOFF PASS in func, mbist and shift at SS, TT and FF, with ``frozen`` passed: 0 cells added, removed, resized or moved, 216 nets rerouted
    * - masks
      - M1 to M7 and V1 to V6 differ, and every layer below M1 and from V7 up is unchanged; M1 differs in its shapes, but its merged area is unchanged
    * - hand-off
      - every view written again by ``make eco-handoff`` into build/eco/handoff/ and checked; the abstract and the scan descriptions are identical to release 1.1's
 
-The router rerouted 227 nets, 91 more than the 136 that the edit touched, since it also moves neighbouring wires.
+Sign-off's comparison counts 216 nets rerouted, where the edit touched 136 nets, 75 of them new, since the router moves neighbouring wires too.
 No except entry was needed under ``[frozen]``, since its comparison named none of the used spares.
 The mask list for an order of release 1.2 is therefore M1 to M7 and V1 to V6, thirteen layers (runs/eco_masks.txt).
 

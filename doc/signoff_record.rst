@@ -2,9 +2,9 @@
 Sign-off record
 =================
 
-dunker-rm release 1.1 was signed off as one flat block, ``dunker_rm``, in ASAP7, from the RTL and scripts of commit 7b661cb.
-Every figure below comes from the whole sign-off run with ``--record`` on that commit (SIGNOFF PASS in the ``func``, ``mbist`` and ``shift`` modes at SS, TT and FF) or from the project's own checks on the same final database, and the run that gave it is named.
-The release run with ``--release`` on the release commit, whose design is the same, gave the same verdict, and ``make signoff`` from a clean checkout reproduced the figures (run record, Release 1.1).
+dunker-rm release 1.2 was signed off as one flat block, ``dunker_rm``, in ASAP7, from the design of commit 4300192: release 1.1's base layers, with the register ``WINDOW_PEAK`` made in metal alone from spare cells.
+Every figure below comes from the whole sign-off run with ``--record`` of signoff/dunker_rm_eco.toml on that design (SIGNOFF PASS in the ``func``, ``mbist`` and ``shift`` modes at SS, TT and FF, ``frozen`` passed) or from the project's own checks on the same ECO database, and the run that gave it is named; where release 1.1 read otherwise, its figure follows in parentheses.
+The release 1.1 base, signoff/dunker_rm.toml, gave SIGNOFF PASS again in its own whole run, and both release runs with ``--release`` gave SIGNOFF PASS with nothing open (run record, Release 1.2).
 
 Targets
 =======
@@ -18,11 +18,11 @@ Targets
      - Run
    * - core clock at SS (0.63 V, 100 C), ``func`` and ``mbist``
      - 1.111 ns, 33 ps setup uncertainty, 5% OCV, 10% on the macros
-     - setup slack +103.2 ps
+     - setup slack +101.5 ps (1.1: +103.2 ps)
      - sign-off, slack
    * - hold at FF and SS, every mode
      - 8 ps hold uncertainty
-     - +8.2 ps at FF, +26.8 ps at SS
+     - +8.1 ps at FF, +26.9 ps at SS (1.1: +8.2 ps, +26.8 ps)
      - sign-off, slack
    * - register port clock, asynchronous
      - 5.0 ns
@@ -30,7 +30,7 @@ Targets
      - sign-off, slack and crossings
    * - scan shift
      - 10 ns on both clocks
-     - setup slack +5,713.6 ps at SS, hold +8.2 ps at FF
+     - setup slack +5,711.8 ps at SS, hold +8.1 ps at FF
      - sign-off, slack
    * - port budgets
      - response in 445 ps, expected in and out 555 ps, result out and in 500 ps, register port 2.0 ns
@@ -62,7 +62,7 @@ Targets
      - own utilization check
    * - cells
      - about 49,000 with scan and BIST (an estimate)
-     - 35,222 after synthesis, 45,467 placed, 7,096.5 um2, the spare cells included
+     - 35,354 after synthesis of the patched RTL (1.1: 35,222), 45,467 placed, 7,096.5 um2, the spare cells included, none added by the change
      - sign-off, size and power
    * - pin edges
      - response west, expected north, result east, register port and test pins south
@@ -106,16 +106,24 @@ Targets
      - sign-off, routing, drc and lvs
    * - equivalence
      - proved
-     - synthesized and final netlists equal to the RTL
+     - synthesized and final netlists equal to the RTL; the patched synthesis and the ECO's routed netlist equal to the patched RTL
      - sign-off, rtl and equiv; CI
    * - spare cells
      - a change of up to 8 flops and about 50 gates within 30 um anywhere in the standard-cell area; inputs tied, outputs open, flops scanned on ungated clocks, untouched by optimization
-     - 18 clusters as planned, 1,250 spares and 144 tie cells, 169.8 um2; every row point within 27.7 um of each type in a straight line (38 um along the wires); 152 spare flops on the chains
+     - 18 clusters as planned, 1,250 spares and 144 tie cells, 169.8 um2; every row point within 27.7 um of each type in a straight line (38 um along the wires); 152 spare flops on the chains; 1,168 left after the change
      - own spare check
    * - coverage and mutants
      - lines and branches at least 90%; 85% and 70% of mutants
-     - 99.6% of lines, 99.1% of branches; 30 of 30 and 20 of 20 mutants caught
-     - sign-off, coverage and mutants
+     - 99.6% of lines, 99.1% of branches; 30 of 30 and 20 of 20 mutants caught; the new register's own 19 mutants caught
+     - sign-off, coverage and mutants; own mutation run
+   * - metal-only change (release 1.2)
+     - every cell, fill cell and tap in place with its master; M8, M9, pins and outline unchanged; changes on M1 to M7 and V1 to V6 only
+     - 0 cells added, removed, resized or moved; 216 nets rerouted; base layers, placement, pins, pin order, outline, ports, clock tree and every layer from V7 up unchanged; masks M1 to M7 and V1 to V6 differ
+     - sign-off, frozen and goals; own mask comparison
+   * - spares used (release 1.2)
+     - within the planned reach of 30 um
+     - 82 spares (7 flops, 75 gates) in 5 clusters, each within 30.0 um of its cell's place; every pin on the net of the ECO record, no used input tied, the 7 used flops on chain 9, which shifts intact
+     - own spare check and scan shift
 
 BIST simulation and scan shift
 ==============================
@@ -139,4 +147,6 @@ Not run, and estimates
 - No ATPG was run. The scan chains were only shifted through.
 - The timing models were not compared with flat timing of the chip.
 - Current density and dynamic drop were not checked.
-- No metal-only change was made with the spare cells, so the steps in the integration notes have not been run. Sign-off proves of the spares only that they change no output, register or macro input of the design in functional mode; their plan, ties, chains and reach rest on the own check.
+- Sign-off proves of the spares that the ECO netlist equals the patched RTL in functional mode and that nothing below M1 or above M7 changed; the ECO record, the ties of the unused spares, the chains through the used flops and the reach rest on the own checks.
+- The reach of the spares left after the change was reported but held to no limit: near the register block an ``OAI21x1`` is now up to 36.6 um from a point of the rows.
+- A read or write of ``WINDOW_PEAK`` in the cycle of a rise was tested by the control unit bench alone, since the top-level bench cannot place an access in a given core cycle.

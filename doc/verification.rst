@@ -386,6 +386,19 @@ The reach is sampled every 0.5 um along the centre line of every row.
 Counts are reported by type and by region (west block, south and north channels, middle band, east), with the farthest point for each type.
 CI runs it on the placed design, ``make checks`` on the final one, and its failing case is a small layout with a missing gate, an untied input, a loaded output and a flop on no chain.
 
+On the ECO database of release 1.2 (``make eco-check-spares``) it also reads the ECO record.
+Every pin that the record names must be on its net, no input of a used spare may remain on a tie net, a used flop's scan output must still reach exactly one scan input, and the record may move no clock, scan enable or scan input pin.
+The unused spares are held to all of the checks above, and their counts by cluster and master must equal eco/spares_left.txt.
+Its second failing case is a used spare with one input still on its tie.
+``make eco-check-scan-shift`` runs the scan shift on the ECO netlist and finds each used spare flop on a chain that shifted intact.
+
+Masks of a metal-only change
+----------------------------
+
+``make eco-masks`` compares the GDS of release 1.1 and release 1.2 layer by layer (scripts/gds_layers.py), with the kit's layer names, and fails when a layer outside M1 to M7 and V1 to V6 differs or a file cannot be read.
+A layer whose shapes differ but whose merged area does not is reported as such.
+Its failing cases are an M8 shape added to a small layout and a file cut short, both written at test time.
+
 Static drop in BIST and shift
 -----------------------------
 
@@ -411,6 +424,7 @@ A macro master without that entry fails the check.
 Reports
 =======
 
-Two make targets write reports that judge nothing and fail only when they cannot run.
+Three make targets write reports that judge nothing and fail only when they cannot run.
 ``make hold-census`` follows every chain of hold cells in the final database to the pins that it feeds, and counts chains, cells and area by the endpoint they serve (input ports, macro input pins, scan inputs, other flops, output ports), with the share that joins flops behind different clock gates.
+``make eco-paths`` times every path into, out of and through the used spares of release 1.2 and into the read data, in each mode at SS for setup and FF for hold with the ECO's hand-off SPEF, beside the same read-data endpoints of release 1.1, and lists the routed length of every net that the change touched; it fails when a used spare has no path or a report lacks a section.
 ``make worst-paths`` times the final database in each mode with the hand-off SPEF, and writes the worst setup path at SS, the worst hold path at FF, the worst path of each interface in func, and the worst paths into and out of the macros in func and mbist.

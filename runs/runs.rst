@@ -8,6 +8,7 @@ Area is standard-cell area in um2 (macros add 5,337 um2).
 Figures rest on the abstract SRAM models and are estimates.
 The runs of the clock tree and routing stages that led to R7 are in their own record, as are the runs that cut the hold cells (`hold cells <hold_cells.rst>`_), the mutants runs in theirs (`mutants <mutants.rst>`_), and the first whole sign-off run, which failed on crossings and static drop, in `first whole sign-off <signoff_first.rst>`_.
 The spare-cell runs of release 1.1 are in `spare cells <spares.rst>`_, the two branches of ``res_ready`` before and after its hold fix in `branches of res_ready <res_ready.rst>`_, and the release runs in `release 1.1 <release_1.1.rst>`_.
+The ECO runs of release 1.2 and its release runs are in `release 1.2 <release_1.2.rst>`_; their WNS and hold are the flow's after the incremental route, or sign-off's where so marked.
 
 .. list-table::
    :header-rows: 1
@@ -198,6 +199,36 @@ The spare-cell runs of release 1.1 are in `spare cells <spares.rst>`_, the two b
      - +103 (sign-off, SS)
      - 0
      - +8.2 (sign-off, FF)
+     - 0
+     - 0
+     - 45,467
+     - 7,097
+   * - `ECO, occupancy from the count registers <release_1.2.rst>`_
+     - bb29d62 (before its binding)
+     - ECO route, 0 router violations
+     - +61.9 (count[0] into the window)
+     - 0
+     - +8.2
+     - 0
+     - 0
+     - 45,467
+     - 7,097
+   * - `ECO, buffered occupancy, no fanout bound <release_1.2.rst>`_
+     - bb29d62
+     - GDS, SIGNOFF PASS with --record; slew 302.9 ps on the read select
+     - +102 (sign-off, SS)
+     - 0
+     - +8.2 (sign-off, FF)
+     - 0
+     - 0
+     - 45,467
+     - 7,097
+   * - `ECO, fanout of at most 4, release 1.2 design <release_1.2.rst>`_
+     - 4300192
+     - GDS, SIGNOFF PASS with --record, frozen passed
+     - +101.5 (sign-off, SS)
+     - 0
+     - +8.1 (sign-off, FF)
      - 0
      - 0
      - 45,467
