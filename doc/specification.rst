@@ -494,11 +494,12 @@ The change is written once more as logic between the nets that the 1.1 layout al
 The new read data joins each bit's existing next value through an OR, since the frozen decode gives 0 at this address and a log word takes precedence.
 Synthesis maps that logic onto the spares' own masters alone.
 Mapped with all of them, it needs 10 ``OAI22`` and 3 ``AOI22`` gates around one point, where each cluster has two of each, and 4 gates would then lie up to 39.8 um from where they belong, beyond the planned 30 um.
-Without those two masters it takes 73 gates and 7 flops, 13 gates more, all within 26.4 um.
-The change is therefore larger than the plan's "about 50 gates", and fits the reach only without the two-way selects.
+Without those two masters it takes 73 gates and 7 flops, all within 26.4 um, but its read select then drives 7 gates in three clusters from one ``NAND2x1``, with 303 ps of slew at SS against the limit of 320 ps.
+The mapping is therefore also held to a fanout of 4, which gives 75 gates and 7 flops on 82 spares, each within 30.0 um of its place.
+The change is larger than the plan's "about 50 gates", and fits the reach only without the two-way selects.
 
 Each mapped cell goes to a free spare of its master, nearest first to the point where the cell would stand if it were free, flops and the scarcest masters first, and then swaps and moves shorten the wires while every cell stays within 30 um of that point.
-The occupancy bits are taken from the buffered copies that already carry them across the die, since on the count registers' own outputs the extra wire cost their paths into the window 40 ps.
+The occupancy bits are taken from the buffered copies that already carry them across the die, since on the count registers' own outputs the extra wire cost their paths into the window 37 ps.
 The ECO record lists every used spare with its cluster, master, function and nets, and every moved pin, and the spares left by cluster and master.
 
 The edit moves pins only.

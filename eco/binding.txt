@@ -1,7 +1,7 @@
 # delta port         instance                            pin  use
 # The occupancy bits are taken from the buffered copies that already carry
 # them across the die. On the count registers' own outputs the extra wire
-# cost their paths into the window 40 ps.
+# cost their paths into the window 37 ps.
 clk                  -                                   -    clock
 core_reset_n         u_core_reset.u_bypass               Y    net
 access_valid_n       u_reg_cdc.access_valid$_SDFF_PP0_   QN   net

@@ -131,6 +131,22 @@ Own checks
 ``make eco-checks`` on the ECO database passed: the spare check against the record (runs/eco_spare_check.txt), scan shift through all 16 chains with the 7 used flops on chain 9, the reset check on the patched synthesis and the ECO netlist, utilization 57.3% at the floorplan, SLVT 0.3%, clock skew 73.2 ps at TT with macro clock-pin slew 42.8 ps, the macro outputs, drop of 2.34% in BIST and 1.06% in shift (estimates), and the mask comparison (runs/eco_masks.txt), which finds M1 to M7 and V1 to V6 changed and every other layer equal.
 The patched copy's model tests, unit benches, bench runs and own mutation run (19 of 19 caught, one equivalent mutant listed) pass in CI (verification, Window peak).
 
+Release runs
+============
+
+With signoff/pending empty, both configurations were run whole with ``--release`` on commit 1e957d1, whose design is that of 4300192, and every recorded figure lay within its bound::
+
+   SIGNOFF PASS dunker_rm: 30 passed; not applicable: frozen, antenna, levels, faults
+   PASS  frozen       14 of 14 items passed, 202 s
+   PASS  goals        9 of 9 items passed, 0 s
+   PASS  record       20 of 20 items passed, 0 s
+   SIGNOFF PASS dunker_rm_eco: 31 passed; not applicable: antenna, levels, faults
+
+   figures: ... synth_cells=35354 ... cell_area_um2=7096.5 wire_length_um=3.4322e+05 power_mw=180.11
+            period_ns=1.111 setup_slack_ns=0.1015 hold_slack_ns=0.008125 timed_endpoints=63721 ...
+
+Each whole run took about 18 minutes.
+
 Not checked
 ===========
 
