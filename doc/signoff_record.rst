@@ -4,7 +4,7 @@ Sign-off record
 
 dunker-rm release 1.2 was signed off as one flat block, ``dunker_rm``, in ASAP7, from the design of commit 4300192: release 1.1's base layers, with the register ``WINDOW_PEAK`` made in metal alone from spare cells.
 Every figure below comes from the whole sign-off run with ``--record`` of signoff/dunker_rm_eco.toml on that design (SIGNOFF PASS in the ``func``, ``mbist`` and ``shift`` modes at SS, TT and FF, ``frozen`` passed) or from the project's own checks on the same ECO database, and the run that gave it is named; where release 1.1 read otherwise, its figure follows in parentheses.
-The release 1.1 base, signoff/dunker_rm.toml, gave SIGNOFF PASS again in its own whole run, and both release runs with ``--release`` gave SIGNOFF PASS with nothing open (run record, Release 1.2).
+The release 1.1 base, signoff/dunker_rm.toml, gave SIGNOFF PASS again in its own whole run, and both release runs with ``--release`` gave SIGNOFF PASS with nothing open; ``make signoff`` from a clean checkout reproduced the figures (run record, Release 1.2).
 
 Targets
 =======

@@ -147,6 +147,55 @@ With signoff/pending empty, both configurations were run whole with ``--release`
 
 Each whole run took about 18 minutes.
 
+Clean rebuild
+=============
+
+``make signoff`` then ran in a new clone of commit 8adc4b4 with no build folder and no tags, and rebuilt the 1.1 base to GDS, its whole sign-off, own checks and hand-off views, then the patched copy, its synthesis, the ECO stage, the ECO's whole sign-off, own checks, hand-off views and new-path report, in 51.5 minutes with exit status 0::
+
+   build/flow/final.def: OK
+   build/flow/final.gds: OK
+   SIGNOFF PASS dunker_rm: 29 passed; not applicable: lock, frozen, antenna, levels, faults
+   SIGNOFF PASS dunker_rm_eco: 30 passed; not applicable: lock, antenna, levels, faults
+   eco scan shift: PASS, 7 of 7 used spare flops of eco/record.csv shifted through
+   masks: PASS, 13 of 48 layers differ, each within M1-M7 V1-V6
+   eco paths eco func ss: PASS, ... worst setup slack 139.9 ps through spare_r0c3_invx1_13/Y
+
+The clone has no lock folder beside it, so ``lock`` had nothing to compare there; it passed in the record and release runs.
+The ECO record, the ECO's final DEF and GDS, and the base's final DEF and GDS are byte for byte those of the build that the record and release runs judged.
+Of the 115 figures of the base's report and the 120 of the ECO's, only the RTL simulation's own run time differed.
+The commits after 8adc4b4 up to the release changed documents and a comment of eco/binding.txt only.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - README
+     - Clean rebuild
+   * - setup at SS, func and mbist; shift
+     - +101.5 ps; +5,711.8 ps
+     - +101.5 ps; +5,711.8 ps
+   * - hold at FF; at SS
+     - +8.1 ps; +26.9 ps
+     - +8.1 ps; +26.9 ps
+   * - cells after synthesis; placed; cell area
+     - 35,354; 45,467; 7,096.5 um2
+     - 35,354; 45,467; 7,096.5 um2
+   * - power; drop func VDD, VSS
+     - 180.1 mW; 2.16%, 2.51%
+     - 180.1 mW; 2.16%, 2.51%
+   * - cells added, removed, resized, moved; nets rerouted
+     - 0, 0, 0, 0; 216
+     - 0, 0, 0, 0; 216
+   * - spares used, masks changed
+     - 82; M1 to M7, V1 to V6
+     - 82; M1 to M7, V1 to V6
+   * - worst new path, setup at SS; hold at FF
+     - +139.9 ps; +29.5 ps
+     - +139.9 ps; +29.5 ps
+   * - drop in BIST, shift
+     - 2.34%, 1.06%
+     - 2.34%, 1.06%
+
 Not checked
 ===========
 
