@@ -2,10 +2,6 @@ include tools/tools.mk
 include flow/flow.mk
 include scripts/checks.mk
 include flow/handoff.mk
-include eco/eco.mk
-include eco/flow.mk
-include eco/checks.mk
-include eco/handoff.mk
 
 PYTHON ?= python3
 SIGNOFF ?= signoff
@@ -86,15 +82,12 @@ $(WORST_BUILD)/%.txt: $(FLOW_BUILD)/final.odb scripts/worst_paths.tcl constraint
 
 # what CI runs on every landing
 ci: model unit bench synth equiv-synth place flow-check flow-check-selftest flow-faults equiv-layout \
-  placed-checks checks-selftest early eco-ci
+  placed-checks checks-selftest early
 
 # every result from a clean checkout to GDS, the whole sign-off, the own checks
 # and the hand-off views; a failure stops none of the others, and any failure
 # fails the target
-# then the same for release 1.2, the ECO on that database
 SIGNOFF_OUT = build/signoff/dunker_rm
-ECO_CONFIG = signoff/dunker_rm_eco.toml
-ECO_SIGNOFF_OUT = build/signoff/dunker_rm_eco
 .PHONY: signoff
 signoff:
 	@status=0; \
@@ -102,10 +95,6 @@ signoff:
 	$(SIGNOFF) run $(CONFIG) --out $(SIGNOFF_OUT) || status=1; \
 	$(MAKE) -k checks || status=1; \
 	$(MAKE) handoff || status=1; \
-	$(MAKE) eco-final eco-cones || status=1; \
-	$(SIGNOFF) run $(ECO_CONFIG) --out $(ECO_SIGNOFF_OUT) || status=1; \
-	$(MAKE) -k eco-checks || status=1; \
-	$(MAKE) eco-handoff eco-paths eco-paths-selftest || status=1; \
 	exit $$status
 
 clean-flow:

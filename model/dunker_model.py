@@ -164,6 +164,10 @@ class ReferenceModel:
         self.counters = dict.fromkeys(
             ("match", "miscompare", "unmatched", "stale", "stale_drop", "result_drop"), 0
         )
+        self.window_peak = 0
+        self.peak_write_cycles = set()
+        self.peak_read_cycles = set()
+        self.peak_reads = {}
 
     def tick(self, cycle):
         return (cycle // (self.config.prescale + 1)) % TICK_MODULUS
@@ -183,12 +187,15 @@ class ReferenceModel:
             or self.output
         )
 
-    def run(self, records, responses, res_ready=None, end=None, on_edge=None):
+    def run(self, records, responses, res_ready=None, end=None, on_edge=None, peak_writes=(), peak_reads=()):
         records_at = _by_cycle(records, "expected record")
         responses_at = _by_cycle(responses, "response")
         if res_ready is None:
             res_ready = _always
-        last_input = max(list(records_at) + list(responses_at) + [0])
+        self.peak_write_cycles = set(peak_writes)
+        self.peak_read_cycles = set(peak_reads)
+        accesses = list(self.peak_write_cycles | self.peak_read_cycles)
+        last_input = max(list(records_at) + list(responses_at) + accesses + [0])
         if end is None:
             config = self.config
             limit = last_input + (config.timeout + 2) * (config.prescale + 1)
@@ -209,6 +216,7 @@ class ReferenceModel:
         return self.events
 
     def edge(self, cycle, record, response, res_ready):
+        self.track_peak(cycle)
         self.result_port(cycle, res_ready)
         self.build(cycle)
         appended = self.append
@@ -216,6 +224,15 @@ class ReferenceModel:
         self.retire(cycle, response, appended)
         if record is not None:
             self.take(cycle, record)
+
+    # WINDOW_PEAK is loaded at the edge from the occupancy of the cycle that the edge ends. A read in that
+    # cycle returns the value from before the edge, and a write restarts the peak from the occupancy.
+    def track_peak(self, cycle):
+        occupancy = len(self.window)
+        if cycle in self.peak_read_cycles:
+            self.peak_reads[cycle] = self.window_peak
+        if cycle in self.peak_write_cycles or occupancy > self.window_peak:
+            self.window_peak = occupancy
 
     def result_port(self, cycle, res_ready):
         if self.output is not None and res_ready(cycle):

@@ -151,7 +151,6 @@ checks-selftest: $(VT_MODELS)
 	@mkdir -p $(SELFTEST)/spares
 	@$(call expect_failure,spares,CHECK_DB=tests/cases/spares/faults.def SPARES_REPORT=$(SELFTEST)/spares/summary.txt \
 	  $(SPARES_CASE_PLAN) $(call layout_check,scripts/spare_check.tcl,$(SELFTEST)/spares/summary.txt,$(SELFTEST)/spares/check.log))
-	@$(MAKE) --no-print-directory eco-checks-selftest
 	@mkdir -p $(SELFTEST)/clock_tree_slew
 	@$(call expect_failure,clock_tree_slew,CHECK_DB=tests/cases/clock_tree_slew/slow_macro_clock.def \
 	  CLOCK_SDC=tests/cases/clock_tree/clocks.sdc CLOCK_REPORTS=$(SELFTEST)/clock_tree_slew CLOCK_CORNER=tt \

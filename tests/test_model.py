@@ -52,8 +52,11 @@ def run(records, responses, **settings):
     end = settings.pop("end", None)
     res_ready = settings.pop("res_ready", None)
     on_edge = settings.pop("on_edge", None)
+    peak_writes = settings.pop("peak_writes", ())
+    peak_reads = settings.pop("peak_reads", ())
     model = rm.ReferenceModel(rm.Config(**settings))
-    model.run(records, responses, res_ready=res_ready, end=end, on_edge=on_edge)
+    model.run(records, responses, res_ready=res_ready, end=end, on_edge=on_edge, peak_writes=peak_writes,
+              peak_reads=peak_reads)
     return model
 
 
@@ -365,6 +368,77 @@ def test_collision_outcomes():
     assert miscompare.flags == rm.lane_flags(older, younger)
     assert stale.issue_time == 1 and stale.slot == 1
     assert unmatched.sig == rm.signature(older)
+
+
+# window peak
+
+def occupancy_run(records, responses, **settings):
+    # occupancy in each cycle, which is the window as it stood after the edge before
+    lengths = {}
+    peaks = {}
+
+    def observe(cycle, model):
+        lengths[cycle + 1] = len(model.window)
+        peaks[cycle] = model.window_peak
+
+    model = run(records, responses, on_edge=observe, **settings)
+    lengths[0] = 0
+    return model, lengths, peaks
+
+
+def test_window_peak_follows_rises_and_holds():
+    records = distinct_records(21, 21)
+    responses = [(60 + number, records[number]) for number in range(16)]
+    model, lengths, peaks = occupancy_run(list(enumerate(records)), responses, end=140, peak_reads=(50, 130))
+    assert lengths[50] == 21 and lengths[130] == 5
+    assert model.peak_reads == {50: 21, 130: 21}
+    for cycle, peak in peaks.items():
+        assert peak == max(lengths[earlier] for earlier in range(cycle + 1))
+
+
+def test_window_peak_write_restarts_from_occupancy():
+    records = distinct_records(58, 22)
+    first = list(enumerate(records[:21]))
+    later = [(150 + number, data) for number, data in enumerate(records[21:])]
+    responses = [(60 + number, records[number]) for number in range(16)]
+    _, lengths, _ = occupancy_run(first, responses, end=140)
+    falling = min(cycle for cycle in lengths if cycle > 60 and lengths[cycle] == 12)
+    assert lengths[falling + 1] < 12
+
+    # a write amid a fall keeps the occupancy of its own cycle, and later rises count again
+    model, lengths, _ = occupancy_run(first + later, responses, end=260, peak_writes=(falling, 120),
+                                      peak_reads=(100, 130, 250))
+    assert lengths[120] == 5 and lengths[250] == 42
+    assert model.peak_reads == {100: 12, 130: 5, 250: 42}
+
+
+def test_window_peak_write_and_rise_in_one_cycle():
+    records = distinct_records(10, 30)
+    responses = [(15, records[0])]
+    _, lengths, _ = occupancy_run(list(enumerate(records)), responses, end=60)
+    top = max(lengths.values())
+    [rise] = [cycle for cycle, length in lengths.items() if length == top]
+    assert lengths[rise - 1] == top - 1 and lengths[rise + 1] == top - 1
+
+    # the write takes the rise of its own cycle; a read in that cycle returns the peak from before it
+    stimulus = (list(enumerate(records)), responses)
+    model, _, _ = occupancy_run(*stimulus, end=60, peak_writes=(rise,), peak_reads=(rise, 50))
+    assert model.peak_reads == {rise: top - 1, 50: top}
+    model, _, _ = occupancy_run(*stimulus, end=60, peak_writes=(rise + 1,), peak_reads=(50,))
+    assert model.peak_reads == {50: top - 1}
+    model, _, _ = occupancy_run(*stimulus, end=60, peak_reads=(rise, rise + 1))
+    assert model.peak_reads == {rise: top - 1, rise + 1: top}
+
+
+def test_window_peak_at_sustained_rate():
+    # the window fills every slot before the first response, then settles at WINDOW_DEPTH
+    records = distinct_records(700, 6)
+    responses = [(100 + number, data) for number, data in enumerate(records)]
+    for window_depth in (61, 40):
+        model, lengths, _ = occupancy_run(list(enumerate(records)), responses, window_depth=window_depth,
+                                          peak_writes=(300,), peak_reads=(299, 450))
+        assert lengths[450] == window_depth
+        assert model.peak_reads == {299: window_depth + 3, 450: window_depth}
 
 
 class PassedExamination(rm.ReferenceModel):

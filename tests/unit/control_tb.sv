@@ -12,6 +12,8 @@ module control_tb;
   localparam logic [11:0] LOG_DATA_LO = 12'h01c;
   localparam logic [11:0] LOG_DATA_HI = 12'h020;
   localparam logic [11:0] MATCH_COUNT = 12'h040;
+  localparam logic [11:0] IGNORED_COUNT = 12'h058;
+  localparam logic [11:0] WINDOW_PEAK = 12'h05c;
   localparam logic [11:0] BIST_CTRL = 12'h080;
   localparam logic [11:0] BIST_STATUS = 12'h084;
   localparam logic [11:0] BIST_CYCLES = 12'h088;
@@ -585,7 +587,7 @@ module control_tb;
     logic [31:0] high;
     logic [8:0] tick_seen;
     int period;
-    logic [11:0] unmapped [7] = '{12'h024, 12'h03c, 12'h05c, 12'h07c, 12'h08c, 12'h800, 12'hffc};
+    logic [11:0] unmapped [7] = '{12'h024, 12'h03c, 12'h060, 12'h07c, 12'h08c, 12'h800, 12'hffc};
     int prescales [3] = '{0, 3, 10};
     int entries [6] = '{0, 3, 43, 44, 200, 255};
 
@@ -880,6 +882,102 @@ module control_tb;
     end
   endtask
 
+  // window peak
+  // the occupancy is set for the core cycle of the access itself, seen as access_valid at the registers,
+  // and for the cycles after it
+  task automatic peak_access(input bit write, input int during, input int after, output logic [31:0] value);
+    fork
+      access(write, WINDOW_PEAK, 32'hffff_ffff);
+      begin
+        do
+          core_tick();
+        while (u_dut.access_valid !== 1'b1);
+        window_count = 7'(during);
+        core_tick();
+        window_count = 7'(after);
+      end
+    join
+    value = last_read;
+  endtask
+
+  task automatic settle_count(input int count);
+    window_count = 7'(count);
+    core_cycles(2);
+  endtask
+
+  task automatic test_window_peak();
+    logic [31:0] value;
+    int polls;
+
+    window_count = '0;
+    reset_both();
+    expect_register(WINDOW_PEAK, 32'd0);
+
+    // rises are followed and falls held, over every bit
+    settle_count(21);
+    expect_register(WINDOW_PEAK, 32'd21);
+    settle_count(5);
+    expect_register(WINDOW_PEAK, 32'd21);
+    expect_register(WINDOW_PEAK, 32'd21);
+    settle_count(42);
+    expect_register(WINDOW_PEAK, 32'd42);
+    settle_count(43);
+    expect_register(WINDOW_PEAK, 32'd43);
+    settle_count(64);
+    expect_register(WINDOW_PEAK, 32'd64);
+    settle_count(127);
+    expect_register(WINDOW_PEAK, 32'd127);
+    settle_count(0);
+    write_register(WINDOW_PEAK, 32'd0);
+    expect_register(WINDOW_PEAK, 32'd0);
+
+    // a read in the cycle of a rise returns the peak from before it, and the next read the rise
+    settle_count(30);
+    peak_access(1'b0, 50, 10, value);
+    check(value === 32'd30, $sformatf("read in the cycle of a rise to 50 from 30 returned %08h", value));
+    expect_register(WINDOW_PEAK, 32'd50);
+
+    // a write restarts the peak from the occupancy of its own cycle, a rise in that cycle included
+    peak_access(1'b1, 60, 10, value);
+    expect_register(WINDOW_PEAK, 32'd60);
+    peak_access(1'b1, 33, 10, value);
+    expect_register(WINDOW_PEAK, 32'd33);
+    peak_access(1'b1, 3, 8, value);
+    expect_register(WINDOW_PEAK, 32'd8);
+    settle_count(33);
+    settle_count(10);
+
+    // reads and writes of other registers leave it
+    peak_access(1'b0, 2, 2, value);
+    check(value === 32'd33, $sformatf("WINDOW_PEAK read %08h, expected 33", value));
+    write_register(IGNORED_COUNT, 32'hffff_ffff);
+    write_register(12'h060, 32'hffff_ffff);
+    write_register(TIMEOUT, 32'd0);
+    expect_register(WINDOW_PEAK, 32'd33);
+
+    // BIST empties the window and keeps the peak, which stays readable
+    settle_count(0);
+    write_register(CTRL, 32'd0);
+    write_register(BIST_CTRL, 32'd1);
+    expect_register(STATUS, {16'd0, 8'd0, 8'b0000_0010});
+    expect_register(WINDOW_PEAK, 32'd33);
+    polls = 0;
+    do begin
+      read_register(BIST_STATUS, value);
+      polls++;
+    end while (value[1] !== 1'b1 && polls < 1000);
+    check(value[1:0] === 2'b10, $sformatf("BIST_STATUS %08h after the run", value));
+    expect_register(WINDOW_PEAK, 32'd33);
+
+    // the peak is core state, kept through a register-port reset and cleared by a core reset
+    pulse_reg_reset(RESET_LENGTH);
+    wait (u_dut.reg_reset_n === 1'b1);
+    expect_register(WINDOW_PEAK, 32'd33);
+    pulse_core_reset(RESET_LENGTH);
+    wait (u_dut.core_reset_n === 1'b1);
+    expect_register(WINDOW_PEAK, 32'd0);
+  endtask
+
   initial begin
     string test;
     if (!$value$plusargs("test=%s", test))
@@ -890,6 +988,8 @@ module control_tb;
       test_registers();
     if (test == "all" || test == "mbist")
       test_mbist();
+    if (test == "all" || test == "window_peak")
+      test_window_peak();
     if (passed == 0)
       check(1'b0, $sformatf("no test named %s", test));
     $display("%s: %0d passed, %0d failed", test, passed, failed);
