@@ -52,7 +52,8 @@ set_keep_registers
 set_design_rules -same_polarity
 
 read_rtl -top dunker_rm [glob $sources/*.sv]
-read_sdc -read_dir /opt/signoff constraints/flow.sdc
+# the layout flow's constraints, of the grade that the flow closes
+read_sdc -read_dir /opt/signoff $::env(FLOW_SDC)
 
 # instantiated clock gates and the BIST select buffer stay as written
 set_dont_touch [get_cells *.u_icg]
