@@ -1,10 +1,2 @@
-set core_period 10000
-set reg_period 10000
-source constraints/clocks.sdc
-
-# the tester drives the resets through the synchronizer bypass
-set_case_analysis 1 [get_ports test_mode]
-# every flop shifts and every clock gate is open
-set_case_analysis 1 [get_ports scan_en]
-
-source constraints/interfaces.sdc
+set speed_grade 900mhz
+source constraints/mode_shift.sdc

@@ -11,7 +11,8 @@ export DESIGN ?= dunker_rm
 export FLOW_DIR ?= flow
 export FLOW_BUILD ?= build/flow
 export SYNTH_NETLIST ?= build/synth/dunker_rm.v
-export FLOW_SDC ?= constraints/flow.sdc
+# the flow closes the 1 GHz grade, whose layout also serves the 900 MHz one
+export FLOW_SDC ?= constraints/flow_1g.sdc
 FLOW_THREADS ?= 8
 
 # platform
@@ -64,7 +65,8 @@ export FEED_PAD = 16
 export TYPICAL_LIB_FILES = $(subst _SS_,_TT_,$(LIB_FILES))
 export IR_SUPPLY = 0.7
 export IR_ACTIVITY = 0.5
-export IR_MACRO_MW = 3
+# a macro accessed every cycle, in the faster grade
+export IR_MACRO_MW = 3.34
 export IR_SOURCE_SIZE = 1.6
 
 # scan

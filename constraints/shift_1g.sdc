@@ -1,0 +1,2 @@
+set speed_grade 1ghz
+source constraints/mode_shift.sdc
