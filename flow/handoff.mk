@@ -68,6 +68,40 @@ $(HANDOFF_NETLIST): $(HANDOFF_FLOW)/final.v | $(HANDOFF_LOGS)
 $(HANDOFF_LEF): $(HANDOFF_DB) $(FLOW_DIR)/handoff_lef.tcl | $(HANDOFF_LOGS)
 	HANDOFF_LEF=$@ $(HANDOFF_RUN) $(FLOW_DIR)/handoff_lef.tcl > $(HANDOFF_LOGS)/lef.log 2>&1 || { rm -f $@; exit 1; }
 
+# Pins and outline of the abstract, which sign-off holds equal to release 1.2's. The flow's
+# final target writes them too, because sign-off runs before the hand-off.
+PINS_OUTLINE = $(HANDOFF_FLOW)/pins_outline.txt
+PINS_OUTLINE_CASE = tests/cases/pins_outline
+PINS_OUTLINE_SELFTEST = $(SELFTEST)/pins_outline
+
+.PHONY: pins-outline pins-outline-selftest
+pins-outline: $(PINS_OUTLINE)
+final: $(PINS_OUTLINE)
+
+$(PINS_OUTLINE): $(HANDOFF_LEF) $(HANDOFF_FLOW)/final.def scripts/pins_outline.py
+	$(PYTHON) scripts/pins_outline.py --def $(HANDOFF_FLOW)/final.def --out $@.part $< && mv $@.part $@
+
+# a pin moved in a copy of a few pins must change the view on that pin alone, and a cut LEF
+# must give no view
+pins-outline-selftest: scripts/pins_outline.py
+	@rm -rf $(PINS_OUTLINE_SELFTEST)
+	@mkdir -p $(PINS_OUTLINE_SELFTEST)
+	@$(PYTHON) scripts/pins_outline.py --out $(PINS_OUTLINE_SELFTEST)/pins.txt $(PINS_OUTLINE_CASE)/pins.lef
+	@$(PYTHON) scripts/pins_outline.py --out $(PINS_OUTLINE_SELFTEST)/pin_moved.txt $(PINS_OUTLINE_CASE)/pin_moved.lef
+	@diff -U0 $(PINS_OUTLINE_SELFTEST)/pins.txt $(PINS_OUTLINE_SELFTEST)/pin_moved.txt \
+	  | grep '^[-+][^-+]' > $(PINS_OUTLINE_SELFTEST)/moved.txt; \
+	if ! cmp -s $(PINS_OUTLINE_CASE)/expected.txt $(PINS_OUTLINE_SELFTEST)/moved.txt; then \
+	  echo "pins outline: the moved pin did not change exactly its shape, see $(PINS_OUTLINE_SELFTEST)/moved.txt"; exit 1; \
+	fi
+	@echo "pins outline tells the moved pin: $$(paste -s -d ' ' $(PINS_OUTLINE_SELFTEST)/moved.txt)"
+	@sed '/^        RECT  0 63.616 /q' $(PINS_OUTLINE_CASE)/pins.lef > $(PINS_OUTLINE_SELFTEST)/cut.lef
+	@if $(PYTHON) scripts/pins_outline.py $(PINS_OUTLINE_SELFTEST)/cut.lef > $(PINS_OUTLINE_SELFTEST)/cut.txt 2>&1; then \
+	  echo "pins outline: read the cut LEF $(PINS_OUTLINE_SELFTEST)/cut.lef"; exit 1; \
+	fi; \
+	grep -qF 'ends inside pin rsp_data[5]' $(PINS_OUTLINE_SELFTEST)/cut.txt \
+	  || { echo "pins outline: failed on the cut LEF without naming its last pin"; cat $(PINS_OUTLINE_SELFTEST)/cut.txt; exit 1; }
+	@echo "pins outline rejects a cut LEF: $$(cat $(PINS_OUTLINE_SELFTEST)/cut.txt)"
+
 # parasitics with sign-off's extraction rules and via resistances, from the DEF
 $(HANDOFF)/spef/$(DESIGN)_%.spef: $(HANDOFF_FLOW)/final.def $(FLOW_DIR)/handoff_spef.tcl | $(HANDOFF_LOGS)
 	@mkdir -p $(@D)

@@ -168,3 +168,5 @@ checks-selftest: $(VT_MODELS)
 	  CHECK_DB=$(SELFTEST_DB) IR_SOURCES=$(FLOW_BUILD)/power_sources.toml \
 	  IR_VCD=$(SELFTEST)/mbist/mbist.vcd IR_WINDOWS=$(SELFTEST)/mbist/windows.txt \
 	  $(call layout_check,scripts/ir_modes.tcl,$(SELFTEST)/ir_modes_macro_power/mbist.txt,$(SELFTEST)/ir_modes_macro_power/mbist.log))
+
+checks-selftest: pins-outline-selftest

@@ -109,6 +109,11 @@ workload = "test=workload"
 committed = "signoff/power_sources.toml"
 built = "build/flow/power_sources.toml"
 
+# the chip takes either grade without change, so its pins and outline are release 1.2's
+[[rebuilt]]
+committed = "signoff/pins_outline.txt"
+built = "build/flow/pins_outline.txt"
+
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
