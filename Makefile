@@ -49,6 +49,12 @@ unit:
 bench:
 	$(SIGNOFF) run $(CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff_bench
 
+# the 1 GHz grade's design description: design.json with its core period, for the sign-off of that grade
+DESIGN_1G = build/design_1g.json
+$(DESIGN_1G): design.json scripts/grade_design.py constraints/periods.sdc
+	@mkdir -p $(@D)
+	$(PYTHON) scripts/grade_design.py design.json --clock clk_core --periods constraints/periods.sdc --grade 1ghz --out $@
+
 # constraints and taps on the placed design
 early: $(FLOW_BUILD)/5_detail_place.def
 	$(SIGNOFF) run $(CONFIG) --early $< --out build/signoff_early
@@ -60,22 +66,28 @@ PLACED_CHECKS = CHECK_NETLIST=$(FLOW_BUILD)/5_detail_place.v CHECK_DEF=$(FLOW_BU
 placed-checks: place
 	$(MAKE) check-scan-shift check-reset check-utilization check-slvt check-macro-outputs check-spares $(PLACED_CHECKS)
 
-# worst setup paths at SS and hold paths at FF of the final database in each mode, with the
-# hand-off SPEF, and the worst path of each interface in func; a report, not a check
+# worst setup paths at SS and hold paths at FF of the final database in each mode and grade, with
+# the hand-off SPEF, the worst path of each interface and the paths that the 1 GHz grade was
+# closed on, in func; a report, not a check
 WORST_BUILD = build/checks/worst_paths
 WORST_LIB_FILES_ss = $(LIB_FILES)
 WORST_LIB_FILES_ff = $(FAST_LIB_FILES)
-WORST_REPORTS = $(foreach mode,func mbist shift,$(foreach corner,ss ff,$(WORST_BUILD)/$(mode)_$(corner).txt))
+WORST_SDC_SUFFIX_900mhz =
+WORST_SDC_SUFFIX_1ghz = _1g
+WORST_REPORTS = $(foreach grade,900mhz 1ghz,$(foreach mode,func mbist shift,$(foreach corner,ss ff,\
+  $(WORST_BUILD)/$(grade)/$(mode)_$(corner).txt)))
 .PHONY: worst-paths
 worst-paths: $(WORST_REPORTS)
-	@for report in $^; do tail -1 $$report; done
+	@for report in $^; do echo "$$report: $$(tail -1 $$report)"; done
 
-$(WORST_BUILD)/%.txt: $(FLOW_BUILD)/final.odb scripts/worst_paths.tcl constraints/func.sdc constraints/mbist.sdc \
-  constraints/shift.sdc $(HANDOFF)/spef/$(DESIGN)_ss.spef $(HANDOFF)/spef/$(DESIGN)_ff.spef
+$(WORST_BUILD)/%.txt: $(FLOW_BUILD)/final.odb scripts/worst_paths.tcl $(SDC_FILES) \
+  $(HANDOFF)/spef/$(DESIGN)_ss.spef $(HANDOFF)/spef/$(DESIGN)_ff.spef
 	@mkdir -p $(@D)
-	@mode=$(word 1,$(subst _, ,$*)); corner=$(word 2,$(subst _, ,$*)); \
-	CHECK_DB=$(FLOW_BUILD)/final.odb WORST_MODE=$$mode WORST_CORNER=$$corner WORST_SDC=constraints/$$mode.sdc \
-	  WORST_LIB_FILES="$(WORST_LIB_FILES_$(word 2,$(subst _, ,$*)))" WORST_SPEF=$(HANDOFF)/spef/$(DESIGN)_$$corner.spef \
+	@grade=$(patsubst %/,%,$(dir $*)); name=$(notdir $*); mode=$${name%_*}; corner=$${name#*_}; \
+	case $$grade in 900mhz) suffix=$(WORST_SDC_SUFFIX_900mhz) ;; 1ghz) suffix=$(WORST_SDC_SUFFIX_1ghz) ;; \
+	  *) echo "worst paths: no grade $$grade"; exit 1 ;; esac; \
+	CHECK_DB=$(FLOW_BUILD)/final.odb WORST_MODE=$$mode WORST_CORNER=$$corner WORST_SDC=constraints/$$mode$$suffix.sdc \
+	  WORST_LIB_FILES="$(WORST_LIB_FILES_$(lastword $(subst _, ,$*)))" WORST_SPEF=$(HANDOFF)/spef/$(DESIGN)_$$corner.spef \
 	  WORST_REPORT=$@.part $(PNR_CHECK_RUN) scripts/worst_paths.tcl > $(@:.txt=.log) 2>&1 \
 	  || { cat $@.part 2> /dev/null; echo "worst paths $*: FAIL, see $(@:.txt=.log)"; exit 1; }
 	@mv $@.part $@

@@ -85,7 +85,7 @@
   "flow": {
     "config": "flow/flow.mk",
     "sdc": [
-      "constraints/flow.sdc"
+      "constraints/flow_1g.sdc"
     ]
   },
   "goal": {

@@ -1,6 +1,6 @@
 source $::env(FLOW_DIR)/util.tcl
 
-read_db $::env(FLOW_BUILD)/7_2_detail_route.odb
+read_db $::env(FLOW_BUILD)/7_3_hold_repair.odb
 
 # every row is filled, with cells that carry no metal but the rails, since the wires are in place
 filler_placement $::env(FILL_CELLS)

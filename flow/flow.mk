@@ -164,7 +164,10 @@ $(FLOW_BUILD)/7_1_global_route.odb: $(FLOW_BUILD)/6_clock_tree.odb $(FLOW_DIR)/g
 $(FLOW_BUILD)/7_2_detail_route.odb: $(FLOW_BUILD)/7_1_global_route.odb $(FLOW_DIR)/detail_route.tcl $(FLOW_DIR)/clocks.tcl $(FLOW_DIR)/timing.tcl $(FLOW_SDC) $(FLOW_COMMON)
 	$(FLOW_RUN) -log $(FLOW_LOGS)/7_2_detail_route.log $(FLOW_DIR)/detail_route.tcl
 
-$(FLOW_BUILD)/final.odb: $(FLOW_BUILD)/7_2_detail_route.odb $(FLOW_DIR)/finish.tcl $(FLOW_COMMON)
+$(FLOW_BUILD)/7_3_hold_repair.odb: $(FLOW_BUILD)/7_2_detail_route.odb $(FLOW_DIR)/route_hold.tcl $(FLOW_DIR)/clocks.tcl $(FLOW_DIR)/timing.tcl $(FLOW_SDC) $(FLOW_COMMON)
+	$(FLOW_RUN) -log $(FLOW_LOGS)/7_3_hold_repair.log $(FLOW_DIR)/route_hold.tcl
+
+$(FLOW_BUILD)/final.odb: $(FLOW_BUILD)/7_3_hold_repair.odb $(FLOW_DIR)/finish.tcl $(FLOW_COMMON)
 	$(FLOW_RUN) -log $(FLOW_LOGS)/8_finish.log $(FLOW_DIR)/finish.tcl
 
 $(FLOW_BUILD)/final.gds: $(FLOW_BUILD)/final.odb $(FLOW_DIR)/gds.py
@@ -191,7 +194,7 @@ $(FLOW_BUILD)/reports/ir.log: $(FLOW_BUILD)/5_detail_place.odb $(FLOW_DIR)/ir_es
 floorplan: $(FLOW_BUILD)/3_spares.odb
 place: $(FLOW_BUILD)/5_detail_place.odb $(FLOW_BUILD)/placed.png
 cts: $(FLOW_BUILD)/6_clock_tree.odb
-route: $(FLOW_BUILD)/7_2_detail_route.odb
+route: $(FLOW_BUILD)/7_3_hold_repair.odb
 final: $(FLOW_BUILD)/final.gds $(FLOW_BUILD)/final.png
 ir: $(FLOW_BUILD)/reports/ir.log
 

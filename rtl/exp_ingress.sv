@@ -14,7 +14,6 @@ module exp_ingress (
 );
 
   logic transfer;
-  logic gated_clk;
 
   assign transfer = exp_valid & exp_ready;
 
@@ -31,15 +30,37 @@ module exp_ingress (
   end
 
   // input register
-  clock_gate u_input_gate (
+  // one clock gate per 64-bit lane and one for the issue time, each placed
+  // with the flops it drives. a single gate for all 585 flops took its clock
+  // from high in the tree, over 160 ps ahead of the registers, and the late
+  // exp_valid had to reach its enable that much sooner.
+  localparam int LANES = 9;
+
+  for (genvar lane = 0; lane < LANES; lane++) begin : g_lane
+    logic gated_clk;
+
+    clock_gate u_input_gate (
+      .clk         (clk),
+      .enable      (transfer),
+      .test_enable (scan_en),
+      .gated_clk   (gated_clk)
+    );
+
+    always_ff @(posedge gated_clk) begin
+      push_data[64 * lane +: 64] <= exp_data[64 * lane +: 64];
+    end
+  end
+
+  logic time_clk;
+
+  clock_gate u_time_gate (
     .clk         (clk),
     .enable      (transfer),
     .test_enable (scan_en),
-    .gated_clk   (gated_clk)
+    .gated_clk   (time_clk)
   );
 
-  always_ff @(posedge gated_clk) begin
-    push_data <= exp_data;
+  always_ff @(posedge time_clk) begin
     push_time <= tick;
   end
 

@@ -156,6 +156,9 @@ module reporter (
   assign log_data = event_word;
 
   // result fifo, bypassed when empty
+  // res_ready arrives late in the cycle, so each next value is prepared for
+  // a free and for a held output register from registered state alone, and
+  // output_free selects between the two in front of the flops
   logic        output_free;
   logic [3:0]  fifo_count;
   logic [2:0]  fifo_read_pointer;
@@ -163,15 +166,38 @@ module reporter (
   logic [63:0] fifo_entries [8];
   logic        fifo_empty;
   logic        fifo_full;
-  logic        fifo_pop;
   logic        fifo_push;
   logic        result_drop;
 
   assign output_free = ~res_valid | res_ready;
   assign fifo_empty = fifo_count == 4'd0;
   assign fifo_full = fifo_count[3];
-  assign fifo_pop = output_free & ~fifo_empty;
-  assign fifo_push = event_valid & ~(output_free & fifo_empty) & (~fifo_full | output_free);
+
+  // free: the head moves out, and an event is stored unless it goes straight out
+  logic        push_when_free;
+  logic [3:0]  count_when_free;
+  logic [2:0]  read_pointer_when_free;
+  logic [2:0]  write_pointer_when_free;
+  logic        load_when_free;
+  logic [63:0] data_when_free;
+
+  assign push_when_free = event_valid & ~fifo_empty;
+  assign count_when_free = fifo_empty ? 4'd0 : fifo_count - {3'd0, ~event_valid};
+  assign read_pointer_when_free = fifo_read_pointer + {2'd0, ~fifo_empty};
+  assign write_pointer_when_free = fifo_write_pointer + {2'd0, push_when_free};
+  assign load_when_free = ~fifo_empty | event_valid;
+  assign data_when_free = fifo_empty ? event_word : fifo_entries[fifo_read_pointer];
+
+  // held: an event is stored if there is room, and dropped otherwise
+  logic        push_when_held;
+  logic [3:0]  count_when_held;
+  logic [2:0]  write_pointer_when_held;
+
+  assign push_when_held = event_valid & ~fifo_full;
+  assign count_when_held = fifo_count + {3'd0, push_when_held};
+  assign write_pointer_when_held = fifo_write_pointer + {2'd0, push_when_held};
+
+  assign fifo_push = output_free ? push_when_free : push_when_held;
   assign result_drop = event_valid & fifo_full & ~output_free;
 
   always_ff @(posedge clk) begin
@@ -179,10 +205,13 @@ module reporter (
       fifo_count <= '0;
       fifo_read_pointer <= '0;
       fifo_write_pointer <= '0;
+    end else if (output_free) begin
+      fifo_count <= count_when_free;
+      fifo_read_pointer <= read_pointer_when_free;
+      fifo_write_pointer <= write_pointer_when_free;
     end else begin
-      fifo_count <= fifo_count + {3'd0, fifo_push} - {3'd0, fifo_pop};
-      fifo_read_pointer <= fifo_read_pointer + {2'd0, fifo_pop};
-      fifo_write_pointer <= fifo_write_pointer + {2'd0, fifo_push};
+      fifo_count <= count_when_held;
+      fifo_write_pointer <= write_pointer_when_held;
     end
   end
 
@@ -197,15 +226,13 @@ module reporter (
     if (!reset_n) begin
       res_valid <= 1'b0;
     end else if (output_free) begin
-      res_valid <= ~fifo_empty | event_valid;
+      res_valid <= load_when_free;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (fifo_pop) begin
-      res_data <= fifo_entries[fifo_read_pointer];
-    end else if (output_free && event_valid) begin
-      res_data <= event_word;
+    if (output_free && load_when_free) begin
+      res_data <= data_when_free;
     end
   end
 

@@ -86,5 +86,21 @@ if {$mode ne "shift"} {
   lappend lines [format "out of macros %.1f ps" [path_report -from $macros]]
 }
 
+# the paths that the faster grade was closed on, in func
+if {$mode eq "func"} {
+  set known {
+    "res_ready into the result fifo and output register" {-from [get_ports res_ready]}
+    "exp_valid into the expected input clock gates" {-from [get_ports exp_valid] -to [get_cells u_exp_ingress.*u_icg]}
+    "rsp_valid into the stage 0 clock gates" {-from [get_ports rsp_valid] -to [get_cells u_rsp_ingress.g_stage?0?.*u_icg]}
+    "window count into the window entries" {-from [get_cells u_match_window.count*] -to [get_cells u_match_window.entry*]}
+    "signature into the window entries" {-from [get_cells u_rsp_ingress.signature*] -to [get_cells u_match_window.entry*]}
+    "slot pool into the payload macros" {-from [get_cells u_slot_pool.*] -to [get_cells -hierarchical *u_macro]}
+  }
+  foreach {name selection} $known {
+    say "== worst $check path, $name, $mode, $corner"
+    lappend lines [format "%s %.1f ps" $name [path_report {*}[eval "list $selection"]]]
+  }
+}
+
 say [format "worst paths %s %s: PASS, %s slack %.1f ps%s" $mode $corner $check $worst \
   [expr {[llength $lines] ? ", [join $lines {, }]" : ""}]]

@@ -1,7 +1,7 @@
 # the 1 GHz grade, on the same layout as the 900 MHz one
 include = ["signoff/dunker_rm_1g.limits.toml", "signoff/power_sources.toml"]
 name = "dunker_rm_1g"
-design = "design.json"
+design = "build/design_1g.json"
 patience = 4
 
 [files]
