@@ -1,8 +1,9 @@
 # the ECO's logic on the spare cells' masters alone, run from the project root:
-# gatesyn tools/eco_map.tcl OUTPUT_FOLDER MASTERS..
+# gatesyn tools/eco_map.tcl SOURCE CONSTRAINTS OUTPUT_FOLDER MASTERS..
 set kit $::env(FLOW_HOME)/platforms/asap7
-set out [lindex $argv 0]
-set masters [lrange $argv 1 end]
+lassign $argv source constraints out
+set masters [lrange $argv 3 end]
+set top [file rootname [file tail $source]]
 file mkdir $out
 
 set_thread_count 1
@@ -23,10 +24,10 @@ set_register_policy keep
 set_keep_registers
 set_design_rules -same_polarity
 
-read_rtl -top window_peak_delta eco/window_peak_delta.sv
-read_sdc eco/window_peak_delta.sdc
+read_rtl -top $top $source
+read_sdc $constraints
 
 synthesize
 report_results > $out/results.txt
 report_cell_usage -flat > $out/cell_usage.txt
-write_netlist $out/window_peak_delta.v
+write_netlist $out/$top.v

@@ -42,5 +42,5 @@ tools-check:
 	done
 	@echo "tools: $(TOOL_COMMANDS) found"
 
-# the ECO's changed logic, mapped onto the spare cells' masters: $(ECO_MAP_RUN) FOLDER MASTERS..
+# the ECO's changed logic, mapped onto the spare cells' masters: $(ECO_MAP_RUN) SOURCE SDC FOLDER MASTERS..
 ECO_MAP_RUN = $(SYNTH) tools/eco_map.tcl
