@@ -2,6 +2,10 @@ include tools/tools.mk
 include flow/flow.mk
 include scripts/checks.mk
 include flow/handoff.mk
+include eco/eco.mk
+include eco/flow.mk
+include eco/checks.mk
+include eco/handoff.mk
 
 PYTHON ?= python3
 SIGNOFF ?= signoff
@@ -45,15 +49,15 @@ unit:
 	  done; \
 	done
 
-# sign-off groups that need only the sources
-bench:
-	$(SIGNOFF) run $(CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff_bench
-
 # the 1 GHz grade's design description: design.json with its core period, for the sign-off of that grade
 DESIGN_1G = build/design_1g.json
 $(DESIGN_1G): design.json scripts/grade_design.py constraints/periods.sdc
 	@mkdir -p $(@D)
 	$(PYTHON) scripts/grade_design.py design.json --clock clk_core --periods constraints/periods.sdc --grade 1ghz --out $@
+
+# sign-off groups that need only the sources
+bench:
+	$(SIGNOFF) run $(CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff_bench
 
 # constraints and taps on the placed design
 early: $(FLOW_BUILD)/5_detail_place.def

@@ -1,8 +1,8 @@
-# the project's own checks on the ECO database of release 1.2
+# the project's own checks on the ECO database
 
 ECO_CHECKS = $(ECO_BUILD)/checks
-ECO_CHECKS_RECORD = eco/record.csv
-ECO_CHECKS_LEFT = eco/spares_left.txt
+ECO_CHECKS_RECORD = $(ECO_RECORD)
+ECO_CHECKS_LEFT = $(ECO_LEFT)
 ECO_CHAINS = $(FLOW_BUILD)/scan_chains
 
 # The change leaves the floorplan and the scan chains as the base stitched them, so the
@@ -11,7 +11,7 @@ ECO_CHAINS = $(FLOW_BUILD)/scan_chains
 ECO_CHECK_SETTINGS = FLOW_BUILD=$(abspath $(ECO_FLOW)) CHECKS_BUILD=$(ECO_CHECKS) \
   CHECK_NETLIST=$(ECO_FLOW)/final.v CHECK_DEF=$(ECO_FLOW)/final.def CHECK_DB=$(ECO_FLOW)/final.odb \
   FLOORPLAN_DEF=$(FLOW_BUILD)/3_spares.def CHECK_CHAINS=$(ECO_CHAINS) \
-  SYNTH_NETLIST=$(abspath $(ECO_SYNTH_NETLIST)) CONFIG=signoff/dunker_rm_eco.toml
+  SYNTH_NETLIST=$(abspath $(ECO_SYNTH_NETLIST))
 
 .PHONY: eco-checks eco-check-spares eco-check-scan-shift eco-masks eco-masks-selftest eco-checks-selftest
 
@@ -62,7 +62,7 @@ eco-check-scan-shift:
 	cat $(ECO_SHIFT)/flops.txt | tee -a $(ECO_SHIFT)/summary.txt; \
 	test $$status -eq 0 && tail -1 $(ECO_SHIFT)/flops.txt | grep -q '^eco scan shift: PASS'
 
-# layers of the release 1.1 and the ECO layout; a metal-only change may touch M1 to M7 and V1 to V6
+# layers of the base and the ECO layout; a metal-only change may touch M1 to M7 and V1 to V6
 ECO_MASK_LAYERS = M1-M7 V1-V6
 ECO_MASKS = $(PYTHON) scripts/gds_layers.py --layer-map $(LAYER_MAP) --jobs 4
 eco-masks:

@@ -1,6 +1,6 @@
-# release 1.2: WINDOW_PEAK, added in metal alone on the release 1.1 base layers
-# The frozen sources stay as they are. The patches below apply to a copy under
-# build/eco/src, which the ECO's synthesis, benches and sign-off read.
+# a change in metal alone on the base layers of the released layout
+# The frozen sources stay as they are. The change's patches in eco/ apply to a
+# copy under build/eco/src, which the ECO's synthesis, benches and sign-off read.
 
 ECO_BUILD = build/eco
 ECO_SRC = $(ECO_BUILD)/src

@@ -82,10 +82,25 @@ export SPARE_PREFIX = spare
 export SPARE_CLOCK = clk_core
 export SPARE_CELLS = SDFHx1_ASAP7_75t_L 8 ICGx1_ASAP7_75t_R 1 \
   NAND2x1_ASAP7_75t_R 8 NOR2x1_ASAP7_75t_R 8 INVx1_ASAP7_75t_R 16 \
-  AOI21x1_ASAP7_75t_R 4 OAI21x1_ASAP7_75t_R 6 AOI22x1_ASAP7_75t_R 2 OAI22x1_ASAP7_75t_R 2 \
+  AOI21x1_ASAP7_75t_R 4 OAI21x1_ASAP7_75t_R 6 AOI22x1_ASAP7_75t_R 4 OAI22x1_ASAP7_75t_R 4 \
   XOR2x1_ASAP7_75t_R 4 XNOR2x1_ASAP7_75t_R 4 BUFx2_ASAP7_75t_R 4 BUFx4_ASAP7_75t_R 2
 export SPARE_REG_CELLS = SDFHx1_ASAP7_75t_L 4
 export SPARE_REG_CLUSTERS = r0c3 r0c4
+# The four clusters around the register block must hold two changes the size of WINDOW_PEAK.
+# One takes 7 flops and 75 gates (24 INV, 13 NAND2, 11 NOR2, 8 AOI21, 19 OAI21), or with two-way
+# selects 62 gates (20 INV, 12 NAND2, 6 NOR2, 6 AOI21, 6 OAI21, 3 AOI22, 9 OAI22). Two need 38 OAI21
+# where the common mix of four clusters has 24, and 16 AOI21, 26 NAND2 and 48 INV of its 16, 32 and
+# 64, so these clusters hold 12 OAI21, 6 AOI21, 10 NAND2 and 20 INV each. A change's OAI22 and flops
+# gather around its new register, which only two clusters reach, so each holds 9 OAI22 (18 for two
+# changes) and 10 flops (14 for two, with a margin).
+export SPARE_CSR_CELLS = SDFHx1_ASAP7_75t_L 2 OAI21x1_ASAP7_75t_R 6 OAI22x1_ASAP7_75t_R 5 \
+  AOI21x1_ASAP7_75t_R 2 NAND2x1_ASAP7_75t_R 2 INVx1_ASAP7_75t_R 4
+export SPARE_CSR_CLUSTERS = r0c3 r0c4 r1c3 r1c4
+# minimums that the spare check holds the design to
+export SPARE_CLUSTER_MIN = AOI22x1_ASAP7_75t_R 4 OAI22x1_ASAP7_75t_R 4
+export SPARE_CSR_INSTANCES = u_csr.* u_reg_cdc.*
+export SPARE_CSR_FLOPS = 14
+export SPARE_CSR_GATES = 150
 export SPARE_TIE_CELL = TIELOx1_ASAP7_75t_R
 export SPARE_BLOCK_ROWS = 8
 export SPARE_EDGE_MIN = 8

@@ -67,6 +67,13 @@ proc cluster_cells {name} {
       lappend cells [list $master $::env(SPARE_CLOCK)]
     }
   }
+  if {$name in $::env(SPARE_CSR_CLUSTERS)} {
+    foreach {master count} $::env(SPARE_CSR_CELLS) {
+      for {set index 0} {$index < $count} {incr index} {
+        lappend cells [list $master $::env(SPARE_CLOCK)]
+      }
+    }
+  }
   if {$name in $::env(SPARE_REG_CLUSTERS)} {
     foreach {master count} $::env(SPARE_REG_CELLS) {
       for {set index 0} {$index < $count} {incr index} {

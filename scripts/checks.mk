@@ -100,10 +100,12 @@ IR_BUILD = $(CHECKS_BUILD)/ir_modes
 MBIST_ACTIVITY = $(PYTHON) scripts/mbist_activity.py --models $(MACRO_MODELS) \
   --groups $(PENDING_MACRO) $(PAYLOAD_MACRO) $(LOG_MACRO)
 # macros take sign-off's power model: their Liberty power plus its macro_mw
-IR_POWER_FILES = $(CONFIG) signoff/dunker_rm.limits.toml
+# The 1 GHz grade draws the most, with its faster clock and 3.34 mW a macro, so its drop is the one
+# held to the limit.
+IR_POWER_FILES = signoff/dunker_rm_1g.toml signoff/dunker_rm_1g.limits.toml
 IR_RUN = IR_REPORTS=$(IR_BUILD) IR_POWER_FILES="$(IR_POWER_FILES)"
-IR_MBIST = IR_MODE=mbist IR_SDC=constraints/mbist.sdc IR_SCOPE=mbist_activity_tb/dut
-IR_SHIFT = IR_MODE=shift IR_SDC=constraints/shift.sdc IR_SCOPE=scan_shift_tb/dut
+IR_MBIST = IR_MODE=mbist IR_SDC=constraints/mbist_1g.sdc IR_SCOPE=mbist_activity_tb/dut
+IR_SHIFT = IR_MODE=shift IR_SDC=constraints/shift_1g.sdc IR_SCOPE=scan_shift_tb/dut
 check-ir-modes: check-scan-shift $(VT_MODELS)
 	$(MBIST_ACTIVITY) --netlist $(CHECK_NETLIST) --out $(CHECKS_BUILD)/mbist \
 	  --sim $(call gate_sim,$(CHECKS_BUILD)/mbist,mbist_activity_tb)
@@ -120,9 +122,14 @@ check-ir-modes: check-scan-shift $(VT_MODELS)
 SELFTEST = $(CHECKS_BUILD)/selftest
 SELFTEST_NETLIST = $(FLOW_BUILD)/5_detail_place.v
 SELFTEST_DB = $(FLOW_BUILD)/5_detail_place.odb
-# the spare case has one flop and one gate a cluster, a register flop in r0c1 and a single chain
+# the spare case has one flop and one gate a cluster, a register flop in r0c1 and a single chain,
+# and u_reg_flop stands for the register block
 SPARES_CASE_PLAN = SPARE_CELLS="SDFHx1_ASAP7_75t_L 1 NAND2x1_ASAP7_75t_R 1" SPARE_REG_CELLS="SDFHx1_ASAP7_75t_L 1" \
-  SPARE_REG_CLUSTERS=r0c1 SPARE_BLOCK_ROWS=1 SCAN_CHAINS=1
+  SPARE_REG_CLUSTERS=r0c1 SPARE_CSR_CELLS= SPARE_CSR_CLUSTERS= SPARE_BLOCK_ROWS=1 SCAN_CHAINS=1 \
+  SPARE_CLUSTER_MIN="SDFHx1_ASAP7_75t_L 1" SPARE_CSR_INSTANCES=u_reg_flop SPARE_CSR_FLOPS=1 SPARE_CSR_GATES=1
+# its design without faults, with an AOI22 and an OAI22 in every cluster but r2c1
+SPARES_SELECTS_CASE = CHECK_DB=tests/cases/spares/selects.def $(SPARES_CASE_PLAN) \
+  SPARE_CSR_CELLS="AOI22x1_ASAP7_75t_R 1 OAI22x1_ASAP7_75t_R 1" SPARE_CSR_CLUSTERS="r0c0 r0c1 r1c0 r1c1 r2c0"
 # $(call expect_failure,CASE,COMMAND)
 expect_failure = { $(2); } > $(SELFTEST)/$(1).txt 2>&1; status=$$?; \
   if test $$status -eq 0; then echo "$(1): passed its bad input, see $(SELFTEST)/$(1).txt"; exit 1; fi; \
@@ -151,6 +158,14 @@ checks-selftest: $(VT_MODELS)
 	@mkdir -p $(SELFTEST)/spares
 	@$(call expect_failure,spares,CHECK_DB=tests/cases/spares/faults.def SPARES_REPORT=$(SELFTEST)/spares/summary.txt \
 	  $(SPARES_CASE_PLAN) $(call layout_check,scripts/spare_check.tcl,$(SELFTEST)/spares/summary.txt,$(SELFTEST)/spares/check.log))
+	@mkdir -p $(SELFTEST)/spares/cluster_short $(SELFTEST)/spares/csr_short
+	@$(call expect_failure,spares/cluster_short,SPARES_REPORT=$(SELFTEST)/spares/cluster_short/summary.txt \
+	  $(SPARES_SELECTS_CASE) SPARE_CLUSTER_MIN="AOI22x1_ASAP7_75t_R 1 OAI22x1_ASAP7_75t_R 1" \
+	  $(call layout_check,scripts/spare_check.tcl,$(SELFTEST)/spares/cluster_short/summary.txt,$(SELFTEST)/spares/cluster_short/check.log))
+	@$(call expect_failure,spares/csr_short,SPARES_REPORT=$(SELFTEST)/spares/csr_short/summary.txt \
+	  $(SPARES_SELECTS_CASE) SPARE_CSR_FLOPS=5 SPARE_CSR_GATES=13 \
+	  $(call layout_check,scripts/spare_check.tcl,$(SELFTEST)/spares/csr_short/summary.txt,$(SELFTEST)/spares/csr_short/check.log))
+	@$(MAKE) --no-print-directory eco-checks-selftest
 	@mkdir -p $(SELFTEST)/clock_tree_slew
 	@$(call expect_failure,clock_tree_slew,CHECK_DB=tests/cases/clock_tree_slew/slow_macro_clock.def \
 	  CLOCK_SDC=tests/cases/clock_tree/clocks.sdc CLOCK_REPORTS=$(SELFTEST)/clock_tree_slew CLOCK_CORNER=tt \

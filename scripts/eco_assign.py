@@ -1,12 +1,21 @@
 """Assign the ECO's mapped gates and flops to free spare cells, nearest first.
 
 usage: eco_assign.py BASE_DEF DELTA_NETLIST BINDING RECORD_CSV LEFT_TXT
+       [--summary FILE] [--block PATTERN..] [--taken RECORD..]
 
 The record lists each used spare with its cluster, master, function and nets,
 and each pin of the frozen netlist that moves to a new net. Nets keep the names
 of the base database; new nets are named eco_<delta net>.
+
+A binding names an instance of the base, or a register as register:NAME, which
+is the flop that synthesis made of it under any suffix. A spare counts as free
+only while each of its inputs is on a tie net and no load is on its output, so
+a base that an earlier change has used can serve again, and not when a record
+given with --taken uses it.
 """
 
+import argparse
+import fnmatch
 import math
 import re
 import sys
@@ -75,7 +84,17 @@ def read_delta(path):
     return ports, cells
 
 
-def read_binding(path, ports):
+def register_flop(register, places):
+    found = [name for name in places
+             if plain(name) == register or plain(name).startswith(register + "$")]
+    if len(found) != 1:
+        sys.exit(f"register {register}: {len(found)} flops match in the base DEF")
+    if not places[found[0]][0].startswith(("DFF", "SDF")):
+        sys.exit(f"register {register}: {plain(found[0])} is a {places[found[0]][0]}, no flop")
+    return plain(found[0])
+
+
+def read_binding(path, ports, places):
     binding = {}
     for line in open(path):
         fields = line.split("#", 1)[0].split()
@@ -89,7 +108,10 @@ def read_binding(path, ports):
             match = re.fullmatch(pattern, bit)
             if match:
                 index = match.group(1) if match.groups() else None
-                binding[bit] = (inst.replace("*", index) if index else inst, pin, use)
+                name = inst.replace("*", index) if index else inst
+                if name.startswith("register:"):
+                    name = register_flop(name.split(":", 1)[1], places)
+                binding[bit] = (name, pin, use)
     unbound = sorted(set(ports) - set(binding))
     if unbound:
         sys.exit(f"delta ports without a binding: {' '.join(unbound)}")
@@ -101,11 +123,84 @@ def cluster_of(spare):
     return match.group(1)
 
 
+def busy_spares(pin_net):
+    busy = set()
+    for (inst, pin), net in pin_net.items():
+        if inst.startswith("spare_") and pin not in ("CLK", "SE", "SI", "QN") \
+                and not re.fullmatch(r"spare_r\d+c\d+_tied_\d+", net):
+            busy.add(inst)
+    return busy
+
+
+def write_summary(path, result, rows, places, block, busy, base_def, delta_path):
+    used = [row for row in rows if row[0] == "spare"]
+    lines = [f"spares of {delta_path} on {base_def}", result,
+             f"spares of earlier changes left out: {busy}", ""]
+
+    farthest = max(used, key=lambda row: float(row[9]))
+    lines.append(f"farthest: {farthest[1]} ({farthest[4]}), {float(farthest[9]):.1f} um from its place "
+                 f"({farthest[7]}, {farthest[8]})")
+    lines.append("")
+
+    kinds = sorted({row[3] for row in used})
+    clusters = sorted({row[2] for row in used})
+    header = f"{'cluster':8}" + "".join(f" {kind.split('_')[0]:>8}" for kind in kinds) + f" {'total':>8}"
+    lines.append(header)
+    for cluster in clusters + ["total"]:
+        counts = [sum(1 for row in used if row[3] == kind and cluster in (row[2], "total")) for kind in kinds]
+        lines.append(f"{cluster:8}" + "".join(f" {count:8d}" for count in counts) + f" {sum(counts):8d}")
+
+    if block:
+        flops = [(x, y) for name, (master, x, y) in places.items()
+                 if master.startswith(("DFF", "SDF")) and any(fnmatch.fnmatchcase(plain(name), pattern) for pattern in block)]
+        if not flops:
+            sys.exit(f"no flop of {' '.join(block)} in the base DEF")
+        xs = sorted(x for x, _ in flops)
+        ys = sorted(y for _, y in flops)
+        low, high = round(0.2 * (len(flops) - 1)), round(0.8 * (len(flops) - 1))
+        box = (xs[low], ys[low], xs[high], ys[high])
+
+        def away(row):
+            x, y = float(row[5]), float(row[6])
+            return math.hypot(max(box[0] - x, 0, x - box[2]), max(box[1] - y, 0, y - box[3]))
+
+        within = [row for row in used if away(row) <= REACH_UM]
+        flops_within = sum(1 for row in within if row[3] == SPARE_FLOP)
+        outside = sorted({row[2] for row in used if away(row) > REACH_UM})
+        farthest_away = max(used, key=away)
+        lines.append("")
+        lines.append(f"register block: {len(flops)} flops of {' '.join(block)}, box ({box[0]:.1f}, {box[1]:.1f}) "
+                     f"to ({box[2]:.1f}, {box[3]:.1f}) between their 20th and 80th percentiles, from cell origins")
+        lines.append(f"register block: within {REACH_UM:.0f} um, {len(within)} of {len(used)} used spares, "
+                     f"{flops_within} flops and {len(within) - flops_within} gates; "
+                     f"beyond it {len(used) - len(within)} in {' '.join(outside) if outside else 'no cluster'}, "
+                     f"farthest {farthest_away[1]} at {away(farthest_away):.1f} um")
+    with open(path, "w") as summary:
+        summary.write("\n".join(lines) + "\n")
+
+
 def main():
-    base_def, delta_path, binding_path, record_path, left_path = sys.argv[1:6]
+    parser = argparse.ArgumentParser()
+    parser.add_argument("base_def")
+    parser.add_argument("delta")
+    parser.add_argument("binding")
+    parser.add_argument("record")
+    parser.add_argument("left")
+    parser.add_argument("--summary", help="farthest cell, spares by cluster and master, and the register block")
+    parser.add_argument("--block", nargs="+", default=[], help="patterns of the register block's flops")
+    parser.add_argument("--taken", nargs="+", default=[], help="records of earlier changes whose spares are not free")
+    arguments = parser.parse_args()
+    base_def, delta_path, binding_path = arguments.base_def, arguments.delta, arguments.binding
+    record_path, left_path = arguments.record, arguments.left
     places, pin_net = read_def(base_def)
+    taken_before = set()
+    for path in arguments.taken:
+        for line in open(path):
+            fields = line.rstrip("\n").split(",")
+            if fields[0] == "spare":
+                taken_before.add(fields[1])
     ports, cells = read_delta(delta_path)
-    binding = read_binding(binding_path, ports)
+    binding = read_binding(binding_path, ports, places)
 
     # fixed points: the frozen instances that the delta's ports join
     fixed = {}
@@ -153,10 +248,15 @@ def main():
 
     # free spares by master
     free = {}
+    busy = 0
+    used_before = busy_spares(pin_net) | taken_before
     for name, (master, x, y) in places.items():
         if not name.startswith("spare_") or "_tie_" in name:
             continue
         if master == SPARE_FLOP and SPARE_CLOCK not in name:
+            continue
+        if name in used_before:
+            busy += 1
             continue
         free.setdefault(master, []).append(name)
     masters = {name: (SPARE_FLOP if master == FLOP_MASTER else master) for name, (master, _) in cells.items()}
@@ -291,9 +391,12 @@ def main():
         left.write("used " + " ".join(str(count) for count in used) + "\n")
 
     distances = [float(row[9]) for row in rows if row[0] == "spare"]
-    print(f"eco assign: {len(distances)} spares used, {len(moved_pins)} pins moved, "
-          f"largest distance to target {max(distances):.1f} um, {far} beyond {REACH_UM:.0f} um, "
-          f"wire length estimate {wirelength(list(cells), assigned):.0f} um")
+    result = (f"eco assign: {len(distances)} spares used, {len(moved_pins)} pins moved, "
+              f"largest distance to target {max(distances):.1f} um, {far} beyond {REACH_UM:.0f} um, "
+              f"wire length estimate {wirelength(list(cells), assigned):.0f} um")
+    print(result)
+    if arguments.summary:
+        write_summary(arguments.summary, result, rows, places, arguments.block, busy, base_def, delta_path)
 
 
 main()

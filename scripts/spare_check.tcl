@@ -39,6 +39,27 @@ set prefix $::env(SPARE_PREFIX)
 set tie_cell $::env(SPARE_TIE_CELL)
 set scan_enable scan_en
 
+# minimums of the plan
+foreach name {SPARE_CLUSTER_MIN SPARE_CSR_INSTANCES SPARE_CSR_FLOPS SPARE_CSR_GATES} {
+  if {![info exists ::env($name)] || [string trim $::env($name)] eq ""} {
+    fail "$name is not set"
+  }
+}
+set cluster_min $::env(SPARE_CLUSTER_MIN)
+if {[llength $cluster_min] % 2} {
+  fail "SPARE_CLUSTER_MIN is not a list of masters and counts: $cluster_min"
+}
+foreach {master count} $cluster_min {
+  if {![string is integer -strict $count] || [[ord::get_db] findMaster $master] eq "NULL"} {
+    fail "SPARE_CLUSTER_MIN: '$master $count' is no master and count"
+  }
+}
+foreach name {SPARE_CSR_FLOPS SPARE_CSR_GATES} {
+  if {![string is integer -strict $::env($name)]} {
+    fail "$name is '$::env($name)', not a count"
+  }
+}
+
 # A tie serves the row of a cluster that it starts, a run of about 5 um, and the next cluster lies
 # 33 um away, so 10 um covers the cluster and still flags a tie borrowed from elsewhere.
 set tie_reach 10.0
@@ -266,6 +287,9 @@ set type_masters [dict create]
 set type_clusters [dict create]
 dict for {cluster point} $grid {
   set cells [list $::env(SPARE_CLOCK) $::env(SPARE_CELLS)]
+  if {$cluster in $::env(SPARE_CSR_CLUSTERS)} {
+    lappend cells $::env(SPARE_CLOCK) $::env(SPARE_CSR_CELLS)
+  }
   if {$cluster in $::env(SPARE_REG_CLUSTERS)} {
     lappend cells $::env(SCAN_OWN_CLOCK) $::env(SPARE_REG_CELLS)
   }
@@ -279,9 +303,11 @@ dict for {cluster point} $grid {
   }
   dict set plan $cluster tie [list $tie_cell $::env(SPARE_BLOCK_ROWS)]
 }
-foreach cluster $::env(SPARE_REG_CLUSTERS) {
-  if {![dict exists $grid $cluster]} {
-    fault plan "SPARE_REG_CLUSTERS names $cluster, which is not on the [llength $channels] x 3 grid"
+foreach name {SPARE_REG_CLUSTERS SPARE_CSR_CLUSTERS} {
+  foreach cluster $::env($name) {
+    if {![dict exists $grid $cluster]} {
+      fault plan "$name names $cluster, which is not on the [llength $channels] x 3 grid"
+    }
   }
 }
 
@@ -463,6 +489,85 @@ dict for {name item} $spares {
   set point [centre $inst]
   dict incr counts "$type [region $point]"
   dict lappend positions $type $point
+}
+
+# cluster minimums, on the cells that each cluster holds
+set master_counts [dict create]
+dict for {name item} $spares {
+  lassign $item inst cluster type
+  dict incr master_counts "$cluster [[$inst getMaster] getName]"
+}
+set short_clusters [dict create]
+foreach cluster [lsort -dictionary [dict keys $grid]] {
+  foreach {master minimum} $cluster_min {
+    set count [expr {[dict exists $master_counts "$cluster $master"] ? [dict get $master_counts "$cluster $master"] : 0}]
+    if {$count < $minimum} {
+      fault short "$cluster holds $count $master, fewer than $minimum"
+      dict set short_clusters $cluster 1
+    }
+  }
+}
+
+# register block: the box between the 20th and 80th percentiles of its flops' centres on each
+# axis, so that the few flops that placement pulls toward far logic do not stretch it
+set csr_xs {}
+set csr_ys {}
+foreach inst [$block getInsts] {
+  if {![is_flop $inst] || [dict exists $spares [$inst getName]] || [$inst getPlacementStatus] in {NONE UNPLACED}} {
+    continue
+  }
+  foreach pattern $::env(SPARE_CSR_INSTANCES) {
+    if {[string match $pattern [$inst getName]]} {
+      lassign [centre $inst] x y
+      lappend csr_xs $x
+      lappend csr_ys $y
+      break
+    }
+  }
+}
+if {[llength $csr_xs] == 0} {
+  fail "no placed flop matches SPARE_CSR_INSTANCES ($::env(SPARE_CSR_INSTANCES)), so no register block"
+}
+set csr_xs [lsort -real $csr_xs]
+set csr_ys [lsort -real $csr_ys]
+set low [expr {round(0.2 * ([llength $csr_xs] - 1))}]
+set high [expr {round(0.8 * ([llength $csr_xs] - 1))}]
+set csr_box [list [lindex $csr_xs $low] [lindex $csr_ys $low] [lindex $csr_xs $high] [lindex $csr_ys $high]]
+
+# unused spares within reach of the register block
+proc box_distance {point box} {
+  lassign $point x y
+  lassign $box x1 y1 x2 y2
+  return [microns [expr {hypot(max($x1 - $x, 0, $x - $x2), max($y1 - $y, 0, $y - $y2))}]]
+}
+set csr_flops 0
+set csr_gates 0
+set csr_selects 0
+set csr_clusters [dict create]
+dict for {name item} $spares {
+  lassign $item inst cluster type
+  set master [[$inst getMaster] getName]
+  if {[dict exists $used $name] || [box_distance [centre $inst] $csr_box] > $spare_reach} {
+    continue
+  }
+  if {[string match SDF* $master]} {
+    if {$type ne [spare_type $master $::env(SPARE_CLOCK)]} {
+      continue
+    }
+    incr csr_flops
+  } elseif {![string match ICG* $master]} {
+    incr csr_gates
+    incr csr_selects [regexp {^(AOI22|OAI22|AO22|OA22)} $master]
+  } else {
+    continue
+  }
+  dict set csr_clusters $cluster 1
+}
+if {$csr_flops < $::env(SPARE_CSR_FLOPS)} {
+  fault csr "$csr_flops unused $::env(SPARE_CLOCK) spare flops lie within [format %.0f $spare_reach] um of the register block, fewer than $::env(SPARE_CSR_FLOPS)"
+}
+if {$csr_gates < $::env(SPARE_CSR_GATES)} {
+  fault csr "$csr_gates unused spare gates lie within [format %.0f $spare_reach] um of the register block, fewer than $::env(SPARE_CSR_GATES)"
 }
 
 # ties: own net, loads on spares of the cluster alone
@@ -1046,6 +1151,14 @@ say [format "farthest: %d points every %.1f um on the centre lines of %d rows, l
   $sample_count $sample_step [llength [$block getRows]] $spare_reach]
 say [format "farthest %s flop: from the %d design flops on %s, limit %.0f um" $own_clock $own_flops $own_clock $spare_reach]
 say [format "ties: %d inputs checked for a tie of their cluster within %.0f um" $tied_pins $tie_reach]
+set minimums [join [lmap {master count} $cluster_min {list $count $master}] {, }]
+say [format "cluster minimums: %s, %d of %d clusters under them" $minimums [dict size $short_clusters] [dict size $grid]]
+lassign $csr_box x1 y1 x2 y2
+say [format "register block: %d flops of %s, box (%.1f, %.1f) to (%.1f, %.1f) between their 20th and 80th percentiles" \
+  [llength $csr_xs] $::env(SPARE_CSR_INSTANCES) [microns $x1] [microns $y1] [microns $x2] [microns $y2]]
+say [format "register block: within %.0f um, unused, %d %s flops (at least %d), %d gates (at least %d) of which %d two-way selects, in %s" \
+  $spare_reach $csr_flops $::env(SPARE_CLOCK) $::env(SPARE_CSR_FLOPS) $csr_gates $::env(SPARE_CSR_GATES) $csr_selects \
+  [expr {[dict size $csr_clusters] ? [join [lsort -dictionary [dict keys $csr_clusters]] { }] : "no cluster"}]]
 say [format "chains: %d traced, %d flops, longest %d with a limit of %d, %d of %d spare flops on them" \
   $chain_count [dict size $on_chain] [tcl::mathfunc::max {*}$lengths] $::env(SCAN_MAX_LENGTH) $chained [llength $flops]]
 say [format "clocks: %d spare clock pins checked for an ungated branch, %d scan enable pins for %s" \
@@ -1107,7 +1220,8 @@ set labels [list plan "cluster off the grid" missing missing extra extra resized
   chain_broken "broken chain" chain_length "chain too long" off_chain "flop on no chain" \
   clock "clock not an ungated branch" enable "scan enable off $scan_enable" reach_far "type out of reach" \
   record "record entry unlike the design" record_scan "record moves a scan pin" connection "pin off its recorded net" \
-  used_tied "used spare input still tied" left "count unlike the spares-left list"]
+  used_tied "used spare input still tied" left "count unlike the spares-left list" \
+  short "cluster under its minimum" csr "register block short of spares"]
 if {[llength $faults] == 0} {
   say "faults: none"
   say "spares: PASS"
