@@ -5,6 +5,7 @@ Design review
 The plan was reviewed against the requirements before design work by reviewers who had no part in it, and again by a second reading of the plan.
 The spare-cell plan (specification, Spare cells) had the same review before its release, as items P1 to P7.
 The window peak register of release 1.2 (interface, Registers) has its designers' own review, as items W1 to W7.
+The plan of release 2.0, a 1 GHz grade beside the 900 MHz one on a new layout of the same function, was reviewed as items R12 to R14.
 Each row gives the failing case, its severity, what was done, and the test or run that covers it.
 Bench runs are named by their plusargs; flow and sign-off runs by their stage or check.
 
@@ -72,6 +73,21 @@ Bench runs are named by their plusargs; flow and sign-off runs by their stage or
      - minor
      - The payload row stands MX or R180.
      - CI floorplan check of macro orientation
+   * - R12
+     - The locked testbench of release 1.2 checks exact cycle figures that the planned fixes could move: a latency of exactly 7 cycles on every event, exactly nine events of result storage (the back-pressure run, and 21 of 30 events dropped in the registers run), the event cycles of the directed cases on the expected path, and 61 searchable of 64 slots. A ``res_ready`` fix with a two-entry output stage in front of the 8-entry FIFO stores 10 events and fails both runs, an ``exp_valid`` enable taken from a register delays the expected path and fails the close-spacing case, and a latency of 8, which the plan allowed, fails the workload run.
+     - serious
+     - The 1 GHz design is cycle-identical at its ports to release 1.2. Its fixes, the late select on ``res_ready`` and a clock gate for each expected lane, restructure logic within the cycle and add no cycle (specification, RTL freeze). An equivalence run against the release 1.2 RTL names the registers that changed.
+     - every run of the locked testbench at 1.0 ns (dunker_rm_1g, whose design description gives each run ``+period_ns=1.0``) and at 1.111 ns (dunker_rm); the equivalence run against the release 1.2 RTL (its run record)
+   * - R13
+     - Nothing held the die shape or the pins of a drop-in grade. The plan let a pin move for timing if it was listed, and the die-area goal held only a maximum, so a moved ``res_ready`` pin or a smaller die of another shape would pass sign-off while the chip could no longer take either grade.
+     - serious
+     - No pin moves. The 1 GHz limits hold the die area between 21,219 and 21,220 um2, and a committed view of the pins and outline from the release 1.2 abstract is held equal to the one built from the release 2.0 layout (verification, Pins and outline).
+     - sign-off goal ``die_area_um2`` of 21,219 to 21,220 in the 1 GHz limits; sign-off's ``[[rebuilt]]`` entry of the pins-and-outline view in both configurations, whose view a moved pin changes (``make pins-outline-selftest``)
+   * - R14
+     - The planned size of 98,000 cells is twice the requirements' estimate of about 49,000, and the size check allows 1.5 times the planned cells.
+     - note
+     - Not adopted. The planned size stays at twice the estimate in both grades, as in the 900 MHz limits, because synthesis settings alone move the count by half. The design is about 35,000 cells after synthesis, and no logic is added to reach a size.
+     - sign-off's size check against the planned 98,000 cells in the limits of both grades
    * - N1
      - A corrupted response misses on its CRC.
      - note

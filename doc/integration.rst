@@ -4,6 +4,7 @@ dunker-rm integration
 
 dunker-rm reaches the chip as a hard block, ``dunker_rm``, with an outline of 204.66 x 103.68 um.
 Its signal pins stand on the four edges, its supply pins cover the block on M8 and M9, and it holds 19 SRAM macros.
+The one layout is signed off in two speed grades, 900 MHz and 1 GHz (specification, Speed grades), with the same outline, pins and pin order as release 1.2, so the chip can take either grade without change.
 The ports and registers are specified in the interface document.
 
 Views
@@ -11,7 +12,11 @@ Views
 
 ``make handoff`` writes the views into build/handoff/ from the routed design that ``make final`` builds, and checks each of them against the final database.
 A view is written again only when one of its inputs has changed.
-The views of release 1.2 come from its ECO database instead: ``make eco-handoff`` writes them into build/eco/handoff/ with the same names and checks (Spare cells and metal-only changes).
+The layout, abstract, netlist, parasitics, scan and BIST views serve both speed grades and are written once.
+The constraints and the timing models depend on the clock periods, so each grade has its own complete set, written from its own entry files of the constraints: ``constraints/<mode>.sdc`` at 900 MHz and ``constraints/<mode>_1g.sdc`` at 1 GHz.
+The 900 MHz views keep the plain names, and the name of every 1 GHz view carries ``_1g`` after the design name.
+Shift runs at 10 ns in both grades, and its views are still written for each grade.
+The views of a metal-only change are written from its own database with the same names and checks (Spare cells and metal-only changes).
 
 .. list-table::
    :header-rows: 1
@@ -28,15 +33,21 @@ The views of release 1.2 come from its ECO database instead: ``make eco-handoff`
    * - netlist
      - ``dunker_rm.v``
      - the final netlist with taps, without fillers
-   * - timing models
+   * - timing models, 900 MHz
      - ``lib/dunker_rm_<mode>_<corner>.lib`` for the modes ``func``, ``mbist`` and ``shift`` and the corners ``ss``, ``tt`` and ``ff``
      - nine libraries, each named as its file and holding the one cell ``dunker_rm``
+   * - timing models, 1 GHz
+     - ``lib/dunker_rm_1g_<mode>_<corner>.lib``
+     - nine libraries as above
    * - parasitics
      - ``spef/dunker_rm_ss.spef``, ``spef/dunker_rm_tt.spef``, ``spef/dunker_rm_ff.spef``
      - the routed design, extracted with sign-off's rules and via resistances
-   * - constraints
+   * - constraints, 900 MHz
      - ``sdc/dunker_rm_func.sdc``, ``sdc/dunker_rm_mbist.sdc``, ``sdc/dunker_rm_shift.sdc``
      - each mode in one file that sources nothing, with every port budget referred to a register's clock pin
+   * - constraints, 1 GHz
+     - ``sdc/dunker_rm_1g_func.sdc``, ``sdc/dunker_rm_1g_mbist.sdc``, ``sdc/dunker_rm_1g_shift.sdc``
+     - as above
    * - scan
      - ``dunker_rm_scan.json``
      - each chain's ports, length, clock and inversion, and the held ports and clock periods of shift
@@ -47,11 +58,12 @@ The views of release 1.2 come from its ECO database instead: ``make eco-handoff`
      - ``dunker_rm_bist.json``
      - the registers and fields, the start sequence, the failure fields, the groups in test order with the number and instance of each macro, the cycle count, and the gate-level runs behind it
 
-Each timing model is written in a session of its own with one corner's cell libraries and that corner's parasitics, from the mode's constraints (``constraints/func.sdc``, ``mbist.sdc`` or ``shift.sdc``, case analysis included).
+Each timing model is written in a session of its own with one corner's cell libraries and that corner's parasitics, from the entry file of the mode and grade (``constraints/func.sdc`` or ``constraints/func_1g.sdc`` for ``func``, case analysis included).
 With several corners loaded, the fast model would take the slow corner's clock-to-output delays and hide hold misses at the chip level.
 The ``set_driving_cell`` line is left out of the constraints there, so that no arc of the model counts the driving cell's delay.
 The macros have a typical view only, which serves at every corner.
 The ``func`` and ``mbist`` models came out the same apart from their library names.
+A model holds no clock period, so the models of the two grades also differ only in their library names, and the check holds each clock's minimum period in a model to the period of its grade.
 The insertion delays below are the models' clock tree paths at a sharp rising edge, early to late with the derates, from the ``make handoff`` run on the final database of commit 86b39eb.
 The early end is that of the macros, which are clocked about 70 ps ahead of the registers at SS (specification, Clock and power).
 
@@ -129,13 +141,13 @@ Checks of the views
    * - abstract
      - the outline, every port with its direction, use, layers and shapes, no other pin, and an obstruction over the whole outline on every routing layer up to the supply pins
    * - timing models
-     - one cell in a library named for the mode and corner, every port with its direction, both clocks marked as clocks, an arc from ``clk_core`` or ``clk_reg`` on exactly the ports that the block's own timing in that mode and corner reaches, and each clock's minimum period within 2 ps of the block's own
+     - one cell in a library named for the grade, mode and corner, every port with its direction, both clocks marked as clocks, an arc from ``clk_core`` or ``clk_reg`` on exactly the ports that the block's own timing in that mode, grade and corner reaches, and each clock's minimum period within 2 ps of the block's own and no longer than the clock's period in the grade
    * - parasitics
      - every net that joins two or more pins, with a connection for each pin, and no net that the database lacks
    * - constraints
-     - no ``source`` line, no call of the sign-off helper and no library named in ``set_driving_cell``, every query matching with the three corners loaded, and the worst setup and hold slack at each corner equal, to 0.005 ps, to those that the mode's own constraints gave in the session that wrote the file
+     - no ``source`` line, no call of the sign-off helper and no library named in ``set_driving_cell``, every query matching with the three corners loaded, the clocks and their periods as the entry file of the mode and grade defines them, and the worst setup and hold slack at each corner equal, to 0.005 ps, to those that the entry file gave in the session that wrote the file
    * - scan
-     - each chain traced from its scan input to its scan output, with its length, clock and inversion, and every scan flop on a chain
+     - each chain traced from its scan input to its scan output, with its length, clock and inversion, and every scan flop on a chain; the writer stops when the shift constraints of the two grades differ in their periods or held ports
    * - scan chains for test tools
      - each chain's ``START`` and ``STOP`` ports against the traced chain, its flops in the traced order with their pins, its partition against its clock, and every scan flop on a chain
    * - BIST
@@ -184,7 +196,7 @@ The slacks are those of the written constraints with the three corners loaded, w
      - 9.38 ps
      - 615.0 ps, 615.0 ps
 
-``make handoff-selftest`` makes copies of the views with one fault in each (a missing pin, a shortened obstruction, a renamed macro cell, register-port pins without arcs, a wrong minimum period, a missing net, a changed clock uncertainty, a sourced SDC helper, a wrong chain length, two flops swapped in the scan DEF, a renumbered macro, a moved register field), and passes only when each check fails on its copy and names that fault.
+``make handoff-selftest`` makes copies of the views with one fault in each (a missing pin, a shortened obstruction, a renamed macro cell, register-port pins without arcs, a wrong minimum period, a 1 GHz model with a ``clk_core`` minimum period of 1,111 ps, a 900 MHz model in the place of a 1 GHz one, a missing net, a changed clock uncertainty, a sourced SDC helper, the 900 MHz ``func`` constraints in the place of the 1 GHz ones, a 1 GHz shift at speed, a wrong chain length, two flops swapped in the scan DEF, a renumbered macro, a moved register field), and passes only when each check fails on its copy and names that fault.
 
 Memory macros
 =============
@@ -234,7 +246,7 @@ The chip must provide the clocks and resets below (specification, Clocks and res
      - Functional and BIST
      - Shift
    * - ``clk_core``
-     - 900 MHz (1.111 ns)
+     - 900 MHz (1.111 ns) or 1 GHz (1.000 ns), by speed grade
      - 10 ns
    * - ``clk_reg``
      - 200 MHz (5.0 ns), asynchronous to ``clk_core``
@@ -282,7 +294,8 @@ With these feeds sign-off estimated a static drop of 2.58% on ``VDD`` and 2.59% 
 A wider pitch raises the drop roughly with its square, so either rail would reach 3% at a pitch of about 54 um.
 The phase counts as well.
 With the lattice a quarter pitch off the centre lines, an earlier grid read 4.6% on ``VDD`` where the centred lattice gave 2.8% (specification, Clock and power).
-The block draws an estimated 180 mW at TT in the sign-off workload, 150 mW of it in the macros, of which 57 mW are the 3 mW that the drop analysis adds to each macro.
+At 900 MHz the block draws an estimated 180 mW at TT in the sign-off workload, 150 mW of it in the macros, of which 57 mW are the 3 mW that the drop analysis adds to each macro.
+The drop analysis of the 1 GHz grade adds 3.34 mW to each macro.
 
 Routing over the block
 ======================
@@ -298,7 +311,8 @@ Port budgets
 
 Every data port is registered at the block edge (interface, Ports).
 The constraints leave the chip the times below outside the block, counted from the clock edge at the block's port registers.
-Those registers are clocked within 55.5 ps (5% of the period) of their mean arrival, and sign-off measured 7.8 ps.
+The times are the same in ns in both speed grades.
+Those registers are clocked within 5% of the period of their mean arrival (55.5 ps at 900 MHz, 50 ps at 1 GHz).
 Every minimum delay is 0, so an input must not change before that edge, and an output may change from it on.
 Inputs are assumed to be driven by a ``BUFx4_ASAP7_75t_L`` and outputs to drive 5 fF.
 
@@ -539,7 +553,7 @@ The controller runs March C-, 10 operations per word, on the three groups in tur
      - 256
      - 2,560
 
-A run adds 8 cycles before the first access and 10 after the last, while the memory select switches and settles, so the ``mbist`` run below took 4,498 core cycles (5.0 us at 900 MHz), under the specification's bound of 8,000 (interface, Registers).
+A run adds 8 cycles before the first access and 10 after the last, while the memory select switches and settles, so the ``mbist`` run below took 4,498 core cycles (5.0 us at 900 MHz, 4.5 us at 1 GHz), under the specification's bound of 8,000 (interface, Registers).
 ``FAIL`` is set by the first miscompare of a run, and ``FAIL_MACRO`` and ``FAIL_ADDRESS`` keep the macro number and the word address of that read.
 Where several lanes miscompare in the same read, the lowest number is kept, and the failing bit is not reported.
 A failing run still goes on to its end, so ``BUSY`` falls and ``BIST_CYCLES`` reads the same as after a passing run.
@@ -577,13 +591,16 @@ The fault runs rest on the testbench's models of the kit's abstract memories, so
 Spare cells and metal-only changes
 ==================================
 
-The block carries 1,250 spare cells and their 144 tie cells in 18 clusters, so that a late change can be made without new base layers (specification, Spare cells).
+The block carries 1,394 spare cells and their 144 tie cells in 18 clusters, so that a late change can be made without new base layers (specification, Spare cells).
 The clusters stand on a grid of 32.92 x 33.88 um: six columns, in the west block and in the five pin channels of the pending row, 3.46 um east of the channel centres, and three rows, at the centre of the middle band and halfway up the macro rows' pin channels.
-Each cluster holds 8 scan flops on ``clk_core``, one clock gate on ``clk_core`` and 60 gates, and the two clusters beside the register front (r0c3 and r0c4) hold 4 scan flops on ``clk_reg`` as well.
+Each cluster holds 8 scan flops on ``clk_core``, one clock gate on ``clk_core`` and 64 gates.
+The four clusters around the register block (r0c3, r0c4, r1c3 and r1c4) hold 2 flops and 16 gates more, and the two beside the register front (r0c3 and r0c4) hold 4 scan flops on ``clk_reg`` as well.
+Release 2.0 uses no spare.
 Every spare is named ``spare_<cluster>_<cell>_<n>``, every tie cell ``spare_<cluster>_tie_<n>`` and its net ``spare_<cluster>_tied_<n>``.
 
 A metal-only change may touch M1 to M7 and the vias V1 to V6.
 Every cell, fill cell and tap stays where it stands, with its master, and the M8 and M9 grid, the supply pins and the signal pins are unchanged.
+A change on the layout of release 2.0 is made in the steps below.
 
 .. list-table::
    :header-rows: 1
@@ -593,55 +610,35 @@ Every cell, fill cell and tap stays where it stands, with its master, and the M8
    * - the base
      - the release database rebuilt by the unchanged flow, checked against the checksums of its final DEF and GDS
    * - the change
-     - the RTL change as a patch, synthesized on a copy; no tool computes a functional patch, so the changed logic is written once more between the nets of the release database and synthesized onto the spares' masters alone
+     - patches of the RTL, the reference model and the testbenches in eco/, applied to a copy of the sources so that the sources still rebuild the base byte for byte; the copy is synthesized, and a comparison with the base's netlist, register by register, names the registers whose logic changed
+   * - the mapping
+     - no tool computes a functional patch, so the changed logic is written once more between the nets of the base and synthesized onto the spares' masters alone, with a fanout of at most 4
    * - the assignment
-     - each mapped cell to a free spare of its master, nearest first to where the cell would stand, within 30 um; the ECO record lists every used spare and moved pin
+     - each mapped cell to a free spare of its master, nearest first to where the cell would stand if it were free, flops and the scarcest masters first, then swaps and moves that shorten the wires while every cell stays within 30 um of that point; the ECO record lists every used spare with its cluster, master, function and nets, and every moved pin, beside a list of the spares left
    * - the edit
      - a script on the final database that moves each used spare input from its tie net to its new net, and connects the used spare outputs and flops; no cell is added, removed, moved or resized
    * - routing
-     - incremental global routing, the wires of every touched net destroyed, then detailed routing of those nets on M2 to M7, with M1 for pin access
+     - one incremental global route in which the pins are moved and the wires of every touched net destroyed, then detailed routing of those nets on M2 to M7, with M1 for pin access
    * - checks
-     - the edited netlist proved equal to the patched RTL, the scan chains shifted through at gate level, the spares checked against the ECO record, and the GDS compared with the release's layer by layer
+     - the edited netlist proved equal to the patched RTL, the scan chains shifted through at gate level, the spares checked against the ECO record, and the GDS compared with the base's layer by layer
    * - sign-off
-     - its own configuration with the same limits and a frozen table against the release database, holding base layers, placement, pins, pin order, outline, ports, the clock tree and every layer from M8 up
+     - a configuration of the change for each grade, with that grade's limits and a ``[frozen]`` table against the base database, which holds base layers, placement, pins, pin order, outline, ports and the clock tree, names V0 and every layer from V7 up as the layers that must not change, and sets goals of 0 cells added, removed, resized and moved
    * - hand-off
      - the views written again from the changed database
 
-A spare flop taken by a change keeps its place on its scan chain, so the chains still shift through it, and the scan descriptions are unchanged.
-The data input of a used spare flop moves from its tie cell to the new logic.
+A spare flop taken by a change keeps its clock leaf, scan enable and place on its scan chain, so the chains still shift through it, and the scan descriptions are unchanged.
+Its data input moves from its tie cell to the new logic, and its scan output, which the next flop's scan input already reads, gains the functional loads.
 A change that needs a clock gate uses the cluster's spare gate, which already stands on a ``clk_core`` leaf with its test enable on ``scan_en``; the change moves the clock pins of the flops behind it to the gate's output and its enable to the new logic, and the change's sign-off times the shift paths into those flops for hold, since they now lie one gate delay later on the tree.
 
-Release 1.2 ran these steps once, for the register ``WINDOW_PEAK`` (specification, Release 1.2 change).
-The figures below come from its whole sign-off run and the project's own checks on its database (runs/release_1.2.rst).
+Release 1.2 made ``WINDOW_PEAK`` in these steps on the base layers of release 1.1, with 7 flops and 75 gates on 82 spares, and changed the masks M1 to M7 and V1 to V6; its tag v1.2 still builds it.
+What it taught is now part of the steps.
 
-.. list-table::
-   :header-rows: 1
-
-   * - Step
-     - Release 1.2
-   * - the base
-     - final DEF and GDS equal to the checksums of release 1.1 as built from its tag
-   * - the change
-     - 14 registers changed in the patched synthesis (7 new, and bits 6:0 of the read data); the change took 75 gates and 7 flops on the spares' masters, without ``AOI22`` and ``OAI22`` and with a fanout of at most 4
-   * - the assignment
-     - 82 spares in clusters r0c3 (22), r0c4 (13), r1c2 (2), r1c3 (38) and r1c4 (7), each within 30.0 um of where its cell would stand; 7 read-data flops with a moved data pin
-   * - the edit and routing
-     - 136 nets touched, 0 router violations; the ECO stage takes under a minute
-   * - checks
-     - the routed netlist proved equal to the patched RTL; the 7 used flops on chain 9, which shifts intact; every spare pin against the ECO record
-   * - sign-off
-     - SIGNOFF PASS in func, mbist and shift at SS, TT and FF, with ``frozen`` passed: 0 cells added, removed, resized or moved, 216 nets rerouted
-   * - masks
-     - M1 to M7 and V1 to V6 differ, and every layer below M1 and from V7 up is unchanged; M1 differs in its shapes, but its merged area is unchanged
-   * - hand-off
-     - every view written again by ``make eco-handoff`` into build/eco/handoff/ and checked; the abstract and the scan descriptions are identical to release 1.1's
-
-Sign-off's comparison counts 216 nets rerouted, where the edit touched 136 nets, 75 of them new, since the router moves neighbouring wires too.
-No except entry was needed under ``[frozen]``, since its comparison named none of the used spares.
-The mask list for an order of release 1.2 is therefore M1 to M7 and V1 to V6, thirteen layers (runs/eco_masks.txt).
-
-The spares that remain are listed by cluster and master in eco/spares_left.txt: 1,168 of 1,250, and every master is left in every cluster but ``OAI21x1`` in r0c3 and r1c3 and ``AOI21x1`` in r1c3.
-Clusters r0c3 and r1c3, beside the register block, have given most of theirs, so the next change near the register block reaches farther: an ``OAI21x1`` is now up to 36.6 um and an ``AOI21x1`` up to 32.6 um from a point of the rows, against 27.7 um before.
+- A register loaded by a select needs more two-way selects in one place than the clusters of release 1.1 held, so ``WINDOW_PEAK`` was mapped without ``AOI22`` and ``OAI22`` (specification, Spare cells). The clusters of release 2.0 hold four of each, and the clusters around the register block hold more.
+- The reach of 30 um is held in the assignment, and a mapping that leaves a cell beyond it is not used.
+- Without a fanout bound, the read select drove 7 gates in three clusters over 74.5 um from one ``NAND2x1``, with 303 ps of slew at SS against the limit of 320 ps. The mapping is therefore held to a fanout of 4, which cost 2 more gates.
+- A change should read a register's value from the buffered copies that already carry it across the die, not from the register's own output. Taken from the count registers' own outputs, the occupancy bits loaded them with extra wire that cost their paths into the window 37 ps.
+- A new register at an unlisted address joins the read data through an OR with each bit's existing next value, since the decode gives 0 there and a log word takes precedence.
+- Sign-off's comparison counts more nets as rerouted than the edit touches, because the router moves neighbouring wires too (216 against 136 in release 1.2).
 
 Not checked
 ===========

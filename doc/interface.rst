@@ -22,7 +22,7 @@ Every data port of the response, expected and result interfaces is registered at
      - in
      - 1
      -
-     - core clock, 900 MHz
+     - core clock, 900 MHz or 1 GHz by speed grade (specification, Speed grades)
    * - ``rst_core_n``
      - in
      - 1
@@ -297,7 +297,7 @@ Unlisted addresses read 0 and ignore writes, and unlisted bits read 0.
      - 0
      - responses taken while the matcher was disabled
    * - 0x05C
-     - WINDOW_PEAK (added in release 1.2)
+     - WINDOW_PEAK
      - read; any write clears
      - 0
      - [6:0] the largest number of entries in the window (as STATUS[22:16] shows it) in any core cycle since the core reset or the last write

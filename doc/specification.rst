@@ -8,6 +8,7 @@ One instance serves one 400GbE port of a network test chip.
 
 The block is one flat level, ``dunker_rm``, in ASAP7.
 It holds 19 SRAM macros and about 49,000 standard cells with scan and BIST.
+One layout serves two speed grades, 900 MHz and 1 GHz, with the same die, pins and pin order (Speed grades).
 Records and responses are 576 bits wide (a 64-bit header and a 512-bit payload), and the block sustains one expected record and one response in every core cycle.
 The ports and registers are specified in the interface document, which also gives the outcome wherever two requests can meet on one resource.
 
@@ -22,7 +23,7 @@ Clocks and resets
      - Shift period
      - Registers
    * - ``clk_core``
-     - 1.111 ns (900 MHz)
+     - 1.111 ns (900 MHz) or 1.000 ns (1 GHz), by speed grade
      - 10 ns
      - everything but the register-port front end
    * - ``clk_reg``
@@ -81,6 +82,65 @@ Modes
 The BIST select is the output of one dont-touch buffer in ``mbist_ctrl``, so case analysis can name it after synthesis and scan.
 Its own change is timed in no mode, so the BIST controller waits 8 cycles after switching it before the first BIST access and before handing the macros back.
 The implementation flow leaves ``scan_en`` and ``test_mode`` free so that shift paths through the clock gates get hold repair.
+
+Speed grades
+============
+
+The block is signed off in two speed grades on one layout.
+The grades differ only in the ``clk_core`` period of the ``func`` and ``mbist`` modes and in the power of the macros.
+In both, ``clk_reg`` runs at 5 ns and both clocks run at 10 ns in ``shift``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Grade
+     - ``clk_core``, ``func`` and ``mbist``
+     - Macro accessed every cycle
+     - Sign-off configuration
+     - Limits
+   * - 900 MHz
+     - 1.111 ns
+     - 3.0 mW
+     - signoff/dunker_rm.toml, level ``dunker_rm``
+     - signoff/dunker_rm.limits.toml
+   * - 1 GHz
+     - 1.000 ns
+     - 3.34 mW
+     - signoff/dunker_rm_1g.toml, level ``dunker_rm_1g``
+     - signoff/dunker_rm_1g.limits.toml
+
+The layout is closed at 1 GHz, and the 900 MHz grade is signed off on the same database with its own constraints and limits.
+The time left to the chip outside the block at each port is the same in ns in both grades (integration notes, Port budgets), so at 1 GHz every path from or to a port has 111 ps less inside the block.
+Both configurations hold the pins and outline of the layout equal to those of release 1.2 (Floorplan), and the chip can take either grade without change.
+
+Constraints
+-----------
+
+constraints/periods.sdc is the one table of clock periods: ``clk_core`` at 1,111 ps for 900 MHz and 1,000 ps for 1 GHz, ``clk_reg`` at 5,000 ps, and both clocks at 10,000 ps when the tester drives them in ``shift``.
+Each mode has one body (constraints/mode_func.sdc, mode_mbist.sdc, mode_shift.sdc and mode_flow.sdc), which reads the periods, creates the clocks, sets the mode's case analysis and reads the port budgets.
+A two-line entry file for each mode and grade names the grade and sources the body.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - 900 MHz
+     - 1 GHz
+   * - ``func``
+     - constraints/func.sdc
+     - constraints/func_1g.sdc
+   * - ``mbist``
+     - constraints/mbist.sdc
+     - constraints/mbist_1g.sdc
+   * - ``shift``
+     - constraints/shift.sdc
+     - constraints/shift_1g.sdc
+   * - ``flow``, nothing held by case analysis
+     - constraints/flow.sdc
+     - constraints/flow_1g.sdc
+
+Sign-off of each grade reads that grade's ``func``, ``mbist`` and ``shift`` entry files.
+Synthesis and the layout flow both read constraints/flow_1g.sdc, so that the netlist and the layout are closed at the faster grade.
 
 Signature
 =========
@@ -159,6 +219,9 @@ The loader's grant depends only on registered state (the free map and the queue 
 
 ``WINDOW_DEPTH`` is planned at 61, the most that 64 payload slots allow.
 The requirements accept 40 to 64.
+
+The register block follows the occupancy in ``WINDOW_PEAK`` (interface, Registers).
+The register is 7 flops that load the occupancy when it exceeds the held value or when the register is written, and clear on the core reset.
 
 Retire loop
 -----------
@@ -308,6 +371,8 @@ The 19 macros take 5,337 um2.
 The core is derived from the synthesized netlist, with each flop counted at the area of its scan equivalent, since the scan netlist is what is placed: (cell area + macro area) / 0.56, at a height of half the width.
 At RTL freeze the netlist gave 6,175 um2 of cells on that count, and the outline was fixed there: a core of 202.50 x 101.52 um (376 rows of 0.27 um, 3,750 sites of 0.054 um) inside a 1.08 um margin, and a die of 204.66 x 103.68 um, 21,219 um2.
 Later netlists are placed in the same outline.
+Release 2.0 keeps the die, the core, the pins and the pin order of release 1.2, so that the chip takes either speed grade, and no pin may move for timing.
+The 1 GHz limits hold the die area between 21,219 and 21,220 um2, and both sign-off configurations hold a view of the pins and outline, written from the layout's abstract, equal to the committed view of release 1.2 (verification, Pins and outline).
 
 The macro rows stand flush with the north and south edges of the core, so that no row shorter than 14 um is left beside them without taps.
 Pending and payload macros stand in pairs [0 1] [2 3] [4 5] [6 7], back to back, with lane 8 beside the log macro at the east end; pin channels between pairs are 16.2 um wide, which leaves 14 um of rows after the 1.08 um halos.
@@ -320,6 +385,8 @@ Spare cells
 Spare cells stand in the base layers so that a late change can be made on M1 to M7 and their vias alone, with every placed cell, fill and tap kept where it stands.
 They are sized for the changes this design is likely to see: a status or counter field in the register block, a changed condition in the reporter or the stale check, or a gate added to the retire or compare logic.
 The plan is a change of up to 8 flops and about 50 gates, made within 30 um of the logic that it joins, anywhere in the standard-cell area.
+Changes in the register block can be larger.
+``WINDOW_PEAK``, made from spares in release 1.2, took 7 flops and 75 gates there, so the plan also holds two changes of that size beside the register block: at least 14 unused flops and 150 unused gates within 30 um of it.
 
 The spares stand in 18 clusters on a regular grid of 6 columns and 3 rows.
 The columns follow the five pin channels of the pending row, with one more a channel pitch further west in the west block, so the column pitch is the lane-pair pitch of 32.92 um.
@@ -362,9 +429,9 @@ Near the core's edges a single cluster lies within 30 um, so each cluster holds 
      - 180
      - and-or conditions, which make up most of the synthesized logic, and the merge of a new field into the read data
    * - ``AOI22x1``, ``OAI22x1``
-     - 2 each
-     - 72
-     - two-way selects
+     - 4 each
+     - 144
+     - two-way selects, of which a register loaded by a select needs several in one place
    * - ``XOR2x1``, ``XNOR2x1``
      - 4 each
      - 144
@@ -373,6 +440,10 @@ Near the core's edges a single cluster lies within 30 um, so each cluster holds 
      - 4 and 2
      - 108
      - new wires, the stronger one across a macro channel
+   * - ``SDFHx1`` (LVT) on ``clk_core``, ``OAI21x1``, ``OAI22x1``, ``AOI21x1``, ``NAND2x1``, ``INVx1``
+     - 2, 6, 2, 2, 2 and 4 more in clusters r0c3, r0c4, r1c3 and r1c4
+     - 72
+     - two changes the size of ``WINDOW_PEAK`` beside the register block, whose flops gather by the read data
    * - ``TIELOx1``
      - 8
      - 144
@@ -380,9 +451,14 @@ Near the core's edges a single cluster lies within 30 um, so each cluster holds 
 
 The gates take the regular threshold voltage, as most of the design's logic does.
 An 8-bit counter readable in the register block fits one cluster: 8 XOR or XNOR gates for the sum, about 14 gates for the carry, 8 for its clear, about 6 for the address decode and 16 to merge it into the read data.
-The 1,250 spares and 144 tie cells take 169.8 um2, 1.1% of the 15,221 um2 of the core outside the macros, which is the standard-cell area of the floorplan; as a share of the final cell area they are 2.4%.
+The 1,394 spares and 144 tie cells take 189.5 um2, 1.2% of the 15,221 um2 of the core outside the macros, which is the standard-cell area of the floorplan.
 
-Each cluster is a block of 8 cell rows about 4 um wide at its grid point.
+Release 1.2 set the mix of the two-way selects and the cells added beside the register block.
+Its change, mapped with every spare master, took 10 ``OAI22`` and 3 ``AOI22`` around one point, where each cluster then held two of each, and 4 cells would have stood up to 39.8 um from their place.
+It was mapped without them instead, which took 13 more cells and used most of the spares of clusters r0c3 and r1c3.
+Every cluster now holds four of each, and the four clusters around the register block hold more, so that a change there can be mapped with every spare master.
+
+Each cluster is a block of 8 cell rows at its grid point.
 It is inserted after scan replacement and before global placement, with every cell FIRM, so that the placer arranges the logic around the clusters and no later step moves them.
 Each block row starts with its own tie cell, which holds every input of the spares in that row low, within 5 um.
 The exceptions are the clock and scan enable pins of the flops and clock gates and the flops' scan inputs.
@@ -411,7 +487,8 @@ The tap's net, its size and the macro buffer's size are chosen by the arrival an
 Rails run on M1 and M2 and straps on M5 and M6; the macros' M4 supply pins join M5 straps over them.
 M8 and M9 carry the mesh and the block's supply pins, and dense M7 straps join M6 to M8.
 Signals use M1 to M7.
-Static IR drop is held to 3% per rail in every mode, with 3 mW for each macro accessed every cycle.
+Static IR drop is held to 3% per rail in every mode and grade.
+A macro accessed every cycle is taken to draw 3 mW at 900 MHz and 3.34 mW at 1 GHz, and the flow estimates the drop at 1 GHz, where it is highest.
 The grid is sized for supply feeds at a pitch of 50 um per rail over the block, which the chip must provide; a wider feed pitch raises the drop roughly with its square and is an integration condition.
 The feed points of each rail form a 50 um lattice, with VDD and VSS offset by half a pitch in both directions, each a 16 um pad that touches every M9 strap of its net beneath it.
 The VDD columns and the VSS rows lie on the die's centre lines, so that each rail has a row of feeds within 27 um of the north and of the south edge, where the macro rows draw most of the current.
@@ -432,7 +509,7 @@ The VDD columns and the VSS rows lie on the die's centre lines, so that each rai
    * - M8, M9
      - 2.0 um every 7.2 um; the block's supply pins are on M9
 
-The macros alone draw 57 mW at 3 mW each, and the sign-off workload gives the block about 180 mW at the typical corner.
+The macros alone draw 57 mW at 3 mW each at 900 MHz (about 63.5 mW at 1 GHz), and the sign-off workload gave the block about 180 mW at the typical corner at 900 MHz.
 At that power the drop is spread evenly over the die, 15 to 21 mV in every 25 um square, so most of it forms in the via stack between the rails and M8 rather than along the top metal.
 The first full sign-off run, with M7 straps of 0.544 um every 10.8 um and the feed lattice offset by a quarter pitch from the centre lines, read 4.6% on VDD and 4.0% on VSS.
 Moving the lattice to the centre lines gave 2.8% and 3.1%, and M7 straps every 2.7 um took the estimate at placement from 2.8% to 2.0% on VDD and to 2.2% on VSS; widening M6 or doubling the M5 density gained little.
@@ -448,7 +525,7 @@ Timing budgets
    * - Path
      - Estimate at SS
    * - retire loop: signature fan-out, compare, prefix OR, select fan-out, mux
-     - about 560 ps of 1,111
+     - about 560 ps of 1,111 (1,000 at 1 GHz)
    * - hit slot register to nine macro address pins through the BIST mux
      - about 300 ps, then 50 ps setup
    * - macro read: 218 ps with 10% derate, wire, capture setup
@@ -462,8 +539,45 @@ Timing budgets
    * - R7 to ``res_data`` (500 ps outside)
      - about 570 ps left
 
+The port figures are those of 900 MHz, and at 1 GHz each is 111 ps smaller (Speed grades).
 Every macro input needs about 55 ps of hold at each corner (50 ps in the view, plus derate), which hold buffers provide.
 These figures rest on the abstract SRAM models and are estimates.
+
+Implementation flow
+===================
+
+Synthesis and the layout flow run on the ``flow`` constraints of the 1 GHz grade (Constraints).
+Setup repair keeps a margin of 20 ps and hold repair a margin of 10 ps.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Work
+   * - 1_floorplan
+     - the outline, the macro rows, rows and taps, and the pins
+   * - 2_power
+     - the supply grid (Clock and power)
+   * - 3_scan_swap, 3_spares
+     - every flop replaced by its scan equivalent, then the spare clusters inserted (Spare cells)
+   * - 4_global_place
+     - timing-driven placement, scan stitching, a buffer at every port, and repair of slew, load and fanout
+   * - 5_detail_place
+     - legal placement, setup at SS with ideal clocks, and the congestion estimate
+   * - 6_clock_tree
+     - both clock trees and the macro clock buffers, then setup repair at SS and hold repair at SS and FF
+   * - 7_1_global_route
+     - global routes, then repair of design rules, setup and hold on their parasitics
+   * - 7_2_detail_route
+     - detailed routing on M2 to M7, stopping on any router or antenna violation
+   * - 7_3_hold_repair
+     - extraction of the routed database and hold repair to the 10 ps margin, then incremental global and detailed routing of the nets that the repair touched, stopping on any violation as in 7_2
+   * - final
+     - fill cells, the final netlist, DEF and GDS
+
+Stage 7_3 was added in release 2.0.
+Hold repair on the global routes' estimate had left a few paths at FF some picoseconds under the margin once the wires were drawn.
+With the stage, sign-off's hold slack at FF went from +9.2 ps to +11.5 ps.
 
 RTL freeze
 ==========
@@ -478,33 +592,12 @@ A later RTL change needs a reason from a report, a review or a failing test.
      - Reason
    * - The event log's read capture register is clocked through a clock gate instead of a load-enable mux.
      - The check of the macro outputs found the log macro's 64 read-data pins feeding the enable mux (AO32 cells) in front of the capture flops, where the requirements allow nothing but wire. The pending-queue and payload captures were already gated this way.
+   * - ``WINDOW_PEAK`` is added to the register block at 0x05C (Window and slots).
+     - The register of release 1.2. That release made it in metal alone on the base layers of release 1.1 (integration notes, Spare cells and metal-only changes), and from release 2.0 it is part of the sources.
+   * - The result FIFO prepares its next count, pointers and output data from registered state alone, once for a free and once for a held output register, and ``output_free``, which ``res_ready`` drives, selects between the two last (release 2.0).
+     - The path from ``res_ready`` into the result FIFO had +40.9 ps of setup slack at 1 GHz and SS in the layout tool's timing with the hand-off parasitics, and has +97.0 ps after the change.
+   * - The expected input register takes one clock gate for each 64-bit lane and one for the issue time, each placed with its flops, instead of one gate for all 585 flops (release 2.0).
+     - The single gate took its clock from high in the tree, about 166 ps ahead of the registers, so the late ``exp_valid`` had to reach its enable that much sooner. The slack of ``exp_valid`` into the gates went from +71.5 ps to +86.6 ps.
 
-Release 1.2 change
-==================
-
-Release 1.2 adds one register, ``WINDOW_PEAK`` at 0x05C (interface, Registers), and makes it in metal alone on the base layers of release 1.1.
-The frozen sources stay as they are, so the flow still rebuilds the 1.1 database byte for byte.
-The change is a patch of the register block's RTL, with patches of the reference model and the testbenches, applied to a copy of the sources.
-
-The register is 7 flops that load the window's occupancy when it exceeds the held value or when ``WINDOW_PEAK`` is written, and clear on the core reset.
-The read decode returns them at word address 0x017, which the frozen decode answers with 0.
-A comparison of the frozen and the patched synthesized netlists, register by register and by the registers and ports that each register's logic reads, finds exactly 14 changed registers: the 7 new ones, whose logic reads the occupancy, the access address, valid and write flags and the core reset, and bits 6:0 of the read data register, which read them.
-
-The change is written once more as logic between the nets that the 1.1 layout already has: the occupancy, the access fields, the log's read strobe and the core reset as they appear there, mostly inverted, since every flop has only an inverting output.
-The new read data joins each bit's existing next value through an OR, since the frozen decode gives 0 at this address and a log word takes precedence.
-Synthesis maps that logic onto the spares' own masters alone.
-Mapped with all of them, it needs 10 ``OAI22`` and 3 ``AOI22`` gates around one point, where each cluster has two of each, and 4 gates would then lie up to 39.8 um from where they belong, beyond the planned 30 um.
-Without those two masters it takes 73 gates and 7 flops, all within 26.4 um, but its read select then drives 7 gates in three clusters from one ``NAND2x1``, with 303 ps of slew at SS against the limit of 320 ps.
-The mapping is therefore also held to a fanout of 4, which gives 75 gates and 7 flops on 82 spares, each within 30.0 um of its place.
-The change is larger than the plan's "about 50 gates", and fits the reach only without the two-way selects.
-
-Each mapped cell goes to a free spare of its master, nearest first to the point where the cell would stand if it were free, flops and the scarcest masters first, and then swaps and moves shorten the wires while every cell stays within 30 um of that point.
-The occupancy bits are taken from the buffered copies that already carry them across the die, since on the count registers' own outputs the extra wire cost their paths into the window 37 ps.
-The ECO record lists every used spare with its cluster, master, function and nets, and every moved pin, and the spares left by cluster and master.
-
-The edit moves pins only.
-Each used spare's inputs leave their tie nets for the new nets, its output joins its new net, and the 7 read-data flops' data pins move to the OR outputs.
-A used spare flop keeps its clock leaf, scan enable and place on its chain, and its scan output, which the next flop's scan input already reads, gains the functional loads.
-No spare clock gate is used, so the clock tree is unchanged.
-Inside one incremental global route the pins are moved and the wires of every net that lost or gained a pin are destroyed, and detailed routing then routes those nets on M2 to M7, with M1 for pin access.
-The base database must match release 1.1's final DEF and GDS checksums before the edit starts.
+Both changes of release 2.0 restructure logic within the cycle and add no cycle, so the design is cycle-identical at its ports to release 1.2.
+The locked testbench, run at both periods, and an equivalence run against the release 1.2 RTL check this (design review, R12).

@@ -69,10 +69,16 @@ The tick cannot be seen at the ports.
 The testbench therefore keeps every prescaler phase that agrees with the issue times seen so far, and checks each later issue time and event time against those phases.
 A constant offset between the tick and the testbench's cycle count is not checked, but any change of it between records is.
 
+The testbench is that of release 1.2, locked for sign-off in both speed grades.
+It checks exact cycle figures: a latency of exactly 7 cycles on every event, exactly nine events of result storage (the back-pressure run, and 21 of 30 events dropped in the registers run), the event cycles of the directed cases, and 61 searchable entries of the 64 slots.
+A change that moves any of them fails the testbench, so the design is kept cycle-identical at its ports to release 1.2 (design review, R12).
+An equivalence run against the release 1.2 RTL names the registers whose logic changed (its run record).
+
 Runs
 ----
 
-The sign-off command runs each line below once, with ``+period_ns=1.111`` added.
+The sign-off command runs each line below once in each speed grade, with ``+period_ns=1.111`` added for dunker_rm and ``+period_ns=1.0`` for dunker_rm_1g.
+The 1 GHz configuration reads a design description, build/design_1g.json, that the build writes from design.json with the period of the table of periods (specification, Constraints), so the testbench and the timing cannot drift apart.
 A run passes when its last line is ``BENCH PASS``.
 
 .. list-table::
@@ -93,7 +99,7 @@ A run passes when its last line is ``BENCH PASS``.
    * - ``+test=resets``
      - Each reset alone and both together in mid-traffic, and each in every core cycle of a register read and write. Outputs are low in reset, no transfer is taken, requests complete or are abandoned as the interface document states, and an access in the first ``clk_reg`` cycle after a reset is served. With ``test_mode`` high each reset takes effect at the first edge of its clock after the pin changes, entering and leaving, against the third edge in functional mode.
    * - ``+test=registers``
-     - Reset values, field widths, ignored address bits, read-only and unlisted addresses, the tick rate, every counter and its clear (also amid events), TIMEOUT 0, the STATUS fields, ``CTRL.ENABLE`` cleared with records held and amid traffic, and the event log (refused reads while logging and during BIST, read-back, the stop of logging amid events, wrap). Request fields changed after the request is taken, at 1.111 ns and with ``clk_core`` at 10 ns, leave the original access in place.
+     - Reset values, field widths, ignored address bits, read-only and unlisted addresses, the tick rate, every counter and its clear (also amid events), TIMEOUT 0, the STATUS fields, ``CTRL.ENABLE`` cleared with records held and amid traffic, and the event log (refused reads while logging and during BIST, read-back, the stop of logging amid events, wrap). Request fields changed after the request is taken, at the grade's period and with ``clk_core`` at 10 ns, leave the original access in place.
    * - ``+test=mbist``
      - A BIST start refused while the matcher is enabled, two full passes on all 19 macros (traffic offered and ignored during the first, ``CTRL.ENABLE`` written during the second), the cycle count, and the log and window left empty.
    * - ``+test=mbist_fault +sram_fault=u_payload_store.u_lane3,17,5,1``
@@ -136,8 +142,7 @@ Since the cycle of an access cannot be seen, a read or a write of ``WINDOW_PEAK`
 Window peak
 ===========
 
-``WINDOW_PEAK`` was added in release 1.2 as a change in metal alone.
-Its tests extend the model tests, the control unit bench and four of the existing bench runs, so the bench keeps its eleven runs.
+The tests of ``WINDOW_PEAK`` extend the model tests, the control unit bench and four of the bench runs, so the testbench keeps its eleven runs.
 The window is filled by records that get no response, which sets its occupancy exactly, and emptied by answering them.
 The peaks read back are 21, 42 and 64, which set every bit of the field, and 0, which clears them all.
 Every read compares the whole word, so bits 31:7 are checked to read 0 in each.
@@ -182,9 +187,9 @@ Every read compares the whole word, so bits 31:7 are checked to read 0 in each.
      - ``python3 tests/test_model.py``
      - the peak after every edge against the largest occupancy so far, a write amid a fall and in the cycle of a rise, a read in the cycle of a rise, and 64 at the start of sustained traffic and 61 after a write at the sustained rate
 
-The sign-off command's draw of 30 and 20 mutants covers the whole design, so it may miss the new lines.
-The changed logic therefore has a mutation run of its own, ``make eco-mutants``, on the patched copy of the sources.
-eco/mutants.txt lists 20 mutants of the lines added to rtl/csr.sv, each as a text found exactly once and its replacement.
+The sign-off command's draw of 30 and 20 mutants covers the whole design, so it may miss the register's few lines.
+The register therefore has a mutation run of its own, ``make eco-mutants``, on a copy of the sources.
+eco/mutants.txt lists 20 mutants of the register's lines in rtl/csr.sv, each as a text found exactly once and its replacement.
 For each, ``scripts/eco_mutants.py`` makes a mutated copy and runs all eleven bench runs and the control unit bench in the four-state simulator.
 It fails unless every run passes without a mutant and every mutant fails at least one run.
 A mutant listed as equivalent must pass every run instead.
@@ -241,35 +246,6 @@ All 19 mutants that change the function are caught, 3 of them by the control uni
 An induction proof of csr with that mutant against csr without it (Yosys's equiv_simple and equiv_induct) found every register and output equal, once, outside the make targets.
 The run takes about 30 s with four simulator jobs of one thread each.
 
-On the patched copy, ``signoff run signoff/dunker_rm_eco.toml --only lock,design,bench,coverage,mutants`` passed every group after ``make eco-src``.
-
-.. list-table::
-   :header-rows: 1
-
-   * - Figure
-     - Release 1.1
-     - Release 1.2
-   * - line coverage
-     - 99.612% (513 of 515)
-     - 99.616% (519 of 521)
-   * - branch coverage
-     - 99.061% (211 of 213)
-     - 99.078% (215 of 217)
-   * - mutants caught, all modules
-     - 30 of 30
-     - 30 of 30
-   * - mutants caught, control logic
-     - 20 of 20
-     - 20 of 20
-   * - cycles of ``test=registers``, ``test=mbist``, ``test=resets``
-     - 20,961, 10,616, 36,863
-     - 22,298, 10,751, 37,277
-
-The lines and branches left out are those of release 1.1: the else of the LOG_ERROR clear in csr, and two lines and a branch of the reporter.
-The draw took two mutants of the new lines (the address compare of the clear stuck at 1, and the clear stuck at 0 in the register's enable), and both were caught.
-The eleven runs of the sign-off's Verilator build took under a second together (0.6 to 0.9 s in repeated runs), against its limit of 40 s.
-The sign-off command's gate-level runs (gatesim) were not made on the patched copy for these figures.
-
 Own checks
 ==========
 
@@ -309,7 +285,7 @@ By default the checks read the final netlist and database; ``CHECK_NETLIST``, ``
      - every read-data pin drives flop data pins alone
    * - ``check-spares``
      - spare cells for a metal-only change
-     - every cluster holds its planned cells, tied, unloaded, scanned and within reach
+     - every cluster holds its planned cells, tied, unloaded, scanned and within reach, with enough unused spares beside the register block
 
 Scan shift
 ----------
@@ -381,21 +357,29 @@ The check reads the database and finds the spares by their name prefix and clust
      - a spare flop's or clock gate's clock does not reach its clock port through buffers and inverters alone, or its scan enable does not follow ``scan_en``
    * - reach
      - a point of the rows lies more than 30 um in a straight line from the nearest spare of a type that every cluster holds, or a ``clk_reg`` flop of the design more than 30 um from the nearest ``clk_reg`` spare
+   * - minimums
+     - a cluster holds fewer than four ``AOI22x1`` or four ``OAI22x1``
+   * - register block
+     - fewer than 14 unused ``clk_core`` spare flops or 150 unused spare gates lie within 30 um of the register block
 
 The reach is sampled every 0.5 um along the centre line of every row.
 Counts are reported by type and by region (west block, south and north channels, middle band, east), with the farthest point for each type.
-CI runs it on the placed design, ``make checks`` on the final one, and its failing case is a small layout with a missing gate, an untied input, a loaded output and a flop on no chain.
+The register block is the box between the 20th and 80th percentiles of the centres of its flops (``u_csr`` and ``u_reg_cdc``) on each axis, so that the few flops that placement pulls toward far logic do not stretch it.
+A spare counts toward it when its centre lies within 30 um of the box.
+CI runs the check on the placed design and ``make checks`` on the final one.
+Its failing case is a small layout with a missing gate, an untied input, a loaded output and a flop on no chain.
+Two more cases take a small layout without faults and ask for an ``AOI22`` and an ``OAI22`` in a cluster that lacks them, and for more unused spares beside a stand-in register block than lie within reach.
 
-On the ECO database of release 1.2 (``make eco-check-spares``) it also reads the ECO record.
+On the database of a metal-only change (``make eco-check-spares``) the check also reads the change's ECO record.
 Every pin that the record names must be on its net, no input of a used spare may remain on a tie net, a used flop's scan output must still reach exactly one scan input, and the record may move no clock, scan enable or scan input pin.
-The unused spares are held to all of the checks above, and their counts by cluster and master must equal eco/spares_left.txt.
-Its second failing case is a used spare with one input still on its tie.
-``make eco-check-scan-shift`` runs the scan shift on the ECO netlist and finds each used spare flop on a chain that shifted intact.
+The unused spares are held to all of the checks above, and their counts by cluster and master must equal the list of spares left that the assignment writes.
+Its failing case for the record is a used spare with one input still on its tie.
+``make eco-check-scan-shift`` runs the scan shift on the change's netlist and finds each used spare flop on a chain that shifted intact.
 
 Masks of a metal-only change
 ----------------------------
 
-``make eco-masks`` compares the GDS of release 1.1 and release 1.2 layer by layer (scripts/gds_layers.py), with the kit's layer names, and fails when a layer outside M1 to M7 and V1 to V6 differs or a file cannot be read.
+``make eco-masks`` compares the GDS of the base and of the change layer by layer (scripts/gds_layers.py), with the kit's layer names, and fails when a layer outside M1 to M7 and V1 to V6 differs or a file cannot be read.
 A layer whose shapes differ but whose merged area does not is reported as such.
 Its failing cases are an M8 shape added to a small layout and a file cut short, both written at test time.
 
@@ -413,18 +397,28 @@ Cell power takes its activity from gate-level runs of the final netlist.
      - Macro power
    * - BIST
      - a BIST run started through the register port, one window for each macro group
-     - Liberty power under the window's activity, plus 3 mW for every macro
+     - Liberty power under the window's activity, plus the grade's macro power for every macro
    * - shift
      - the scan shift run, over 200 cycles in which every flop holds pattern bits
-     - Liberty power under the shift activity, plus 3 mW for every macro
+     - Liberty power under the shift activity, plus the grade's macro power for every macro
 
-The macro power follows sign-off's drop check in functional mode, which adds the 3 mW of each macro's ``macro_mw`` entry to its Liberty power whatever its activity, so the three modes compare.
+The macro power follows sign-off's drop check in functional mode, which adds each macro's ``macro_mw`` entry in the grade's limits (3 mW at 900 MHz, 3.34 mW at 1 GHz) to its Liberty power whatever its activity, so the three modes compare.
 A macro master without that entry fails the check.
+
+Pins and outline
+================
+
+The chip takes either speed grade of release 2.0 in place of release 1.2, so the layout's pins and outline must stay those of release 1.2.
+scripts/pins_outline.py writes, as plain text, the die, the core with its rows and site, and every pin in order with its direction, use, layers and shapes, from a LEF abstract and the routed DEF.
+signoff/pins_outline.txt is that view of release 1.2, generated by the script and committed.
+The flow's ``final`` target writes the view of the current layout, and a ``[[rebuilt]]`` entry in both sign-off configurations holds it equal to the committed one, so a moved pin, a changed shape or another outline fails sign-off.
+``make pins-outline-selftest``, part of ``make checks-selftest``, passes only when a pin moved in a small abstract changes the view on that pin's shape alone, and when an abstract cut short gives no view and the error names the pin where it ends.
 
 Reports
 =======
 
 Three make targets write reports that judge nothing and fail only when they cannot run.
 ``make hold-census`` follows every chain of hold cells in the final database to the pins that it feeds, and counts chains, cells and area by the endpoint they serve (input ports, macro input pins, scan inputs, other flops, output ports), with the share that joins flops behind different clock gates.
-``make eco-paths`` times every path into, out of and through the used spares of release 1.2 and into the read data, in each mode at SS for setup and FF for hold with the ECO's hand-off SPEF, beside the same read-data endpoints of release 1.1, and lists the routed length of every net that the change touched; it fails when a used spare has no path or a report lacks a section.
-``make worst-paths`` times the final database in each mode with the hand-off SPEF, and writes the worst setup path at SS, the worst hold path at FF, the worst path of each interface in func, and the worst paths into and out of the macros in func and mbist.
+``make eco-paths`` times every path into, out of and through the used spares of a metal-only change and into the read data, in each mode at SS for setup and FF for hold with the change's hand-off SPEF, beside the same read-data endpoints of the base, and lists the routed length of every net that the change touched; it fails when a used spare has no path or a report lacks a section.
+``make worst-paths`` times the final database in each mode of both grades with the hand-off SPEF, and writes the worst setup path at SS, the worst hold path at FF, the worst path of each interface in func, and the worst paths into and out of the macros in func and mbist.
+In func it also reports the paths that the 1 GHz grade was closed on: ``res_ready`` into the result FIFO and output register, ``exp_valid`` and ``rsp_valid`` into the input clock gates, the window count and the signature into the window entries, and the slot pool into the payload macros.
