@@ -10,13 +10,14 @@ include eco/handoff.mk
 PYTHON ?= python3
 SIGNOFF ?= signoff
 CONFIG = signoff/dunker_rm.toml
+CONFIG_1G = signoff/dunker_rm_1g.toml
 
 RTL_FILES := $(shell $(PYTHON) -c "import json; print(' '.join(json.load(open('design.json'))['files']))")
 SDC_FILES := $(wildcard constraints/*.sdc)
 UNIT_BENCHES := $(basename $(notdir $(wildcard tests/unit/*.f)))
 UNIT_SEEDS = 1 2 3
 
-.PHONY: all synth equiv-synth equiv-layout unit model bench early ci clean-flow
+.PHONY: all synth equiv-synth equiv-layout unit model bench bench-1g early ci clean-flow
 all: place
 
 # synthesis
@@ -59,9 +60,14 @@ $(DESIGN_1G): design.json scripts/grade_design.py constraints/periods.sdc
 bench:
 	$(SIGNOFF) run $(CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff_bench
 
-# constraints and taps on the placed design
-early: $(FLOW_BUILD)/5_detail_place.def
+# the bench runs of the 1 GHz grade, at its period
+bench-1g: $(DESIGN_1G)
+	$(SIGNOFF) run $(CONFIG_1G) --only lock,design,bench --out build/signoff_bench_1g
+
+# constraints and taps on the placed design, in both grades
+early: $(FLOW_BUILD)/5_detail_place.def $(DESIGN_1G)
 	$(SIGNOFF) run $(CONFIG) --early $< --out build/signoff_early
+	$(SIGNOFF) run $(CONFIG_1G) --early $< --out build/signoff_early_1g
 
 # the project's own checks on the placed design
 PLACED_CHECKS = CHECK_NETLIST=$(FLOW_BUILD)/5_detail_place.v CHECK_DEF=$(FLOW_BUILD)/5_detail_place.def \
@@ -97,17 +103,19 @@ $(WORST_BUILD)/%.txt: $(FLOW_BUILD)/final.odb scripts/worst_paths.tcl $(SDC_FILE
 	@mv $@.part $@
 
 # what CI runs on every landing
-ci: model unit bench synth equiv-synth place flow-check flow-check-selftest flow-faults equiv-layout \
+ci: model unit bench bench-1g synth equiv-synth place flow-check flow-check-selftest flow-faults equiv-layout \
   placed-checks checks-selftest early
 
-# every result from a clean checkout to GDS, the whole sign-off, the own checks
-# and the hand-off views; a failure stops none of the others, and any failure
+# every result from a clean checkout to GDS, the whole sign-off of both grades on the one layout,
+# the own checks and the hand-off views; a failure stops none of the others, and any failure
 # fails the target
 SIGNOFF_OUT = build/signoff/dunker_rm
+SIGNOFF_OUT_1G = build/signoff/dunker_rm_1g
 .PHONY: signoff
 signoff:
 	@status=0; \
-	$(MAKE) final || status=1; \
+	$(MAKE) final $(DESIGN_1G) || status=1; \
+	$(SIGNOFF) run $(CONFIG_1G) --out $(SIGNOFF_OUT_1G) || status=1; \
 	$(SIGNOFF) run $(CONFIG) --out $(SIGNOFF_OUT) || status=1; \
 	$(MAKE) -k checks || status=1; \
 	$(MAKE) handoff || status=1; \
