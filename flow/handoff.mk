@@ -16,6 +16,21 @@ HANDOFF_DB = $(HANDOFF_FLOW)/final.odb
 HANDOFF_CORNERS = ss tt ff
 HANDOFF_MODES = func mbist shift
 
+# speed grades of the one layout
+# The 900 MHz views keep the plain names. The views of another grade carry its tag ahead of
+# the mode (sdc/dunker_rm_1g_func.sdc), and its entry files behind it (constraints/func_1g.sdc).
+HANDOFF_GRADES = 900mhz 1ghz
+HANDOFF_GRADE_TAG_1ghz = 1g
+HANDOFF_RUNS = $(foreach grade,$(HANDOFF_GRADES),\
+  $(foreach mode,$(HANDOFF_MODES),$(addsuffix _,$(HANDOFF_GRADE_TAG_$(grade)))$(mode)))
+
+# grade, mode, corner and entry file of a run (1g_func) or of a run at a corner (1g_func_ss)
+handoff_words = $(subst _, ,$(1))
+handoff_grade = $(if $(filter $(HANDOFF_GRADE_TAG_1ghz),$(call handoff_words,$(1))),1ghz,900mhz)
+handoff_mode = $(filter $(HANDOFF_MODES),$(call handoff_words,$(1)))
+handoff_corner = $(filter $(HANDOFF_CORNERS),$(call handoff_words,$(1)))
+handoff_mode_sdc = constraints/$(call handoff_mode,$(1))$(addprefix _,$(HANDOFF_GRADE_TAG_$(call handoff_grade,$(1)))).sdc
+
 # cell libraries of each corner; the macros have one view, which serves all three
 HANDOFF_LIB_FILES_ss = $(LIB_FILES)
 HANDOFF_LIB_FILES_tt = $(TYPICAL_LIB_FILES)
@@ -27,18 +42,19 @@ HANDOFF_ALL_CORNERS = HANDOFF_CORNERS="$(HANDOFF_CORNERS)" $(foreach corner,$(HA
 # the hand-off scripts read the layout from FLOW_BUILD
 HANDOFF_RUN = FLOW_BUILD=$(HANDOFF_FLOW) $(PNR_HANDOFF_RUN)
 
-HANDOFF_MODE_SDC = $(foreach mode,$(HANDOFF_MODES),constraints/$(mode).sdc)
-# the mode files and the constraint files that they source
-HANDOFF_SDC_SOURCES = $(sort $(HANDOFF_MODE_SDC) \
-  $(shell sed -n 's|^source \(constraints/[^ ]*\)$$|\1|p' $(HANDOFF_MODE_SDC)))
+# the entry files of every grade and the constraint files that they source, at any depth
+HANDOFF_MODE_SDC = $(foreach run,$(HANDOFF_RUNS),$(call handoff_mode_sdc,$(run)))
+handoff_sourced = $(shell sed -n 's|^source \(constraints/[^ ]*\)$$|\1|p' $(1))
+handoff_sdc_closure = $(if $(1),$(sort $(1) $(call handoff_sdc_closure,$(filter-out $(1),$(call handoff_sourced,$(1))))))
+HANDOFF_SDC_SOURCES := $(call handoff_sdc_closure,$(sort $(HANDOFF_MODE_SDC)))
 
 HANDOFF_GDS = $(HANDOFF)/$(DESIGN).gds
 HANDOFF_NETLIST = $(HANDOFF)/$(DESIGN).v
 HANDOFF_LEF = $(HANDOFF)/$(DESIGN).lef
-HANDOFF_LIBERTY = $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),\
-  $(HANDOFF)/lib/$(DESIGN)_$(mode)_$(corner).lib))
+HANDOFF_LIBERTY = $(foreach run,$(HANDOFF_RUNS),$(foreach corner,$(HANDOFF_CORNERS),\
+  $(HANDOFF)/lib/$(DESIGN)_$(run)_$(corner).lib))
 HANDOFF_SPEF = $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/spef/$(DESIGN)_$(corner).spef)
-HANDOFF_SDC = $(foreach mode,$(HANDOFF_MODES),$(HANDOFF)/sdc/$(DESIGN)_$(mode).sdc)
+HANDOFF_SDC = $(foreach run,$(HANDOFF_RUNS),$(HANDOFF)/sdc/$(DESIGN)_$(run).sdc)
 HANDOFF_SCAN = $(HANDOFF)/$(DESIGN)_scan.json
 HANDOFF_SCAN_DEF = $(HANDOFF)/$(DESIGN)_scan.def
 HANDOFF_BIST = $(HANDOFF)/$(DESIGN)_bist.json
@@ -46,9 +62,9 @@ HANDOFF_VIEWS = $(HANDOFF_GDS) $(HANDOFF_NETLIST) $(HANDOFF_LEF) $(HANDOFF_LIBER
   $(HANDOFF_SCAN) $(HANDOFF_SCAN_DEF) $(HANDOFF_BIST)
 
 HANDOFF_REPORTS = $(HANDOFF_CHECKS)/gds.txt $(HANDOFF_CHECKS)/lef.txt \
-  $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_CHECKS)/liberty_$(mode)_$(corner).txt)) \
+  $(foreach run,$(HANDOFF_RUNS),$(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_CHECKS)/liberty_$(run)_$(corner).txt)) \
   $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_CHECKS)/spef_$(corner).txt) \
-  $(foreach mode,$(HANDOFF_MODES),$(HANDOFF_CHECKS)/sdc_$(mode).txt) \
+  $(foreach run,$(HANDOFF_RUNS),$(HANDOFF_CHECKS)/sdc_$(run).txt) \
   $(HANDOFF_CHECKS)/scan.txt $(HANDOFF_CHECKS)/scan_def.txt $(HANDOFF_CHECKS)/bist.txt
 
 .PHONY: handoff handoff-selftest
@@ -108,11 +124,10 @@ $(HANDOFF)/spef/$(DESIGN)_%.spef: $(HANDOFF_FLOW)/final.def $(FLOW_DIR)/handoff_
 	HANDOFF_DEF=$< HANDOFF_SPEF=$@ $(OPENROAD_HANDOFF_RUN) $(FLOW_DIR)/handoff_spef.tcl > $(HANDOFF_LOGS)/spef_$*.log 2>&1 \
 	  || { rm -f $@; exit 1; }
 
-# a model for each mode and corner, in a session of its own with one corner loaded: MODE_CORNER
-handoff_mode = $(word 1,$(subst _, ,$(1)))
-handoff_corner = $(word 2,$(subst _, ,$(1)))
-handoff_mode_settings = HANDOFF_MODE=$(call handoff_mode,$(1)) HANDOFF_MODE_SDC=constraints/$(call handoff_mode,$(1)).sdc \
-  HANDOFF_CORNER=$(call handoff_corner,$(1)) HANDOFF_LIB_FILES="$(HANDOFF_LIB_FILES_$(call handoff_corner,$(1)))" \
+# a model for each grade, mode and corner, in a session of its own with one corner loaded: RUN_CORNER
+handoff_mode_settings = HANDOFF_MODE=$(call handoff_mode,$(1)) HANDOFF_MODE_SDC=$(call handoff_mode_sdc,$(1)) \
+  HANDOFF_GRADE=$(call handoff_grade,$(1)) HANDOFF_CORNER=$(call handoff_corner,$(1)) HANDOFF_LIBRARY=$(DESIGN)_$(1) \
+  HANDOFF_LIB_FILES="$(HANDOFF_LIB_FILES_$(call handoff_corner,$(1)))" \
   HANDOFF_SPEF=$(HANDOFF)/spef/$(DESIGN)_$(call handoff_corner,$(1)).spef
 
 $(HANDOFF)/lib/$(DESIGN)_%.lib: $(HANDOFF_SPEF) $(HANDOFF_DB) $(FLOW_DIR)/handoff_liberty.tcl $(HANDOFF_SDC_SOURCES) \
@@ -121,20 +136,24 @@ $(HANDOFF)/lib/$(DESIGN)_%.lib: $(HANDOFF_SPEF) $(HANDOFF_DB) $(FLOW_DIR)/handof
 	$(call handoff_mode_settings,$*) HANDOFF_LIBERTY=$@ $(HANDOFF_RUN) $(FLOW_DIR)/handoff_liberty.tcl \
 	  > $(HANDOFF_LOGS)/liberty_$*.log 2>&1 || { rm -f $@; exit 1; }
 
-# each mode as the timer writes it, with the port budgets referred to their registers, and
-# the worst slacks that it must reproduce
+# each mode of each grade as the timer writes it, with the port budgets referred to their
+# registers, and the clock periods and worst slacks that it must reproduce
 $(HANDOFF)/sdc/$(DESIGN)_%.sdc $(HANDOFF_CHECKS)/sdc_%.slacks: $(HANDOFF_SPEF) $(HANDOFF_DB) $(FLOW_DIR)/handoff_sdc.tcl \
   $(HANDOFF_SDC_SOURCES) | $(HANDOFF_LOGS) $(HANDOFF_CHECKS)
 	@mkdir -p $(HANDOFF)/sdc
-	$(HANDOFF_ALL_CORNERS) HANDOFF_MODE_SDC=constraints/$*.sdc HANDOFF_SDC=$(HANDOFF)/sdc/$(DESIGN)_$*.sdc \
+	$(HANDOFF_ALL_CORNERS) HANDOFF_MODE_SDC=$(call handoff_mode_sdc,$*) HANDOFF_SDC=$(HANDOFF)/sdc/$(DESIGN)_$*.sdc \
 	  HANDOFF_SLACKS=$(HANDOFF_CHECKS)/sdc_$*.slacks $(HANDOFF_RUN) $(FLOW_DIR)/handoff_sdc.tcl \
 	  > $(HANDOFF_LOGS)/sdc_$*.log 2>&1 || { rm -f $(HANDOFF)/sdc/$(DESIGN)_$*.sdc $(HANDOFF_CHECKS)/sdc_$*.slacks; exit 1; }
 
-handoff-selftest: $(foreach mode,$(HANDOFF_MODES),$(HANDOFF_CHECKS)/sdc_$(mode).slacks)
+handoff-selftest: $(foreach run,$(HANDOFF_RUNS),$(HANDOFF_CHECKS)/sdc_$(run).slacks)
+
+# The scan description gives the shift periods and held ports once, from the written shift
+# constraints of every grade, which must agree.
+HANDOFF_SHIFT_SDC = $(filter %_shift.sdc,$(HANDOFF_SDC))
 
 $(HANDOFF_SCAN) $(HANDOFF_SCAN_DEF) &: $(HANDOFF_DB) $(wildcard $(HANDOFF_FLOW)/scan_chains/chain_*.json) \
-  $(FLOW_DIR)/handoff_scan.tcl constraints/shift.sdc | $(HANDOFF_LOGS)
-	HANDOFF_SCAN=$(HANDOFF_SCAN) HANDOFF_SCAN_DEF=$(HANDOFF_SCAN_DEF) HANDOFF_SHIFT_SDC=constraints/shift.sdc \
+  $(FLOW_DIR)/handoff_scan.tcl $(HANDOFF_SHIFT_SDC) | $(HANDOFF_LOGS)
+	HANDOFF_SCAN=$(HANDOFF_SCAN) HANDOFF_SCAN_DEF=$(HANDOFF_SCAN_DEF) HANDOFF_SHIFT_SDC="$(HANDOFF_SHIFT_SDC)" \
 	  $(HANDOFF_RUN) $(FLOW_DIR)/handoff_scan.tcl > $(HANDOFF_LOGS)/scan.log 2>&1 \
 	  || { rm -f $(HANDOFF_SCAN) $(HANDOFF_SCAN_DEF); exit 1; }
 
@@ -227,6 +246,15 @@ handoff-selftest: $(HANDOFF_VIEWS)
 	  > $(HANDOFF_SELFTEST)/period_wrong.lib
 	@$(call handoff_reject,liberty,$(HANDOFF_SELFTEST)/period_wrong.lib,minimum period of clk_core,\
 	  $(call handoff_mode_settings,shift_ff))
+# a 1 GHz model that holds clk_core to the 900 MHz period, and the 900 MHz model in the place of the 1 GHz one
+	@awk '/timing\(\)/ { clock = 0; period = 0 } /related_pin : "clk_core";/ { clock = 1 } \
+	  clock && /timing_type : minimum_period;/ { period = 1 } period { sub(/values\("[^"]*"\)/, "values(\"1111.0\")") } { print }' \
+	  $(HANDOFF)/lib/$(DESIGN)_1g_func_ss.lib > $(HANDOFF_SELFTEST)/period_900mhz.lib
+	@$(call handoff_reject,liberty,$(HANDOFF_SELFTEST)/period_900mhz.lib,above its period of,\
+	  $(call handoff_mode_settings,1g_func_ss))
+	@cp $(HANDOFF)/lib/$(DESIGN)_func_tt.lib $(HANDOFF_SELFTEST)/grade_swapped.lib
+	@$(call handoff_reject,liberty,$(HANDOFF_SELFTEST)/grade_swapped.lib,not $(DESIGN)_1g_func_tt,\
+	  $(call handoff_mode_settings,1g_func_tt))
 	@awk '/^\*D_NET / && !done { skip = 1 } !skip { print } skip && /^\*END/ { skip = 0; done = 1 }' \
 	  $(HANDOFF)/spef/$(DESIGN)_ss.spef > $(HANDOFF_SELFTEST)/net_missing.spef
 	@$(call handoff_reject,spef,$(HANDOFF_SELFTEST)/net_missing.spef,pins and has no parasitics)
@@ -237,6 +265,21 @@ handoff-selftest: $(HANDOFF_VIEWS)
 	@{ echo 'source /opt/signoff/sdc.tcl'; cat $(HANDOFF)/sdc/$(DESIGN)_mbist.sdc; } > $(HANDOFF_SELFTEST)/sdc/helper_sourced.sdc
 	@$(call handoff_reject,sdc,$(HANDOFF_SELFTEST)/sdc/helper_sourced.sdc,line 1 sources /opt/signoff/sdc.tcl,\
 	  $(HANDOFF_ALL_CORNERS) HANDOFF_SLACKS=$(HANDOFF_CHECKS)/sdc_mbist.slacks)
+# the 900 MHz constraints in the place of the 1 GHz ones
+	@cp $(HANDOFF)/sdc/$(DESIGN)_func.sdc $(HANDOFF_SELFTEST)/sdc/grade_swapped.sdc
+	@$(call handoff_reject,sdc,$(HANDOFF_SELFTEST)/sdc/grade_swapped.sdc,clock clk_core has a period of 1111.00 ps in this file,\
+	  $(HANDOFF_ALL_CORNERS) HANDOFF_SLACKS=$(HANDOFF_CHECKS)/sdc_1g_func.slacks)
+# shift at speed in one grade must stop the scan description, which gives one shift for all grades
+	@sed 's/^\(create_clock -name clk_core -period \)10000.0000 /\11000.0000 /' $(HANDOFF)/sdc/$(DESIGN)_1g_shift.sdc \
+	  > $(HANDOFF_SELFTEST)/sdc/shift_at_speed.sdc
+	@if HANDOFF_SCAN=$(HANDOFF_SELFTEST)/scan.json HANDOFF_SCAN_DEF=$(HANDOFF_SELFTEST)/scan.def \
+	  HANDOFF_SHIFT_SDC="$(HANDOFF)/sdc/$(DESIGN)_shift.sdc $(HANDOFF_SELFTEST)/sdc/shift_at_speed.sdc" \
+	  $(HANDOFF_RUN) $(FLOW_DIR)/handoff_scan.tcl > $(HANDOFF_SELFTEST)/scan_shift.log 2>&1; then \
+	  echo "handoff scan: described shift from grades that differ"; exit 1; \
+	fi; \
+	grep -qF 'shift differs between grades' $(HANDOFF_SELFTEST)/scan_shift.log \
+	  || { echo "handoff scan: failed on grades that differ without naming them, see $(HANDOFF_SELFTEST)/scan_shift.log"; exit 1; }
+	@echo "handoff scan rejects $(HANDOFF_SELFTEST)/sdc/shift_at_speed.sdc: shift differs between grades"
 	@sed 's/\("chain": 3, .*"length": \)[0-9]*/\10/' $(HANDOFF_SCAN) > $(HANDOFF_SELFTEST)/chain_empty.json
 	@$(call handoff_reject,scan,$(HANDOFF_SELFTEST)/chain_empty.json,flops against 0 described)
 	@awk '/^  - chain_3$$/ { chain = 1 } chain && /\( IN / { flop++ } chain && flop == 6 && !held { held = $$0; next } \

@@ -379,9 +379,8 @@ proc check_liberty {} {
   close $file
 
   set mode $::env(HANDOFF_MODE)
-  set corner $::env(HANDOFF_CORNER)
-  if {$library ne "$::env(DESIGN)_${mode}_$corner"} {
-    fault "the library is named '$library', not $::env(DESIGN)_${mode}_$corner"
+  if {$library ne $::env(HANDOFF_LIBRARY)} {
+    fault "the library is named '$library', not $::env(HANDOFF_LIBRARY)"
   }
   if {$cells ne [list $::env(DESIGN)]} {
     fault "the library holds the cells {$cells}, not $::env(DESIGN) alone"
@@ -470,7 +469,12 @@ proc check_liberty {} {
     if {abs($model_period - $block_period) > 2.0} {
       fault [format "minimum period of %s is %.2f ps in the model, %.2f ps in the block" $clock $model_period $block_period]
     }
-    lappend compared [format "%s %.1f ps (block %.1f)" $clock $model_period $block_period]
+    set grade_period [get_property [get_clocks $clock] period]
+    if {$model_period > $grade_period} {
+      fault [format "minimum period of %s is %.2f ps in the model, above its period of %.2f ps in %s" \
+        $clock $model_period $grade_period $::env(HANDOFF_MODE_SDC)]
+    }
+    lappend compared [format "%s %.1f ps (block %.1f, period %.0f)" $clock $model_period $block_period $grade_period]
   }
 
   set unread [unread_inputs]
@@ -480,7 +484,7 @@ proc check_liberty {} {
       lappend held $name
     }
   }
-  return "cell $::env(DESIGN) in $library, [dict size $pins] pins with their directions, $arcs arcs from clk_core and clk_reg on every port that $mode times, none on [llength $held] held ports ([join $held {, }]) and [llength $unread] unread inputs, minimum periods [join $compared {, }]"
+  return "cell $::env(DESIGN) in $library, [dict size $pins] pins with their directions, $arcs arcs from clk_core and clk_reg on every port that $mode times at $::env(HANDOFF_GRADE), none on [llength $held] held ports ([join $held {, }]) and [llength $unread] unread inputs, minimum periods [join $compared {, }]"
 }
 
 # SPEF: every net that joins two or more pins, with a connection for each of them,
@@ -1172,12 +1176,18 @@ proc check_sdc {} {
   }
 
   set reference {}
+  set reference_periods {}
   foreach line [read_lines $::env(HANDOFF_SLACKS)] {
-    if {[regexp {^(\w+) setup (\S+) hold (\S+)$} $line -> corner setup hold]} {
+    if {[regexp {^clock (\S+) period (\S+)$} $line -> clock period]} {
+      dict set reference_periods $clock $period
+    } elseif {[regexp {^(\w+) setup (\S+) hold (\S+)$} $line -> corner setup hold]} {
       dict set reference $corner [list $setup $hold]
     } elseif {[string trim $line] ne ""} {
       error "$::env(HANDOFF_SLACKS): line not read: $line"
     }
+  }
+  if {[dict size $reference_periods] == 0} {
+    error "$::env(HANDOFF_SLACKS) gives no clock periods"
   }
 
   set corners $::env(HANDOFF_CORNERS)
@@ -1192,12 +1202,26 @@ proc check_sdc {} {
   }
   read_constraints_strict $::view
 
+  # the periods of the grade that the file was written for
   set clocks {}
   foreach clock [all_clocks] {
-    lappend clocks [format "%s %.0f ps" [get_name $clock] [get_property $clock period]]
+    set name [get_name $clock]
+    set period [get_property $clock period]
+    lappend clocks [format "%s %.0f ps" $name $period]
+    if {![dict exists $reference_periods $name]} {
+      fault "clock $name is not a clock of the project's constraints"
+    } elseif {abs($period - [dict get $reference_periods $name]) > 0.005} {
+      fault [format "clock %s has a period of %.2f ps in this file, %.2f ps in the project's constraints" \
+        $name $period [dict get $reference_periods $name]]
+    }
   }
   if {[llength $clocks] == 0} {
     fault "no clock is defined"
+  }
+  foreach name [dict keys $reference_periods] {
+    if {[llength [get_clocks -quiet $name]] == 0} {
+      fault "clock $name of the project's constraints is not defined"
+    }
   }
   set slacks {}
   foreach corner $corners {
@@ -1214,7 +1238,7 @@ proc check_sdc {} {
     }
     lappend slacks "$corner $setup/$hold"
   }
-  return "stands alone, read with every query matching, clocks [join $clocks {, }], worst setup/hold slacks as the project's constraints give them (ps): [join $slacks {, }]"
+  return "stands alone, read with every query matching, clocks [join $clocks {, }] and worst setup/hold slacks as the project's constraints give them (ps): [join $slacks {, }]"
 }
 
 # the summary, or the first faults, and a stop on any fault

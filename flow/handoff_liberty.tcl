@@ -22,5 +22,4 @@ report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 report_clock_min_period
 
-write_timing_model -library_name $::env(DESIGN)_$::env(HANDOFF_MODE)_$::env(HANDOFF_CORNER) -cell_name $::env(DESIGN) \
-  $::env(HANDOFF_LIBERTY)
+write_timing_model -library_name $::env(HANDOFF_LIBRARY) -cell_name $::env(DESIGN) $::env(HANDOFF_LIBERTY)

@@ -39,28 +39,41 @@ if {[llength [glob -nocomplain $::env(FLOW_BUILD)/scan_chains/chain_*.json]] != 
   error "chain files other than chain_0 to chain_[expr {$::env(SCAN_CHAINS) - 1}] stand in $::env(FLOW_BUILD)/scan_chains"
 }
 
-# shift periods and held ports, in ps in the constraints
-set shift [read_text $::env(HANDOFF_SHIFT_SDC)]
-set periods {}
-foreach {clock variable} {clk_core core_period clk_reg reg_period} {
-  if {![regexp -line "^set $variable (\[0-9.\]+)$" $shift -> period]} {
-    error "$::env(HANDOFF_SHIFT_SDC) sets no $variable"
+# shift periods and held ports, in ps in each grade's written shift constraints
+# Shift is the same in every grade, so the description stops where they differ.
+set shift ""
+foreach path $::env(HANDOFF_SHIFT_SDC) {
+  set text [read_text $path]
+  set periods {}
+  foreach clock {clk_core clk_reg} {
+    if {![regexp -line "^create_clock -name $clock -period (\[0-9.\]+) " $text -> period]} {
+      error "$path defines no clock $clock"
+    }
+    lappend periods [format {"%s": %.1f} $clock [expr {$period / 1000.0}]]
   }
-  lappend periods [format {"%s": %.1f} $clock [expr {$period / 1000.0}]]
+  set held {}
+  foreach {-> value port} [regexp -all -inline -line {^set_case_analysis ([01]) \[get_ports \{?(\w+)\}?\]$} $text] {
+    lappend held "\"$port\": $value"
+  }
+  if {[llength $held] == 0} {
+    error "$path holds no port"
+  }
+  set settings [format {{"held": {%s}, "period_ns": {%s}}} [join [lsort $held] {, }] [join $periods {, }]]
+  if {$shift ne "" && $settings ne $shift} {
+    error "shift differs between grades: $shift_path gives $shift, $path $settings"
+  }
+  set shift $settings
+  set shift_path $path
 }
-set held {}
-foreach {-> value port} [regexp -all -inline -line {^set_case_analysis ([01]) \[get_ports (\w+)\]} $shift] {
-  lappend held "\"$port\": $value"
-}
-if {[llength $held] == 0} {
-  error "$::env(HANDOFF_SHIFT_SDC) holds no port"
+if {$shift eq ""} {
+  error "no shift constraints given"
 }
 
 set file [open $::env(HANDOFF_SCAN) w]
 puts $file "{"
 puts $file "  \"design\": \"$::env(DESIGN)\","
 puts $file "  \"scan_enable\": \"scan_en\","
-puts $file "  \"shift\": {\"held\": {[join $held {, }]}, \"period_ns\": {[join $periods {, }]}},"
+puts $file "  \"shift\": $shift,"
 puts $file "  \"flops\": $flops,"
 puts $file "  \"chains\": \["
 puts $file [join $chains ",\n"]

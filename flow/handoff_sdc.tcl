@@ -16,8 +16,11 @@ set clock_tree_built 1
 read_sdc $::env(HANDOFF_MODE_SDC)
 set_propagated_clock [all_clocks]
 
-# slacks that the written file must reproduce
+# clock periods and slacks that the written file must reproduce
 set slacks [open $::env(HANDOFF_SLACKS) w]
+foreach clock [all_clocks] {
+  puts $slacks [format "clock %s period %.2f" [get_name $clock] [get_property $clock period]]
+}
 foreach corner $::env(HANDOFF_CORNERS) {
   puts $slacks [format "%s setup %.2f hold %.2f" $corner [worst_slack -max -corner $corner] [worst_slack -min -corner $corner]]
 }
