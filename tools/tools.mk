@@ -11,6 +11,9 @@ SYNTH_STAGES = build/synth/stages
 
 # layout, with the OpenROAD flow scripts
 PNR ?= laypnr
+# The router's hold repair also pads ends that meet the margin narrowly: one end under the margin
+# on the routed database took 1,279 buffers. It adds delay only where an end misses the margin.
+export HOLD_REPAIR_OPTIONS ?= -hold_missed_only
 PNR_EXE = $(shell command -v $(PNR))
 PNR_RUN = $(PNR) -no_init -exit
 
