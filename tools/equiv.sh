@@ -2,20 +2,29 @@
 # Equivalence of a netlist with the RTL, run from the project root:
 #   tools/equiv.sh synth                synthesized netlist, build/synth/dunker_rm.v
 #   tools/equiv.sh layout NETLIST.v     placed netlist, scan swapped and stitched
+#   tools/equiv.sh release RTL LABEL    synthesized netlist against an earlier release's RTL, register by
+#                                       register, with a summary of the registers in the run folder
 # EQUIV_RTL_DIR, EQUIV_SYNTH_DIR and EQUIV_RUN_DIR point it at another copy of the sources.
 # EQUIV_RENAME names a file of "instance register" pairs, for flops that the layout names otherwise.
-# Exit 0 only when eqcheck proves the two equal.
+# EQUIV_THREADS sets the thread count (8).
+# Exit 0 only when eqcheck proves the two equal, and for release with every register paired.
 set -euo pipefail
 
-kind=${1:?synth or layout}
+kind=${1:?synth, layout or release}
 libs=${FLOW_HOME:-/opt/orfs/flow}/platforms/asap7/lib/NLDM
 synth=${EQUIV_SYNTH_DIR:-build/synth}
 sources=${EQUIV_RTL_DIR:-rtl}
 stages=$synth/stages
+threads=${EQUIV_THREADS:-8}
 case $kind in
   synth) netlist=$synth/dunker_rm.v ;;
   layout) netlist=${2:?placed netlist} ;;
-  *) echo "usage: $0 synth | layout NETLIST.v" >&2; exit 2 ;;
+  release)
+    netlist=$synth/dunker_rm.v
+    sources=${2:?RTL folder of the release}
+    label=${3:?name of the release}
+    test -s "$sources/dunker_rm.sv" ;;
+  *) echo "usage: $0 synth | layout NETLIST.v | release RTL LABEL" >&2; exit 2 ;;
 esac
 test -s "$netlist"
 test -s "$stages/ladder.txt"
@@ -49,7 +58,7 @@ done
 if [ "$kind" = layout ]; then
   reference_options+=(--remove-port scan_out)
 fi
-"${SYNTH:-gatesyn}" ref --top dunker_rm "${reference_options[@]}" \
+"${SYNTH:-gatesyn}" ref --top dunker_rm "${reference_options[@]}" --threads "$threads" \
   --findings "$run/in/ref.findings" -o "$run/in/ref.v" "$sources"/*.sv
 cp -r "$stages" "$run/in/stages"
 
@@ -84,11 +93,19 @@ else
   cp "$netlist" "$run/in/net.v"
 fi
 
+# registers named alike in both, and the kit's QN flops stated by their D value
+if [ "$kind" = release ]; then
+  python3 tools/equiv_pairing.py names "$run/in/ref.v" "$run/in/net.v"
+  python3 tools/equiv_pairing.py liberty "$run/in" "${liberty[@]}" > "$run/in/liberty.txt"
+  mapfile -t liberty < "$run/in/liberty.txt"
+fi
+
 # job
 # An x that the findings name in the reference (the open default of a
-# one-hot choice) may take any value in the netlist.
+# one-hot choice) may take any value in the netlist. Paired registers allow
+# no such x, so there the netlist must agree whatever the x holds.
 golden_x=free
-if grep -qE '^(x|undriven|full_case|parallel_case) ' "$run/in/ref.findings"; then
+if [ "$kind" != release ] && grep -qE '^(x|undriven|full_case|parallel_case) ' "$run/in/ref.findings"; then
   golden_x=dont_care
 fi
 constants=
@@ -97,7 +114,16 @@ if [ "$kind" = layout ]; then
 fi
 liberty_list=$(printf "'%s', " "${liberty[@]}")
 sed -e "s|@LIBERTY@|${liberty_list%, }|" -e "s|@GOLDEN_X@|$golden_x|" -e "s|@CONSTANTS@|$constants|" \
-  tools/equiv_job.yaml > "$run/job.yaml"
+  -e "s|@THREADS@|$threads|" tools/equiv_job.yaml > "$run/job.yaml"
 
-cd "$run"
-"${EQUIV:-eqcheck}" --config job.yaml
+if [ "$kind" != release ]; then
+  cd "$run"
+  exec "${EQUIV:-eqcheck}" --config job.yaml
+fi
+
+# clock gates stand for enables, since the release may gate its flops in
+# other groups, and the report lists every difference for the summary
+printf '%s\n' "registers: paired" "clock_gates: as_enables" "max_reported_differences: 1000000" >> "$run/job.yaml"
+status=0
+(cd "$run" && "${EQUIV:-eqcheck}" --config job.yaml) || status=$?
+python3 tools/equiv_pairing.py summary "$run" "$label" "$status"

@@ -35,6 +35,8 @@ OPENROAD ?= openroad
 EQUIV ?= eqcheck
 EQUIV_SYNTH = SYNTH=$(SYNTH) EQUIV=$(EQUIV) tools/equiv.sh synth
 EQUIV_LAYOUT = SYNTH=$(SYNTH) EQUIV=$(EQUIV) tools/equiv.sh layout
+# the synthesized netlist against an earlier release's sources: $(EQUIV_RELEASE) RTL_FOLDER LABEL
+EQUIV_RELEASE = SYNTH=$(SYNTH) EQUIV=$(EQUIV) tools/equiv.sh release
 
 # every command the flow and the checks call
 TOOL_COMMANDS = $(SYNTH) $(PNR) $(firstword $(SIM)) $(EQUIV) $(OPENROAD) verilator signoff
