@@ -6,6 +6,7 @@ include eco/eco.mk
 include eco/flow.mk
 include eco/checks.mk
 include eco/handoff.mk
+include scripts/release.mk
 
 PYTHON ?= python3
 SIGNOFF ?= signoff
