@@ -34,6 +34,37 @@ if {[dict size $macro_clocks] == 0} {
   error "no macro clock pin found"
 }
 
+# the clock gates of one lane of the response delay line stand together
+# Each stage of a lane has a gate of its own, and every bit of a stage feeds the same bit of the
+# next directly, so the skew between the five gates' branches sets the hold repair of 2,304 short
+# paths. Gates that stand together share their parent buffer, and the part of the tree they share
+# carries no on-chip variation between them.
+set lanes {}
+foreach inst [$block getInsts] {
+  if {[regexp {^u_rsp_ingress\.g_stage\\?\[\d+\\?\]\.g_lane\\?\[(\d+)\\?\]\.u_clock_gate\.u_icg$} [$inst getName] -> lane]} {
+    dict lappend lanes $lane $inst
+  }
+}
+if {[dict size $lanes] == 0} {
+  error "no clock gate of the response delay line"
+}
+dict for {lane gates} $lanes {
+  set x 0
+  set y 0
+  foreach gate $gates {
+    lassign [$gate getLocation] gate_x gate_y
+    incr x $gate_x
+    incr y $gate_y
+  }
+  set x [expr {$x / [llength $gates]}]
+  set y [expr {$y / [llength $gates]}]
+  foreach gate $gates {
+    $gate setLocation $x $y
+  }
+  puts [format "delay line lane %d: %d clock gates at %.2f, %.2f um" $lane [llength $gates] [microns $x] [microns $y]]
+}
+detailed_placement
+
 # buffers alone, so that a macro can join the tree beside any leaf
 clock_tree_synthesis -buf_list $::env(CTS_BUFFERS) -max_skew $::env(CTS_MAX_SKEW) -no_inverters
 report_cts

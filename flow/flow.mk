@@ -127,6 +127,7 @@ export CTS_MACRO_MAX_SLEW = 60
 export CTS_MAX_SKEW = 20
 export SETUP_MARGIN = 20
 export HOLD_MARGIN = 10
+export HOLD_GUARD = 1
 # delay cells, which DONT_USE_CELLS bars, serve hold repair alone
 export HOLD_CELLS = HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R
 export HOLD_BUFFER_PERCENT = 30

@@ -86,14 +86,17 @@ proc setup_critical_port_buffers {} {
 }
 
 # hold repair alone may use the delay cells, which DONT_USE_CELLS bars
+# The repair aims HOLD_GUARD past the flow's margin, since routing moved single ends by up to 2 ps
+# and sign-off's extraction reads about 0.4 ps less hold than the flow's.
 proc repair_hold {} {
+  set margin [expr {$::env(HOLD_MARGIN) + $::env(HOLD_GUARD)}]
   set held [setup_critical_port_buffers]
   puts "hold repair: [llength $held] port buffers held: [lmap inst $held {get_full_name $inst}]"
   if {[llength $held]} {
     set_dont_touch $held
   }
   unset_dont_use $::env(HOLD_CELLS)
-  repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -max_buffer_percent $::env(HOLD_BUFFER_PERCENT)
+  repair_timing -hold -hold_margin $margin -max_buffer_percent $::env(HOLD_BUFFER_PERCENT) {*}$::env(HOLD_REPAIR_OPTIONS)
   set_dont_use $::env(HOLD_CELLS)
   if {[llength $held]} {
     unset_dont_touch $held

@@ -176,7 +176,20 @@ proc launch_flop {inst} {
   return ""
 }
 
+# a flop's branch of the tree: behind a clock gate, or straight from the clock port
+proc branch_kind {gate} {
+  if {$gate eq "port"} {
+    return ungated
+  }
+  set inst [$::block findInst $gate]
+  if {$inst ne "NULL" && [regexp {^ICG} [[$inst getMaster] getName]]} {
+    return gated
+  }
+  return "other ($gate)"
+}
+
 # chains by their head, the hold cell whose driver is not a hold cell
+set branches {}
 set classes {}
 set total 0
 set total_area 0.0
@@ -267,7 +280,12 @@ foreach inst [$block getInsts] {
       }
     }
     if {$launch ne "" && $capture ne ""} {
-      set across [expr {[gate_of $launch] ne [gate_of $capture]}]
+      set launch_gate [gate_of $launch]
+      set capture_gate [gate_of $capture]
+      set across [expr {$launch_gate ne $capture_gate}]
+      if {$class eq "flop to flop, one clock"} {
+        dict incr branches "[branch_kind $launch_gate] to [branch_kind $capture_gate]" [llength $cells]
+      }
     }
   }
   dict update classes $class entry {
@@ -306,6 +324,9 @@ foreach class [lsort [dict keys $classes]] {
   foreach sample [lrange [lsort -integer -decreasing -index 0 [dict get $classes $class samples]] 0 2] {
     say "longest chain, $class: $sample"
   }
+}
+dict for {pair cells} $branches {
+  say "flop to flop, one clock: $cells cells from $pair flops"
 }
 if {$counted != $total} {
   say "hold census: FAIL, $counted of $total hold cells classed"

@@ -104,7 +104,7 @@ reason = "registers are 32-bit words, so bits 1:0 of the byte address select not
 
 [power]
 mode = "func"
-workload = "test=workload"
+workload = "test=workload,period_ns=1.0"
 
 # the feed points follow the die, fixed at RTL freeze
 [[rebuilt]]
