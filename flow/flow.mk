@@ -128,6 +128,9 @@ export CTS_MAX_SKEW = 20
 export SETUP_MARGIN = 20
 export HOLD_MARGIN = 10
 export HOLD_GUARD = 1
+# On sign-off's parasitics the layout tool still read up to 1.3 ps more hold at input ports than
+# sign-off's own timing, so the routed repair aims further.
+export HOLD_ROUTED_GUARD = 2.5
 # delay cells, which DONT_USE_CELLS bars, serve hold repair alone
 export HOLD_CELLS = HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R
 export HOLD_BUFFER_PERCENT = 30
@@ -180,7 +183,14 @@ $(FLOW_BUILD)/7_1_global_route.odb: $(FLOW_BUILD)/6_clock_tree.odb $(FLOW_DIR)/g
 $(FLOW_BUILD)/7_2_detail_route.odb: $(FLOW_BUILD)/7_1_global_route.odb $(FLOW_DIR)/detail_route.tcl $(FLOW_DIR)/clocks.tcl $(FLOW_DIR)/timing.tcl $(FLOW_SDC) $(FLOW_COMMON)
 	$(FLOW_RUN) -log $(FLOW_LOGS)/7_2_detail_route.log $(FLOW_DIR)/detail_route.tcl
 
-$(FLOW_BUILD)/7_3_hold_repair.odb: $(FLOW_BUILD)/7_2_detail_route.odb $(FLOW_DIR)/route_hold.tcl $(FLOW_DIR)/clocks.tcl $(FLOW_DIR)/timing.tcl $(FLOW_SDC) $(FLOW_COMMON)
+# parasitics of the routed wires as sign-off extracts them, with its via resistances, for the routed
+# hold repair; the layout tool's own extraction read up to 3.7 ps more hold on short paths
+$(FLOW_BUILD)/7_2_signoff.spef: $(FLOW_BUILD)/7_2_detail_route.odb $(FLOW_DIR)/handoff_spef.tcl
+	HANDOFF_DEF=$(FLOW_BUILD)/7_2_detail_route.def HANDOFF_SPEF=$@.part $(OPENROAD_HANDOFF_RUN) $(FLOW_DIR)/handoff_spef.tcl \
+	  > $(FLOW_LOGS)/7_2_signoff_spef.log 2>&1
+	mv $@.part $@
+
+$(FLOW_BUILD)/7_3_hold_repair.odb: $(FLOW_BUILD)/7_2_detail_route.odb $(FLOW_BUILD)/7_2_signoff.spef $(FLOW_DIR)/route_hold.tcl $(FLOW_DIR)/clocks.tcl $(FLOW_DIR)/timing.tcl $(FLOW_SDC) $(FLOW_COMMON)
 	$(FLOW_RUN) -log $(FLOW_LOGS)/7_3_hold_repair.log $(FLOW_DIR)/route_hold.tcl
 
 $(FLOW_BUILD)/final.odb: $(FLOW_BUILD)/7_3_hold_repair.odb $(FLOW_DIR)/finish.tcl $(FLOW_COMMON)

@@ -10,16 +10,15 @@ set reports $::env(FLOW_BUILD)/reports
 # hold on the routed wires
 # Hold repair on the global routes' estimate left a few paths at FF some ps
 # under the margin once the wires were drawn, so the routed database is
-# extracted and repaired once more, and only the nets that this touches are
-# routed again.
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $::env(RCX_RULES)
-write_spef $::env(FLOW_BUILD)/7_3_extracted.spef
-read_spef $::env(FLOW_BUILD)/7_3_extracted.spef
+# repaired once more on sign-off's parasitics, and only the nets that this
+# touches are routed again.
+read_spef $::env(FLOW_BUILD)/7_2_signoff.spef
+# port budgets follow the clock arrivals on these parasitics
+read_constraints
 report_worst_slack -min -digits 1
 
 global_route -start_incremental
-repair_hold
+repair_hold $::env(HOLD_ROUTED_GUARD)
 detailed_placement
 global_route -end_incremental -congestion_report_file $reports/7_3_congestion.rpt
 

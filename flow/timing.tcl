@@ -86,10 +86,13 @@ proc setup_critical_port_buffers {} {
 }
 
 # hold repair alone may use the delay cells, which DONT_USE_CELLS bars
-# The repair aims HOLD_GUARD past the flow's margin, since routing moved single ends by up to 2 ps
-# and sign-off's extraction reads about 0.4 ps less hold than the flow's.
-proc repair_hold {} {
-  set margin [expr {$::env(HOLD_MARGIN) + $::env(HOLD_GUARD)}]
+# The repair aims a guard past the flow's margin: HOLD_GUARD before routing, since routing moved
+# single ends by up to 2 ps, and HOLD_ROUTED_GUARD on the routed database.
+proc repair_hold {{guard {}}} {
+  if {$guard eq ""} {
+    set guard $::env(HOLD_GUARD)
+  }
+  set margin [expr {$::env(HOLD_MARGIN) + $guard}]
   set held [setup_critical_port_buffers]
   puts "hold repair: [llength $held] port buffers held: [lmap inst $held {get_full_name $inst}]"
   if {[llength $held]} {
