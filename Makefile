@@ -18,7 +18,7 @@ SDC_FILES := $(wildcard constraints/*.sdc)
 UNIT_BENCHES := $(basename $(notdir $(wildcard tests/unit/*.f)))
 UNIT_SEEDS = 1 2 3
 
-.PHONY: all synth equiv-synth equiv-layout unit model bench bench-1g early ci clean-flow
+.PHONY: all synth equiv-synth equiv-layout equiv-final unit model bench bench-1g early ci clean-flow
 all: place
 
 # synthesis
@@ -31,6 +31,10 @@ equiv-synth: $(SYNTH_NETLIST)
 
 equiv-layout: $(FLOW_BUILD)/5_detail_place.v
 	$(EQUIV_LAYOUT) $<
+
+# the final netlist, after the clock tree, the repairs and routing
+equiv-final: $(FLOW_BUILD)/final.v
+	EQUIV_RUN_DIR=build/equiv_final $(EQUIV_LAYOUT) $<
 
 # reference model and its directed cases
 model:
@@ -119,6 +123,7 @@ signoff:
 	$(SIGNOFF) run $(CONFIG_1G) --out $(SIGNOFF_OUT_1G) || status=1; \
 	$(SIGNOFF) run $(CONFIG) --out $(SIGNOFF_OUT) || status=1; \
 	$(MAKE) -k checks || status=1; \
+	$(MAKE) equiv-final equiv-release || status=1; \
 	$(MAKE) handoff || status=1; \
 	exit $$status
 
