@@ -4,19 +4,37 @@ dunker_rm,bench_cycles,20643
 dunker_rm,bench_latency_max_cycles,7
 dunker_rm,bench_matched_per_cycle,1
 dunker_rm,bench_mbist_cycles,4498
-dunker_rm,cell_area_um2,7096.51
+dunker_rm,cell_area_um2,7098.52
 dunker_rm,core_area_um2,20557.8
 dunker_rm,die_area_um2,21219.1
-dunker_rm,excepted_endpoints,1500
+dunker_rm,excepted_endpoints,1514
 dunker_rm,exceptions,16
-dunker_rm,hold_slack_ns,0.008154
+dunker_rm,hold_slack_ns,0.012488
 dunker_rm,max_delays_ns,11.111
 dunker_rm,period_ns,1.111
-dunker_rm,power_mw,180.106
-dunker_rm,setup_slack_ns,0.103191
-dunker_rm,synth_cells,35222
-dunker_rm,timed_endpoints,63700
-dunker_rm,wire_length_um,341494
+dunker_rm,power_mw,180.487
+dunker_rm,setup_slack_ns,0.166047
+dunker_rm,synth_cells,35364
+dunker_rm,timed_endpoints,63793
+dunker_rm,wire_length_um,338719
+dunker_rm_1g,bench_accepted_per_cycle,1
+dunker_rm_1g,bench_cycles,20662
+dunker_rm_1g,bench_latency_max_cycles,7
+dunker_rm_1g,bench_matched_per_cycle,1
+dunker_rm_1g,bench_mbist_cycles,4498
+dunker_rm_1g,cell_area_um2,7098.52
+dunker_rm_1g,core_area_um2,20557.8
+dunker_rm_1g,die_area_um2,21219.1
+dunker_rm_1g,excepted_endpoints,1514
+dunker_rm_1g,exceptions,16
+dunker_rm_1g,hold_slack_ns,0.012488
+dunker_rm_1g,max_delays_ns,11
+dunker_rm_1g,period_ns,1
+dunker_rm_1g,power_mw,200.351
+dunker_rm_1g,setup_slack_ns,0.055047
+dunker_rm_1g,synth_cells,35364
+dunker_rm_1g,timed_endpoints,63793
+dunker_rm_1g,wire_length_um,338719
 dunker_rm_eco,bench_accepted_per_cycle,1
 dunker_rm_eco,bench_cycles,20643
 dunker_rm_eco,bench_latency_max_cycles,7
