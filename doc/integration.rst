@@ -7,6 +7,53 @@ Its signal pins stand on the four edges, its supply pins cover the block on M8 a
 The one layout is signed off in two speed grades, 900 MHz and 1 GHz (specification, Speed grades), with the same outline, pins and pin order as release 1.2, so the chip can take either grade without change.
 The ports and registers are specified in the interface document.
 
+Changes from release 1.2
+========================
+
+The boundary of the block is that of release 1.2.
+Sign-off of both grades rebuilds the pins-and-outline view (die, core and every pin shape in order) from the layout of commit 2fdbab5 and finds it equal to the view taken from the release 1.2 LEF, so the pins, their order, their layers and the outline are unchanged.
+The supply pins stay on M8 and M9, and the abstract obstructs the same layers.
+The register map is unchanged, and the block acts at its ports cycle for cycle as release 1.2 does, since every register of release 2.0 pairs with one of release 1.2 and is proven equal to it (run record, Release 2.0 RTL against release 1.2).
+
+The clocks depend on the grade.
+In ``func`` and ``mbist``, ``clk_core`` runs at 1.111 ns in the 900 MHz grade, as in release 1.2, and at 1.000 ns in the 1 GHz grade.
+``clk_reg`` at 5.0 ns, both clocks at 10 ns in ``shift`` and the port budgets in ns are unchanged (Clocks and resets, Port budgets).
+
+Power and drop are estimates from the sign-off runs of each grade, with the abstract memories and 3.0 mW (900 MHz) or 3.34 mW (1 GHz) added to each macro.
+The project's own drop runs in BIST and shift take the 1 GHz grade's constraints and macro power, which draw the most, and were not run apart for 900 MHz.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - 1.2 (commit 4300192)
+     - 2.0, 900 MHz
+     - 2.0, 1 GHz
+   * - power at TT, sign-off workload
+     - 180.1 mW
+     - 180.5 mW
+     - 200.4 mW
+   * - leakage at TT
+     - 2.48 mW
+     - 2.48 mW
+     - 2.48 mW
+   * - static drop in ``func``, ``VDD`` and ``VSS``
+     - 2.16%, 2.51%
+     - 2.19%, 2.50%
+     - 2.43%, 2.78%
+   * - static drop in BIST and in shift, worst rail
+     - 2.34%, 1.06%
+     - not run
+     - 2.59%, 1.15%
+
+The 2.0 figures come from the sign-off runs of dunker_rm and dunker_rm_1g on commit 2fdbab5 and from ``make checks`` on the same database, and the 1.2 figures from the sign-off and own runs of release 1.2.
+
+The timing views come in one set for each grade: the Liberty models ``dunker_rm_<mode>_<corner>`` and the constraints ``dunker_rm_<mode>.sdc`` at 900 MHz, and ``dunker_rm_1g_<mode>_<corner>`` and ``dunker_rm_1g_<mode>.sdc`` at 1 GHz (Views).
+The 1 GHz set is new.
+Every view is written again from the new layout, so the 900 MHz models, the netlist, the parasitics and the scan description replace those of release 1.2 as well.
+The clock tree was built again, and the models carry its insertion delays (Views).
+The scan chains keep their ports and clocks and now hold 9,877 flops, against 9,862 in release 1.2, because the 7 flops of ``WINDOW_PEAK`` are now the design's own and the spare flops went from 152 to 160 (Test modes).
+
 Views
 =====
 
@@ -64,8 +111,10 @@ The ``set_driving_cell`` line is left out of the constraints there, so that no a
 The macros have a typical view only, which serves at every corner.
 The ``func`` and ``mbist`` models came out the same apart from their library names.
 A model holds no clock period, so the models of the two grades also differ only in their library names, and the check holds each clock's minimum period in a model to the period of its grade.
-The insertion delays below are the models' clock tree paths at a sharp rising edge, early to late with the derates, from the ``make handoff`` run on the final database of commit 86b39eb.
-The early end is that of the macros, which are clocked about 70 ps ahead of the registers at SS (specification, Clock and power).
+The insertion delays below are the models' clock tree paths at a sharp rising edge, early to late with the derates, from the ``make handoff`` run on the final database of commit 2fdbab5.
+The models of every mode and of both grades give the same.
+The early end is that of the macros, which the tree clocks ahead of the registers (specification, Clock and power).
+The project's own clock-tree check on the same database puts the mean macro clock pin 78 ps ahead of the mean register at SS.
 
 .. list-table::
    :header-rows: 1
@@ -78,48 +127,41 @@ The early end is that of the macros, which are clocked about 70 ps ahead of the 
    * - SS
      - 0.63 V
      - 100 C
-     - 176 to 286 ps
-     - 64 to 70 ps
+     - 193 to 300 ps
+     - 93 to 98 ps
    * - TT
      - 0.70 V
      - 25 C
-     - 123 to 208 ps
-     - 47 to 51 ps
+     - 136 to 218 ps
+     - 68 to 72 ps
    * - FF
      - 0.77 V
      - 0 C
-     - 93 to 164 ps
-     - 37 to 41 ps
+     - 103 to 171 ps
+     - 53 to 57 ps
 
 The parasitics are extracted by OpenROAD from the final DEF, with the platform's ``rcx_patterns.rules`` and the via resistances of the platform's RC settings (V9 takes V8's value).
-These are the rules and settings of sign-off's extraction.
+These are the rules and settings of sign-off's extraction, which the flow's routed hold repair reads as well.
 The rules hold one process model, so the three SPEF files are the same extraction.
-The layout tool's own extraction, which the flow stages keep, gives 62.2 pF with the same rules, so OpenROAD stands in for it here.
-The table compares the SPEF of the ``make handoff`` run with sign-off's SPEF of the same layout and with the flow's extraction, each timed by the layout tool's timer in the ``func`` mode with the project's constraints and one corner loaded.
+The layout tool's own extraction, which the other stages of the flow keep, had read up to 3.7 ps more hold slack on short port paths (run record, Hold cells of release 2.0), so OpenROAD stands in for it here.
+In the ``make handoff`` run on commit 2fdbab5 the hand-off SPEF equals the SPEF of both sign-off runs line for line apart from its date, over 45,860 nets and 56.0 pF.
+The two timers then read nearly the same worst slacks from it:
 
 .. list-table::
    :header-rows: 1
 
-   * - SPEF
-     - Total capacitance
-     - Worst setup slack at SS
-     - Worst hold slack at FF
-   * - hand-off (OpenROAD, sign-off's settings)
-     - 56.5 pF
-     - 57.2 ps
-     - 9.4 ps
-   * - sign-off's
-     - 56.5 pF
-     - 57.2 ps
-     - 9.4 ps
-   * - the flow's extraction
-     - 62.2 pF
-     - 55.6 ps
-     - 9.9 ps
-
-The hand-off SPEF equals sign-off's line for line apart from its date, over 46,415 nets, so the remaining difference is 0.0 pF and 0.0 ps.
-Sign-off's own timer reads +54.4 ps and +9.3 ps from its SPEF, so the 2.8 ps of setup and 0.1 ps of hold lie between the two timers, not in the parasitics.
-The flow's extraction reads 10% more capacitance, which makes its hold figures about 0.5 ps optimistic.
+   * - Timer
+     - Setup at SS, 900 MHz
+     - Setup at SS, 1 GHz
+     - Hold at FF
+   * - sign-off, the project's constraints, one corner at a time
+     - +166.0 ps
+     - +55.0 ps
+     - +12.5 ps
+   * - the layout tool, the written constraints, three corners loaded (Checks of the views)
+     - +165.0 ps
+     - +54.0 ps
+     - +12.5 ps
 
 The constraints of each mode are written by the timer once it has read the mode's file on the final database, with the three corners' libraries and parasitics loaded.
 The mode files source the sign-off command's SDC helper, which places each port budget at the mean clock arrival at the block's port registers.
@@ -154,47 +196,57 @@ Checks of the views
      - every macro in its group, numbered by group and lane, the groups' cycles adding up, each register's address and fields against the register block's decode in the RTL, the start sequence on them, failure fields wide enough for every macro number and word, the simulated count between the March count and the specification's bound, and each planted fault reported at its macro's number and word after as many cycles as a passing run
 
 The results stand in build/handoff/checks/.
-The ``make handoff`` run on the final database of commit 86b39eb gave the figures below.
+The ``make handoff`` run on the final database of commit 2fdbab5 passed every check and gave the figures below.
 The slacks are those of the written constraints with the three corners loaded, which equal those of the project's constraints in the same session.
+The grades differ only in the setup slack of ``func`` and ``mbist``, and the models of both grades give the same minimum periods.
 
 .. list-table::
    :header-rows: 1
 
    * - Mode
      - Corner
-     - Worst setup slack
+     - Worst setup slack, 900 MHz
+     - Worst setup slack, 1 GHz
      - Worst hold slack
      - ``clk_core`` minimum period, model and block
    * - ``func``, ``mbist``
      - SS
-     - 54.88 ps
-     - 26.38 ps
-     - 1012.2 ps, 1012.1 ps
+     - 164.98 ps
+     - 53.98 ps
+     - 26.29 ps
+     - 946.0 ps, 946.0 ps
    * - ``func``, ``mbist``
      - TT
-     - 222.26 ps
-     - 15.33 ps
-     - 722.1 ps, 722.0 ps
+     - 282.03 ps
+     - 171.03 ps
+     - 19.50 ps
+     - 655.6 ps, 655.5 ps
    * - ``func``, ``mbist``
      - FF
-     - 303.29 ps
-     - 9.38 ps
-     - 573.0 ps, 573.0 ps
+     - 344.25 ps
+     - 233.25 ps
+     - 12.51 ps
+     - 514.0 ps, 514.0 ps
    * - ``shift``
      - SS
-     - 5,656.57 ps
-     - 26.38 ps
-     - 1142.3 ps, 1142.3 ps
+     - 5,700.59 ps
+     - 5,700.59 ps
+     - 26.29 ps
+     - 1663.5 ps, 1663.5 ps
    * - ``shift``
      - TT
-     - 5,744.96 ps
-     - 15.33 ps
-     - 802.4 ps, 802.4 ps
+     - 5,787.32 ps
+     - 5,787.32 ps
+     - 19.50 ps
+     - 1130.1 ps, 1130.1 ps
    * - ``shift``
      - FF
-     - 5,796.67 ps
-     - 9.38 ps
-     - 615.0 ps, 615.0 ps
+     - 5,836.82 ps
+     - 5,836.82 ps
+     - 12.51 ps
+     - 833.5 ps, 833.1 ps
+
+The ``clk_reg`` minimum period is 489.5 ps at SS, 342.9 ps at TT and 261.9 ps at FF in every model.
 
 ``make handoff-selftest`` makes copies of the views with one fault in each (a missing pin, a shortened obstruction, a renamed macro cell, register-port pins without arcs, a wrong minimum period, a 1 GHz model with a ``clk_core`` minimum period of 1,111 ps, a 900 MHz model in the place of a 1 GHz one, a missing net, a changed clock uncertainty, a sourced SDC helper, the 900 MHz ``func`` constraints in the place of the 1 GHz ones, a 1 GHz shift at speed, a wrong chain length, two flops swapped in the scan DEF, a renumbered macro, a moved register field), and passes only when each check fails on its copy and names that fault.
 
@@ -290,12 +342,12 @@ The pads' centres, from the lower left corner of the outline, are:
      - 1.84, 51.84, 101.84 um
      - 12
 
-With these feeds sign-off estimated a static drop of 2.58% on ``VDD`` and 2.59% on ``VSS`` in the ``func`` mode, against a limit of 3% for each rail, and the project's own runs 2.33% in BIST and 1.06% in shift.
-A wider pitch raises the drop roughly with its square, so either rail would reach 3% at a pitch of about 54 um.
+With these feeds the static drop stays under the specification's 3% for each rail in both grades (Changes from release 1.2).
+The worst is 2.78% on ``VSS`` in the ``func`` mode at 1 GHz, at a clock buffer beside a pending-queue macro, in the sign-off run of dunker_rm_1g on commit 2fdbab5.
+A wider pitch raises the drop roughly with its square, so that rail would reach 3% at a pitch of about 52 um.
 The phase counts as well.
 With the lattice a quarter pitch off the centre lines, an earlier grid read 4.6% on ``VDD`` where the centred lattice gave 2.8% (specification, Clock and power).
-At 900 MHz the block draws an estimated 180 mW at TT in the sign-off workload, 150 mW of it in the macros, of which 57 mW are the 3 mW that the drop analysis adds to each macro.
-The drop analysis of the 1 GHz grade adds 3.34 mW to each macro.
+Most of the power is in the macros: 149.7 mW of the 180.5 mW at 900 MHz and 166.2 mW of the 200.4 mW at 1 GHz, which include the 57 mW and 63.5 mW that the analysis adds as 3.0 mW or 3.34 mW for each of the 19 macros.
 
 Routing over the block
 ======================
@@ -475,7 +527,7 @@ Test modes
      - 0
 
 Every flop is on one of 16 scan chains.
-Chains 0 to 14 are clocked by ``clk_core`` and hold 652 or 653 flops, and chain 15 holds the 75 ``clk_reg`` flops, so no chain mixes clocks and both clocks must run while shifting.
+Chains 0 to 14 are clocked by ``clk_core`` and hold 653 or 654 flops, and chain 15 holds the 75 ``clk_reg`` flops, so no chain mixes clocks and both clocks must run while shifting.
 The spare flops are among them (Spare cells and metal-only changes).
 ASAP7's scan flop has an inverting output only, so a chain of odd length inverts, and the scan description states it for each chain.
 ``scan_en`` is also the test enable of every clock gate, so every gate is open while it is high.
@@ -561,6 +613,7 @@ The next start clears ``FAIL``, ``FAIL_MACRO`` and ``FAIL_ADDRESS``.
 
 ``make handoff`` runs the testbench's ``mbist`` test and three of its ``mbist_fault`` tests on the final netlist (build/flow/final.v) at gate level, with the kit's cell models and the testbench's models of the memories and without timing.
 Each ``mbist_fault`` test plants one stuck-at bit in one memory model, and the BIST description carries the figures of all four runs.
+The table gives those of the ``make handoff`` run on commit 2fdbab5.
 
 .. list-table::
    :header-rows: 1
@@ -591,10 +644,10 @@ The fault runs rest on the testbench's models of the kit's abstract memories, so
 Spare cells and metal-only changes
 ==================================
 
-The block carries 1,394 spare cells and their 144 tie cells in 18 clusters, so that a late change can be made without new base layers (specification, Spare cells).
+The block carries 1,406 spare cells and their 144 tie cells in 18 clusters, so that a late change can be made without new base layers (specification, Spare cells).
 The clusters stand on a grid of 32.92 x 33.88 um: six columns, in the west block and in the five pin channels of the pending row, 3.46 um east of the channel centres, and three rows, at the centre of the middle band and halfway up the macro rows' pin channels.
 Each cluster holds 8 scan flops on ``clk_core``, one clock gate on ``clk_core`` and 64 gates.
-The four clusters around the register block (r0c3, r0c4, r1c3 and r1c4) hold 2 flops and 16 gates more, and the two beside the register front (r0c3 and r0c4) hold 4 scan flops on ``clk_reg`` as well.
+The four clusters around the register block (r0c3, r0c4, r1c3 and r1c4) hold 2 flops and 19 gates more, and the two beside the register front (r0c3 and r0c4) hold 4 scan flops on ``clk_reg`` as well.
 Release 2.0 uses no spare.
 Every spare is named ``spare_<cluster>_<cell>_<n>``, every tie cell ``spare_<cluster>_tie_<n>`` and its net ``spare_<cluster>_tied_<n>``.
 
@@ -648,9 +701,9 @@ Not checked
 - The scan DEF is checked against the database by the project's own reader. No chip test tool has read it.
 - The models leave out path exceptions with ``-through`` or ``-to``. In all three modes these are the register-handshake bounds and the hold exclusions between the two clocks, which start and end inside the block, so no arc of a port depends on them.
 - The models count no driving cell at the inputs. The chip's own drivers take that place.
-- The models were not compared with flat timing of the chip. Without driving cells, the sessions that wrote the ``func`` models read a worst setup slack of +63.3 ps at SS and a worst hold slack of +8.4 ps at FF, where sign-off read +54.4 ps and +9.3 ps with them. The hold margin inside the block at FF is thin, and flat timing of the chip may read it a few picoseconds worse.
+- The models were not compared with flat timing of the chip. Without driving cells, the sessions that wrote the ``func`` models on commit 2fdbab5 read a worst setup slack at SS of +165.0 ps at 900 MHz and +54.0 ps at 1 GHz and a worst hold slack of +11.6 ps at FF, where sign-off read +166.0 ps, +55.0 ps and +12.5 ps with them. The hold margin inside the block at FF is thin, and flat timing of the chip may read it a few picoseconds worse.
 - The SPEF files hold one process model for all three corners, as the kit's rules have only one.
-- The written constraints refer each port budget to one register for all three corners. Timed one corner at a time, as sign-off does, the project's own constraints choose a register for each corner and read worst slacks up to 2.3 ps apart from the written file, which is the more pessimistic (``func`` in the layout tool: setup at SS 57.2 ps against 54.9 ps, hold at FF 9.4 ps against 9.4 ps).
+- The written constraints refer each port budget to one register for all three corners. Timed one corner at a time, as sign-off does, the project's own constraints choose a register for each corner, so their worst slacks can differ a little from those of the written file. The difference was not measured on the layout of release 2.0.
 - The abstract carries no antenna values for the pins.
 - No ATPG was run. The chains were only shifted through at gate level (verification, Scan shift).
 - The drop was estimated for the block with the feed lattice above, not for the chip's own grid and bumps.

@@ -393,7 +393,7 @@ The columns follow the five pin channels of the pending row, with one more a cha
 Centred in the channels, the grid would leave 13 um to the west edge of the core and 25 um to the east edge, and the east edge would lie 30.4 um from the nearest spare flop.
 The columns therefore stand 3.46 um east of the channel centres, as far as the channels' rows leave room for the widest cluster and a tap beside it, which leaves 16.5 um to the west edge and 21.4 um to the east edge.
 The rows stand at the centre of the middle band and one pitch of 33.88 um south and north of it, which places the outer rows halfway up the macro rows' pin channels.
-Every point of the standard-cell rows then lies within 27.7 um of a spare of each type in a straight line.
+Every point of the standard-cell rows then lies within 28.4 um of a spare of each type in a straight line (own spare check, release 2.0).
 Along the wires, which run in x and y, the farthest point is 38 um from its nearest cluster, at the east edge midway between two rows of clusters.
 Near the core's edges a single cluster lies within 30 um, so each cluster holds a whole change on its own.
 
@@ -441,8 +441,8 @@ Near the core's edges a single cluster lies within 30 um, so each cluster holds 
      - 108
      - new wires, the stronger one across a macro channel
    * - ``SDFHx1`` (LVT) on ``clk_core``, ``OAI21x1``, ``OAI22x1``, ``AOI21x1``, ``NAND2x1``, ``INVx1``
-     - 2, 6, 2, 2, 2 and 4 more in clusters r0c3, r0c4, r1c3 and r1c4
-     - 72
+     - 2, 6, 5, 2, 2 and 4 more in clusters r0c3, r0c4, r1c3 and r1c4
+     - 84
      - two changes the size of ``WINDOW_PEAK`` beside the register block, whose flops gather by the read data
    * - ``TIELOx1``
      - 8
@@ -451,7 +451,7 @@ Near the core's edges a single cluster lies within 30 um, so each cluster holds 
 
 The gates take the regular threshold voltage, as most of the design's logic does.
 An 8-bit counter readable in the register block fits one cluster: 8 XOR or XNOR gates for the sum, about 14 gates for the carry, 8 for its clear, about 6 for the address decode and 16 to merge it into the read data.
-The 1,394 spares and 144 tie cells take 189.5 um2, 1.2% of the 15,221 um2 of the core outside the macros, which is the standard-cell area of the floorplan.
+The 1,406 spares and 144 tie cells take 191.3 um2, 1.3% of the 15,221 um2 of the core outside the macros, which is the standard-cell area of the floorplan.
 
 Release 1.2 set the mix of the two-way selects and the cells added beside the register block.
 Its change, mapped with every spare master, took 10 ``OAI22`` and 3 ``AOI22`` around one point, where each cluster then held two of each, and 4 cells would have stood up to 39.8 um from their place.
@@ -478,7 +478,7 @@ Clock and power
 
 The ``clk_core`` root is at the centre of the south edge.
 Macro clock pins are taken off before the tree is built and joined to it afterwards, each macro on a buffer of its own beside its clock pins, because a macro's 50 fF on a flop leaf would break the 60 ps clock slew limit.
-Each macro is clocked about 70 ps ahead of the mean register arrival at SS.
+Each macro is clocked about 70 ps ahead of the mean register arrival at SS in the placement estimate (``CTS_MACRO_ADVANCE``), which the routed design of release 2.0 reads as 78 ps.
 The macros need 50 ps of hold on every input, while paths into and out of them keep over 100 ps of setup slack, so the early clock replaces the hold buffers that their inputs would otherwise need.
 A small tap buffer beside the driver of an inner net of the tree carries the long wire to the macro's own buffer, so the inner net gains a single small load and the registers below it keep their arrival.
 The tap's net, its size and the macro buffer's size are chosen by the arrival and the clock-pin slew that they give.

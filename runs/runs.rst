@@ -9,6 +9,7 @@ Figures rest on the abstract SRAM models and are estimates.
 The runs of the clock tree and routing stages that led to R7 are in their own record, as are the runs that cut the hold cells (`hold cells <hold_cells.rst>`_), the mutants runs in theirs (`mutants <mutants.rst>`_), and the first whole sign-off run, which failed on crossings and static drop, in `first whole sign-off <signoff_first.rst>`_.
 The spare-cell runs of release 1.1 are in `spare cells <spares.rst>`_, the two branches of ``res_ready`` before and after its hold fix in `branches of res_ready <res_ready.rst>`_, and the release runs in `release 1.1 <release_1.1.rst>`_.
 The ECO runs of release 1.2 and its release runs are in `release 1.2 <release_1.2.rst>`_; their WNS and hold are the flow's after the incremental route, or sign-off's where so marked.
+The runs of release 2.0 are in `the 1 GHz grade <timing_1ghz.rst>`_, `hold cells of release 2.0 <hold_2.0.rst>`_ and `release 2.0 RTL against release 1.2 <equiv_release_1.2.rst>`_, and their sign-off figures are those of the 1 GHz configuration, dunker_rm_1g, unless a row names the 900 MHz one.
 
 .. list-table::
    :header-rows: 1
@@ -233,3 +234,53 @@ The ECO runs of release 1.2 and its release runs are in `release 1.2 <release_1.
      - 0
      - 45,467
      - 7,097
+   * - `first run at 1.0 ns <timing_1ghz.rst>`_
+     - becc5e8
+     - GDS, sign-off of slack, electrical and clocks
+     - -36.5 (detailed placement, ideal clocks); +60.9 (sign-off, SS)
+     - -36.5 (detailed placement); 0 (sign-off)
+     - +9.2 (sign-off, FF)
+     - 0
+     - 0
+     - 35,485 after synthesis
+     - not recorded
+   * - `RTL changes, res_ready and exp_valid <timing_1ghz.rst>`_
+     - 7f96b05
+     - GDS, sign-off of slack
+     - +70.6 (detailed placement, ideal clocks); +66.1 (sign-off, SS)
+     - 0
+     - +11.5 (sign-off, FF)
+     - 0
+     - 0
+     - not recorded
+     - not recorded
+   * - `spare plan of release 2.0, first record run <hold_2.0.rst>`_
+     - b1ba78b
+     - GDS, whole sign-off with --record; power and ir stopped on a configuration error (the power workload named no bench run)
+     - +64.4 (sign-off, SS)
+     - 0
+     - +11.7 (sign-off, FF)
+     - 0
+     - 0
+     - 4,951 hold cells
+     - 7,201
+   * - `hold trials <hold_2.0.rst>`_
+     - b1ba78b placement and changes
+     - routed hold repair, flow only
+     - not recorded
+     - not recorded
+     - not recorded
+     - 0
+     - 0
+     - 4,487 to 2,245 hold cells
+     - not recorded
+   * - `release 2.0 layout <release_2.0.rst>`_
+     - 2fdbab5
+     - GDS, SIGNOFF PASS with --record in both grades
+     - +55.0 (sign-off, SS); +166.0 (900 MHz)
+     - 0
+     - +12.5 (sign-off, FF)
+     - 0
+     - 0
+     - 44,668
+     - 7,098.5
