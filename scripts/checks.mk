@@ -98,7 +98,7 @@ hold-census:
 # static drop in BIST and shift, with the activity of gate-level runs of each mode
 IR_BUILD = $(CHECKS_BUILD)/ir_modes
 MBIST_ACTIVITY = $(PYTHON) scripts/mbist_activity.py --models $(MACRO_MODELS) \
-  --groups $(PENDING_MACRO) $(PAYLOAD_MACRO) $(LOG_MACRO)
+  --groups $(PENDING_MACRO) $(PAYLOAD_MACRO) $(LOG_MACRO) --periods constraints/periods.sdc --grade 1ghz
 # macros take sign-off's power model: their Liberty power plus its macro_mw
 # The 1 GHz grade draws the most, with its faster clock and 3.34 mW a macro, so its drop is the one
 # held to the limit.

@@ -9,7 +9,6 @@ import sys
 import gate_bench
 
 TOP = "mbist_activity_tb"
-CORE_PERIOD_NS = 1.111
 REG_PERIOD_NS = 5.0
 RESET_NS = 20.0
 BIST_CTRL = 0x080
@@ -107,7 +106,19 @@ def main():
     parser.add_argument("--out", required=True, help="folder for the bench, its file list, the log and the dump")
     parser.add_argument("--sim", required=True, help="simulator command that runs OUT/files.f with top " + TOP)
     parser.add_argument("--groups", nargs="+", required=True, help="macro masters in the order that BIST tests them")
+    parser.add_argument("--periods", required=True, help="the constraints' table of core periods")
+    parser.add_argument("--grade", required=True, help="speed grade whose core period BIST runs at")
     arguments = parser.parse_args()
+
+    # BIST runs at speed, so the activity comes at the grade's own core period
+    with open(arguments.periods) as handle:
+        table = re.search(r"^set core_periods \{([^}]*)\}", handle.read(), re.M)
+    fields = table.group(1).split() if table else []
+    periods = dict(zip(fields[0::2], fields[1::2]))
+    if arguments.grade not in periods:
+        print(f"bist activity: FAIL, no core period of grade {arguments.grade} in {arguments.periods}")
+        return 1
+    core_period_ns = int(periods[arguments.grade]) / 1000.0
 
     os.makedirs(arguments.out, exist_ok=True)
     try:
@@ -145,7 +156,7 @@ def main():
             top=TOP,
             declarations=gate_bench.declarations(ports, values),
             groups=len(arguments.groups),
-            core_half=CORE_PERIOD_NS / 2,
+            core_half=core_period_ns / 2,
             reg_half=REG_PERIOD_NS / 2,
             accesses="\n".join(accesses),
             reset_ns=RESET_NS,
