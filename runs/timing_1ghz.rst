@@ -74,4 +74,6 @@ Worst setup slack at SS in func, 1 GHz, from ``make worst-paths`` with the hand-
      - +40.9
      - +44.1, ``exp_ready`` output
 
-The layout was then rebuilt with the final spare plan and the hold changes, and its figures are in the release record.
+The layout was then rebuilt with the final spare plan and the hold changes (commit 2fdbab5), and its figures are in the release record.
+Before routing, its flow timing at SS, with scan, clock gates, 5% OCV and uncertainty in, read +57.9 ps at detailed placement (ideal clocks) and +9.2 ps after the clock tree (propagated clocks), so timing was within 5% of 1.0 ns before routing started; routing and its repairs then gave sign-off's +55.0 ps.
+In that layout ``make worst-paths`` reads ``res_ready`` at +79.4 ps, ``exp_valid`` at +64.2 ps, the window count at +109.9 ps and the slot pool into the payload macros at +96.5 ps; the worst path of the block runs from the slot pool's free map into the pending queue's count.
