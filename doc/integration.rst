@@ -52,6 +52,30 @@ The timing views come in one set for each grade: the Liberty models ``dunker_rm_
 The 1 GHz set is new.
 Every view is written again from the new layout, so the 900 MHz models, the netlist, the parasitics and the scan description replace those of release 1.2 as well.
 The clock tree was built again, and the models carry its insertion delays (Views).
+The worst paths of the layout, from ``make worst-paths`` on commit 2fdbab5 with the hand-off parasitics:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - 1 GHz
+     - 900 MHz
+     - Path
+   * - setup at SS, ``func`` and ``mbist``
+     - +54.0 ps
+     - +165.0 ps
+     - ``u_slot_pool.free[1]`` into ``u_pending_queue.count[7]``
+   * - setup at SS, ``shift``
+     - +5,696.8 ps
+     - +5,696.8 ps
+     - ``u_rsp_ingress.stage_valid[4]`` to ``scan_out[5]``
+   * - hold at FF, every mode
+     - +11.1 ps
+     - +11.1 ps
+     - ``rsp_data[13]`` into stage 0 of the response delay line
+
+Sign-off's own figures on the same database are +55.0 ps and +166.0 ps of setup and +12.5 ps of hold.
+
 The scan chains keep their ports and clocks and now hold 9,877 flops, against 9,862 in release 1.2, because the 7 flops of ``WINDOW_PEAK`` are now the design's own and the spare flops went from 152 to 160 (Test modes).
 
 Views
