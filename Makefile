@@ -10,8 +10,9 @@ include scripts/release.mk
 
 PYTHON ?= python3
 SIGNOFF ?= signoff
-CONFIG = signoff/dunker_rm.toml
-CONFIG_1G = signoff/dunker_rm_1g.toml
+# the sign-off configurations of the outline's level, in both grades
+CONFIG = signoff/$(LEVEL).toml
+CONFIG_1G = signoff/$(LEVEL)_1g.toml
 
 RTL_FILES := $(shell $(PYTHON) -c "import json; print(' '.join(json.load(open('design.json'))['files']))")
 SDC_FILES := $(wildcard constraints/*.sdc)
@@ -30,11 +31,11 @@ equiv-synth: $(SYNTH_NETLIST)
 	$(EQUIV_SYNTH)
 
 equiv-layout: $(FLOW_BUILD)/5_detail_place.v
-	$(EQUIV_LAYOUT) $<
+	EQUIV_RUN_DIR=build/equiv_layout/$(LEVEL) $(EQUIV_LAYOUT) $<
 
 # the final netlist, after the clock tree, the repairs and routing
 equiv-final: $(FLOW_BUILD)/final.v
-	EQUIV_RUN_DIR=build/equiv_final $(EQUIV_LAYOUT) $<
+	EQUIV_RUN_DIR=build/equiv_final/$(LEVEL) $(EQUIV_LAYOUT) $<
 
 # reference model and its directed cases
 model:
@@ -71,8 +72,8 @@ bench-1g: $(DESIGN_1G)
 
 # constraints and taps on the placed design, in both grades
 early: $(FLOW_BUILD)/5_detail_place.def $(DESIGN_1G)
-	$(SIGNOFF) run $(CONFIG) --early $< --out build/signoff_early
-	$(SIGNOFF) run $(CONFIG_1G) --early $< --out build/signoff_early_1g
+	$(SIGNOFF) run $(CONFIG) --early $< --out build/signoff_early/$(LEVEL)
+	$(SIGNOFF) run $(CONFIG_1G) --early $< --out build/signoff_early/$(LEVEL)_1g
 
 # the project's own checks on the placed design
 PLACED_CHECKS = CHECK_NETLIST=$(FLOW_BUILD)/5_detail_place.v CHECK_DEF=$(FLOW_BUILD)/5_detail_place.def \
@@ -96,35 +97,55 @@ worst-paths: $(WORST_REPORTS)
 	@for report in $^; do echo "$$report: $$(tail -1 $$report)"; done
 
 $(WORST_BUILD)/%.txt: $(FLOW_BUILD)/final.odb scripts/worst_paths.tcl $(SDC_FILES) \
-  $(HANDOFF)/spef/$(DESIGN)_ss.spef $(HANDOFF)/spef/$(DESIGN)_ff.spef
+  $(HANDOFF)/spef/$(HANDOFF_NAME)_ss.spef $(HANDOFF)/spef/$(HANDOFF_NAME)_ff.spef
 	@mkdir -p $(@D)
 	@grade=$(patsubst %/,%,$(dir $*)); name=$(notdir $*); mode=$${name%_*}; corner=$${name#*_}; \
 	case $$grade in 900mhz) suffix=$(WORST_SDC_SUFFIX_900mhz) ;; 1ghz) suffix=$(WORST_SDC_SUFFIX_1ghz) ;; \
 	  *) echo "worst paths: no grade $$grade"; exit 1 ;; esac; \
 	CHECK_DB=$(FLOW_BUILD)/final.odb WORST_MODE=$$mode WORST_CORNER=$$corner WORST_SDC=constraints/$$mode$$suffix.sdc \
-	  WORST_LIB_FILES="$(WORST_LIB_FILES_$(lastword $(subst _, ,$*)))" WORST_SPEF=$(HANDOFF)/spef/$(DESIGN)_$$corner.spef \
+	  WORST_LIB_FILES="$(WORST_LIB_FILES_$(lastword $(subst _, ,$*)))" WORST_SPEF=$(HANDOFF)/spef/$(HANDOFF_NAME)_$$corner.spef \
 	  WORST_REPORT=$@.part $(PNR_CHECK_RUN) scripts/worst_paths.tcl > $(@:.txt=.log) 2>&1 \
 	  || { cat $@.part 2> /dev/null; echo "worst paths $*: FAIL, see $(@:.txt=.log)"; exit 1; }
 	@mv $@.part $@
 
-# what CI runs on every landing
+# what CI runs on every landing: the sources, the 2:1 layout through placement with its checks, and
+# the square's placement, floorplan check and early runs
 ci: model unit bench bench-1g synth equiv-synth place flow-check flow-check-selftest flow-faults equiv-layout \
-  placed-checks checks-selftest early
+  placed-checks checks-selftest early ci-square
 
-# every result from a clean checkout to GDS, the whole sign-off of both grades on the one layout,
-# the own checks and the hand-off views; a failure stops none of the others, and any failure
-# fails the target
-SIGNOFF_OUT = build/signoff/dunker_rm
-SIGNOFF_OUT_1G = build/signoff/dunker_rm_1g
+.PHONY: ci-square
+ci-square: synth
+	$(MAKE) OUTLINE=square place flow-check flow-check-selftest early
+
+# the 2:1 layout must stay release 2.0's while the RTL is unchanged
+RELEASE_LAYOUT_SUMS = runs/release_2.0_checksums.txt
+.PHONY: release-layout
+release-layout: $(FLOW_BUILD)/final.def $(FLOW_BUILD)/final.gds
+	@test "$(OUTLINE)" = wide || { echo "release-layout: the recorded layout is the 2:1 one, not $(OUTLINE)"; exit 1; }
+	grep -v "^#" $(RELEASE_LAYOUT_SUMS) | sha256sum --check --strict
+
+# every result from a clean checkout to GDS: both outlines, the whole sign-off of all four
+# configurations with --record and then with --release, the own checks and the hand-off views
+# of both; a failure stops none of the others, and any failure fails the target
+SIGNOFF_CONFIGS = dunker_rm_1g dunker_rm dunker_rm_square_1g dunker_rm_square
 .PHONY: signoff
 signoff:
 	@status=0; \
 	$(MAKE) final $(DESIGN_1G) || status=1; \
-	$(SIGNOFF) run $(CONFIG_1G) --out $(SIGNOFF_OUT_1G) || status=1; \
-	$(SIGNOFF) run $(CONFIG) --out $(SIGNOFF_OUT) || status=1; \
-	$(MAKE) -k checks || status=1; \
-	$(MAKE) equiv-final equiv-release || status=1; \
-	$(MAKE) handoff || status=1; \
+	$(MAKE) OUTLINE=square final || status=1; \
+	$(MAKE) release-layout || status=1; \
+	for config in $(SIGNOFF_CONFIGS); do \
+	  $(SIGNOFF) run signoff/$$config.toml --record --out build/signoff/$$config || status=1; \
+	done; \
+	for config in $(SIGNOFF_CONFIGS); do \
+	  $(SIGNOFF) run signoff/$$config.toml --release --out build/signoff/$${config}_release || status=1; \
+	done; \
+	for outline in wide square; do \
+	  $(MAKE) OUTLINE=$$outline -k checks || status=1; \
+	  $(MAKE) OUTLINE=$$outline equiv-layout equiv-final || status=1; \
+	  $(MAKE) OUTLINE=$$outline handoff || status=1; \
+	done; \
+	$(MAKE) equiv-release || status=1; \
 	exit $$status
 
 clean-flow:

@@ -2,7 +2,7 @@
 # The frozen sources stay as they are. The change's patches in eco/ apply to a
 # copy under build/eco/src, which the ECO's synthesis, benches and sign-off read.
 
-ECO_BUILD = build/eco
+ECO_BUILD ?= build/eco
 ECO_SRC = $(ECO_BUILD)/src
 ECO_PATCHES = $(sort $(wildcard eco/*.patch))
 ECO_COPIED = rtl tb model tests design.json

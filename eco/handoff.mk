@@ -40,7 +40,7 @@ ECO_PATHS_SECTIONS_wires = routed
 eco_paths_run = mkdir -p $(dir $(5)); mode=$(word 1,$(subst _, ,$(4))); corner=$(word 2,$(subst _, ,$(4))); \
   CHECK_DB=$(2) ECO_PATHS_SCOPE=$(1) ECO_PATHS_MODE=$$mode ECO_PATHS_CORNER=$$corner ECO_PATHS_SDC=constraints/$$mode.sdc \
   ECO_PATHS_LIB_FILES="$(ECO_PATHS_LIB_FILES_$(word 2,$(subst _, ,$(4))))" \
-  ECO_PATHS_SPEF=$(3)/spef/$(DESIGN)_$$corner.spef ECO_PATHS_RECORD=$(ECO_PATHS_RECORD) ECO_PATHS_BASE_NETS=$(ECO_CHECKS)/base_nets.txt \
+  ECO_PATHS_SPEF=$(3)/spef/$(HANDOFF_NAME)_$$corner.spef ECO_PATHS_RECORD=$(ECO_PATHS_RECORD) ECO_PATHS_BASE_NETS=$(ECO_CHECKS)/base_nets.txt \
   ECO_PATHS_REPORT=$(5).part $(PNR_CHECK_RUN) scripts/eco_paths.tcl > $(5:.txt=.log) 2>&1 \
   || { cat $(5).part 2> /dev/null; echo "eco paths $(1) $(4): FAIL, see $(5:.txt=.log)"; exit 1; }; \
   $(call eco_paths_sections,$(5).part,$(ECO_PATHS_SECTIONS_$(1))); \
@@ -54,12 +54,12 @@ eco_paths_sections = for section in $(2); do \
 
 ECO_PATHS_INPUTS = scripts/eco_paths.tcl $(ECO_PATHS_RECORD) constraints/func.sdc constraints/mbist.sdc constraints/shift.sdc
 
-$(ECO_CHECKS)/paths_%.txt: $(ECO_FLOW)/final.odb $(ECO_PATHS_INPUTS) $(ECO_HANDOFF)/spef/$(DESIGN)_ss.spef \
-  $(ECO_HANDOFF)/spef/$(DESIGN)_ff.spef
+$(ECO_CHECKS)/paths_%.txt: $(ECO_FLOW)/final.odb $(ECO_PATHS_INPUTS) $(ECO_HANDOFF)/spef/$(HANDOFF_NAME)_ss.spef \
+  $(ECO_HANDOFF)/spef/$(HANDOFF_NAME)_ff.spef
 	@$(call eco_paths_run,eco,$(ECO_FLOW)/final.odb,$(ECO_HANDOFF),$*,$@)
 
-$(ECO_CHECKS)/base_paths_%.txt: $(FLOW_BUILD)/final.odb $(ECO_PATHS_INPUTS) $(HANDOFF)/spef/$(DESIGN)_ss.spef \
-  $(HANDOFF)/spef/$(DESIGN)_ff.spef
+$(ECO_CHECKS)/base_paths_%.txt: $(FLOW_BUILD)/final.odb $(ECO_PATHS_INPUTS) $(HANDOFF)/spef/$(HANDOFF_NAME)_ss.spef \
+  $(HANDOFF)/spef/$(HANDOFF_NAME)_ff.spef
 	@$(call eco_paths_run,base,$(FLOW_BUILD)/final.odb,$(HANDOFF),$*,$@)
 
 $(ECO_CHECKS)/base_nets.txt: $(FLOW_BUILD)/final.odb scripts/eco_paths.tcl $(ECO_PATHS_RECORD)
@@ -70,7 +70,7 @@ $(ECO_CHECKS)/wires.txt: $(ECO_FLOW)/final.odb $(ECO_CHECKS)/base_nets.txt scrip
 
 # the hand-off SPEF of the ECO comes from its own hand-off run
 ifneq ($(HANDOFF),$(ECO_HANDOFF))
-$(ECO_HANDOFF)/spef/$(DESIGN)_%.spef: $(ECO_HANDOFF_INPUTS)
+$(ECO_HANDOFF)/spef/$(HANDOFF_NAME)_%.spef: $(ECO_HANDOFF_INPUTS)
 	$(MAKE) $@ $(ECO_HANDOFF_SETTINGS)
 endif
 
@@ -100,11 +100,11 @@ eco-paths: $(ECO_CHECKS)/paths_summary.txt
 
 # the report must fail on a spare that has no path and on a report without one of its sections
 ECO_PATHS_CASES = tests/cases/eco_paths
-eco-paths-selftest: $(ECO_FLOW)/final.odb $(ECO_HANDOFF)/spef/$(DESIGN)_ss.spef
+eco-paths-selftest: $(ECO_FLOW)/final.odb $(ECO_HANDOFF)/spef/$(HANDOFF_NAME)_ss.spef
 	@mkdir -p $(SELFTEST)/eco_paths
 	@$(call expect_failure,eco_paths/open_spare,CHECK_DB=$(ECO_FLOW)/final.odb ECO_PATHS_SCOPE=eco ECO_PATHS_MODE=func \
 	  ECO_PATHS_CORNER=ss ECO_PATHS_SDC=constraints/func.sdc ECO_PATHS_LIB_FILES="$(LIB_FILES)" \
-	  ECO_PATHS_SPEF=$(ECO_HANDOFF)/spef/$(DESIGN)_ss.spef ECO_PATHS_RECORD=$(ECO_PATHS_CASES)/open_spare/record.csv \
+	  ECO_PATHS_SPEF=$(ECO_HANDOFF)/spef/$(HANDOFF_NAME)_ss.spef ECO_PATHS_RECORD=$(ECO_PATHS_CASES)/open_spare/record.csv \
 	  ECO_PATHS_REPORT=$(SELFTEST)/eco_paths/open_spare_report.txt $(PNR_CHECK_RUN) scripts/eco_paths.tcl)
 	@$(call expect_failure,eco_paths/section_missing,\
 	  ($(call eco_paths_sections,$(ECO_PATHS_CASES)/section_missing/report.txt,$(ECO_PATHS_SECTIONS_eco))))

@@ -11,7 +11,8 @@ puts $sources "\[power\]"
 
 # bumps of each rail at FEED_PITCH, VDD and VSS half a pitch apart both ways, with the VDD
 # columns and the VSS rows on the die's centre lines, so that in a die two pitches tall
-# each rail has a row within a quarter pitch of the north and south edges
+# each rail has a row within a quarter pitch of the north and south edges; or, where
+# FEED_ORIGIN gives the first VDD bump, with VSS FEED_VSS_OFFSET beyond it
 # a bump lands on every top strap of its net under its pad, or on the nearest one
 foreach net_name {VDD VSS} shift_x {0 0.5} shift_y {0.5 0} {
   set straps {}
@@ -28,8 +29,19 @@ foreach net_name {VDD VSS} shift_x {0 0.5} shift_y {0.5 0} {
     error "no $top_layer straps on $net_name"
   }
   set points {}
-  set first_x [expr {$die_width / 2.0 + $shift_x * $pitch - ceil($die_width / 2.0 / $pitch) * $pitch}]
-  set first_y [expr {$die_height / 2.0 + $shift_y * $pitch - ceil($die_height / 2.0 / $pitch) * $pitch}]
+  if {$::env(FEED_ORIGIN) eq ""} {
+    set first_x [expr {$die_width / 2.0 + $shift_x * $pitch - ceil($die_width / 2.0 / $pitch) * $pitch}]
+    set first_y [expr {$die_height / 2.0 + $shift_y * $pitch - ceil($die_height / 2.0 / $pitch) * $pitch}]
+  } else {
+    lassign $::env(FEED_ORIGIN) origin_x origin_y
+    if {$net_name eq "VSS"} {
+      lassign $::env(FEED_VSS_OFFSET) offset_x offset_y
+      set origin_x [expr {$origin_x + $offset_x}]
+      set origin_y [expr {$origin_y + $offset_y}]
+    }
+    set first_x [expr {$origin_x - ceil($origin_x / $pitch) * $pitch}]
+    set first_y [expr {$origin_y - ceil($origin_y / $pitch) * $pitch}]
+  }
   for {set bump_x $first_x} {$bump_x < $die_width} {set bump_x [expr {$bump_x + $pitch}]} {
     if {$bump_x < 0} {
       continue

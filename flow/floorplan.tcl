@@ -65,8 +65,9 @@ source $::env(TRACKS_TCL)
 
 # macro rows
 # pending macro i stands over payload macro i, lanes pair up across a shared pin channel
-# (even lanes face east), pairs abut back to back, and lane 8 shares its channel with the
-# log macro at the east end of the pending row
+# (even lanes face east) and pairs abut back to back. Lane 8 shares its channel with the log
+# macro at the east end of the pending row (LOG_PLACE row), or stands at the east core edge
+# facing west across a channel of its own, with the log macro in the middle band (LOG_PLACE band).
 set pending {}
 set payload {}
 set log {}
@@ -94,7 +95,14 @@ set pending_height [microns [[[dict get $pending 0] getMaster] getHeight]]
 set log_width [microns [[$log getMaster] getWidth]]
 set channel $::env(MACRO_CHANNEL)
 set pairs [expr {($lanes + 1) / 2}]
-set span [expr {$pairs * (2 * $lane_width + $channel) - $lane_width + $log_width}]
+set log_place $::env(LOG_PLACE)
+if {$log_place eq "row"} {
+  set span [expr {$pairs * (2 * $lane_width + $channel) - $lane_width + $log_width}]
+} elseif {$log_place eq "band"} {
+  set span [expr {$lanes * $lane_width + $pairs * $channel}]
+} else {
+  error "LOG_PLACE is $log_place, not row or band"
+}
 set core [$block getCoreArea]
 set core_left [microns [$core xMin]]
 set core_right [microns [$core xMax]]
@@ -110,8 +118,14 @@ set pending_y [expr {$core_top - $pending_height}]
 set pending_y [expr {$core_bottom + floor(($pending_y - $core_bottom) / $row_height) * $row_height}]
 set payload_y $core_bottom
 set x $row_left
+set last_lane [expr {$lanes - 1}]
 for {set lane 0} {$lane < $lanes} {incr lane} {
-  if {$lane % 2 == 0} {
+  set faces_east [expr {$lane % 2 == 0}]
+  if {$log_place eq "band" && $lane == $last_lane && $faces_east} {
+    set x [expr {$core_right - $lane_width}]
+    set faces_east 0
+  }
+  if {$faces_east} {
     set pending_orient MY
     set payload_orient R180
   } else {
@@ -120,14 +134,28 @@ for {set lane 0} {$lane < $lanes} {incr lane} {
   }
   place_macro -macro_name [[dict get $pending $lane] getName] -location [list $x $pending_y] -orientation $pending_orient
   place_macro -macro_name [[dict get $payload $lane] getName] -location [list $x $payload_y] -orientation $payload_orient
-  if {$lane % 2 == 0} {
+  if {$faces_east} {
     set x [expr {$x + $lane_width + $channel}]
   } else {
     set x [expr {$x + $lane_width}]
   }
 }
+
+# The log macro in the band stands at the east core edge with its pins facing west, its foot one
+# halo pair above the payload row, which leaves the east edge above it to the result port.
 set log_height [microns [[$log getMaster] getHeight]]
-set log_y [expr {$core_bottom + floor(($core_top - $log_height - $core_bottom) / $row_height) * $row_height}]
+if {$log_place eq "row"} {
+  set log_y [expr {$core_bottom + floor(($core_top - $log_height - $core_bottom) / $row_height) * $row_height}]
+} else {
+  set payload_height [microns [[[dict get $payload 0] getMaster] getHeight]]
+  set x [expr {$core_right - $log_width}]
+  set log_y [expr {$payload_y + $payload_height + 2 * $::env(MACRO_HALO)}]
+  set log_y [expr {$core_bottom + ceil(($log_y - $core_bottom) / $row_height) * $row_height}]
+  if {$log_y + $log_height + 2 * $::env(MACRO_HALO) > $pending_y} {
+    error [format "the log macro needs %.2f um of the middle band, which is %.2f um tall" \
+      [expr {$log_height + 4 * $::env(MACRO_HALO)}] [expr {$pending_y - $payload_y - $payload_height}]]
+  }
+}
 place_macro -macro_name [$log getName] -location [list $x $log_y] -orientation R0
 foreach inst [block_macros] {
   $inst setPlacementStatus FIRM

@@ -9,7 +9,15 @@ PYTHON ?= python3
 
 export DESIGN ?= dunker_rm
 export FLOW_DIR ?= flow
-export FLOW_BUILD ?= build/flow
+
+# outline: wide, the 2:1 part of the specification, or square, its derivative of the same die area;
+# each outline's own settings and build folders stand in flow/outline_NAME.mk
+export OUTLINE ?= wide
+ifeq ($(wildcard $(FLOW_DIR)/outline_$(OUTLINE).mk),)
+$(error no outline $(OUTLINE): flow/outline_$(OUTLINE).mk is missing)
+endif
+include $(FLOW_DIR)/outline_$(OUTLINE).mk
+
 export SYNTH_NETLIST ?= build/synth/dunker_rm.v
 # the flow closes the 1 GHz grade, whose layout also serves the 900 MHz one
 export FLOW_SDC ?= constraints/flow_1g.sdc
@@ -37,20 +45,12 @@ export DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFL* DFFASR* DHL* DL
 
 # floorplan
 export CORE_UTILIZATION = 56
-export CORE_ASPECT_RATIO = 0.5
 export CORE_MARGIN = 1.08
-# outline fixed at RTL freeze: 376 rows of 0.27 um and 3,750 sites of 0.054 um,
-# the core that the frozen netlist gave at 56%; empty to derive it again
-export CORE_ROWS = 376
-export CORE_SITES = 3750
 export LANES = 9
 export PENDING_MACRO = fakeregfile_128x64
 export PAYLOAD_MACRO = fakeregfile_64x64
 export LOG_MACRO = fakeram_256x64
-export MACRO_CHANNEL = 16.2
 export MACRO_HALO = 1.08
-export MACRO_EAST_GAP = 0
-export MACRO_WEST_MIN = 20
 export TAP_DISTANCE = 25
 export PIN_VERTICAL_LAYERS = M5 M7
 export PIN_HORIZONTAL_LAYERS = M4 M6
@@ -76,8 +76,8 @@ export SCAN_OWN_CLOCK = clk_reg
 export SCAN_ASYNC_PORTS = rst_core_n rst_reg_n
 
 # spare cells, in clusters on a grid of the pin-channel pitch
-# flops on the core clock in every cluster, and on the register clock beside the register front,
-# which global placement puts at x 109 to 141 um in the south
+# flops on the core clock in every cluster, and on the register clock in the clusters beside the
+# register front, which each outline names
 export SPARE_PREFIX = spare
 export SPARE_CLOCK = clk_core
 export SPARE_CELLS = SDFHx1_ASAP7_75t_L 8 ICGx1_ASAP7_75t_R 1 \
@@ -85,8 +85,7 @@ export SPARE_CELLS = SDFHx1_ASAP7_75t_L 8 ICGx1_ASAP7_75t_R 1 \
   AOI21x1_ASAP7_75t_R 4 OAI21x1_ASAP7_75t_R 6 AOI22x1_ASAP7_75t_R 4 OAI22x1_ASAP7_75t_R 4 \
   XOR2x1_ASAP7_75t_R 4 XNOR2x1_ASAP7_75t_R 4 BUFx2_ASAP7_75t_R 4 BUFx4_ASAP7_75t_R 2
 export SPARE_REG_CELLS = SDFHx1_ASAP7_75t_L 4
-export SPARE_REG_CLUSTERS = r0c3 r0c4
-# The four clusters around the register block must hold two changes the size of WINDOW_PEAK.
+# The four clusters around the register block (SPARE_CSR_CLUSTERS) must hold two changes the size of WINDOW_PEAK.
 # One takes 7 flops and 75 gates (24 INV, 13 NAND2, 11 NOR2, 8 AOI21, 19 OAI21), or with two-way
 # selects 62 gates (20 INV, 12 NAND2, 6 NOR2, 6 AOI21, 6 OAI21, 3 AOI22, 9 OAI22). Two need 38 OAI21
 # where the common mix of four clusters has 24, and 16 AOI21, 26 NAND2 and 48 INV of its 16, 32 and
@@ -95,7 +94,6 @@ export SPARE_REG_CLUSTERS = r0c3 r0c4
 # changes) and 10 flops (14 for two, with a margin).
 export SPARE_CSR_CELLS = SDFHx1_ASAP7_75t_L 2 OAI21x1_ASAP7_75t_R 6 OAI22x1_ASAP7_75t_R 5 \
   AOI21x1_ASAP7_75t_R 2 NAND2x1_ASAP7_75t_R 2 INVx1_ASAP7_75t_R 4
-export SPARE_CSR_CLUSTERS = r0c3 r0c4 r1c3 r1c4
 # minimums that the spare check holds the design to
 export SPARE_CLUSTER_MIN = AOI22x1_ASAP7_75t_R 4 OAI22x1_ASAP7_75t_R 4
 export SPARE_CSR_INSTANCES = u_csr.* u_reg_cdc.*
@@ -106,6 +104,8 @@ export SPARE_BLOCK_ROWS = 8
 export SPARE_EDGE_MIN = 8
 # room for a tap that a cluster's row steps over
 export SPARE_TAP_ROOM = 1
+# how far a cluster may move along its row to find rows beside a macro
+export SPARE_SLIDE = 10
 
 # placement and routing layers
 export MIN_ROUTING_LAYER = M2
@@ -150,7 +150,7 @@ export CELL_GDS = $(foreach vt,R L SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_2
 export GDS_ALLOW_EMPTY = fake.*
 
 FLOW_LOGS = $(FLOW_BUILD)/logs
-FLOW_COMMON = $(FLOW_DIR)/util.tcl $(FLOW_DIR)/flow.mk
+FLOW_COMMON = $(FLOW_DIR)/util.tcl $(FLOW_DIR)/flow.mk $(FLOW_DIR)/outline_$(OUTLINE).mk
 FLOW_RUN = $(PNR) -threads $(FLOW_THREADS) -no_splash -exit
 
 $(FLOW_BUILD) $(FLOW_LOGS):
@@ -159,7 +159,7 @@ $(FLOW_BUILD) $(FLOW_LOGS):
 $(FLOW_BUILD)/1_floorplan.odb: $(SYNTH_NETLIST) $(FLOW_DIR)/floorplan.tcl $(FLOW_DIR)/pins.tcl $(FLOW_COMMON) | $(FLOW_LOGS)
 	$(FLOW_RUN) -log $(FLOW_LOGS)/1_floorplan.log $(FLOW_DIR)/floorplan.tcl
 
-$(FLOW_BUILD)/2_power.odb: $(FLOW_BUILD)/1_floorplan.odb $(FLOW_DIR)/power.tcl $(FLOW_COMMON)
+$(FLOW_BUILD)/2_power.odb: $(FLOW_BUILD)/1_floorplan.odb $(FLOW_DIR)/power.tcl $(FLOW_DIR)/feed_points.tcl $(FLOW_COMMON)
 	$(FLOW_RUN) -log $(FLOW_LOGS)/2_power.log $(FLOW_DIR)/power.tcl
 
 $(FLOW_BUILD)/3_scan_swap.odb: $(FLOW_BUILD)/2_power.odb $(FLOW_DIR)/scan_swap.tcl $(FLOW_COMMON)
@@ -227,13 +227,12 @@ ir: $(FLOW_BUILD)/reports/ir.log
 flow-check: $(FLOW_BUILD)/5_detail_place.odb
 	$(PYTHON) scripts/check_floorplan.py --build $(FLOW_BUILD)
 
-# the floorplan check must reject a bad floorplan with the expected reasons
-FLOORPLAN_CASE = tests/cases/floorplan_bad
+# the floorplan check must reject the outline's bad floorplan (FLOORPLAN_CASE) with the expected reasons
 flow-check-selftest: | $(FLOW_LOGS)
 	$(PYTHON) scripts/check_floorplan.py --build $(FLOORPLAN_CASE) --floorplan design.def --placed design.def \
-	  > $(FLOW_LOGS)/floorplan_bad.txt; test $$? -eq 1
+	  > $(FLOW_LOGS)/$(notdir $(FLOORPLAN_CASE)).txt; test $$? -eq 1
 	while read -r line; do \
-	  grep -qF "$$line" $(FLOW_LOGS)/floorplan_bad.txt || { echo "not reported: $$line"; exit 1; }; \
+	  grep -qF "$$line" $(FLOW_LOGS)/$(notdir $(FLOORPLAN_CASE)).txt || { echo "not reported: $$line"; exit 1; }; \
 	done < $(FLOORPLAN_CASE)/expected.txt
 	@echo "floorplan check rejects $(FLOORPLAN_CASE)"
 

@@ -37,7 +37,7 @@ HANDOFF_LIB_FILES_tt = $(TYPICAL_LIB_FILES)
 HANDOFF_LIB_FILES_ff = $(FAST_LIB_FILES)
 # libraries and parasitics of every corner, for a session that loads them all
 HANDOFF_ALL_CORNERS = HANDOFF_CORNERS="$(HANDOFF_CORNERS)" $(foreach corner,$(HANDOFF_CORNERS),\
-  HANDOFF_LIB_FILES_$(corner)="$(HANDOFF_LIB_FILES_$(corner))" HANDOFF_SPEF_$(corner)=$(HANDOFF)/spef/$(DESIGN)_$(corner).spef)
+  HANDOFF_LIB_FILES_$(corner)="$(HANDOFF_LIB_FILES_$(corner))" HANDOFF_SPEF_$(corner)=$(HANDOFF)/spef/$(HANDOFF_NAME)_$(corner).spef)
 
 # the hand-off scripts read the layout from FLOW_BUILD
 HANDOFF_RUN = FLOW_BUILD=$(HANDOFF_FLOW) $(PNR_HANDOFF_RUN)
@@ -48,16 +48,16 @@ handoff_sourced = $(shell sed -n 's|^source \(constraints/[^ ]*\)$$|\1|p' $(1))
 handoff_sdc_closure = $(if $(1),$(sort $(1) $(call handoff_sdc_closure,$(filter-out $(1),$(call handoff_sourced,$(1))))))
 HANDOFF_SDC_SOURCES := $(call handoff_sdc_closure,$(sort $(HANDOFF_MODE_SDC)))
 
-HANDOFF_GDS = $(HANDOFF)/$(DESIGN).gds
-HANDOFF_NETLIST = $(HANDOFF)/$(DESIGN).v
-HANDOFF_LEF = $(HANDOFF)/$(DESIGN).lef
+HANDOFF_GDS = $(HANDOFF)/$(HANDOFF_NAME).gds
+HANDOFF_NETLIST = $(HANDOFF)/$(HANDOFF_NAME).v
+HANDOFF_LEF = $(HANDOFF)/$(HANDOFF_NAME).lef
 HANDOFF_LIBERTY = $(foreach run,$(HANDOFF_RUNS),$(foreach corner,$(HANDOFF_CORNERS),\
-  $(HANDOFF)/lib/$(DESIGN)_$(run)_$(corner).lib))
-HANDOFF_SPEF = $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/spef/$(DESIGN)_$(corner).spef)
-HANDOFF_SDC = $(foreach run,$(HANDOFF_RUNS),$(HANDOFF)/sdc/$(DESIGN)_$(run).sdc)
-HANDOFF_SCAN = $(HANDOFF)/$(DESIGN)_scan.json
-HANDOFF_SCAN_DEF = $(HANDOFF)/$(DESIGN)_scan.def
-HANDOFF_BIST = $(HANDOFF)/$(DESIGN)_bist.json
+  $(HANDOFF)/lib/$(HANDOFF_NAME)_$(run)_$(corner).lib))
+HANDOFF_SPEF = $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/spef/$(HANDOFF_NAME)_$(corner).spef)
+HANDOFF_SDC = $(foreach run,$(HANDOFF_RUNS),$(HANDOFF)/sdc/$(HANDOFF_NAME)_$(run).sdc)
+HANDOFF_SCAN = $(HANDOFF)/$(HANDOFF_NAME)_scan.json
+HANDOFF_SCAN_DEF = $(HANDOFF)/$(HANDOFF_NAME)_scan.def
+HANDOFF_BIST = $(HANDOFF)/$(HANDOFF_NAME)_bist.json
 HANDOFF_VIEWS = $(HANDOFF_GDS) $(HANDOFF_NETLIST) $(HANDOFF_LEF) $(HANDOFF_LIBERTY) $(HANDOFF_SPEF) $(HANDOFF_SDC) \
   $(HANDOFF_SCAN) $(HANDOFF_SCAN_DEF) $(HANDOFF_BIST)
 
@@ -119,18 +119,18 @@ pins-outline-selftest: scripts/pins_outline.py
 	@echo "pins outline rejects a cut LEF: $$(cat $(PINS_OUTLINE_SELFTEST)/cut.txt)"
 
 # parasitics with sign-off's extraction rules and via resistances, from the DEF
-$(HANDOFF)/spef/$(DESIGN)_%.spef: $(HANDOFF_FLOW)/final.def $(FLOW_DIR)/handoff_spef.tcl | $(HANDOFF_LOGS)
+$(HANDOFF)/spef/$(HANDOFF_NAME)_%.spef: $(HANDOFF_FLOW)/final.def $(FLOW_DIR)/handoff_spef.tcl | $(HANDOFF_LOGS)
 	@mkdir -p $(@D)
 	HANDOFF_DEF=$< HANDOFF_SPEF=$@ $(OPENROAD_HANDOFF_RUN) $(FLOW_DIR)/handoff_spef.tcl > $(HANDOFF_LOGS)/spef_$*.log 2>&1 \
 	  || { rm -f $@; exit 1; }
 
 # a model for each grade, mode and corner, in a session of its own with one corner loaded: RUN_CORNER
 handoff_mode_settings = HANDOFF_MODE=$(call handoff_mode,$(1)) HANDOFF_MODE_SDC=$(call handoff_mode_sdc,$(1)) \
-  HANDOFF_GRADE=$(call handoff_grade,$(1)) HANDOFF_CORNER=$(call handoff_corner,$(1)) HANDOFF_LIBRARY=$(DESIGN)_$(1) \
+  HANDOFF_GRADE=$(call handoff_grade,$(1)) HANDOFF_CORNER=$(call handoff_corner,$(1)) HANDOFF_LIBRARY=$(HANDOFF_NAME)_$(1) \
   HANDOFF_LIB_FILES="$(HANDOFF_LIB_FILES_$(call handoff_corner,$(1)))" \
-  HANDOFF_SPEF=$(HANDOFF)/spef/$(DESIGN)_$(call handoff_corner,$(1)).spef
+  HANDOFF_SPEF=$(HANDOFF)/spef/$(HANDOFF_NAME)_$(call handoff_corner,$(1)).spef
 
-$(HANDOFF)/lib/$(DESIGN)_%.lib: $(HANDOFF_SPEF) $(HANDOFF_DB) $(FLOW_DIR)/handoff_liberty.tcl $(HANDOFF_SDC_SOURCES) \
+$(HANDOFF)/lib/$(HANDOFF_NAME)_%.lib: $(HANDOFF_SPEF) $(HANDOFF_DB) $(FLOW_DIR)/handoff_liberty.tcl $(HANDOFF_SDC_SOURCES) \
   | $(HANDOFF_LOGS)
 	@mkdir -p $(@D)
 	$(call handoff_mode_settings,$*) HANDOFF_LIBERTY=$@ $(HANDOFF_RUN) $(FLOW_DIR)/handoff_liberty.tcl \
@@ -138,12 +138,12 @@ $(HANDOFF)/lib/$(DESIGN)_%.lib: $(HANDOFF_SPEF) $(HANDOFF_DB) $(FLOW_DIR)/handof
 
 # each mode of each grade as the timer writes it, with the port budgets referred to their
 # registers, and the clock periods and worst slacks that it must reproduce
-$(HANDOFF)/sdc/$(DESIGN)_%.sdc $(HANDOFF_CHECKS)/sdc_%.slacks: $(HANDOFF_SPEF) $(HANDOFF_DB) $(FLOW_DIR)/handoff_sdc.tcl \
+$(HANDOFF)/sdc/$(HANDOFF_NAME)_%.sdc $(HANDOFF_CHECKS)/sdc_%.slacks: $(HANDOFF_SPEF) $(HANDOFF_DB) $(FLOW_DIR)/handoff_sdc.tcl \
   $(HANDOFF_SDC_SOURCES) | $(HANDOFF_LOGS) $(HANDOFF_CHECKS)
 	@mkdir -p $(HANDOFF)/sdc
-	$(HANDOFF_ALL_CORNERS) HANDOFF_MODE_SDC=$(call handoff_mode_sdc,$*) HANDOFF_SDC=$(HANDOFF)/sdc/$(DESIGN)_$*.sdc \
+	$(HANDOFF_ALL_CORNERS) HANDOFF_MODE_SDC=$(call handoff_mode_sdc,$*) HANDOFF_SDC=$(HANDOFF)/sdc/$(HANDOFF_NAME)_$*.sdc \
 	  HANDOFF_SLACKS=$(HANDOFF_CHECKS)/sdc_$*.slacks $(HANDOFF_RUN) $(FLOW_DIR)/handoff_sdc.tcl \
-	  > $(HANDOFF_LOGS)/sdc_$*.log 2>&1 || { rm -f $(HANDOFF)/sdc/$(DESIGN)_$*.sdc $(HANDOFF_CHECKS)/sdc_$*.slacks; exit 1; }
+	  > $(HANDOFF_LOGS)/sdc_$*.log 2>&1 || { rm -f $(HANDOFF)/sdc/$(HANDOFF_NAME)_$*.sdc $(HANDOFF_CHECKS)/sdc_$*.slacks; exit 1; }
 
 handoff-selftest: $(foreach run,$(HANDOFF_RUNS),$(HANDOFF_CHECKS)/sdc_$(run).slacks)
 
@@ -201,13 +201,13 @@ $(HANDOFF_CHECKS)/gds.txt: $(HANDOFF_GDS) $(FLOW_DIR)/handoff_gds.py $(HANDOFF_C
 $(HANDOFF_CHECKS)/lef.txt: $(HANDOFF_LEF) $(HANDOFF_CHECK_INPUTS)
 	@$(call handoff_check,lef,$<,$@)
 
-$(HANDOFF_CHECKS)/liberty_%.txt: $(HANDOFF)/lib/$(DESIGN)_%.lib $(HANDOFF_SPEF) $(HANDOFF_SDC_SOURCES) $(HANDOFF_CHECK_INPUTS)
+$(HANDOFF_CHECKS)/liberty_%.txt: $(HANDOFF)/lib/$(HANDOFF_NAME)_%.lib $(HANDOFF_SPEF) $(HANDOFF_SDC_SOURCES) $(HANDOFF_CHECK_INPUTS)
 	@$(call handoff_check,liberty,$<,$@,$(call handoff_mode_settings,$*))
 
-$(HANDOFF_CHECKS)/spef_%.txt: $(HANDOFF)/spef/$(DESIGN)_%.spef $(HANDOFF_CHECK_INPUTS)
+$(HANDOFF_CHECKS)/spef_%.txt: $(HANDOFF)/spef/$(HANDOFF_NAME)_%.spef $(HANDOFF_CHECK_INPUTS)
 	@$(call handoff_check,spef,$<,$@)
 
-$(HANDOFF_CHECKS)/sdc_%.txt: $(HANDOFF)/sdc/$(DESIGN)_%.sdc $(HANDOFF_CHECKS)/sdc_%.slacks $(HANDOFF_SPEF) $(HANDOFF_CHECK_INPUTS)
+$(HANDOFF_CHECKS)/sdc_%.txt: $(HANDOFF)/sdc/$(HANDOFF_NAME)_%.sdc $(HANDOFF_CHECKS)/sdc_%.slacks $(HANDOFF_SPEF) $(HANDOFF_CHECK_INPUTS)
 	@$(call handoff_check,sdc,$<,$@,$(HANDOFF_ALL_CORNERS) HANDOFF_SLACKS=$(HANDOFF_CHECKS)/sdc_$*.slacks)
 
 $(HANDOFF_CHECKS)/scan.txt: $(HANDOFF_SCAN) $(HANDOFF_CHECK_INPUTS)
@@ -239,41 +239,41 @@ handoff-selftest: $(HANDOFF_VIEWS)
 	@LC_ALL=C sed 's/fakeregfile_64x64/fakeregfile_64x46/g' $(HANDOFF_GDS) > $(HANDOFF_SELFTEST)/macro_renamed.gds
 	@$(call handoff_reject,gds,$(HANDOFF_SELFTEST)/macro_renamed.gds,cell fakeregfile_64x46 has no layout and is no MACRO,\
 	  HANDOFF_PYTHON=$(PYTHON))
-	@sed '/related_pin : "clk_reg";/d' $(HANDOFF)/lib/$(DESIGN)_func_ss.lib > $(HANDOFF_SELFTEST)/register_port_unclocked.lib
+	@sed '/related_pin : "clk_reg";/d' $(HANDOFF)/lib/$(HANDOFF_NAME)_func_ss.lib > $(HANDOFF_SELFTEST)/register_port_unclocked.lib
 	@$(call handoff_reject,liberty,$(HANDOFF_SELFTEST)/register_port_unclocked.lib,pin reg_ack has no arc from clk_core or clk_reg,\
 	  $(call handoff_mode_settings,func_ss))
-	@sed '/timing_type : minimum_period;/,/}/s/values("/values("1/' $(HANDOFF)/lib/$(DESIGN)_shift_ff.lib \
+	@sed '/timing_type : minimum_period;/,/}/s/values("/values("1/' $(HANDOFF)/lib/$(HANDOFF_NAME)_shift_ff.lib \
 	  > $(HANDOFF_SELFTEST)/period_wrong.lib
 	@$(call handoff_reject,liberty,$(HANDOFF_SELFTEST)/period_wrong.lib,minimum period of clk_core,\
 	  $(call handoff_mode_settings,shift_ff))
 # a 1 GHz model that holds clk_core to the 900 MHz period, and the 900 MHz model in the place of the 1 GHz one
 	@awk '/timing\(\)/ { clock = 0; period = 0 } /related_pin : "clk_core";/ { clock = 1 } \
 	  clock && /timing_type : minimum_period;/ { period = 1 } period { sub(/values\("[^"]*"\)/, "values(\"1111.0\")") } { print }' \
-	  $(HANDOFF)/lib/$(DESIGN)_1g_func_ss.lib > $(HANDOFF_SELFTEST)/period_900mhz.lib
+	  $(HANDOFF)/lib/$(HANDOFF_NAME)_1g_func_ss.lib > $(HANDOFF_SELFTEST)/period_900mhz.lib
 	@$(call handoff_reject,liberty,$(HANDOFF_SELFTEST)/period_900mhz.lib,above its period of,\
 	  $(call handoff_mode_settings,1g_func_ss))
-	@cp $(HANDOFF)/lib/$(DESIGN)_func_tt.lib $(HANDOFF_SELFTEST)/grade_swapped.lib
-	@$(call handoff_reject,liberty,$(HANDOFF_SELFTEST)/grade_swapped.lib,not $(DESIGN)_1g_func_tt,\
+	@cp $(HANDOFF)/lib/$(HANDOFF_NAME)_func_tt.lib $(HANDOFF_SELFTEST)/grade_swapped.lib
+	@$(call handoff_reject,liberty,$(HANDOFF_SELFTEST)/grade_swapped.lib,not $(HANDOFF_NAME)_1g_func_tt,\
 	  $(call handoff_mode_settings,1g_func_tt))
 	@awk '/^\*D_NET / && !done { skip = 1 } !skip { print } skip && /^\*END/ { skip = 0; done = 1 }' \
-	  $(HANDOFF)/spef/$(DESIGN)_ss.spef > $(HANDOFF_SELFTEST)/net_missing.spef
+	  $(HANDOFF)/spef/$(HANDOFF_NAME)_ss.spef > $(HANDOFF_SELFTEST)/net_missing.spef
 	@$(call handoff_reject,spef,$(HANDOFF_SELFTEST)/net_missing.spef,pins and has no parasitics)
 	@sed 's/^set_clock_uncertainty -setup 33.0000 clk_core$$/set_clock_uncertainty -setup 23.0000 clk_core/' \
-	  $(HANDOFF)/sdc/$(DESIGN)_func.sdc > $(HANDOFF_SELFTEST)/sdc/uncertainty_changed.sdc
+	  $(HANDOFF)/sdc/$(HANDOFF_NAME)_func.sdc > $(HANDOFF_SELFTEST)/sdc/uncertainty_changed.sdc
 	@$(call handoff_reject,sdc,$(HANDOFF_SELFTEST)/sdc/uncertainty_changed.sdc,worst setup slack at ss,\
 	  $(HANDOFF_ALL_CORNERS) HANDOFF_SLACKS=$(HANDOFF_CHECKS)/sdc_func.slacks)
-	@{ echo 'source /opt/signoff/sdc.tcl'; cat $(HANDOFF)/sdc/$(DESIGN)_mbist.sdc; } > $(HANDOFF_SELFTEST)/sdc/helper_sourced.sdc
+	@{ echo 'source /opt/signoff/sdc.tcl'; cat $(HANDOFF)/sdc/$(HANDOFF_NAME)_mbist.sdc; } > $(HANDOFF_SELFTEST)/sdc/helper_sourced.sdc
 	@$(call handoff_reject,sdc,$(HANDOFF_SELFTEST)/sdc/helper_sourced.sdc,line 1 sources /opt/signoff/sdc.tcl,\
 	  $(HANDOFF_ALL_CORNERS) HANDOFF_SLACKS=$(HANDOFF_CHECKS)/sdc_mbist.slacks)
 # the 900 MHz constraints in the place of the 1 GHz ones
-	@cp $(HANDOFF)/sdc/$(DESIGN)_func.sdc $(HANDOFF_SELFTEST)/sdc/grade_swapped.sdc
+	@cp $(HANDOFF)/sdc/$(HANDOFF_NAME)_func.sdc $(HANDOFF_SELFTEST)/sdc/grade_swapped.sdc
 	@$(call handoff_reject,sdc,$(HANDOFF_SELFTEST)/sdc/grade_swapped.sdc,clock clk_core has a period of 1111.00 ps in this file,\
 	  $(HANDOFF_ALL_CORNERS) HANDOFF_SLACKS=$(HANDOFF_CHECKS)/sdc_1g_func.slacks)
 # shift at speed in one grade must stop the scan description, which gives one shift for all grades
-	@sed 's/^\(create_clock -name clk_core -period \)10000.0000 /\11000.0000 /' $(HANDOFF)/sdc/$(DESIGN)_1g_shift.sdc \
+	@sed 's/^\(create_clock -name clk_core -period \)10000.0000 /\11000.0000 /' $(HANDOFF)/sdc/$(HANDOFF_NAME)_1g_shift.sdc \
 	  > $(HANDOFF_SELFTEST)/sdc/shift_at_speed.sdc
 	@if HANDOFF_SCAN=$(HANDOFF_SELFTEST)/scan.json HANDOFF_SCAN_DEF=$(HANDOFF_SELFTEST)/scan.def \
-	  HANDOFF_SHIFT_SDC="$(HANDOFF)/sdc/$(DESIGN)_shift.sdc $(HANDOFF_SELFTEST)/sdc/shift_at_speed.sdc" \
+	  HANDOFF_SHIFT_SDC="$(HANDOFF)/sdc/$(HANDOFF_NAME)_shift.sdc $(HANDOFF_SELFTEST)/sdc/shift_at_speed.sdc" \
 	  $(HANDOFF_RUN) $(FLOW_DIR)/handoff_scan.tcl > $(HANDOFF_SELFTEST)/scan_shift.log 2>&1; then \
 	  echo "handoff scan: described shift from grades that differ"; exit 1; \
 	fi; \

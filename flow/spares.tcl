@@ -9,7 +9,7 @@ set core [$block getCoreArea]
 
 # cluster grid
 # columns stand in the pin channels of the pending row and at the same pitch west of them,
-# rows in the middle band and one pitch south and north of it
+# rows in the middle band and one pitch south and north of it, or at SPARE_ROWS um of the core
 set north {}
 set payload_bottom 1e12
 set payload_top 0
@@ -20,7 +20,7 @@ foreach inst [block_macros] {
   if {$name eq $::env(PAYLOAD_MACRO)} {
     set payload_bottom [expr {min($payload_bottom, [$box yMin])}]
     set payload_top [expr {max($payload_top, [$box yMax])}]
-  } else {
+  } elseif {[$box yMax] >= [$core yMax] - [dbu $::env(MACRO_HALO)]} {
     lappend north [list [$box xMin] [$box xMax]]
     if {$name eq $::env(PENDING_MACRO)} {
       set pending_bottom [expr {min($pending_bottom, [$box yMin])}]
@@ -48,6 +48,10 @@ while {[lindex $columns 0] - $column_pitch > [$core xMin] + [dbu $::env(SPARE_ED
 set middle [expr {($payload_top + $pending_bottom) / 2}]
 set row_pitch [expr {$middle - ($payload_bottom + $payload_top) / 2}]
 set rows [list [expr {$middle - $row_pitch}] $middle [expr {$middle + $row_pitch}]]
+if {$::env(SPARE_ROWS) ne ""} {
+  set rows [lmap y $::env(SPARE_ROWS) {expr {[$core yMin] + [dbu $y]}}]
+  set row_pitch [expr {([lindex $rows end] - [lindex $rows 0]) / ([llength $rows] - 1)}]
+}
 
 # clock nets: the port's own net, ahead of any clock gate
 proc clock_net {port} {
@@ -220,7 +224,30 @@ for {set row_index 0} {$row_index < [llength $rows]} {incr row_index} {
     set y [lindex $rows $row_index]
     lassign [dict get $layouts $cluster] filled members
     set width [tcl::mathfunc::max {*}$filled]
-    set chosen [cluster_rows $x $y [expr {$width / 2}] $block_rows]
+    # a cluster that a macro in the band leaves without rows moves to the nearest place that has
+    # them, with room for a tap, north or south first so that its column keeps its reach
+    set reach [expr {$width / 2}]
+    set step [$site getWidth]
+    set found 0
+    for {set offset 0} {$offset <= [dbu $::env(SPARE_SLIDE)] && !$found} {incr offset $step} {
+      if {$offset > 0} {
+        set reach [expr {$width / 2 + [dbu $::env(SPARE_TAP_ROOM)]}]
+      }
+      foreach {dx dy} [list 0 $offset 0 -$offset -$offset 0 $offset 0] {
+        if {![catch {cluster_rows [expr {$x + $dx}] [expr {$y + $dy}] $reach $block_rows} chosen]} {
+          set found 1
+          break
+        }
+      }
+    }
+    if {!$found} {
+      error "spares: cluster $cluster has no rows within $::env(SPARE_SLIDE) um of [microns $x], [microns $y]"
+    }
+    if {$dx != 0 || $dy != 0} {
+      set x [expr {$x + $dx}]
+      set y [expr {$y + $dy}]
+      puts [format "spares: cluster %s moved to %.2f, %.2f" $cluster [microns $x] [microns $y]]
+    }
 
     set counts [dict create]
     for {set index 0} {$index < $block_rows} {incr index} {

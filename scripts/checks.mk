@@ -1,7 +1,7 @@
 # the project's own checks of targets that sign-off does not measure
 include tools/checks.mk
 
-CHECKS_BUILD = build/checks
+CHECKS_BUILD ?= build/checks
 CHECK_NETLIST ?= $(FLOW_BUILD)/final.v
 CHECK_DEF ?= $(FLOW_BUILD)/final.def
 CHECK_DB ?= $(FLOW_BUILD)/final.odb
@@ -102,7 +102,7 @@ MBIST_ACTIVITY = $(PYTHON) scripts/mbist_activity.py --models $(MACRO_MODELS) \
 # macros take sign-off's power model: their Liberty power plus its macro_mw
 # The 1 GHz grade draws the most, with its faster clock and 3.34 mW a macro, so its drop is the one
 # held to the limit.
-IR_POWER_FILES = signoff/dunker_rm_1g.toml signoff/dunker_rm_1g.limits.toml
+IR_POWER_FILES = signoff/$(LEVEL)_1g.toml signoff/$(LEVEL)_1g.limits.toml
 IR_RUN = IR_REPORTS=$(IR_BUILD) IR_POWER_FILES="$(IR_POWER_FILES)"
 IR_MBIST = IR_MODE=mbist IR_SDC=constraints/mbist_1g.sdc IR_SCOPE=mbist_activity_tb/dut
 IR_SHIFT = IR_MODE=shift IR_SDC=constraints/shift_1g.sdc IR_SCOPE=scan_shift_tb/dut

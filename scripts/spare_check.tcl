@@ -208,7 +208,7 @@ foreach inst [block_macros] {
   if {$master eq $::env(PAYLOAD_MACRO)} {
     set payload_top [expr {$payload_top eq "" ? [$box yMax] : max($payload_top, [$box yMax])}]
     set payload_bottom [expr {[info exists payload_bottom] ? min($payload_bottom, [$box yMin]) : [$box yMin]}]
-  } else {
+  } elseif {[$box yMax] >= [[$block getCoreArea] yMax] - [dbu $::env(MACRO_HALO)]} {
     lappend north_row [list [$box xMin] [$box xMax]]
   }
   if {$master eq $::env(PENDING_MACRO)} {
@@ -245,7 +245,7 @@ proc region {point} {
 
 # cluster grid of the plan
 # columns stand in the channels of the north row and at their pitch west of them, rows in the
-# middle band and a pitch south and north of it
+# middle band and a pitch south and north of it, or at SPARE_ROWS um of the core
 set core [$block getCoreArea]
 set channels {}
 set north_row [lsort -integer -index 0 $north_row]
@@ -267,7 +267,11 @@ set middle [expr {($payload_top + $pending_bottom) / 2}]
 set row_pitch [expr {$middle - ($payload_bottom + $payload_top) / 2}]
 set grid [dict create]
 set grid_rows [list [expr {$middle - $row_pitch}] $middle [expr {$middle + $row_pitch}]]
-for {set row 0} {$row < 3} {incr row} {
+if {[info exists ::env(SPARE_ROWS)] && $::env(SPARE_ROWS) ne ""} {
+  set grid_rows [lmap y $::env(SPARE_ROWS) {expr {[$core yMin] + [dbu $y]}}]
+  set row_pitch [expr {([lindex $grid_rows end] - [lindex $grid_rows 0]) / ([llength $grid_rows] - 1)}]
+}
+for {set row 0} {$row < [llength $grid_rows]} {incr row} {
   for {set column 0} {$column < [llength $channels]} {incr column} {
     dict set grid r${row}c${column} [list [lindex $channels $column] [lindex $grid_rows $row]]
   }

@@ -95,6 +95,9 @@ if {$mode eq "func"} {
     "window count into the window entries" {-from [get_cells u_match_window.count*] -to [get_cells u_match_window.entry*]}
     "signature into the window entries" {-from [get_cells u_rsp_ingress.signature*] -to [get_cells u_match_window.entry*]}
     "slot pool into the payload macros" {-from [get_cells u_slot_pool.*] -to [get_cells -hierarchical *u_macro]}
+    "slot pool free map into the pending queue count" {-from [get_cells u_slot_pool.free*] -to [get_cells u_pending_queue.count*]}
+    "slot pool and loader into the payload write pins" {-from [get_cells {u_slot_pool.* u_window_loader.*}] \
+      -to [get_pins {u_payload_store.*u_macro/waddr_in* u_payload_store.*u_macro/wdata_in* u_payload_store.*u_macro/wen_in*}]}
   }
   foreach {name selection} $known {
     say "== worst $check path, $name, $mode, $corner"
