@@ -8,17 +8,14 @@ import os
 import re
 import sys
 
-# targets of the requirements
+# targets of the requirements, for either outline
 UTILIZATION = 56.0
 UTILIZATION_TOLERANCE = 2.0
-ASPECT = 0.5
-ASPECT_TOLERANCE = 0.05
 SIGNAL_LAYERS = ["M1", "M2", "M3", "M4", "M5", "M6", "M7"]
 SUPPLY_PIN_LAYERS = ["M8", "M9"]
 CHAINS = 16
 CHAIN_LENGTH = 720
 CHAIN_CLOCK = "clk_reg"
-PIN_CHANNEL = 14.0
 PENDING_ORIENTS = {"R0", "MY"}
 PAYLOAD_ORIENTS = {"MX", "R180"}
 PIN_SIDES = [
@@ -32,6 +29,23 @@ PIN_SIDES = [
 ]
 CENTRE_PINS = r"(clk_core|rst_core_n|clk_reg|rst_reg_n)$"
 CENTRE_SHARE = 0.2
+
+# the 2:1 outline
+WIDE_ASPECT = 0.5
+WIDE_ASPECT_TOLERANCE = 0.05
+WIDE_PIN_CHANNEL = 14.0
+
+# the square outline
+SQUARE_SIDE_TOLERANCE = 0.01
+SQUARE_DIE_AREA = 21220.0
+# Macros snap to the site grid, so a pin channel may fall one site short of MACRO_CHANNEL and a
+# macro row may stop one site short of a core edge.
+SQUARE_SLACK = 0.054
+# pending and payload orientation by the side that a lane's pins face
+SQUARE_LANE_ORIENTS = {"east": ("MY", "R180"), "west": ("R0", "MX")}
+SQUARE_LOG_ORIENT = "R0"
+
+OUTLINES = ("wide", "square")
 
 DEF_ORIENTS = {"N": "R0", "S": "R180", "FN": "MY", "FS": "MX",
                "W": "R90", "E": "R270", "FW": "MXR90", "FE": "MYR90"}
@@ -180,7 +194,7 @@ def core_box(design, sizes):
     return (min(b[0] for b in boxes), min(b[1] for b in boxes), max(b[2] for b in boxes), max(b[3] for b in boxes))
 
 
-def check_utilization(floorplan, sizes, failures):
+def check_utilization(floorplan, sizes, square, failures):
     x1, y1, x2, y2 = core_box(floorplan, sizes)
     core_area = (x2 - x1) * (y2 - y1)
     area = 0.0
@@ -197,8 +211,22 @@ def check_utilization(floorplan, sizes, failures):
                      f"utilization {utilization:.1f}% is outside {UTILIZATION:.0f} +- {UTILIZATION_TOLERANCE:.0f}%")
     failures.require(abs(float(setting("CORE_UTILIZATION")) - UTILIZATION) <= UTILIZATION_TOLERANCE, "utilization",
                      f"CORE_UTILIZATION is {setting('CORE_UTILIZATION')}")
-    failures.require(abs(aspect - ASPECT) <= ASPECT_TOLERANCE, "outline",
-                     f"core height over width is {aspect:.3f}, not about {ASPECT}")
+    if square:
+        units = floorplan["units"]
+        die = floorplan["die"]
+        die_width = (die[2] - die[0]) / units
+        die_height = (die[3] - die[1]) / units
+        die_area = die_width * die_height
+        print(f"floorplan: die {die_width:.3f} x {die_height:.3f} um, {die_area:.1f} um2")
+        for part, width, height in (("core", x2 - x1, y2 - y1), ("die", die_width, die_height)):
+            failures.require(abs(height - width) <= SQUARE_SIDE_TOLERANCE * min(width, height), "outline",
+                             f"the {part} is {width:.2f} x {height:.2f} um, not square within "
+                             f"{100 * SQUARE_SIDE_TOLERANCE:.0f}%")
+        failures.require(die_area <= SQUARE_DIE_AREA, "outline",
+                         f"the die area of {die_area:.1f} um2 exceeds {SQUARE_DIE_AREA:.0f} um2")
+    else:
+        failures.require(abs(aspect - WIDE_ASPECT) <= WIDE_ASPECT_TOLERANCE, "outline",
+                         f"core height over width is {aspect:.3f}, not about {WIDE_ASPECT}")
     return (x1, y1, x2, y2)
 
 
@@ -217,7 +245,7 @@ def overlaps(a, b, margin=0.0):
             a[1] < b[3] + margin and b[1] < a[3] + margin)
 
 
-def check_macros(placed, sizes, pin_x, macros, core, failures):
+def check_macros(placed, sizes, pin_x, macros, core, square, failures):
     units = placed["units"]
     grid = units // 1000 or 1
     halo = float(setting("MACRO_HALO"))
@@ -252,10 +280,11 @@ def check_macros(placed, sizes, pin_x, macros, core, failures):
     failures.require(sorted(pending) == list(range(lanes)), "macros", f"pending macros by lane: {sorted(pending)}")
     failures.require(sorted(payload) == list(range(lanes)), "macros", f"payload macros by lane: {sorted(payload)}")
     failures.require(len(logs) == 1, "macros", f"{len(logs)} log macros")
-    for lane, (master, orient, outline) in pending.items():
-        failures.require(orient in PENDING_ORIENTS, "orientation", f"pending macro of lane {lane} stands {orient}")
-    for lane, (master, orient, outline) in payload.items():
-        failures.require(orient in PAYLOAD_ORIENTS, "orientation", f"payload macro of lane {lane} stands {orient}")
+    if not square:
+        for lane, (master, orient, outline) in pending.items():
+            failures.require(orient in PENDING_ORIENTS, "orientation", f"pending macro of lane {lane} stands {orient}")
+        for lane, (master, orient, outline) in payload.items():
+            failures.require(orient in PAYLOAD_ORIENTS, "orientation", f"payload macro of lane {lane} stands {orient}")
     for lane in range(lanes):
         if lane in pending and lane in payload:
             above = pending[lane][2]
@@ -265,7 +294,9 @@ def check_macros(placed, sizes, pin_x, macros, core, failures):
         if lane + 1 in pending and lane in pending:
             failures.require(pending[lane][2][0] < pending[lane + 1][2][0], "macros",
                              f"lane {lane + 1} is not east of lane {lane}")
-    if logs and pending:
+    if square:
+        check_square_macros(pending, payload, logs, core, halo, lanes, failures)
+    elif logs and pending:
         failures.require(logs[0][2][0] > max(v[2][0] for v in pending.values()), "macros",
                          "the log macro does not end the pending row in the east")
 
@@ -284,8 +315,12 @@ def check_macros(placed, sizes, pin_x, macros, core, failures):
                 failures.add("keep-outs", f"{name} stands in the halo of {macro}")
                 break
 
-    # pin channels: a pin edge faces at least PIN_CHANNEL of open core, and a narrower gap
-    # between macros holds no rows
+    # pin channels: a pin edge faces at least the outline's channel of open core, and a narrower
+    # gap between macros holds no rows
+    if square:
+        channel_min = float(setting("MACRO_CHANNEL")) - SQUARE_SLACK
+    else:
+        channel_min = WIDE_PIN_CHANNEL
     for name, (master, orient, outline) in placed_macros.items():
         width = sizes[master][0]
         pins_west = sum(pin_x[master]) / max(len(pin_x[master]), 1) < width / 2
@@ -300,18 +335,55 @@ def check_macros(placed, sizes, pin_x, macros, core, failures):
             for other, (_, _, box2) in placed_macros.items():
                 if other != name and box2[0] >= outline[2] - 1e-6 and box2[1] < outline[3] and outline[1] < box2[3]:
                     facing = min(facing, box2[0] - outline[2])
-        failures.require(facing >= PIN_CHANNEL - 1e-6, "keep-outs",
-                         f"the pins of {name} face a channel of {facing:.2f} um")
+        # rounded first, so that an edge flush with the core reads 0.00 rather than -0.00
+        failures.require(facing >= channel_min - 1e-6, "keep-outs",
+                         f"the pins of {name} face a channel of {round(facing, 3) + 0.0:.2f} um")
     for name, (_, _, first) in placed_macros.items():
         for other, (_, _, second) in placed_macros.items():
             gap = second[0] - first[2]
-            if 1e-6 < gap < PIN_CHANNEL and first[1] < second[3] and second[1] < first[3]:
+            if 1e-6 < gap < channel_min and first[1] < second[3] and second[1] < first[3]:
                 channel = (first[2], max(first[1], second[1]), second[0], min(first[3], second[3]))
                 for row in (row_box(row, sizes, units) for row in placed["rows"]):
                     if overlaps(row, channel, -1e-3):
                         failures.add("keep-outs", f"the {gap:.2f} um gap between {name} and {other} holds rows")
                         break
     return pending
+
+
+def check_square_macros(pending, payload, logs, core, halo, lanes, failures):
+    # even lanes face east across their pair's channel and odd lanes west; the last lane stands
+    # alone at the east core edge and faces west across a channel of its own
+    last = lanes - 1
+    for lane in range(lanes):
+        side = "west" if lane % 2 or lane == last else "east"
+        for row, macros, wanted in zip(("pending", "payload"), (pending, payload), SQUARE_LANE_ORIENTS[side]):
+            if lane in macros:
+                orient = macros[lane][1]
+                failures.require(orient == wanted, "orientation",
+                                 f"{row} macro of lane {lane} stands {orient}, not {wanted}")
+
+    # both macro rows run from the west to the east core edge
+    for row, macros in (("pending", pending), ("payload", payload)):
+        if 0 in macros and last in macros:
+            west = macros[0][2][0]
+            east = macros[last][2][2]
+            failures.require(abs(west - core[0]) < SQUARE_SLACK and abs(core[2] - east) < SQUARE_SLACK, "macros",
+                             f"the {row} row runs from x {west:.2f} to {east:.2f} um, "
+                             f"not from core edge to core edge ({core[0]:.2f} to {core[2]:.2f} um)")
+
+    # log macro at the east core edge in the band between the macro rows
+    if len(logs) != 1 or not pending or not payload:
+        return
+    master, orient, outline = logs[0]
+    failures.require(orient == SQUARE_LOG_ORIENT, "orientation",
+                     f"the log macro stands {orient}, not {SQUARE_LOG_ORIENT}")
+    floor = max(box[3] for _, _, box in payload.values()) + 2 * halo
+    ceiling = min(box[1] for _, _, box in pending.values()) - 2 * halo
+    failures.require(abs(core[2] - outline[2]) < SQUARE_SLACK and
+                     outline[1] >= floor - 1e-3 and outline[3] <= ceiling + 1e-3, "macros",
+                     f"the log macro spans x {outline[0]:.2f} to {outline[2]:.2f} and y {outline[1]:.2f} to "
+                     f"{outline[3]:.2f} um, not the east core edge (x {core[2]:.2f} um) in the middle band "
+                     f"(y {floor:.2f} to {ceiling:.2f} um)")
 
 
 def side_of(pin, die, units):
@@ -464,6 +536,11 @@ def main():
     parser.add_argument("--placed", default="5_detail_place.def", help="placed DEF in that folder")
     arguments = parser.parse_args()
 
+    outline = setting("OUTLINE")
+    if outline not in OUTLINES:
+        sys.exit(f"check_floorplan: OUTLINE is '{outline}', not one of {', '.join(OUTLINES)}")
+    square = outline == "square"
+
     lefs = [setting("TECH_LEF")] + setting("SC_LEFS").split() + setting("MACRO_LEFS").split()
     sizes, pin_x = read_lef_sizes(lefs)
     macros = {name for name in (setting("PENDING_MACRO"), setting("PAYLOAD_MACRO"), setting("LOG_MACRO"))}
@@ -471,8 +548,8 @@ def main():
 
     floorplan = read_def(os.path.join(arguments.build, arguments.floorplan))
     placed = read_def(os.path.join(arguments.build, arguments.placed), with_nets=True)
-    core = check_utilization(floorplan, sizes, failures)
-    pending = check_macros(placed, sizes, pin_x, macros, core, failures)
+    core = check_utilization(floorplan, sizes, square, failures)
+    pending = check_macros(placed, sizes, pin_x, macros, core, square, failures)
     check_pins(placed, pending, failures)
     check_layers(placed, failures)
     check_chains(placed, os.path.join(arguments.build, "scan_chains"), failures)
