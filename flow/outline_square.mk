@@ -32,7 +32,8 @@ export FEED_VSS_OFFSET = 25 0
 
 # spare cells
 # rows of clusters at 24, 72 and 120 um of the core; global placement puts the register block at
-# x 100 to 108 um and y 17 to 42 um, and the register front's flops in the south beside it
+# x 80 to 108 um and y 16 to 42 um, between the four clusters that hold its extra cells, and the
+# register front's flops in the south beside it
 export SPARE_ROWS = 24 72 120
 export SPARE_REG_CLUSTERS = r0c2 r0c3
-export SPARE_CSR_CLUSTERS = r0c2 r0c3 r0c4 r1c3
+export SPARE_CSR_CLUSTERS = r0c2 r0c3 r1c2 r1c3
