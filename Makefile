@@ -85,7 +85,7 @@ placed-checks: place
 # worst setup paths at SS and hold paths at FF of the final database in each mode and grade, with
 # the hand-off SPEF, the worst path of each interface and the paths that the 1 GHz grade was
 # closed on, in func; a report, not a check
-WORST_BUILD = build/checks/worst_paths
+WORST_BUILD = $(CHECKS_BUILD)/worst_paths
 WORST_LIB_FILES_ss = $(LIB_FILES)
 WORST_LIB_FILES_ff = $(FAST_LIB_FILES)
 WORST_SDC_SUFFIX_900mhz =

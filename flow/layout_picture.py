@@ -226,7 +226,6 @@ def main():
         region.move(round(x / layout.dbu), round((y - box.center().y) / layout.dbu))
         top.shapes(layer).insert(region)
 
-    place_legend(f"spare cells ({len(clusters)} clusters)", spare_layer, False)
 
     # the record's used spares over their clusters, and the flops whose pins it moves
     used_layer = new_layer(41)
@@ -289,7 +288,20 @@ def main():
             "south": db.DPoint(die.center().x, die.bottom - offset),
             "north": db.DPoint(die.center().x, die.top + offset),
         }[edge]
-        top.shapes(edge_layers[edge]).insert(text_region(text, centre, edge in ("west", "east"), layout.dbu))
+        caption_region = text_region(text, centre, edge in ("west", "east"), layout.dbu)
+        top.shapes(edge_layers[edge]).insert(caption_region)
+        if edge == "north":
+            north_caption = caption_region.bbox().to_dtype(layout.dbu)
+
+    # the spare legend goes above the die's west end, or a row higher where the north caption
+    # reaches that far on a narrow die
+    spare_legend = f"spare cells ({len(clusters)} clusters)"
+    legend_box = text_region(spare_legend, db.DPoint(0, 0), False, layout.dbu).bbox().to_dtype(layout.dbu)
+    legend_right = die.left - legend_box.left + legend_box.right
+    legend_row = 0
+    if legend_right > north_caption.left:
+        legend_row = 2 if args.record else 1
+    place_legend(spare_legend, spare_layer, False, legend_row)
 
     # signal wires as density shades, scaled to the densest bins
     density = wire_density(top, [layers[name] for name in SIGNAL_LAYERS], die)
@@ -323,8 +335,7 @@ def main():
     view.max_hier()
 
     area = die.enlarged(MARGIN, MARGIN)
-    if args.record:
-        area.top += LEGEND_PITCH
+    area.top += LEGEND_PITCH * max(legend_row, 1 if args.record else 0)
     height = round(WIDTH * area.height() / area.width())
     view.save_image_with_options(args.png_file, WIDTH, height, 0, 1, 0, area, False)
     source = args.def_file + (f" and {args.record}" if args.record else "")

@@ -7,6 +7,8 @@ ECO_BUILD ?= build/eco_square
 # the level's name, which its sign-off configurations and hand-off views carry
 LEVEL = $(DESIGN)_square
 HANDOFF_NAME ?= $(LEVEL)
+# the README's picture of the routed layout
+LAYOUT_PICTURE = doc/layout_square.png
 
 # floorplan
 # 531 rows and 2,656 sites: 143.42 um wide and 143.37 um tall, the 2:1 core's area within 0.1%

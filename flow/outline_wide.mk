@@ -7,6 +7,8 @@ ECO_BUILD ?= build/eco
 # the level's name, which its sign-off configurations and hand-off views carry
 LEVEL = $(DESIGN)
 HANDOFF_NAME ?= $(LEVEL)
+# the README's picture of the routed layout
+LAYOUT_PICTURE = doc/layout.png
 
 # floorplan
 export CORE_ASPECT_RATIO = 0.5
