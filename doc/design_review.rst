@@ -6,6 +6,7 @@ The plan was reviewed against the requirements before design work by reviewers w
 The spare-cell plan (specification, Spare cells) had the same review before its release, as items P1 to P7.
 The window peak register of release 1.2 (interface, Registers) has its designers' own review, as items W1 to W7.
 The plan of release 2.0, a 1 GHz grade beside the 900 MHz one on a new layout of the same function, was reviewed as items R12 to R14.
+The plan of release 3.0, a square layout of the same design beside the 2:1 one, was reviewed as items R15 to R19.
 Each row gives the failing case, its severity, what was done, and the test or run that covers it.
 Bench runs are named by their plusargs; flow and sign-off runs by their stage or check.
 
@@ -88,6 +89,31 @@ Bench runs are named by their plusargs; flow and sign-off runs by their stage or
      - note
      - Not adopted. The planned size stays at twice the estimate in both grades, as in the 900 MHz limits, because synthesis settings alone move the count by half. The design is about 35,000 cells after synthesis, and no logic is added to reach a size.
      - sign-off's size check against the planned 98,000 cells in the limits of both grades
+   * - R15
+     - The feed lattice of the 2:1 die, centred on the square in the same way, gives each rail 6 feeds and no VDD row over either macro row. Given 9 feeds a rail in the same pattern, with the VDD rows over both macro rows, the VSS rows lie half a pitch away, and sign-off read 5.19% of drop on VSS beside payload macro 0. With both rails on rows at the die's centre lines, VDD read 3.81% beside payload macro 8.
+     - serious
+     - Both rails share three rows of feeds 50 um apart, the first on the payload macros' centre line, with VSS 25 um east of VDD along each row, 9 feeds a rail (specification, Clock and power). The positions are a condition on the chip (integration notes, Square outline).
+     - sign-off's drop check in ``dunker_rm_square`` and ``dunker_rm_square_1g`` (2.58% and 2.60% at 1 GHz), with the feed points held by ``[[rebuilt]]``; the own drop runs in BIST and shift on the square
+   * - R16
+     - The plan's channel of 13.5 um and 11.3 um of rows divides the core's height, 143.37 um, among the channels, where the width is 143.42 um, and its rows would leave 0.68 um of the width unused. The 2:1 plan's rule that no row beside a macro is shorter than 14 um fails every channel of the square.
+     - note
+     - Five channels of 13.64 um, 11.48 um of rows each, with the rows flush with both core edges. Every row piece in a channel gets a tap cell at each end, and sign-off's tap check replaces the 14 um rule there. The 128 capture flops of a channel fit its rows with nothing but wire from the read pins.
+     - the floorplan check on the square (each channel at least the set width less one site) and its bad square case; sign-off's placement check; the own macro-output check on the square
+   * - R17
+     - The 2:1 spare grid, rows at the band's centre and a pitch south and north of it, gives rows at 14, 69 and 124 um on the square, which leaves points of the rows 31 um from a spare. The middle cluster of lane 8's column falls on the log macro. With the register block's extra cells in the clusters nearest the block's flops (r0c2, r0c3, r0c4, r1c3), a second copy of the release 1.2 change reached 32.4 um.
+     - serious
+     - Rows at 24, 72 and 120 um of the core, five columns in the pin channels; a cluster without rows moves north or south first, then east or west, to the nearest rows; the extra cells stand in r0c2, r0c3, r1c2 and r1c3 around the register block (specification, Spare cells).
+     - the own spare check on the square (farthest point 28.7 um from each type); the spare trial on the square (23.6 um, second copy 29.9 um, none beyond 30 um)
+   * - R18
+     - A path of the square that needs an RTL change moves the one RTL, and with it the 2:1 layout that must keep release 2.0's final DEF and GDS.
+     - serious
+     - The square was closed by floorplan, placement and the clock tree on the release 2.0 netlist, with no RTL change. The 2:1 layout is rebuilt from the same sources and compared with release 2.0's checksums in every ``make signoff``.
+     - ``make release-layout``; sign-off's setup and hold in both square configurations
+   * - R19
+     - Pins placed by each run move with every change of the floorplan, so the chip would get the square's pin map only after the layout is finished, and a later run could move a pin unseen. The 2:1 part's committed pins view cannot hold the square.
+     - serious
+     - The square's pin positions are fixed at its first floorplan, and its pins-and-outline view is committed then and held by a ``[[rebuilt]]`` entry in both square configurations. A later move needs a reason from a report and a new committed view. The integration notes give the pin map.
+     - sign-off's ``[[rebuilt]]`` check of signoff/pins_outline_square.txt in ``dunker_rm_square`` and ``dunker_rm_square_1g``; ``make pins-outline-selftest``
    * - N1
      - A corrupted response misses on its CRC.
      - note

@@ -78,6 +78,85 @@ Sign-off's own figures on the same database are +55.0 ps and +166.0 ps of setup 
 
 The scan chains keep their ports and clocks and now hold 9,877 flops, against 9,862 in release 1.2, because the 7 flops of ``WINDOW_PEAK`` are now the design's own and the spare flops went from 152 to 160 (Test modes).
 
+Square outline
+==============
+
+The square layout, ``dunker_rm_square``, is the same design in a die of 145.584 x 145.530 um (21,187 um2), for a chip that has no room for the 2:1 outline.
+Its netlist, registers, clocks, modes, port budgets and timing behaviour are those of the 2:1 layout, and it is signed off in both speed grades (configurations ``dunker_rm_square`` and ``dunker_rm_square_1g``).
+What differs for the chip is the outline, the pin positions, the feed lattice, the insertion delays and the timing models.
+Its views carry ``_square`` after the design name (``dunker_rm_square.lef``, ``lib/dunker_rm_square_1g_func_ss.lib``) and are written into build/handoff_square/ by ``make OUTLINE=square handoff``, with the same checks as the views of the 2:1 layout.
+The cell in the LEF, the Liberty models and the netlist is still ``dunker_rm``, so the chip's netlist takes either layout unchanged.
+
+Each pin keeps its name, edge, layer and place in the order along its edge, at positions fixed at the square's first floorplan and held by its pins-and-outline view (signoff/pins_outline_square.txt).
+Coordinates are from the die's south-west corner, in um.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Pins
+     - Layers
+     - Position along the edge
+   * - north
+     - ``exp_data`` lane i (bits 64i to 64i+63), in the pin channel of lane i
+     - M5, M7
+     - x = 11.6 to 15.6 (lane 0), 16.9 to 20.9 (1), 42.0 to 46.0 (2), 47.3 to 51.2 (3), 72.4 to 76.4 (4), 77.7 to 81.6 (5), 102.7 to 106.7 (6), 108.0 to 112.0 (7), 130.0 to 134.0 (8)
+   * - north
+     - ``exp_valid``, ``exp_ready``
+     - M5
+     - x = 14.7, 14.8
+   * - west
+     - ``rsp_valid``, ``rsp_data``, lane 0 at the top
+     - M4, M6
+     - y = 51.5 to 88.3
+   * - east
+     - ``res_valid``, ``res_ready``, ``res_data``
+     - M4, M6
+     - y = 75.5 to 79.6, above the log macro
+   * - south
+     - clocks, resets, ``test_mode``, ``scan_en`` and the register port
+     - M5, M7
+     - x = 72.3 to 77.6
+   * - south
+     - ``scan_in``, ``scan_out``, a pair for each chain
+     - M7
+     - x = 11.7 to 134.0
+
+The supply pins cover the block on M8 and M9 as on the 2:1 layout.
+The grid is sized for feeds of each rail at a 50 um pitch, 9 of each, which the chip must provide as a condition of the drop figures.
+Both rails have feeds in three rows at y = 15.08, 65.08 and 115.08 um, VDD at x = 10.29, 60.29 and 110.29 um and VSS at x = 35.29, 85.29 and 135.29 um, each a 16 um pad that meets every M9 strap of its net beneath it (signoff/power_sources_square.toml lists the points on the straps).
+The 2:1 lattice pattern, with the rails' rows half a pitch apart, left one rail 40 um from the corner macros of the square and read 5.19% of drop there (specification, Clock and power).
+
+The square has a clock tree of its own, so its timing models carry other insertion delays, from its ``make OUTLINE=square handoff`` run on the final database of commit ab38776.
+Both grades and every mode give the same.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner
+     - ``clk_core``, 2:1
+     - ``clk_core``, square
+     - ``clk_reg``, 2:1
+     - ``clk_reg``, square
+   * - SS
+     - 193 to 300 ps
+     - 187 to 290 ps
+     - 93 to 98 ps
+     - 67 to 72 ps
+   * - TT
+     - 136 to 218 ps
+     - 133 to 209 ps
+     - 68 to 72 ps
+     - 49 to 54 ps
+   * - FF
+     - 103 to 171 ps
+     - 103 to 164 ps
+     - 53 to 57 ps
+     - 38 to 43 ps
+
+The worst paths of the square, from ``make OUTLINE=square worst-paths`` with its hand-off parasitics, are +56.5 ps of setup at SS at 1 GHz (+167.5 ps at 900 MHz), from ``exp_valid`` into the issue-time clock gate of the expected input register, and +12.4 ps of hold at FF, from stage 2 to stage 3 of response lane 1.
+The port budgets are the same, and the models' arcs at the ports differ from the 2:1 models by the pins' new wires (runs, closure of the square).
+
 Views
 =====
 

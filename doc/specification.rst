@@ -9,6 +9,7 @@ One instance serves one 400GbE port of a network test chip.
 The block is one flat level, ``dunker_rm``, in ASAP7.
 It holds 19 SRAM macros and about 49,000 standard cells with scan and BIST.
 One layout serves two speed grades, 900 MHz and 1 GHz, with the same die, pins and pin order (Speed grades).
+A second layout of the same design, ``dunker_rm_square``, fits a square of the same die area, with the same ports, pin sides and pin order, in both grades (Floorplan, Square outline).
 Records and responses are 576 bits wide (a 64-bit header and a 512-bit payload), and the block sustains one expected record and one response in every core cycle.
 The ports and registers are specified in the interface document, which also gives the outcome wherever two requests can meet on one resource.
 
@@ -379,6 +380,55 @@ Pending and payload macros stand in pairs [0 1] [2 3] [4 5] [6 7], back to back,
 ``exp_data`` lane i enters from the north in the channel of lane i, ``rsp_data`` from the west across the middle band, lane 0 at the top, and ``res_data`` leaves on the east edge level with the band.
 The middle band between the rows is 140 x 40 um.
 
+Square outline
+--------------
+
+The square layout places the same netlist in a core of 531 rows and 2,656 sites, 143.42 um wide and 143.37 um tall, 20,563 um2 against the 2:1 core's 20,558 um2.
+The frozen netlist's count of 6,175 um2 of cells and 5,337 um2 of macros therefore gives the same starting utilization of 56%, and with the die's 1.08 um margin the die is 145.58 x 145.53 um, 21,187 um2.
+The sides differ by 0.04%.
+
+The lane-sliced plan of the 2:1 outline does not fit this width.
+Its pending row takes 9 x 8.36 = 75.24 um of macros, 16.72 um of log macro and five channels of 16.2 um, 173.0 um in all.
+In the square the log macro leaves the pending row and stands at the east core edge of the middle band, beside the reporter, which writes it, with its pins facing west.
+Both macro rows then run flush from the west to the east core edge, pending macro i still above payload macro i.
+The pairs [0 1] [2 3] [4 5] [6 7] face each other across shared pin channels as before, and lane 8 stands at the east edge facing west, across a channel of its own against the back of lane 7.
+Five channels share the 143.42 - 75.24 = 68.18 um that the lanes leave, so each is 13.64 um wide, and 11.48 um of rows remain in a channel after the halos.
+The 14 um rule of the 2:1 outline does not apply, because every row piece in a channel gets a tap cell at each end, which sign-off's tap check accepts.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - 2:1 outline
+     - Square outline
+   * - core
+     - 202.50 x 101.52 um
+     - 143.42 x 143.37 um (2,656 sites x 531 rows)
+   * - die
+     - 204.66 x 103.68 um, 21,219 um2
+     - 145.58 x 145.53 um, 21,187 um2
+   * - log macro
+     - east end of the pending row
+     - east core edge of the middle band, R0, its foot 2.23 um above the payload row
+   * - pin channels
+     - five of 16.2 um, 14.0 um of rows
+     - five of 13.64 um, 11.48 um of rows
+   * - middle band
+     - 140 x 39.9 um
+     - 143.4 x 81.6 um
+   * - west of the macro rows
+     - 28.4 um block with the window and the response hash
+     - none, the window and the response hash stand in the west of the band
+
+The capture registers of each channel's two macros, 128 flops, stand in that channel's rows beside the read pins, with nothing but wire between (own macro-output check).
+The middle band is twice as tall as on the 2:1 die, so the window and the response hash stand in its west beside the response pins, and the register block and BIST controller in its south beside the register port.
+``exp_data`` lane i enters from the north in the channel of lane i as before.
+The path from the pending capture register to the payload write pins is about 42 um longer, since the macro rows are 82 um apart, and a response lane reaches the farthest column in about 135 um instead of about 180 um.
+
+Pins keep the 2:1 part's names, sides, layers and order along each edge, at new positions fixed at the first floorplan of the square and held by its own committed view (verification, Pins and outline).
+A channel leaves 9.3 um of north edge clear of the macros' pin keep-outs, and a shared channel's two lanes take 8.2 um of it on M7 at every second track.
+The west edge has 77 um of band clear for the 577 response pins, and the result port leaves the east edge above the log macro.
+
 Spare cells
 ===========
 
@@ -458,6 +508,13 @@ Its change, mapped with every spare master, took 10 ``OAI22`` and 3 ``AOI22`` ar
 It was mapped without them instead, which took 13 more cells and used most of the spares of clusters r0c3 and r1c3.
 Every cluster now holds four of each, and the four clusters around the register block hold more, so that a change there can be mapped with every spare master.
 
+On the square the grid has one column in each of the five pin channels, 28.27 um apart, and rows at 24, 72 and 120 um of the core, 15 clusters in all.
+The channels leave 16.3 um to either core edge, and the rows 24 um to the south and 23.4 um to the north edge, so every point of the rows lies within 28.7 um of a spare of each type in a straight line (own spare check).
+The middle cluster of lane 8's column would stand in the log macro, and moves north to the first rows above it, 1.35 um off its grid point.
+The register block lies at x = 80 to 108 um and y = 16 to 42 um in global placement, between clusters r0c2, r0c3, r1c2 and r1c3, which take the extra cells for the register block, and r0c2 and r0c3 the ``clk_reg`` flops.
+With the extra cells in r0c2, r0c3, r0c4 and r1c3 instead, the release 1.2 change mapped a second time onto the spares that its first copy left reached 32.4 um, and 5 of its cells lay beyond 30 um.
+The per-cluster counts are those of the 2:1 layout, 1,187 spares and 120 tie cells in all.
+
 Each cluster is a block of 8 cell rows at its grid point.
 It is inserted after scan replacement and before global placement, with every cell FIRM, so that the placer arranges the logic around the clusters and no later step moves them.
 Each block row starts with its own tie cell, which holds every input of the spares in that row low, within 5 um.
@@ -516,6 +573,16 @@ Moving the lattice to the centre lines gave 2.8% and 3.1%, and M7 straps every 2
 M7 may be no wider than 0.64 um, so its straps are narrow and dense, and they leave 60% of M7 to signals.
 The figures rest on the abstract SRAM models and are estimates.
 
+A lattice centred on the square die in the same way would give each rail 6 feeds, with no VDD row over either macro row.
+The square keeps 50 um per rail and gives each rail 9 feeds in three rows that both rails share, 15.1, 65.1 and 115.1 um from the south die edge.
+The first row lies on the payload macros' centre line and the third over the pending row.
+Along each row VDD and VSS alternate every 25 um, with VDD at x = 10.3, 60.3 and 110.3 um and VSS at 35.3, 85.3 and 135.3 um, centred on the die.
+The lattice was chosen by sign-off's drop on the routed square at 1 GHz (runs, square drop).
+With the 2:1 pattern and VDD rows on the payload centre line, VSS read 5.19% beside payload macro 0.
+With both rails on rows at the die's centre lines, 22.8 um up, VDD read 3.81% beside payload macro 8.
+The chosen lattice reads 2.58% on VDD and 2.60% on VSS.
+The feed positions are a condition on the chip (integration notes, Square outline).
+
 Timing budgets
 ==============
 
@@ -547,6 +614,7 @@ Implementation flow
 ===================
 
 Synthesis and the layout flow run on the ``flow`` constraints of the 1 GHz grade (Constraints).
+Both outlines run the same stages on the same netlist: the settings that differ between them stand in flow/outline_wide.mk and flow/outline_square.mk, and ``OUTLINE=square`` selects the square's settings and its build folder, build/flow_square/.
 Setup repair keeps a margin of 20 ps and hold repair a margin of 10 ps.
 
 .. list-table::

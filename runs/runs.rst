@@ -10,6 +10,7 @@ The runs of the clock tree and routing stages that led to R7 are in their own re
 The spare-cell runs of release 1.1 are in `spare cells <spares.rst>`_, the two branches of ``res_ready`` before and after its hold fix in `branches of res_ready <res_ready.rst>`_, and the release runs in `release 1.1 <release_1.1.rst>`_.
 The ECO runs of release 1.2 and its release runs are in `release 1.2 <release_1.2.rst>`_; their WNS and hold are the flow's after the incremental route, or sign-off's where so marked.
 The runs of release 2.0 are in `the 1 GHz grade <timing_1ghz.rst>`_, `hold cells of release 2.0 <hold_2.0.rst>`_ and `release 2.0 RTL against release 1.2 <equiv_release_1.2.rst>`_, and their sign-off figures are those of the 1 GHz configuration, dunker_rm_1g, unless a row names the 900 MHz one.
+The runs of the square layout of release 3.0 are in `floorplan of the square <square_floorplan.rst>`_ and `closure of the square <square_closure.rst>`_; their sign-off figures are those of dunker_rm_square_1g.
 
 .. list-table::
    :header-rows: 1
@@ -284,3 +285,33 @@ The runs of release 2.0 are in `the 1 GHz grade <timing_1ghz.rst>`_, `hold cells
      - 0
      - 44,668
      - 7,098.5
+   * - `first square floorplan, lattice A <square_floorplan.rst>`_
+     - before b6d9a6f, uncommitted
+     - GDS, whole sign-off of dunker_rm_square_1g; failed on VSS drop (5.19%) and the record
+     - +47.8 (detailed placement, ideal clocks); +57.7 (sign-off, SS)
+     - 0
+     - +12.5 (sign-off, FF)
+     - 1 edge at placement
+     - 0
+     - 44,231
+     - 7,038.9
+   * - `feed lattices B and C <square_floorplan.rst>`_
+     - b6d9a6f layout
+     - GDS, sign-off of power and ir
+     - +50.5 (flow, routed)
+     - 0
+     - +12.5 (flow, routed)
+     - 1 edge at placement
+     - 0
+     - not recorded
+     - not recorded
+   * - `square with its final spare plan <square_closure.rst>`_
+     - ab38776
+     - GDS, hand-off, own checks, worst paths
+     - +60.6 (detailed placement, ideal clocks); +52.8 (flow, routed); +56.5 (worst paths, hand-off SPEF)
+     - 0
+     - +12.4 (flow and worst paths, FF)
+     - 11 edges at placement, 2 after global route repair
+     - 0
+     - 2,436 hold cells
+     - not recorded
