@@ -1,12 +1,12 @@
 # the square derivative: the 2:1 part's design, ports and pin order in a square of its die area
 
-export FLOW_BUILD ?= build/flow_square
-HANDOFF ?= build/handoff_square
-CHECKS_BUILD ?= build/checks_square
-ECO_BUILD ?= build/eco_square
+export FLOW_BUILD = build/flow_square
+HANDOFF = build/handoff_square
+CHECKS_BUILD = build/checks_square
+ECO_BUILD = build/eco_square
 # the level's name, which its sign-off configurations and hand-off views carry
 LEVEL = $(DESIGN)_square
-HANDOFF_NAME ?= $(LEVEL)
+HANDOFF_NAME = $(LEVEL)
 # the README's picture of the routed layout
 LAYOUT_PICTURE = doc/layout_square.png
 
@@ -23,7 +23,7 @@ export MACRO_CHANNEL = 13.636
 export MACRO_EAST_GAP = 0
 export MACRO_WEST_MIN = 0
 # a bad floorplan that the floorplan check must reject
-FLOORPLAN_CASE ?= tests/cases/floorplan_bad_square
+FLOORPLAN_CASE = tests/cases/floorplan_bad_square
 
 # power grid
 # Both rails share three rows of feeds 50 um apart, the first on the payload macros' centre line,

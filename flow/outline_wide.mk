@@ -1,12 +1,12 @@
 # the 2:1 outline of the specification
 
-export FLOW_BUILD ?= build/flow
-HANDOFF ?= build/handoff
-CHECKS_BUILD ?= build/checks
-ECO_BUILD ?= build/eco
+export FLOW_BUILD = build/flow
+HANDOFF = build/handoff
+CHECKS_BUILD = build/checks
+ECO_BUILD = build/eco
 # the level's name, which its sign-off configurations and hand-off views carry
 LEVEL = $(DESIGN)
-HANDOFF_NAME ?= $(LEVEL)
+HANDOFF_NAME = $(LEVEL)
 # the README's picture of the routed layout
 LAYOUT_PICTURE = doc/layout.png
 
@@ -22,7 +22,7 @@ export MACRO_CHANNEL = 16.2
 export MACRO_EAST_GAP = 0
 export MACRO_WEST_MIN = 20
 # a bad floorplan that the floorplan check must reject
-FLOORPLAN_CASE ?= tests/cases/floorplan_bad
+FLOORPLAN_CASE = tests/cases/floorplan_bad
 
 # power grid
 # feeds on the die's centre lines, with no FEED_ORIGIN
