@@ -26,11 +26,12 @@ export MACRO_WEST_MIN = 0
 FLOORPLAN_CASE = tests/cases/floorplan_bad_square
 
 # power grid
-# Both rails share three rows of feeds 50 um apart, the first on the payload macros' centre line,
-# which puts a row over each macro row, with VSS half a pitch east of VDD along them and the
-# columns centred on the die. The first VDD feed:
+# Each rail has three rows of feeds 50 um apart, with a row over each macro row: VDD from the
+# payload macros' centre line, VSS on the die's centre lines, half a pitch east of VDD, with the
+# columns centred on the die. VSS on the VDD rows read 3.0% beside the pending macros' clock
+# buffers at the north edge in BIST. The first VDD feed, and where VSS starts from it:
 export FEED_ORIGIN = 10.292 15.08
-export FEED_VSS_OFFSET = 25 0
+export FEED_VSS_OFFSET = 25 7.685
 
 # spare cells
 # rows of clusters at 24, 72 and 120 um of the core; global placement puts the register block at
