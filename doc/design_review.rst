@@ -92,8 +92,8 @@ Bench runs are named by their plusargs; flow and sign-off runs by their stage or
    * - R15
      - The feed lattice of the 2:1 die, centred on the square in the same way, gives each rail 6 feeds and no VDD row over either macro row. Given 9 feeds a rail in the same pattern, with the VDD rows over both macro rows, the VSS rows lie half a pitch away, and sign-off read 5.19% of drop on VSS beside payload macro 0. With both rails on rows at the die's centre lines, VDD read 3.81% beside payload macro 8.
      - serious
-     - Both rails share three rows of feeds 50 um apart, the first on the payload macros' centre line, with VSS 25 um east of VDD along each row, 9 feeds a rail (specification, Clock and power). The positions are a condition on the chip (integration notes, Square outline).
-     - sign-off's drop check in ``dunker_rm_square`` and ``dunker_rm_square_1g`` (2.58% and 2.60% at 1 GHz), with the feed points held by ``[[rebuilt]]``; the own drop runs in BIST and shift on the square
+     - 9 feeds a rail in three rows 50 um apart: VDD from the payload macros' centre line, VSS on the die's centre lines and 25 um east of VDD, so each rail has a row over each macro row (specification, Clock and power). With both rails on the VDD rows, BIST read 3.00% on VSS at the north edge. The positions are a condition on the chip (integration notes, Square outline).
+     - sign-off's drop check in ``dunker_rm_square`` and ``dunker_rm_square_1g``, with the feed points held by ``[[rebuilt]]``; the own drop runs in BIST and shift on the square (2.87% and 1.18% at 1 GHz)
    * - R16
      - The plan's channel of 13.5 um and 11.3 um of rows divides the core's height, 143.37 um, among the channels, where the width is 143.42 um, and its rows would leave 0.68 um of the width unused. The 2:1 plan's rule that no row beside a macro is shorter than 14 um fails every channel of the square.
      - note

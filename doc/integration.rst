@@ -124,7 +124,7 @@ Coordinates are from the die's south-west corner, in um.
 
 The supply pins cover the block on M8 and M9 as on the 2:1 layout.
 The grid is sized for feeds of each rail at a 50 um pitch, 9 of each, which the chip must provide as a condition of the drop figures.
-Both rails have feeds in three rows at y = 15.08, 65.08 and 115.08 um, VDD at x = 10.29, 60.29 and 110.29 um and VSS at x = 35.29, 85.29 and 135.29 um, each a 16 um pad that meets every M9 strap of its net beneath it (signoff/power_sources_square.toml lists the points on the straps).
+VDD has feeds at x = 10.29, 60.29 and 110.29 um on rows at y = 15.08, 65.08 and 115.08 um, and VSS at x = 35.29, 85.29 and 135.29 um on rows at y = 22.77, 72.77 and 122.77 um, each a 16 um pad that meets every M9 strap of its net beneath it (signoff/power_sources_square.toml lists the points on the straps).
 The 2:1 lattice pattern, with the rails' rows half a pitch apart, left one rail 40 um from the corner macros of the square and read 5.19% of drop there (specification, Clock and power).
 
 The square has a clock tree of its own, so its timing models carry other insertion delays, from its ``make OUTLINE=square handoff`` run on the final database of commit ab38776.

@@ -574,13 +574,14 @@ M7 may be no wider than 0.64 um, so its straps are narrow and dense, and they le
 The figures rest on the abstract SRAM models and are estimates.
 
 A lattice centred on the square die in the same way would give each rail 6 feeds, with no VDD row over either macro row.
-The square keeps 50 um per rail and gives each rail 9 feeds in three rows that both rails share, 15.1, 65.1 and 115.1 um from the south die edge.
-The first row lies on the payload macros' centre line and the third over the pending row.
-Along each row VDD and VSS alternate every 25 um, with VDD at x = 10.3, 60.3 and 110.3 um and VSS at 35.3, 85.3 and 135.3 um, centred on the die.
-The lattice was chosen by sign-off's drop on the routed square at 1 GHz (runs, square drop).
+The square keeps 50 um per rail and gives each rail 9 feeds in three rows 50 um apart, with a row of each rail over each macro row.
+VDD stands at x = 10.3, 60.3 and 110.3 um on rows 15.1, 65.1 and 115.1 um from the south die edge, the first on the payload macros' centre line.
+VSS stands 25 um east of VDD, at x = 35.3, 85.3 and 135.3 um, on rows at the die's centre lines, 22.8, 72.8 and 122.8 um.
+The lattice was chosen by sign-off's drop on the routed square at 1 GHz and by the own drop check in BIST (runs, floorplan of the square).
 With the 2:1 pattern and VDD rows on the payload centre line, VSS read 5.19% beside payload macro 0.
-With both rails on rows at the die's centre lines, 22.8 um up, VDD read 3.81% beside payload macro 8.
-The chosen lattice reads 2.58% on VDD and 2.60% on VSS.
+With both rails on rows at the die's centre lines, VDD read 3.81% beside payload macro 8.
+With both rails on the rows of the payload centre line, VSS read 3.00% in BIST beside the pending macros' clock buffers at the north edge.
+The chosen lattice reads 2.58% on VDD and 2.54% on VSS in ``func``, and 2.87% and 2.48% in BIST.
 The feed positions are a condition on the chip (integration notes, Square outline).
 
 Timing budgets

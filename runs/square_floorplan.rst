@@ -59,38 +59,58 @@ Drop and the feed lattice
 =========================
 
 The 2:1 lattice centred on the square would give each rail 6 feeds, with no VDD row over either macro row.
-Three lattices of 9 feeds a rail at 50 um were tried on the routed square at 1 GHz, by sign-off's drop check with only the feed points changed, and estimated at placement by the flow's own analysis in ``func`` (``make OUTLINE=square ir``) and by the own drop run of each BIST group and of shift (``make check-ir-modes`` on the placed database).
+Lattices of 9 feeds a rail at 50 um were tried on the routed square at 1 GHz, by sign-off's drop check with only the feed points changed, and estimated at placement by the flow's own analysis in ``func`` (``make OUTLINE=square ir``) and by the own drop run of each BIST group and of shift (``make check-ir-modes`` on the placed database).
+Each rail's drop depends on its own feeds alone, so a rail keeps its figure across lattices that share its points.
 
 .. list-table::
    :header-rows: 1
 
    * - Lattice
      - Placement, ``func``, VDD and VSS
-     - Placement, BIST (worst group) and shift
      - Sign-off, routed, ``func``, VDD and VSS
    * - A: the 2:1 pattern, VDD rows at y = 15.1, 65.1, 115.1 um and VSS rows half a pitch above
      - 2.26%, 2.18%
-     - not run
      - 2.58%, 5.19% beside payload macro 0
    * - B: both rails on rows at the die's centre lines, y = 22.8, 72.8, 122.8 um, VSS 25 um east of VDD
      - 2.01%, 2.02%
-     - 2.79% (VDD), 1.29%
      - 3.81% beside payload macro 8, 2.54%
    * - C: both rails on rows at y = 15.1, 65.1, 115.1 um, VSS 25 um east of VDD
      - 2.05%, 2.08%
-     - 2.67% (VSS), 1.21%
      - 2.58%, 2.60%
+   * - D: VDD as in C, VSS as in B
+     - not run
+     - 2.58%, 2.54%
 
-Lattice A is the first whole sign-off run of ``dunker_rm_square_1g``, which passed every other check.
-B and C are ``signoff run --only power,ir`` on the routed layout of commit b6d9a6f with the feed points of each lattice.
-A fourth run with VDD as in C and VSS as in B read 2.58% and 2.54%, and was not taken, since C gives both rails the same rows.
+Lattice A is the first whole sign-off run of ``dunker_rm_square_1g``, which passed every other check but the record.
+B, C and D are ``signoff run --only power,ir`` on the routed layout of commit b6d9a6f with the feed points of each lattice.
 
 The drop is worst at the macros in the corners of the die, where one rail's nearest column is 30 um away.
 In sign-off's map, in 25 um squares, B left VDD at 2.8% to 3.8% along the whole payload row, and A left VSS at 4.0% to 5.2% there.
-A feed row on the payload macros' centre line serves that row on both rails.
+A VDD row on the payload macros' centre line serves that row.
 The flow's own estimate at placement read 0.5 to 3 points less than sign-off at those corners and ranked the lattices wrongly, so the lattice was chosen on sign-off's check of the routed layout.
-The own BIST run at placement read 2.79% on VDD for B, where sign-off read 3.81% in ``func``.
 
-Lattice C was taken (``FEED_ORIGIN`` and ``FEED_VSS_OFFSET`` in flow/outline_square.mk).
+C was taken first, and the floorplan accepted with it at placement: BIST 2.55% on VDD and 2.67% on VSS in every group, shift 1.21%.
+On the final square (commit ab38776), whose clock tree puts large buffers beside the pending macros' clock pins at the north edge, the own BIST check read 3.00% on VSS beside ``clkbuf_macro_u_pending_queue_u_lane1_u_macro``, 27.5 um from the top VSS row, and failed.
+D moves VSS to the rows of B, 20 um from the north edge, and reads 2.48% on VSS and 2.87% on VDD in BIST, 1.18% in shift, on the same database.
+D was taken (``FEED_ORIGIN`` and ``FEED_VSS_OFFSET`` in flow/outline_square.mk, commit f637fd9).
 The grid itself is the 2:1 layout's, so only the feed points changed, and the layout stayed the same.
-The floorplan was accepted with C at placement: ``func`` 2.05% and 2.08%, BIST 2.55% (VDD) and 2.67% (VSS) in every group, shift 1.21%.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Own drop check, 1 GHz
+     - C, placed
+     - C, final
+     - D, final
+   * - BIST, worst group, VDD
+     - 2.55%
+     - 2.87%
+     - 2.87%
+   * - BIST, worst group, VSS
+     - 2.67%
+     - 3.00%
+     - 2.48%
+   * - shift, worst rail
+     - 1.21%
+     - 1.21%
+     - 1.18%
