@@ -5,6 +5,7 @@ dunker-rm integration
 dunker-rm reaches the chip as a hard block, ``dunker_rm``, with an outline of 204.66 x 103.68 um.
 Its signal pins stand on the four edges, its supply pins cover the block on M8 and M9, and it holds 19 SRAM macros.
 The one layout is signed off in two speed grades, 900 MHz and 1 GHz (specification, Speed grades), with the same outline, pins and pin order as release 1.2, so the chip can take either grade without change.
+Release 3.0 keeps this layout byte for byte from release 2.0, so nothing changes for a chip that uses it, and adds a square layout of the same design, ``dunker_rm_square``, for a chip that needs that shape (Square outline).
 The ports and registers are specified in the interface document.
 
 Changes from release 1.2

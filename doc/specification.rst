@@ -426,7 +426,7 @@ The middle band is twice as tall as on the 2:1 die, so the window and the respon
 The path from the pending capture register to the payload write pins is about 42 um longer, since the macro rows are 82 um apart, and a response lane reaches the farthest column in about 135 um instead of about 180 um.
 
 Pins keep the 2:1 part's names, sides, layers and order along each edge, at new positions fixed at the first floorplan of the square and held by its own committed view (verification, Pins and outline).
-A channel leaves 9.3 um of north edge clear of the macros' pin keep-outs, and a shared channel's two lanes take 8.2 um of it on M7 at every second track.
+A channel leaves 9.3 um of north edge clear of the macros' pin keep-outs, and each lane of a shared channel takes a run of 4.0 um on M7 and 3.0 um on M5 at every second track; the two lanes' runs span 9.25 um of it.
 The west edge has 77 um of band clear for the 577 response pins, and the result port leaves the east edge above the log macro.
 
 Spare cells

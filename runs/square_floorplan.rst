@@ -49,7 +49,7 @@ Pins
 ====
 
 Each channel leaves 9.30 um of the north edge clear of the 2.16 um pin keep-outs of its macros.
-A lane's 64 pins go 32 to M5 and 32 to M7 at every second track, 3.0 um and 4.0 um, so a shared channel's two lanes take 8.0 um of M7 and a track between them.
+A lane's 64 pins go 32 to M5 and 32 to M7 at every second track, runs of 3.0 um and 4.0 um, and in channel 0 the two lanes' M7 runs span x = 11.65 to 20.90 um, 9.25 um of the 9.30 um.
 Every pin found a place at the first floorplan, so the plan stood.
 The west edge has 77.3 um of band clear, of which the response pins take 36.7 um on M6 and 27.6 um on M4.
 The result port leaves the east edge from y = 75.5 to 79.6 um, just above the log macro's keep-out.
