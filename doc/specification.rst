@@ -511,7 +511,7 @@ Every cluster now holds four of each, and the four clusters around the register 
 On the square the grid has one column in each of the five pin channels, 28.27 um apart, and rows at 24, 72 and 120 um of the core, 15 clusters in all.
 The channels leave 16.3 um to either core edge, and the rows 24 um to the south and 23.4 um to the north edge, so every point of the rows lies within 28.7 um of a spare of each type in a straight line (own spare check).
 The middle cluster of lane 8's column would stand in the log macro, and moves north to the first rows above it, 1.35 um off its grid point.
-The register block lies at x = 80 to 108 um and y = 16 to 42 um in global placement, between clusters r0c2, r0c3, r1c2 and r1c3, which take the extra cells for the register block, and r0c2 and r0c3 the ``clk_reg`` flops.
+The register block's flops lie at about x = 80 to 108 um and y = 16 to 42 um on the placed square, between clusters r0c2, r0c3, r1c2 and r1c3, which take the extra cells for the register block, and r0c2 and r0c3 the ``clk_reg`` flops.
 With the extra cells in r0c2, r0c3, r0c4 and r1c3 instead, the release 1.2 change mapped a second time onto the spares that its first copy left reached 32.4 um, and 5 of its cells lay beyond 30 um.
 The per-cluster counts are those of the 2:1 layout, 1,187 spares and 120 tie cells in all.
 

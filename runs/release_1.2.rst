@@ -66,7 +66,7 @@ The stage reconnects 89 rows of pins and touches 136 nets, 75 of them new, then 
 The first sign-off run of the ECO failed ``frozen`` on every layer from M1 to M7 and V1 to V6, because ``[frozen] layers`` names the layers that must stay unchanged.
 The configuration therefore names V0 and every layer from V7 up, and ``base_layers`` holds the cells, fill and taps.
 
-eqcheck could not pair the spare flops with the registers they implement (INCONCLUSIVE, exit 2, 124 registers of the golden unknown); with the ECO record's pairs as names in its copy of the netlist it proved the routed netlist equal to the patched RTL (tools/README.rst, Equivalence).
+The equivalence checker could not pair the spare flops with the registers they implement (INCONCLUSIVE, exit 2, 124 registers of the golden unknown); with the ECO record's pairs as names in its copy of the netlist it proved the routed netlist equal to the patched RTL (tools/README.rst, Equivalence).
 Sign-off's ``equiv`` and ``rtl`` proved the same without any renaming.
 
 Sign-off
