@@ -53,3 +53,39 @@ dunker_rm_eco,setup_slack_ns,0.101497
 dunker_rm_eco,synth_cells,35354
 dunker_rm_eco,timed_endpoints,63721
 dunker_rm_eco,wire_length_um,343223
+dunker_rm_square,bench_accepted_per_cycle,1
+dunker_rm_square,bench_cycles,20643
+dunker_rm_square,bench_latency_max_cycles,7
+dunker_rm_square,bench_matched_per_cycle,1
+dunker_rm_square,bench_mbist_cycles,4498
+dunker_rm_square,cell_area_um2,7043
+dunker_rm_square,core_area_um2,20562.7
+dunker_rm_square,die_area_um2,21186.8
+dunker_rm_square,excepted_endpoints,1514
+dunker_rm_square,exceptions,16
+dunker_rm_square,hold_slack_ns,0.012369
+dunker_rm_square,max_delays_ns,11.111
+dunker_rm_square,period_ns,1.111
+dunker_rm_square,power_mw,180.05
+dunker_rm_square,setup_slack_ns,0.165598
+dunker_rm_square,synth_cells,35364
+dunker_rm_square,timed_endpoints,63721
+dunker_rm_square,wire_length_um,328496
+dunker_rm_square_1g,bench_accepted_per_cycle,1
+dunker_rm_square_1g,bench_cycles,20662
+dunker_rm_square_1g,bench_latency_max_cycles,7
+dunker_rm_square_1g,bench_matched_per_cycle,1
+dunker_rm_square_1g,bench_mbist_cycles,4498
+dunker_rm_square_1g,cell_area_um2,7043
+dunker_rm_square_1g,core_area_um2,20562.7
+dunker_rm_square_1g,die_area_um2,21186.8
+dunker_rm_square_1g,excepted_endpoints,1514
+dunker_rm_square_1g,exceptions,16
+dunker_rm_square_1g,hold_slack_ns,0.012369
+dunker_rm_square_1g,max_delays_ns,11
+dunker_rm_square_1g,period_ns,1
+dunker_rm_square_1g,power_mw,199.867
+dunker_rm_square_1g,setup_slack_ns,0.054598
+dunker_rm_square_1g,synth_cells,35364
+dunker_rm_square_1g,timed_endpoints,63721
+dunker_rm_square_1g,wire_length_um,328496
