@@ -315,3 +315,13 @@ The runs of the square layout of release 3.0 are in `floorplan of the square <sq
      - 0
      - 2,436 hold cells
      - not recorded
+   * - `release 3.0, both layouts <release_3.0.rst>`_
+     - f637fd9
+     - GDS of both layouts, SIGNOFF PASS with --record and --release in all four configurations
+     - +54.6 (square, sign-off, SS); +55.0 (2:1)
+     - 0
+     - +12.4 (square, sign-off, FF); +12.5 (2:1)
+     - 0
+     - 0
+     - 44,444 (square); 44,668 (2:1)
+     - 7,043.0 (square); 7,098.5 (2:1)
