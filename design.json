@@ -71,7 +71,8 @@
       "+test=mbist",
       "+test=mbist_fault +sram_fault=u_payload_store.u_lane3,17,5,1",
       "+test=mbist_fault +sram_fault=u_event_log,200,40,0",
-      "+test=mbist_fault +sram_fault=u_pending_queue.u_lane7,100,63,0"
+      "+test=mbist_fault +sram_fault=u_pending_queue.u_lane7,100,63,0",
+      "+test=load_half"
     ]
   },
   "spec": "doc/specification.rst",

@@ -355,6 +355,13 @@ module dunker_rm_tb;
   bit gen_enable;
   int gen_limit;
 
+  // offered load in bursts averaging LOAD_BURST records
+  localparam int LOAD_BURST = 4;
+  bit load_enable;
+  int load_gap_mean;
+  int load_burst_left;
+  int load_gap_left;
+
   bit dev_enable;
   int dev_round_trip;
   int dev_block;
@@ -572,12 +579,36 @@ module dunker_rm_tb;
     perm_filled = base + size;
   endfunction
 
+  // whether the generator may offer a record this cycle
+  function automatic bit load_open();
+    if (load_gap_left > 0) begin
+      load_gap_left--;
+      return 1'b0;
+    end
+    load_burst_left--;
+    if (load_burst_left <= 0) begin
+      load_burst_left = 1 + random_below(2 * LOAD_BURST - 1);
+      load_gap_left = 1 + random_below(2 * load_gap_mean - 1);
+    end
+    return 1'b1;
+  endfunction
+
   // stretch over which throughput is measured
   bit     stretch_armed;
   longint stretch_start;
   longint stretch_length;
   int     accepted_in_stretch;
   int     matched_in_stretch;
+  realtime stretch_start_time;
+  realtime stretch_end_time;
+
+  // woken by the count itself, so the time is that of the edge and no race with the counter
+  always @(edge_count) begin
+    if (stretch_start >= 0 && edge_count == stretch_start)
+      stretch_start_time = $realtime;
+    if (stretch_start >= 0 && edge_count == stretch_start + stretch_length)
+      stretch_end_time = $realtime;
+  end
 
   bit response_this_cycle;
 
@@ -1024,6 +1055,8 @@ module dunker_rm_tb;
     if (!offer_pending) begin
       if (record_count >= gen_limit)
         return;
+      if (load_enable && !load_open())
+        return;
       create_record(record_count);
       record_count++;
       offer_pending = 1'b1;
@@ -1467,6 +1500,8 @@ module dunker_rm_tb;
     if (built_kind[KIND_MATCH] != responses_sent || built_kind[KIND_MATCH] == 0)
       fail($sformatf("%0d matches for %0d responses", built_kind[KIND_MATCH], responses_sent));
     check_counters();
+    $display("FIGURE steady_start_ns %0.3f", stretch_start_time);
+    $display("FIGURE steady_end_ns %0.3f", stretch_end_time);
     $display("FIGURE accepted_per_cycle %0.4f", real'(accepted_in_stretch) / real'(length));
     $display("FIGURE matched_per_cycle %0.4f", real'(matched_in_stretch) / real'(length));
     $display("FIGURE latency_max_cycles %0d", latency_max);
@@ -1475,6 +1510,113 @@ module dunker_rm_tb;
     $display("workload: %0d records, %0d responses, %0d matched, largest reorder %0d places", issued_count,
              responses_sent, built_kind[KIND_MATCH], reorder_max);
     $display("workload: %0d records queued and %0d in the window halfway", status[15:8], status[22:16]);
+  endtask
+
+  // records and responses in random bursts at a share of the sustained rate
+
+  task automatic test_load(input int gap_mean, input real target, input real tolerance);
+    int          length;
+    int          round_trip;
+    int          outstanding;
+    int          outstanding_least;
+    int          outstanding_most;
+    real         accepted_rate;
+    real         matched_rate;
+    logic [31:0] peak;
+    phase = test_name;
+    length = 8000;
+    configure(100, 15, 1'b0);
+    latency_exact = 1'b1;
+    stretch_armed = 1'b1;
+    stretch_length = length;
+    dev_reverse_permille = 250;
+    load_gap_mean = gap_mean;
+    load_burst_left = 1 + random_below(2 * LOAD_BURST - 1);
+    load_gap_left = 0;
+    load_enable = 1'b1;
+
+    // a round trip of about 100 records keeps the window full and records waiting in the queue
+    round_trip = 100 * (LOAD_BURST + gap_mean) / LOAD_BURST;
+    traffic(RECORDS - 1, round_trip, WINDOW_DEPTH);
+
+    // steady window from the first response
+    while (stretch_start < 0 || edge_count <= stretch_start)
+      @(posedge clk_core);
+    $display("FIGURE steady_start_ns %0.3f", stretch_start_time);
+    outstanding_least = RECORDS;
+    outstanding_most = 0;
+    while (edge_count <= stretch_start + stretch_length) begin
+      outstanding = issued_count - slot_next;
+      if (outstanding < outstanding_least)
+        outstanding_least = outstanding;
+      if (outstanding > outstanding_most)
+        outstanding_most = outstanding;
+      @(posedge clk_core);
+    end
+    $display("FIGURE steady_end_ns %0.3f", stretch_end_time);
+    reg_read(ADDR_WINDOW_PEAK, peak);
+    check_value("WINDOW_PEAK", peak, SLOTS);
+    gen_limit = record_count;
+    drain(3000);
+
+    // rates over the window
+    for (int index = 0; index < issued_count; index++)
+      if (record_issue_edge[index] >= stretch_start && record_issue_edge[index] < stretch_start + stretch_length)
+        accepted_in_stretch++;
+    accepted_rate = real'(accepted_in_stretch) / real'(length);
+    matched_rate = real'(matched_in_stretch) / real'(length);
+    $display("FIGURE load_accepted_per_cycle %0.4f", accepted_rate);
+    $display("FIGURE load_matched_per_cycle %0.4f", matched_rate);
+    if (accepted_rate < target - tolerance || accepted_rate > target + tolerance)
+      fail($sformatf("%0.4f records taken a cycle, expected %0.2f within %0.2f", accepted_rate, target, tolerance));
+    if (matched_rate < target - tolerance || matched_rate > target + tolerance)
+      fail($sformatf("%0.4f responses matched a cycle, expected %0.2f within %0.2f", matched_rate, target, tolerance));
+
+    if (built_kind[KIND_MATCH] != responses_sent || built_kind[KIND_MATCH] == 0)
+      fail($sformatf("%0d matches for %0d responses", built_kind[KIND_MATCH], responses_sent));
+    check_counters();
+    if (reorder_max != WINDOW_DEPTH - 1)
+      fail($sformatf("responses were reordered by up to %0d places, not %0d", reorder_max, WINDOW_DEPTH - 1));
+    if (outstanding_most < SLOTS)
+      fail($sformatf("at most %0d records were outstanding, fewer than the %0d slots", outstanding_most, SLOTS));
+    $display("%s: %0d records, %0d responses, %0d matched, largest reorder %0d places, latency up to %0d cycles",
+             test_name, issued_count, responses_sent, built_kind[KIND_MATCH], reorder_max, latency_max);
+    $display("%s: round trip %0d cycles, %0d to %0d records outstanding in the window of %0d cycles", test_name,
+             round_trip, outstanding_least, outstanding_most, length);
+  endtask
+
+  // clocks running with no traffic and no register access
+
+  task automatic test_idle();
+    int length;
+    int ready_cycles;
+    int valid_cycles;
+    int ack_cycles;
+    phase = "idle";
+    length = 5000;
+    ready_cycles = 0;
+    valid_cycles = 0;
+    ack_cycles = 0;
+    @(posedge clk_core);
+    $display("FIGURE steady_start_ns %0.3f", $realtime);
+    repeat (length) begin
+      @(negedge clk_core);
+      if (exp_ready !== 1'b0)
+        ready_cycles++;
+      if (res_valid !== 1'b0)
+        valid_cycles++;
+      if (reg_ack !== 1'b0)
+        ack_cycles++;
+    end
+    @(posedge clk_core);
+    $display("FIGURE steady_end_ns %0.3f", $realtime);
+    if (ready_cycles > 0)
+      fail($sformatf("exp_ready was not low in %0d cycles with the matcher disabled", ready_cycles));
+    if (valid_cycles > 0)
+      fail($sformatf("res_valid was not low in %0d cycles without responses", valid_cycles));
+    if (ack_cycles > 0)
+      fail($sformatf("reg_ack was not low in %0d core cycles without a request", ack_cycles));
+    $display("idle: %0d core cycles without traffic or register access", length);
   endtask
 
   // one response a cycle with lost, corrupted and altered responses
@@ -2947,6 +3089,7 @@ module dunker_rm_tb;
     stretch_armed = 1'b0;
     stretch_start = -1;
     stretch_length = 0;
+    load_enable = 1'b0;
     accepted_in_stretch = 0;
     matched_in_stretch = 0;
     responses_sent = 0;
@@ -3004,6 +3147,9 @@ module dunker_rm_tb;
       end
     join_none
 
+    // the whole run, for a power window that covers all of it
+    $display("FIGURE run_start_ns %0.3f", $realtime);
+
     // both resets at the minimum length, from whatever state the simulator starts in
     #(RESET_MINIMUM + 0.13);
     rst_core_n = 1'b1;
@@ -3017,6 +3163,9 @@ module dunker_rm_tb;
 
     case (test_name)
       "workload": test_workload();
+      "load_half": test_load(4, 0.5, 0.03);
+      "load_quarter": test_load(12, 0.25, 0.02);
+      "idle": test_idle();
       "lossy": test_lossy();
       "queue_full": test_queue_full();
       "directed": test_directed();
@@ -3030,6 +3179,7 @@ module dunker_rm_tb;
 
     wait_cycles(20);
     $display("FIGURE cycles %0d", edge_count);
+    $display("FIGURE run_end_ns %0.3f", $realtime);
     if (failures == 0)
       $display("BENCH PASS");
     else
