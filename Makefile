@@ -7,6 +7,7 @@ include eco/flow.mk
 include eco/checks.mk
 include eco/handoff.mk
 include scripts/release.mk
+include scripts/power_sheet.mk
 
 PYTHON ?= python3
 SIGNOFF ?= signoff

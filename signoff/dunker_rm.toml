@@ -19,9 +19,18 @@ sdc = ["constraints/mbist.sdc"]
 name = "shift"
 sdc = ["constraints/shift.sdc"]
 
+# the power check's workload and window, which a data-sheet run changes with -D; by default
+# the whole run of the workload test
+[vars]
+workload = "test=workload"
+window_start = "run_start_ns"
+window_end = "run_end_ns"
+
 [power]
 mode = "func"
-workload = "test=workload"
+workload = "$workload"
+from_ns = "$window_start"
+to_ns = "$window_end"
 
 # the feed points follow the die, fixed at RTL freeze
 [[rebuilt]]
