@@ -65,8 +65,6 @@ export FEED_PAD = 16
 export TYPICAL_LIB_FILES = $(subst _SS_,_TT_,$(LIB_FILES))
 export IR_SUPPLY = 0.7
 export IR_ACTIVITY = 0.5
-# a macro accessed every cycle, in the faster grade
-export IR_MACRO_MW = 3.34
 export IR_SOURCE_SIZE = 1.6
 
 # scan
@@ -213,8 +211,13 @@ $(FLOW_BUILD)/%.png: $(FLOW_BUILD)/%.odb $(FLOW_DIR)/picture.tcl
 	PICTURE_DEF=$(abspath $(FLOW_BUILD)/$*.def) PICTURE_PNG=$(abspath $@) PICTURE_RESOLUTION=0.1 PICTURE_DENSITY=0 QT_QPA_PLATFORM=offscreen \
 	  $(OPENROAD) -gui -no_splash -log $(FLOW_LOGS)/$*.picture.log $(FLOW_DIR)/picture.tcl
 
-$(FLOW_BUILD)/reports/ir.log: $(FLOW_BUILD)/5_detail_place.odb $(FLOW_DIR)/ir_estimate.tcl
-	LIB_FILES="$(TYPICAL_LIB_FILES)" $(FLOW_RUN) -log $@ $(FLOW_DIR)/ir_estimate.tcl
+# the faster grade's added macro power, and the feed points that sign-off takes
+IR_ESTIMATE_POWER_FILES = signoff/$(LEVEL)_1g.toml signoff/$(LEVEL)_1g.limits.toml
+IR_ESTIMATE_SOURCES ?= $(FLOW_BUILD)/power_sources.toml
+$(FLOW_BUILD)/reports/ir.log: $(FLOW_BUILD)/5_detail_place.odb $(FLOW_DIR)/ir_estimate.tcl $(IR_ESTIMATE_POWER_FILES)
+	@mkdir -p $(@D)
+	LIB_FILES="$(TYPICAL_LIB_FILES)" IR_POWER_FILES="$(IR_ESTIMATE_POWER_FILES)" IR_SOURCES=$(IR_ESTIMATE_SOURCES) \
+	  $(FLOW_RUN) -log $@ $(FLOW_DIR)/ir_estimate.tcl
 
 .PHONY: floorplan place cts route final ir flow-check flow-check-selftest flow-faults
 floorplan: $(FLOW_BUILD)/3_spares.odb
