@@ -111,41 +111,58 @@ $(WORST_BUILD)/%.txt: $(FLOW_BUILD)/final.odb scripts/worst_paths.tcl $(SDC_FILE
 
 # what CI runs on every landing: the sources, the 2:1 layout through placement with its checks, and
 # the square's placement, floorplan check and early runs
-ci: model unit bench bench-1g synth equiv-synth place flow-check flow-check-selftest flow-faults equiv-layout \
-  placed-checks checks-selftest early ci-square
+ci: docs-check docs-check-selftest model unit bench bench-1g synth equiv-synth place flow-check flow-check-selftest \
+  flow-faults equiv-layout placed-checks checks-selftest early ci-square
 
 .PHONY: ci-square
 ci-square: synth
 	$(MAKE) OUTLINE=square place flow-check flow-check-selftest early
 
-# the 2:1 layout must stay release 2.0's while the RTL is unchanged
-RELEASE_LAYOUT_SUMS = runs/release_2.0_checksums.txt
+# both layouts must stay release 3.0's while the RTL is unchanged
+RELEASE_LAYOUT_SUMS = runs/release_3.0_checksums.txt
 .PHONY: release-layout
-release-layout: $(FLOW_BUILD)/final.def $(FLOW_BUILD)/final.gds
-	@test "$(OUTLINE)" = wide || { echo "release-layout: the recorded layout is the 2:1 one, not $(OUTLINE)"; exit 1; }
+release-layout:
 	grep -v "^#" $(RELEASE_LAYOUT_SUMS) | sha256sum --check --strict
 
+# every document that the README names is there and not empty, and the record covers each configuration
+.PHONY: docs-check docs-check-selftest
+DOCS_CASE = tests/cases/docs_check
+docs-check:
+	$(PYTHON) scripts/docs_check.py
+
+docs-check-selftest:
+	@mkdir -p build/docs_check
+	@if $(PYTHON) scripts/docs_check.py --root $(DOCS_CASE) > build/docs_check/selftest.txt 2>&1; then \
+	  echo "docs-check-selftest: FAIL, the bad case passed (build/docs_check/selftest.txt)"; exit 1; fi
+	@while read -r reason; do \
+	  grep -qF "$$reason" build/docs_check/selftest.txt || \
+	    { echo "docs-check-selftest: FAIL, not reported: $$reason"; exit 1; }; \
+	done < $(DOCS_CASE)/expected.txt
+	@echo "docs-check-selftest: PASS, the bad case fails with its $$(wc -l < $(DOCS_CASE)/expected.txt) reasons"
+
 # every result from a clean checkout to GDS: both outlines, the whole sign-off of all four
-# configurations with --record and then with --release, the own checks and the hand-off views
-# of both; a failure stops none of the others, and any failure fails the target
+# configurations with --release against the committed record, the own checks (drop in BIST and shift
+# in both grades, and the drop check against sign-off's), the drop estimate at placement and the
+# hand-off views of both; a failure stops none of the others, and any failure fails the target
 SIGNOFF_CONFIGS = dunker_rm_1g dunker_rm dunker_rm_square_1g dunker_rm_square
 .PHONY: signoff
 signoff:
 	@status=0; \
+	$(MAKE) docs-check || status=1; \
 	$(MAKE) final $(DESIGN_1G) || status=1; \
 	$(MAKE) OUTLINE=square final || status=1; \
 	$(MAKE) release-layout || status=1; \
-	for config in $(SIGNOFF_CONFIGS); do \
-	  $(SIGNOFF) run signoff/$$config.toml --record --out build/signoff/$$config || status=1; \
-	done; \
 	for config in $(SIGNOFF_CONFIGS); do \
 	  $(SIGNOFF) run signoff/$$config.toml --release --out build/signoff/$${config}_release || status=1; \
 	done; \
 	for outline in wide square; do \
 	  $(MAKE) OUTLINE=$$outline -k checks || status=1; \
+	  $(MAKE) OUTLINE=$$outline IR_GRADE=900mhz check-ir-modes || status=1; \
+	  $(MAKE) OUTLINE=$$outline check-ir-calibration ir || status=1; \
 	  $(MAKE) OUTLINE=$$outline equiv-layout equiv-final || status=1; \
 	  $(MAKE) OUTLINE=$$outline handoff || status=1; \
 	done; \
+	$(MAKE) check-ir-calibration-selftest || status=1; \
 	$(MAKE) equiv-release || status=1; \
 	exit $$status
 

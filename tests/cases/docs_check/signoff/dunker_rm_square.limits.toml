@@ -1,0 +1,1 @@
+# stands for a configuration with locked limits
