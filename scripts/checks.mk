@@ -95,27 +95,51 @@ hold-census:
 	@CHECK_DB=$(CHECK_DB) HOLD_PREFIX=hold HOLD_REPORT=$(HOLD_BUILD)/census.txt \
 	  $(call layout_check,scripts/hold_census.tcl,$(HOLD_BUILD)/census.txt,$(HOLD_BUILD)/census.log)
 
-# static drop in BIST and shift, with the activity of gate-level runs of each mode
-IR_BUILD = $(CHECKS_BUILD)/ir_modes
+# static drop in BIST and shift, with the activity of gate-level runs of each mode, in either grade
+# (IR_GRADE=900mhz for the slower one)
+IR_GRADE ?= 1ghz
+IR_GRADE_SUFFIX_1ghz = _1g
+IR_GRADE_SUFFIX_900mhz =
+IR_GRADE_SUFFIX = $(IR_GRADE_SUFFIX_$(IR_GRADE))
+IR_GRADE_FOLDER = $(if $(filter 1ghz,$(IR_GRADE)),,_$(IR_GRADE))
+IR_BUILD = $(CHECKS_BUILD)/ir_modes$(IR_GRADE_FOLDER)
+MBIST_BUILD = $(CHECKS_BUILD)/mbist$(IR_GRADE_FOLDER)
 MBIST_ACTIVITY = $(PYTHON) scripts/mbist_activity.py --models $(MACRO_MODELS) \
-  --groups $(PENDING_MACRO) $(PAYLOAD_MACRO) $(LOG_MACRO) --periods constraints/periods.sdc --grade 1ghz
+  --groups $(PENDING_MACRO) $(PAYLOAD_MACRO) $(LOG_MACRO) --periods constraints/periods.sdc --grade $(IR_GRADE)
 # macros take sign-off's power model: their Liberty power plus its macro_mw
 # The 1 GHz grade draws the most, with its faster clock and 3.34 mW a macro, so its drop is the one
 # held to the limit.
-IR_POWER_FILES = signoff/$(LEVEL)_1g.toml signoff/$(LEVEL)_1g.limits.toml
+IR_POWER_FILES = signoff/$(LEVEL)$(IR_GRADE_SUFFIX).toml signoff/$(LEVEL)$(IR_GRADE_SUFFIX).limits.toml
 IR_RUN = IR_REPORTS=$(IR_BUILD) IR_POWER_FILES="$(IR_POWER_FILES)"
-IR_MBIST = IR_MODE=mbist IR_SDC=constraints/mbist_1g.sdc IR_SCOPE=mbist_activity_tb/dut
-IR_SHIFT = IR_MODE=shift IR_SDC=constraints/shift_1g.sdc IR_SCOPE=scan_shift_tb/dut
+IR_MBIST = IR_MODE=mbist IR_SDC=constraints/mbist$(IR_GRADE_SUFFIX).sdc IR_SCOPE=mbist_activity_tb/dut
+IR_SHIFT = IR_MODE=shift IR_SDC=constraints/shift$(IR_GRADE_SUFFIX).sdc IR_SCOPE=scan_shift_tb/dut
 check-ir-modes: check-scan-shift $(VT_MODELS)
-	$(MBIST_ACTIVITY) --netlist $(CHECK_NETLIST) --out $(CHECKS_BUILD)/mbist \
-	  --sim $(call gate_sim,$(CHECKS_BUILD)/mbist,mbist_activity_tb)
+	$(MBIST_ACTIVITY) --netlist $(CHECK_NETLIST) --out $(MBIST_BUILD) \
+	  --sim $(call gate_sim,$(MBIST_BUILD),mbist_activity_tb)
 	@mkdir -p $(IR_BUILD)
 	@$(IR_RUN) $(IR_MBIST) CHECK_DB=$(CHECK_DB) IR_SOURCES=$(FLOW_BUILD)/power_sources.toml \
-	  IR_VCD=$(CHECKS_BUILD)/mbist/mbist.vcd IR_WINDOWS=$(CHECKS_BUILD)/mbist/windows.txt \
+	  IR_VCD=$(MBIST_BUILD)/mbist.vcd IR_WINDOWS=$(MBIST_BUILD)/windows.txt \
 	  $(call layout_check,scripts/ir_modes.tcl,$(IR_BUILD)/mbist.txt,$(IR_BUILD)/mbist.log)
 	@$(IR_RUN) $(IR_SHIFT) CHECK_DB=$(CHECK_DB) IR_SOURCES=$(FLOW_BUILD)/power_sources.toml \
 	  IR_VCD=$(CHECKS_BUILD)/scan_shift/shift.vcd IR_WINDOWS=$(CHECKS_BUILD)/scan_shift/windows.txt \
 	  $(call layout_check,scripts/ir_modes.tcl,$(IR_BUILD)/shift.txt,$(IR_BUILD)/shift.log)
+
+# the own drop check against sign-off's func drop, each instance at sign-off's own power, from a
+# whole sign-off run of the grade; it must read no lower than sign-off on either rail
+IR_CALIBRATION_RUN ?= build/signoff/$(LEVEL)$(IR_GRADE_SUFFIX)_release
+IR_CALIBRATION = IR_REPORTS=$(IR_BUILD) IR_POWER_FILES="$(IR_POWER_FILES)" CHECK_DB=$(FLOW_BUILD)/final.odb \
+  IR_INSTANCE_POWER=$(IR_CALIBRATION_RUN)/power/instances.tsv IR_SOURCES=$(FLOW_BUILD)/power_sources.toml
+.PHONY: check-ir-calibration check-ir-calibration-selftest
+check-ir-calibration:
+	@mkdir -p $(IR_BUILD)
+	@$(IR_CALIBRATION) IR_SIGNOFF_REPORT=$(IR_CALIBRATION_RUN)/report.json \
+	  $(call layout_check,scripts/ir_calibration.tcl,$(IR_BUILD)/calibration.txt,$(IR_BUILD)/calibration.log)
+
+# a sign-off report with a higher drop than the own check finds must fail it
+check-ir-calibration-selftest:
+	@mkdir -p $(SELFTEST)
+	@$(call expect_failure,ir_calibration,$(IR_CALIBRATION) IR_REPORTS=$(SELFTEST)/ir_calibration \
+	  IR_SIGNOFF_REPORT=tests/cases/ir_calibration/report.json $(PNR_CHECK_RUN) scripts/ir_calibration.tcl)
 
 # every check must fail on its bad input in tests/cases, with the reason that the case's expected.txt
 # gives. The netlist cases edit a copy of the placed netlist.
