@@ -2,8 +2,14 @@ name,figure,value
 dunker_rm,bench_accepted_per_cycle,1
 dunker_rm,bench_cycles,20643
 dunker_rm,bench_latency_max_cycles,7
+dunker_rm,bench_load_accepted_per_cycle,0.495
+dunker_rm,bench_load_matched_per_cycle,0.4953
 dunker_rm,bench_matched_per_cycle,1
 dunker_rm,bench_mbist_cycles,4498
+dunker_rm,bench_run_end_ns,22934.9
+dunker_rm,bench_run_start_ns,0
+dunker_rm,bench_steady_end_ns,22511.6
+dunker_rm,bench_steady_start_ns,291.637
 dunker_rm,cell_area_um2,7098.52
 dunker_rm,core_area_um2,20557.8
 dunker_rm,die_area_um2,21219.1
@@ -20,8 +26,14 @@ dunker_rm,wire_length_um,338719
 dunker_rm_1g,bench_accepted_per_cycle,1
 dunker_rm_1g,bench_cycles,20662
 dunker_rm_1g,bench_latency_max_cycles,7
+dunker_rm_1g,bench_load_accepted_per_cycle,0.495
+dunker_rm_1g,bench_load_matched_per_cycle,0.4953
 dunker_rm_1g,bench_matched_per_cycle,1
 dunker_rm_1g,bench_mbist_cycles,4498
+dunker_rm_1g,bench_run_end_ns,20662.5
+dunker_rm_1g,bench_run_start_ns,0
+dunker_rm_1g,bench_steady_end_ns,20269.5
+dunker_rm_1g,bench_steady_start_ns,269.5
 dunker_rm_1g,cell_area_um2,7098.52
 dunker_rm_1g,core_area_um2,20557.8
 dunker_rm_1g,die_area_um2,21219.1
@@ -56,8 +68,14 @@ dunker_rm_eco,wire_length_um,343223
 dunker_rm_square,bench_accepted_per_cycle,1
 dunker_rm_square,bench_cycles,20643
 dunker_rm_square,bench_latency_max_cycles,7
+dunker_rm_square,bench_load_accepted_per_cycle,0.495
+dunker_rm_square,bench_load_matched_per_cycle,0.4953
 dunker_rm_square,bench_matched_per_cycle,1
 dunker_rm_square,bench_mbist_cycles,4498
+dunker_rm_square,bench_run_end_ns,22934.9
+dunker_rm_square,bench_run_start_ns,0
+dunker_rm_square,bench_steady_end_ns,22511.6
+dunker_rm_square,bench_steady_start_ns,291.637
 dunker_rm_square,cell_area_um2,7043
 dunker_rm_square,core_area_um2,20562.7
 dunker_rm_square,die_area_um2,21186.8
@@ -74,8 +92,14 @@ dunker_rm_square,wire_length_um,328496
 dunker_rm_square_1g,bench_accepted_per_cycle,1
 dunker_rm_square_1g,bench_cycles,20662
 dunker_rm_square_1g,bench_latency_max_cycles,7
+dunker_rm_square_1g,bench_load_accepted_per_cycle,0.495
+dunker_rm_square_1g,bench_load_matched_per_cycle,0.4953
 dunker_rm_square_1g,bench_matched_per_cycle,1
 dunker_rm_square_1g,bench_mbist_cycles,4498
+dunker_rm_square_1g,bench_run_end_ns,20662.5
+dunker_rm_square_1g,bench_run_start_ns,0
+dunker_rm_square_1g,bench_steady_end_ns,20269.5
+dunker_rm_square_1g,bench_steady_start_ns,269.5
 dunker_rm_square_1g,cell_area_um2,7043
 dunker_rm_square_1g,core_area_um2,20562.7
 dunker_rm_square_1g,die_area_um2,21186.8
