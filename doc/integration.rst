@@ -21,7 +21,7 @@ In ``func`` and ``mbist``, ``clk_core`` runs at 1.111 ns in the 900 MHz grade, a
 ``clk_reg`` at 5.0 ns, both clocks at 10 ns in ``shift`` and the port budgets in ns are unchanged (Clocks and resets, Port budgets).
 
 Power and drop are estimates from the sign-off runs of each grade, with the abstract memories and 3.0 mW (900 MHz) or 3.34 mW (1 GHz) added to each macro.
-The project's own drop runs in BIST and shift take the 1 GHz grade's constraints and macro power, which draw the most, and were not run apart for 900 MHz.
+The project's own drop runs in BIST and shift were first run with the 1 GHz grade's constraints and macro power, which draw the most; from release 3.1 they run in both grades (record of figures met).
 
 .. list-table::
    :header-rows: 1
@@ -452,6 +452,113 @@ A wider pitch raises the drop roughly with its square, so that rail would reach 
 The phase counts as well.
 With the lattice a quarter pitch off the centre lines, an earlier grid read 4.6% on ``VDD`` where the centred lattice gave 2.8% (specification, Clock and power).
 Most of the power is in the macros: 149.7 mW of the 180.5 mW at 900 MHz and 166.2 mW of the 200.4 mW at 1 GHz, which include the 57 mW and 63.5 mW that the analysis adds as 3.0 mW or 3.34 mW for each of the 19 macros.
+
+Power by workload
+=================
+
+The block's power hardly follows its load.
+Sign-off's power check at TT, over the steady window of each workload, gives the totals below (mW, estimates on the abstract SRAM models).
+``workload`` offers one record and one response every cycle, ``load_half`` and ``load_quarter`` half and a quarter of that in random bursts, and ``idle`` leaves the clocks running with no traffic and no register access.
+The macro columns split each total's macro power: the clock pins (the macros' Liberty internal power in ``idle``, where no enable is ever high), the accesses (what the workload adds to that), the added macro power, and the macros' leakage.
+The added power is the configuration's full-access figure, 3.0 mW a macro at 900 MHz and 3.34 mW at 1 GHz, and it is charged at every workload, idle included.
+Cells is the total less the macro power, and leakage is the whole block's.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layout, grade
+     - Workload
+     - Total
+     - Macro clock pins
+     - Macro accesses
+     - Added macro power
+     - Cells
+     - Leakage
+   * - 2:1, 1 GHz
+     - full rate; half; quarter; idle
+     - 201.0; 188.9; 182.6; 176.2
+     - 99.5 at every load
+     - 0.80; 0.51; 0.27; 0
+     - 63.5 at every load
+     - 34.7; 22.9; 16.9; 10.7
+     - 2.48; 2.48; 2.48; 2.49
+   * - 2:1, 900 MHz
+     - full rate; half; quarter; idle
+     - 181.0; 170.1; 164.5; 158.7
+     - 89.6 at every load
+     - 0.72; 0.46; 0.24; 0
+     - 57.0 at every load
+     - 31.3; 20.6; 15.2; 9.7
+     - 2.48; 2.48; 2.48; 2.49
+   * - square, 1 GHz
+     - full rate; half; quarter; idle
+     - 200.5; 188.6; 182.5; 176.1
+     - 99.5 at every load
+     - 0.31; 0.27; 0.14; 0
+     - 63.5 at every load
+     - 34.7; 22.9; 16.9; 10.7
+     - 2.49; 2.49; 2.49; 2.50
+   * - square, 900 MHz
+     - full rate; half; quarter; idle
+     - 180.6; 169.9; 164.4; 158.7
+     - 89.6 at every load
+     - 0.28; 0.24; 0.13; 0
+     - 57.0 at every load
+     - 31.2; 20.6; 15.2; 9.6
+     - 2.49; 2.49; 2.49; 2.50
+
+Each register file's port is read or written once a cycle for each record taken or response matched, on all nine lanes together, so every lane's rate is the same.
+The event log is written only for miscompare, unmatched and stale events, and none of these workloads has any.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Macro port, accesses per core cycle
+     - Full rate
+     - Half
+     - Quarter
+     - Idle
+   * - pending queue, write; read
+     - 1.000; 1.000
+     - 0.495; 0.495
+     - 0.259; 0.257
+     - 0; 0
+   * - payload store, write; read
+     - 1.000; 1.000
+     - 0.495; 0.495
+     - 0.257; 0.258
+     - 0; 0
+   * - event log, write; read
+     - 0; 0
+     - 0; 0
+     - 0; 0
+     - 0; 0
+
+At idle, 1 GHz, 2:1 layout, the 176.2 mW goes to the macros' clock pins (99.5 mW, 5.38 mW a register file and 2.69 mW for the event log's RAM), the added macro power (63.5 mW), the clock tree (4.2 mW), the flops' clock pins and the registers that stay clocked (6.5 mW, of which the window holds 2.9 mW and the reporter 1.4 mW), and leakage (2.5 mW).
+The breakdown by unit, kind and workload for all four configurations is in the run record (power data sheet), made by ``make power-sheet``.
+
+The remedies below were estimated from these figures alone; none was built or timed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Remedy
+     - Gain at 1 GHz, full rate; half; quarter; idle
+     - Cost in timing and hold
+   * - a clock gate on each macro clock pin, enabled by its port's access
+     - 2.7; 51.6; 74.5; 99.5 mW (each pin's 2.69 mW times the share of cycles its port is idle)
+     - The gate adds about 20 to 30 ps to each macro's clock, which the tree must take back to keep the macros 70 ps ahead of the registers. The enable is the port's enable after the BIST input mux, whose paths into the macro pins have +96.5 ps on the 2:1 layout at 1 GHz (+228.3 ps on the square), and the gate's setup before the macro's early clock would take part of that. Hold at the gate gains the macros' early clock. BIST and shift need the enable forced where the macro is under test.
+   * - clock gates on the window entries, enabled by load and compaction
+     - about 0.3; 1.5; 2.0; 2.5 mW of the window's 7.1; 5.0; 3.9; 2.9 mW
+     - The enable is the compaction select of the search, oldest-hit and compaction loop, which must finish every cycle; a gate's setup before the clock edge would take 20 to 40 ps of the loop's least margin, +109.9 ps on the 2:1 layout and +70.0 ps on the square (window count into the entries). Hold is unchanged.
+   * - fewer hold cells
+     - at most 0.4; 0.2; 0.1; 0 mW
+     - The hold cells serve input ports and scan paths, and hold at FF has +12.5 ps against the flow's 10 ps margin, so few can go.
+   * - gating the clock tree's branches when no traffic is in flight
+     - about 0; 2; 4; 9 mW of the tree's 8.0; 6.1; 5.2; 4.2 mW and the flops' clock pins
+     - Responses have no back-pressure, so the response side's clock can never stop. Elsewhere the enable would follow ``exp_valid``, whose paths into the lane clock gates are the square's worst at 1 GHz (+56.5 ps, +64.2 ps on the 2:1 layout), and a gate higher in the tree comes earlier in the clock, so the enable would need a cycle of wake-up.
+
+The clock gates on the macro clock pins are the only remedy of weight: they would take the idle figure from 176.2 mW to about 77 mW at 1 GHz, of which 63.5 mW is the added macro power that the configuration charges whatever the access.
 
 Routing over the block
 ======================

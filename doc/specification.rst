@@ -586,9 +586,10 @@ The feed positions are a condition on the chip (integration notes, Square outlin
 
 The flow's drop estimate at placement (``make ir``) gives each macro its Liberty power at a flat activity of 0.5 plus the added power of the 1 GHz grade, as sign-off does, and shares each clock gate's switching power out to the flops it drives, where the clock tree's last buffers will sit.
 It is fed at sign-off's feed points, with the same layer and via resistances.
-It reads within 0.3 points of sign-off's routed figure on each rail where each rail has a row of feeds within 15 um of the payload macros' centre line: the 2:1 layout and lattices C and D of the square.
-Where a rail's nearest row is 25 um or more from that line (VSS of lattice A, VDD of lattice B), it reads 0.9 to 1.4 points below sign-off, and the own drop check, given sign-off's power for every instance, reads the same, so the difference lies in the grid analysis and not in the power.
-The estimate therefore ranks a lattice only among those with a row of each rail over each macro row, and sign-off's drop on a routed trial stays the gate of a floorplan (runs, drop estimate at placement).
+It reads within 0.3 points of sign-off's routed figure on each rail of the 2:1 layout and of lattices C and D of the square.
+On VSS of lattice A and VDD of lattice B it reads 1.4 and 0.9 points below sign-off, whose worst point there is a payload macro at a south corner of the die, far from that rail's feeds.
+The own drop check, given sign-off's power for every instance, reads the same there, so the difference lies in the grid analysis and not in the power, and its cause was not found.
+The estimate therefore cannot clear a lattice on its own, and sign-off's drop on a routed trial stays the gate of a floorplan (runs, drop estimate at placement).
 
 Timing budgets
 ==============

@@ -108,6 +108,12 @@ A run passes when its last line is ``BENCH PASS``.
      - BIST fails and names macro 18 and address 200.
    * - ``+test=mbist_fault +sram_fault=u_pending_queue.u_lane7,100,63,0``
      - BIST fails and names macro 7 and address 100.
+   * - ``+test=load_half``
+     - Records and responses in seeded random bursts of 1 to 7, with gaps of 1 to 7 cycles, at half the sustained rate on average for 8,000 cycles, with a round trip of 200 cycles so that 64 or more records are outstanding. Responses are permuted as in ``workload``, every response matches, the latency is 7 cycles, ``WINDOW_PEAK`` reaches 64, and the records taken and responses matched a cycle over the window lie within 0.03 of 0.5.
+
+Two more tests run by their plusargs in the power check of ``make power-sheet``, since the bench allows twelve runs: ``+test=load_quarter``, as ``load_half`` at a quarter of the rate (gaps of 1 to 23 cycles, a round trip of 400 cycles, rates within 0.02 of 0.25), and ``+test=idle``, 5,000 cycles with the clocks running and no traffic or register access, in which ``exp_ready``, ``res_valid`` and ``reg_ack`` stay low.
+They pass for seeds 1 to 100 in the RTL simulation, but no sign-off check judges them on the RTL and the netlists.
+Every workload prints ``steady_start_ns`` and ``steady_end_ns`` around its steady window, and every run prints ``run_start_ns`` and ``run_end_ns``, which bound the power check's default window.
 
 The runs print these figures.
 
@@ -129,6 +135,9 @@ The runs print these figures.
    * - ``mbist_cycles``
      - mbist
      - below 8,000, and at least the 4,480 cycles of the march itself
+   * - ``load_accepted_per_cycle``, ``load_matched_per_cycle``
+     - load_half, load_quarter
+     - 0.5 within 0.03, 0.25 within 0.02
 
 Limits of the checks
 --------------------
