@@ -99,17 +99,17 @@ Targets that depend on the configuration
      - sign-off, ir
    * - static IR drop, BIST, VDD; VSS
      - 3% per rail
-     - 2.26%; 2.59%
-     - see Release 3.1 in the README
+     - 2.59%; 2.59%
+     - 2.33%; 2.34%
      - 2.87%; 2.48%
-     - see Release 3.1 in the README
+     - 2.59%; 2.23%
      - own drop check
-   * - static IR drop, shift, worst rail
+   * - static IR drop, shift, VDD; VSS
      - 3% per rail
-     - 1.15%
-     - see Release 3.1 in the README
-     - 1.18%
-     - see Release 3.1 in the README
+     - 1.04%; 1.15%
+     - 0.96%; 1.06%
+     - 1.18%; 1.07%
+     - 1.08%; 0.99%
      - own drop check
    * - power at TT, whole workload run; leakage
      - none (estimate)

@@ -11,6 +11,7 @@ The spare-cell runs of release 1.1 are in `spare cells <spares.rst>`_, the two b
 The ECO runs of release 1.2 and its release runs are in `release 1.2 <release_1.2.rst>`_; their WNS and hold are the flow's after the incremental route, or sign-off's where so marked.
 The runs of release 2.0 are in `the 1 GHz grade <timing_1ghz.rst>`_, `hold cells of release 2.0 <hold_2.0.rst>`_ and `release 2.0 RTL against release 1.2 <equiv_release_1.2.rst>`_, and their sign-off figures are those of the 1 GHz configuration, dunker_rm_1g, unless a row names the 900 MHz one.
 The runs of the square layout of release 3.0 are in `floorplan of the square <square_floorplan.rst>`_ and `closure of the square <square_closure.rst>`_; their sign-off figures are those of dunker_rm_square_1g.
+Release 3.1 changed no layout; its runs are in `drop estimate at placement <ir_estimate.rst>`_, the `power data sheet <power_sheet.rst>`_ and `release 3.1 <release_3.1.rst>`_.
 
 .. list-table::
    :header-rows: 1
@@ -318,6 +319,36 @@ The runs of the square layout of release 3.0 are in `floorplan of the square <sq
    * - `release 3.0, both layouts <release_3.0.rst>`_
      - f637fd9
      - GDS of both layouts, SIGNOFF PASS with --record and --release in all four configurations
+     - +54.6 (square, sign-off, SS); +55.0 (2:1)
+     - 0
+     - +12.4 (square, sign-off, FF); +12.5 (2:1)
+     - 0
+     - 0
+     - 44,444 (square); 44,668 (2:1)
+     - 7,043.0 (square); 7,098.5 (2:1)
+   * - `drop estimate at placement <ir_estimate.rst>`_
+     - 58a8455
+     - drop estimate on the placed databases of both layouts (2:1 2.44%/2.74% against sign-off's 2.43%/2.78%, square D 2.70%/2.58% against 2.58%/2.56%); sign-off's power and ir on the routed square with lattices A, B and C
+     - not timed
+     - not timed
+     - not timed
+     - not run
+     - not run
+     - unchanged
+     - unchanged
+   * - `power data sheet <power_sheet.rst>`_
+     - 35083c0
+     - sign-off's power check, 16 runs (two layouts, two grades, four workloads); 2:1 at 1 GHz 201.0 mW at full rate, 176.2 mW idle
+     - not timed
+     - not timed
+     - not timed
+     - not run
+     - not run
+     - unchanged
+     - unchanged
+   * - `release 3.1 <release_3.1.rst>`_
+     - 40e2403
+     - GDS of both layouts equal to release 3.0's, SIGNOFF PASS with --release in all four configurations
      - +54.6 (square, sign-off, SS); +55.0 (2:1)
      - 0
      - +12.4 (square, sign-off, FF); +12.5 (2:1)
