@@ -6,6 +6,10 @@
 #                                       register, with a summary of the registers in the run folder
 # EQUIV_RTL_DIR, EQUIV_SYNTH_DIR and EQUIV_RUN_DIR point it at another copy of the sources.
 # EQUIV_RENAME names a file of "instance register" pairs, for flops that the layout names otherwise.
+# EQUIV_TRANSPARENT names a clock gate cell whose every instance in the copy of the netlist becomes a
+# plain connection of its CLK to its GCLK, for comparing with a release that has no such gates;
+# EQUIV_TRANSPARENT_COUNT, when set, is the number of instances that the netlist must hold. The
+# instances are listed in transparent.txt in the run folder, with the nets joined.
 # EQUIV_THREADS sets the thread count (8).
 # Exit 0 only when eqcheck proves the two equal, and for release with every register paired.
 set -euo pipefail
@@ -91,6 +95,39 @@ open(sys.argv[2], "w").write(text)
 EOF
 else
   cp "$netlist" "$run/in/net.v"
+fi
+
+# each gate of the named cell becomes GCLK = CLK, and nothing else of the netlist changes
+if [ -n "${EQUIV_TRANSPARENT:-}" ]; then
+  python3 - "$run/in/net.v" "$EQUIV_TRANSPARENT" "${EQUIV_TRANSPARENT_COUNT:-}" "$run/transparent.txt" <<'EOF'
+import re
+import sys
+
+path, cell, count, listing = sys.argv[1:]
+text = open(path).read()
+net = r"\\\S+\s|[^\s()]+"
+joined = []
+
+
+def wire(match):
+    pins = {pin: value.strip() for pin, value in re.findall(rf"\.(\w+)\s*\(\s*({net})\s*\)", match.group(2))}
+    if set(pins) != {"CLK", "ENA", "SE", "GCLK"}:
+        sys.exit(f"{cell} {match.group(1)} has not the pins CLK, ENA, SE and GCLK connected")
+    joined.append(f"{match.group(1).lstrip(chr(92))} {pins['GCLK']} {pins['CLK']}")
+    # an escaped name ends at white space, so each name is followed by one
+    return f"  assign {pins['GCLK']} = {pins['CLK']} ;"
+
+
+text = re.sub(rf"^[ \t]*{re.escape(cell)}\s+(\\\S+|\w+)\s*\((.*?)\)\s*;", wire, text, flags=re.M | re.S)
+if not joined:
+    sys.exit(f"no instance of {cell} in the netlist")
+if count and len(joined) != int(count):
+    sys.exit(f"{len(joined)} instances of {cell} in the netlist, where {count} were expected")
+open(path, "w").write(text)
+open(listing, "w").write("# instance, its GCLK net, the CLK net joined to it\n" +
+                         "".join(f"{line}\n" for line in joined))
+print(f"{len(joined)} instances of {cell} made transparent, listed in {listing}")
+EOF
 fi
 
 # registers named alike in both, and the kit's QN flops stated by their D value

@@ -152,6 +152,11 @@ def summarize(run, label, status):
             lines += sorted(named.values(), key=lambda line: (line.split()[0], line.split()[1]))
             if not named:
                 lines.append("no register is named by the report")
+    transparent = run / "transparent.txt"
+    if transparent.is_file():
+        gates = [line.split()[0] for line in transparent.read_text().splitlines() if line and not line.startswith("#")]
+        lines.insert(1, f"clock gates of the netlist made plain connections of their CLK to their GCLK: {len(gates)} "
+                        f"(listed in transparent.txt)")
     (run / "summary.txt").write_text("\n".join(lines) + "\n")
     print("\n".join(lines))
     return 0 if passed else 1

@@ -22,8 +22,9 @@ SIM ?= poppy sim
 SIM_VERILATE ?= poppy verilate
 SIM_KIT_MODELS = $(foreach file,SEQ_RVT_TT_220101 INVBUF_RVT_TT_201020 AO_RVT_TT_201020,\
   $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_$(file).v)
-# a unit bench: $(call SIM_UNIT,FILE_LIST,TOP,SEED)
-SIM_UNIT = $(SIM) -f $(1) $(addprefix -v ,$(SIM_KIT_MODELS)) -nospecify --timescale 1ns/1ps \
+# a unit bench: $(call SIM_UNIT,FILE_LIST,TOP,SEED); SIM_FLAVOR_MODELS names the models of the other
+# flavors' cells that the RTL instantiates
+SIM_UNIT = $(SIM) -f $(1) $(addprefix -v ,$(SIM_KIT_MODELS) $(SIM_FLAVOR_MODELS)) -nospecify --timescale 1ns/1ps \
   --top $(2) --seed $(3)
 # appended to a run that goes side by side with others, to hold it to N threads: $(call SIM_THREADS,N)
 SIM_THREADS = --threads $(1) --build-threads $(1)
