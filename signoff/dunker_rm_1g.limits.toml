@@ -91,3 +91,9 @@ max = 7999
 figure = "die_area_um2"
 min = 21219
 max = 21220
+
+# full-rate power no higher than release 3.1's, so that gating for partial
+# load costs nothing at full load
+[[goal]]
+figure = "power_mw"
+max = 200.4

@@ -1,0 +1,103 @@
+# Power at half load: the register files are accessed in 0.495 of the cycles, so
+# each is charged half of the 3.34 mW of a macro accessed every cycle.
+# The 1 GHz limits of the 2:1 layout, with the power check run on the
+# testbench's load_half test over its steady window.
+kind = "block"
+kit = "asap7"
+cells = 98000
+
+[limits]
+ir_drop_pct = 3
+
+[routing]
+top_layer = "M7"
+top_supply_layer = "M9"
+
+[power]
+mode = "func"
+workload = "+test=load_half"
+from_ns = "steady_start_ns"
+to_ns = "steady_end_ns"
+macro_mw.fakeregfile_128x64 = 1.67
+macro_mw.fakeregfile_64x64 = 1.67
+# the log RAM writes at the rate of non-matching events, which the chip cannot
+# bound, so it keeps the full figure
+macro_mw.fakeram_256x64 = 3.34
+
+[[timing.clock]]
+name = "clk_core"
+modes = ["func", "mbist"]
+period_ns = 1.0
+uncertainty_ns = [0.008, 0.033]
+
+[[timing.clock]]
+name = "clk_reg"
+modes = ["func", "mbist"]
+period_ns = 5.0
+uncertainty_ns = [0.008, 0.033]
+
+[[timing.clock]]
+name = "clk_core"
+modes = ["shift"]
+period_ns = 10.0
+uncertainty_ns = [0.008, 0.033]
+
+[[timing.clock]]
+name = "clk_reg"
+modes = ["shift"]
+period_ns = 10.0
+uncertainty_ns = [0.008, 0.033]
+
+[[timing.port]]
+name = "rsp_*"
+modes = ["func", "mbist"]
+input_ns = [0.0, 0.445]
+
+[[timing.port]]
+name = "exp_*"
+modes = ["func", "mbist"]
+input_ns = [0.0, 0.555]
+output_ns = [0.0, 0.555]
+
+[[timing.port]]
+name = "res_*"
+modes = ["func", "mbist"]
+input_ns = [0.0, 0.5]
+output_ns = [0.0, 0.5]
+
+[[timing.port]]
+name = "reg_*"
+modes = ["func", "mbist"]
+input_ns = [0.0, 2.0]
+output_ns = [0.0, 2.0]
+
+[[timing.port]]
+name = "*"
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 5
+
+[[goal]]
+figure = "bench_accepted_per_cycle"
+min = 1.0
+
+[[goal]]
+figure = "bench_matched_per_cycle"
+min = 1.0
+
+[[goal]]
+figure = "bench_latency_max_cycles"
+max = 8
+
+[[goal]]
+figure = "bench_mbist_cycles"
+max = 7999
+
+# the outline of the 900 MHz part, so the chip takes either grade: die 204.66 x 103.68 um
+[[goal]]
+figure = "die_area_um2"
+min = 21219
+max = 21220
+
+[[goal]]
+figure = "power_mw"
+max = 112
