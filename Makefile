@@ -8,6 +8,7 @@ include eco/checks.mk
 include eco/handoff.mk
 include scripts/release.mk
 include scripts/power_sheet.mk
+include scripts/cycle_identity.mk
 
 PYTHON ?= python3
 SIGNOFF ?= signoff
@@ -43,8 +44,11 @@ model:
 	$(PYTHON) tests/test_model.py
 	$(PYTHON) model/make_cases.py --check
 
+# the macro clock gates are SLVT cells, whose models are written from the kit's RVT ones
+SIM_FLAVOR_MODELS = $(abspath $(VT_MODELS_DIR))/asap7sc7p5t_SEQ_SLVT_TT_220101.v
+
 # unit benches, three seeds each
-unit:
+unit: $(VT_MODELS)
 	@mkdir -p build/unit
 	@for bench in $(UNIT_BENCHES); do \
 	  for seed in $(UNIT_SEEDS); do \
@@ -109,17 +113,58 @@ $(WORST_BUILD)/%.txt: $(FLOW_BUILD)/final.odb scripts/worst_paths.tcl $(SDC_FILE
 	  || { cat $@.part 2> /dev/null; echo "worst paths $*: FAIL, see $(@:.txt=.log)"; exit 1; }
 	@mv $@.part $@
 
+# the same tables at placement, with ideal clocks, and after the clock tree, on estimated wires
+WORST_STAGE_DB_place = $(FLOW_BUILD)/5_detail_place.odb
+WORST_STAGE_DB_cts = $(FLOW_BUILD)/6_clock_tree.odb
+WORST_STAGE_REPORTS = $(foreach stage,place cts,$(subst $(WORST_BUILD)/,$(WORST_BUILD)_$(stage)/,$(WORST_REPORTS)))
+.PHONY: worst-paths-stages
+worst-paths-stages: $(WORST_STAGE_REPORTS)
+	@for report in $^; do echo "$$report: $$(tail -1 $$report)"; done
+
+define worst_stage_rule
+$(WORST_BUILD)_$(1)/%.txt: $(WORST_STAGE_DB_$(1)) scripts/worst_paths.tcl $(SDC_FILES)
+	@mkdir -p $$(@D)
+	@grade=$$(patsubst %/,%,$$(dir $$*)); name=$$(notdir $$*); mode=$$$${name%_*}; corner=$$$${name#*_}; \
+	case $$$$grade in 900mhz) suffix=$(WORST_SDC_SUFFIX_900mhz) ;; 1ghz) suffix=$(WORST_SDC_SUFFIX_1ghz) ;; \
+	  *) echo "worst paths: no grade $$$$grade"; exit 1 ;; esac; \
+	CHECK_DB=$(WORST_STAGE_DB_$(1)) WORST_STAGE=$(1) WORST_MODE=$$$$mode WORST_CORNER=$$$$corner \
+	  WORST_SDC=constraints/$$$$mode$$$$suffix.sdc WORST_LIB_FILES="$$(WORST_LIB_FILES_$$(lastword $$(subst _, ,$$*)))" \
+	  WORST_REPORT=$$@.part $(PNR_CHECK_RUN) scripts/worst_paths.tcl > $$(@:.txt=.log) 2>&1 \
+	  || { cat $$@.part 2> /dev/null; echo "worst paths $(1) $$*: FAIL, see $$(@:.txt=.log)"; exit 1; }
+	@mv $$@.part $$@
+endef
+$(foreach stage,place cts,$(eval $(call worst_stage_rule,$(stage))))
+
+# setup slack at each macro enable pin and, where a gate clocks the port, at the gate's enable, at SS
+# in func and mbist of each grade, on the final database with the hand-off SPEF
+BUDGET_BUILD = $(CHECKS_BUILD)/gate_budget
+BUDGET_REPORTS = $(foreach grade,900mhz 1ghz,$(foreach mode,func mbist,$(BUDGET_BUILD)/$(grade)/$(mode).txt))
+.PHONY: gate-budget
+gate-budget: $(BUDGET_REPORTS)
+	@for report in $^; do echo "$$report: $$(tail -1 $$report)"; done
+
+$(BUDGET_BUILD)/%.txt: $(FLOW_BUILD)/final.odb scripts/gate_budget.tcl $(SDC_FILES) $(HANDOFF)/spef/$(HANDOFF_NAME)_ss.spef
+	@mkdir -p $(@D)
+	@grade=$(patsubst %/,%,$(dir $*)); mode=$(notdir $*); \
+	case $$grade in 900mhz) suffix=$(WORST_SDC_SUFFIX_900mhz) ;; 1ghz) suffix=$(WORST_SDC_SUFFIX_1ghz) ;; \
+	  *) echo "gate budget: no grade $$grade"; exit 1 ;; esac; \
+	CHECK_DB=$(FLOW_BUILD)/final.odb BUDGET_MODE=$$mode BUDGET_SDC=constraints/$$mode$$suffix.sdc \
+	  BUDGET_LIB_FILES="$(LIB_FILES)" BUDGET_SPEF=$(HANDOFF)/spef/$(HANDOFF_NAME)_ss.spef \
+	  BUDGET_REPORT=$@.part $(PNR_CHECK_RUN) scripts/gate_budget.tcl > $(@:.txt=.log) 2>&1 \
+	  || { cat $@.part 2> /dev/null; echo "gate budget $*: FAIL, see $(@:.txt=.log)"; exit 1; }
+	@mv $@.part $@
+
 # what CI runs on every landing: the sources, the 2:1 layout through placement with its checks, and
 # the square's placement, floorplan check and early runs
 ci: docs-check docs-check-selftest model unit bench bench-1g synth equiv-synth place flow-check flow-check-selftest \
-  flow-faults equiv-layout placed-checks checks-selftest early ci-square
+  flow-faults equiv-layout placed-checks checks-selftest check-macro-gates check-macro-gates-selftest early ci-square
 
 .PHONY: ci-square
 ci-square: synth
 	$(MAKE) OUTLINE=square place flow-check flow-check-selftest early
 
-# both layouts must stay release 3.0's while the RTL is unchanged
-RELEASE_LAYOUT_SUMS = runs/release_3.0_checksums.txt
+# both layouts as released in 4.0
+RELEASE_LAYOUT_SUMS = runs/release_4.0_checksums.txt
 .PHONY: release-layout
 release-layout:
 	grep -v "^#" $(RELEASE_LAYOUT_SUMS) | sha256sum --check --strict
@@ -140,11 +185,15 @@ docs-check-selftest:
 	done < $(DOCS_CASE)/expected.txt
 	@echo "docs-check-selftest: PASS, the bad case fails with its $$(wc -l < $(DOCS_CASE)/expected.txt) reasons"
 
-# every result from a clean checkout to GDS: both outlines, the whole sign-off of all four
-# configurations with --release against the committed record, the own checks (drop in BIST and shift
-# in both grades, and the drop check against sign-off's), the drop estimate at placement and the
+# every result from a clean checkout to GDS: both outlines, the whole sign-off of all eight
+# configurations with --release against the committed record, SIGNOFF_JOBS side by side, the own checks
+# (cycle identity with release 3.1, drop in BIST and shift in both grades, the drop check against
+# sign-off's, idle power under the idle configurations' model), the drop estimate at placement and the
 # hand-off views of both; a failure stops none of the others, and any failure fails the target
-SIGNOFF_CONFIGS = dunker_rm_1g dunker_rm dunker_rm_square_1g dunker_rm_square
+SIGNOFF_CONFIGS = dunker_rm_1g dunker_rm dunker_rm_square_1g dunker_rm_square \
+  dunker_rm_1g_half dunker_rm_1g_idle dunker_rm_square_1g_half dunker_rm_square_1g_idle
+SIGNOFF_JOBS ?= 2
+SIGNOFF_CORES ?= 7
 .PHONY: signoff
 signoff:
 	@status=0; \
@@ -152,18 +201,22 @@ signoff:
 	$(MAKE) final $(DESIGN_1G) || status=1; \
 	$(MAKE) OUTLINE=square final || status=1; \
 	$(MAKE) release-layout || status=1; \
-	for config in $(SIGNOFF_CONFIGS); do \
-	  $(SIGNOFF) run signoff/$$config.toml --release --out build/signoff/$${config}_release || status=1; \
-	done; \
+	mkdir -p build/signoff; \
+	for config in $(SIGNOFF_CONFIGS); do echo $$config; done | xargs -P $(SIGNOFF_JOBS) -I {} sh -c \
+	  '$(SIGNOFF) run signoff/{}.toml --release -j $(SIGNOFF_CORES) --out build/signoff/{}_release \
+	    > build/signoff/{}_release.txt 2>&1; result=$$?; echo "{}: $$(tail -n 1 build/signoff/{}_release.txt)"; exit $$result' \
+	  || status=1; \
+	$(MAKE) cycle-identity cycle-identity-gate-selftest || status=1; \
 	for outline in wide square; do \
 	  $(MAKE) OUTLINE=$$outline -k checks || status=1; \
 	  $(MAKE) OUTLINE=$$outline IR_GRADE=900mhz check-ir-modes || status=1; \
 	  $(MAKE) OUTLINE=$$outline check-ir-calibration ir || status=1; \
-	  $(MAKE) OUTLINE=$$outline equiv-layout equiv-final || status=1; \
+	  $(MAKE) OUTLINE=$$outline equiv-layout equiv-final equiv-final-release check-macro-gates || status=1; \
+	  $(MAKE) OUTLINE=$$outline idle-power || status=1; \
 	  $(MAKE) OUTLINE=$$outline handoff || status=1; \
 	done; \
-	$(MAKE) check-ir-calibration-selftest || status=1; \
-	$(MAKE) equiv-release || status=1; \
+	$(MAKE) check-ir-calibration-selftest idle-power-selftest || status=1; \
+	$(MAKE) equiv-release equiv-release-1.2 || status=1; \
 	exit $$status
 
 clean-flow:

@@ -44,7 +44,7 @@ eco-model: $(ECO_SRC)/design.json
 	cd $(ECO_SRC) && $(PYTHON) tests/test_model.py
 	cd $(ECO_SRC) && $(PYTHON) model/make_cases.py --check
 
-eco-unit: $(ECO_SRC)/design.json
+eco-unit: $(ECO_SRC)/design.json $(VT_MODELS)
 	@mkdir -p $(ECO_CHECKS)/unit
 	@logs=$(abspath $(ECO_CHECKS))/unit; lists=$$(ls $(ECO_SRC)/tests/unit/*.f) || exit 1; \
 	for list in $$lists; do \
@@ -59,16 +59,16 @@ eco-unit: $(ECO_SRC)/design.json
 	  done; \
 	done
 
-eco-bench: $(ECO_SRC)/design.json
+eco-bench: $(ECO_SRC)/design.json $(VT_MODELS)
 	$(ECO_RUNS) --out $(ECO_CHECKS)/bench
 
-eco-mutants: $(ECO_SRC)/design.json eco/mutants.txt
+eco-mutants: $(ECO_SRC)/design.json eco/mutants.txt $(VT_MODELS)
 	$(ECO_RUNS) --out $(ECO_CHECKS)/mutants --unit 'control=$(ECO_SIM_CONTROL)' --mutants eco/mutants.txt
 
 # the run must fail on its bad list: a mutant that changes nothing, one whose text is not in the RTL,
 # and one listed as equivalent that the benches catch
 ECO_MUTANTS_BAD = $(ECO_SRC)/tests/cases/eco_mutants_bad.txt
-eco-mutants-selftest: $(ECO_SRC)/design.json
+eco-mutants-selftest: $(ECO_SRC)/design.json $(VT_MODELS)
 	@mkdir -p $(ECO_CHECKS)
 	@log=$(ECO_CHECKS)/mutants_selftest.log; \
 	if $(ECO_RUNS) --out $(ECO_CHECKS)/mutants_selftest --mutants $(ECO_MUTANTS_BAD) > $$log 2>&1; then \

@@ -11,11 +11,11 @@ file mkdir $reports
 # three times M5's resistance
 set_wire_rc -clock -layer M5
 
-# macro clock pins come off their nets before the tree is built
-# a macro's 50 fF on a register leaf would break the clock slew limit there
+# each macro clock pin is driven by a gate of its own, which stands at the pin and is the last stage
+# of its branch; the gates' clock inputs come off the tree before it is built
 set block [ord::get_db_block]
 set db [ord::get_db]
-set macro_clocks {}
+set macro_gates {}
 foreach inst [block_macros] {
   foreach iterm [$inst getITerms] {
     set net [$iterm getNet]
@@ -26,13 +26,47 @@ foreach inst [block_macros] {
     if {$pin eq "" || ![get_property $pin is_clock]} {
       continue
     }
-    dict lappend macro_clocks [$net getName] $iterm
-    $iterm disconnect
+    set gate ""
+    foreach driver [$net getITerms] {
+      if {[$driver isOutputSignal]} {
+        set gate [$driver getInst]
+      }
+    }
+    if {$gate eq "" || [[$gate getMaster] getName] ne $::env(CTS_MACRO_GATE)} {
+      error "macro clock pin [$inst getName]/[[$iterm getMTerm] getName] is not driven by a $::env(CTS_MACRO_GATE)"
+    }
+    set clock_input [$gate findITerm CLK]
+    set clock_net [$clock_input getNet]
+    if {$clock_net eq "NULL"} {
+      error "macro clock gate [$gate getName] has no clock"
+    }
+    if {[llength [$net getITerms]] != 2} {
+      error "macro clock gate [$gate getName] drives more than [$inst getName]/[[$iterm getMTerm] getName]"
+    }
+
+    # beside the pin, outside the macro's halo
+    lassign [$iterm getAvgXY] found pin_x pin_y
+    set box [$inst getBBox]
+    set halo [dbu $::env(MACRO_HALO)]
+    set width [[$gate getMaster] getWidth]
+    if {$pin_x - [$box xMin] < [$box xMax] - $pin_x} {
+      set x [expr {[$box xMin] - $halo - $width}]
+    } else {
+      set x [expr {[$box xMax] + $halo}]
+    }
+    $gate setLocation $x [expr {$pin_y - [[$gate getMaster] getHeight] / 2}]
+    $gate setPlacementStatus PLACED
+
+    # the gates are held from resizing and removal, which also bars their reconnection here
+    lappend macro_gates [list $gate [$clock_net getName] $inst [[$iterm getMTerm] getName]]
+    $gate setDoNotTouch 0
+    $clock_input disconnect
   }
 }
-if {[dict size $macro_clocks] == 0} {
+if {[llength $macro_gates] == 0} {
   error "no macro clock pin found"
 }
+puts "macro clock gates: [llength $macro_gates] taken off the clock nets"
 
 # the clock gates of one lane of the response delay line stand together
 # Each stage of a lane has a gate of its own, and every bit of a stage feeds the same bit of the
@@ -97,13 +131,17 @@ proc tap_location {net} {
   error "net [$net getName] has no driver"
 }
 
-# each macro goes on a buffer of its own, in front of its clock pins
+# each macro clock gate goes on a buffer of its own, beside its clock input
 set macro_buffers {}
-dict for {net_name iterms} $macro_clocks {
+foreach item $macro_gates {
+  lassign $item gate net_name inst pin_name
   set parents {}
   set level 0
   foreach nets [tree_levels [$block findNet $net_name]] {
     foreach parent $nets {
+      if {[string match clknet_macro_* [$parent getName]]} {
+        continue
+      }
       foreach iterm [$parent getITerms] {
         if {[$iterm isOutputSignal]} {
           dict set parents $parent [list $level {*}[[$iterm getInst] getLocation]]
@@ -115,112 +153,163 @@ dict for {net_name iterms} $macro_clocks {
   if {[dict size $parents] == 0} {
     error "clock net $net_name has no leaf buffer"
   }
-  set by_macro {}
-  foreach iterm $iterms {
-    dict lappend by_macro [$iterm getInst] $iterm
+  lassign [$gate getLocation] x y
+
+  # the nearest nets of each level of the tree, by their driver
+  set ranked {}
+  dict for {parent location} $parents {
+    lassign $location level driver_x driver_y
+    dict lappend ranked $level [list $parent [expr {abs($driver_x - $x) + abs($driver_y - $y)}]]
   }
-  dict for {inst pins} $by_macro {
-    set x 0
-    set y 0
-    foreach iterm $pins {
-      lassign [$iterm getAvgXY] found pin_x pin_y
-      incr x $pin_x
-      incr y $pin_y
+  set candidates {}
+  dict for {level nets} $ranked {
+    foreach ranked_net [lrange [lsort -integer -index 1 $nets] 0 $::env(CTS_MACRO_CANDIDATES)-1] {
+      lappend candidates [lindex $ranked_net 0]
     }
-    set x [expr {$x / [llength $pins]}]
-    set y [expr {$y / [llength $pins]}]
-
-    # the nearest nets of each level of the tree, by their driver
-    set ranked {}
-    dict for {parent location} $parents {
-      lassign $location level driver_x driver_y
-      dict lappend ranked $level [list $parent [expr {abs($driver_x - $x) + abs($driver_y - $y)}]]
-    }
-    set candidates {}
-    dict for {level nets} $ranked {
-      foreach item [lrange [lsort -integer -index 1 $nets] 0 $::env(CTS_MACRO_CANDIDATES)-1] {
-        lappend candidates [lindex $item 0]
-      }
-    }
-
-    set name [string map {. _ / _ [ _ ] _} [$inst getName]]
-    set master [$db findMaster [lindex $::env(CTS_MACRO_BUFFERS) 0]]
-    set buffer [odb::dbInst_create $block $master clkbuf_macro_$name]
-    set output [odb::dbNet_create $block clknet_macro_$name]
-    $output setSigType CLOCK
-    [buffer_output $buffer] connect $output
-    foreach iterm $pins {
-      $iterm connect $output
-    }
-
-    # a small tap beside the driver of the chosen net carries the long wire to the macro, so that
-    # the tree's inner nets see one small input and their other sinks keep their arrival
-    set tap [odb::dbInst_create $block [$db findMaster [lindex $::env(CTS_MACRO_TAP_BUFFERS) 0]] clkbuf_macro_tap_$name]
-    set tap_net [odb::dbNet_create $block clknet_macro_tap_$name]
-    $tap_net setSigType CLOCK
-    [buffer_input $tap] connect [lindex $candidates 0]
-    [buffer_output $tap] connect $tap_net
-    [buffer_input $buffer] connect $tap_net
-    $tap setLocation {*}[tap_location [lindex $candidates 0]]
-    $tap setPlacementStatus PLACED
-
-    # outside the macro's halo
-    set box [$inst getBBox]
-    set halo [dbu $::env(MACRO_HALO)]
-    if {$x <= [$box xMin]} {
-      set x [expr {[$box xMin] - $halo - [$master getWidth]}]
-    } elseif {$x >= [$box xMax]} {
-      set x [expr {[$box xMax] + $halo}]
-    }
-    $buffer setLocation $x $y
-    $buffer setPlacementStatus PLACED
-    lappend macro_buffers [list $buffer $tap $inst $candidates]
   }
+
+  # named by the macro pin, since a register file has two gated clocks
+  set name [string map {. _ / _ [ _ ] _} [$inst getName]]_$pin_name
+  set master [$db findMaster [lindex $::env(CTS_MACRO_BUFFERS) 0]]
+  set buffer [odb::dbInst_create $block $master clkbuf_macro_$name]
+  set output [odb::dbNet_create $block clknet_macro_$name]
+  $output setSigType CLOCK
+  [buffer_output $buffer] connect $output
+  [$gate findITerm CLK] connect $output
+  $gate setDoNotTouch 1
+
+  # a small tap beside the driver of the chosen net carries the long wire to the gate, so that
+  # the tree's inner nets see one small input and their other sinks keep their arrival
+  set tap [odb::dbInst_create $block [$db findMaster [lindex $::env(CTS_MACRO_TAP_BUFFERS) 0]] clkbuf_macro_tap_$name]
+  set tap_net [odb::dbNet_create $block clknet_macro_tap_$name]
+  $tap_net setSigType CLOCK
+  [buffer_input $tap] connect [lindex $candidates 0]
+  [buffer_output $tap] connect $tap_net
+  [buffer_input $buffer] connect $tap_net
+  $tap setLocation {*}[tap_location [lindex $candidates 0]]
+  $tap setPlacementStatus PLACED
+
+  # on the gate's side away from the macro
+  if {$x < [[$inst getBBox] xMin]} {
+    set x [expr {$x - [$master getWidth]}]
+  } else {
+    set x [expr {$x + [[$gate getMaster] getWidth]}]
+  }
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  lappend macro_buffers [list $buffer $tap $gate $inst $pin_name $candidates]
 }
 global_connect
 detailed_placement
 
-# of the nearest nets and the buffer sizes, each macro takes the pair whose arrival at the slow corner
-# lies nearest CTS_MACRO_ADVANCE ahead of the mean of the registers, among those whose slew at the
-# macro's clock pins stays within CTS_MACRO_MAX_SLEW
+# of the nearest nets and the buffer sizes, each gate takes the pair whose arrival at its macro pin at
+# the slow corner lies nearest CTS_MACRO_ADVANCE ahead of the mean of the registers, among those whose
+# slew at the gate's clock input and at the macro pin stays within CTS_MACRO_MAX_SLEW
 # The macros need 50 ps of hold on every input and have over 170 ps of setup slack in both
-# directions, so an early macro clock takes the place of most hold buffers on their inputs.
-set ::clock_tree_built 1
-estimate_parasitics -placement
-foreach item $macro_buffers {
-  lassign $item buffer tap inst candidates
-  set loads [buffer_loads $buffer]
-  set clock [get_name [lindex [get_property [lindex $loads 0] clocks] 0]]
-  set target [expr {[mean_clock_arrival $clock slow] - $::env(CTS_MACRO_ADVANCE)}]
-  set input [buffer_input $tap]
-  set best {}
-  foreach parent $candidates {
+# directions, so an early macro clock takes the place of most hold buffers on their inputs. The gate
+# is in the branch, so its clock input is tapped that much earlier again.
+proc gate_on_buffer {gate buffer tap on} {
+  set clock_input [$gate findITerm CLK]
+  set net [expr {$on ? [[buffer_output $buffer] getNet] : [[buffer_output $tap] getNet]}]
+  if {[$clock_input getNet] eq $net} {
+    return
+  }
+  $gate setDoNotTouch 0
+  $clock_input disconnect
+  $clock_input connect $net
+  $gate setDoNotTouch 1
+  if {$on} {
+    [buffer_input $buffer] connect [[buffer_output $tap] getNet]
+  } else {
+    [buffer_input $buffer] disconnect
+  }
+}
+
+proc macro_trial {parent tap_master master} {
+  upvar 1 input input tap tap buffer buffer gate gate macro_pin macro_pin gate_pin gate_pin target target
+  if {[$input getNet] ne $parent} {
     $input disconnect
     $input connect $parent
     $tap setLocation {*}[tap_location $parent]
+  }
+  replace_cell [$tap getName] $tap_master
+  gate_on_buffer $gate $buffer $tap [expr {$master ne "none"}]
+  if {$master ne "none"} {
+    replace_cell [$buffer getName] $master
+  }
+  set arrival [pin_arrival $macro_pin slow]
+  set slew [expr {max([get_property $gate_pin slew_max], [get_property $macro_pin slew_max])}]
+  set over [expr {max(0.0, $slew - $::env(CTS_MACRO_MAX_SLEW))}]
+  return [list $parent $tap_master $master [expr {abs($arrival - $target)}] $arrival $over]
+}
+proc better {trial best} {
+  expr {[llength $best] == 0 || [lindex $trial 5] < [lindex $best 5] ||
+    ([lindex $trial 5] == [lindex $best 5] && [lindex $trial 3] < [lindex $best 3])}
+}
+
+set ::clock_tree_built 1
+estimate_parasitics -placement
+set macro_report [open $reports/6_macro_clocks.rpt w]
+proc macro_clock_line {line} {
+  puts $line
+  puts $::macro_report $line
+}
+macro_clock_line [format "%-44s %-22s %-14s %-16s %8s %8s %8s %8s %8s %8s" macro_pin parent tap buffer \
+  gate_ps pin_ps delay_ps target gate_slew pin_slew]
+foreach item $macro_buffers {
+  lassign $item buffer tap gate inst pin_name candidates
+  set macro_pin [get_pins [$inst getName]/$pin_name]
+  set gate_pin [get_pins [$gate getName]/CLK]
+  set clock [get_name [lindex [get_property $macro_pin clocks] 0]]
+  set target [expr {[mean_clock_arrival $clock slow] - $::env(CTS_MACRO_ADVANCE)}]
+  set input [buffer_input $tap]
+
+  # each candidate net first with the middle tap and the smallest buffer or none, then the nearest
+  # few with every size
+  set middle [lindex $::env(CTS_MACRO_TAP_BUFFERS) end-1]
+  set first {}
+  foreach parent $candidates {
+    set nearest {}
+    foreach master [list [lindex $::env(CTS_MACRO_BUFFERS) 0] none] {
+      set trial [macro_trial $parent $middle $master]
+      if {[better $trial $nearest]} {
+        set nearest $trial
+      }
+    }
+    lappend first $nearest
+  }
+  set best {}
+  foreach kept [lrange [lsort -real -index 3 [lsort -real -index 5 $first]] 0 $::env(CTS_MACRO_KEEP)-1] {
+    set parent [lindex $kept 0]
     foreach tap_master $::env(CTS_MACRO_TAP_BUFFERS) {
-      replace_cell [$tap getName] $tap_master
-      foreach master $::env(CTS_MACRO_BUFFERS) {
-        replace_cell [$buffer getName] $master
-        set arrival [pin_arrival [lindex $loads 0] slow]
-        set gap [expr {abs($arrival - $target)}]
-        set slew [tcl::mathfunc::max {*}[lmap pin $loads {get_property $pin slew_max}]]
-        set over [expr {max(0.0, $slew - $::env(CTS_MACRO_MAX_SLEW))}]
-        if {[llength $best] == 0 || $over < [lindex $best 5] || ($over == [lindex $best 5] && $gap < [lindex $best 3])} {
-          set best [list $parent $tap_master $master $gap $arrival $over $slew]
+      foreach master [list {*}$::env(CTS_MACRO_BUFFERS) none] {
+        set trial [macro_trial $parent $tap_master $master]
+        if {[better $trial $best]} {
+          set best $trial
         }
       }
     }
   }
-  lassign $best parent tap_master master gap arrival over slew
+  lassign $best parent tap_master master gap arrival over
   $input disconnect
   $input connect $parent
   $tap setLocation {*}[tap_location $parent]
   replace_cell [$tap getName] $tap_master
-  replace_cell [$buffer getName] $master
-  puts [format "macro clock: %s on %s and %s from %s, %.1f ps at the slow corner, %+.1f ps from the target, %.0f ps ahead of the mean of %s, slew %.1f ps" \
-    [$inst getName] $tap_master $master [$parent getName] $arrival [expr {$arrival - $target}] $::env(CTS_MACRO_ADVANCE) $clock $slew]
+  gate_on_buffer $gate $buffer $tap [expr {$master ne "none"}]
+  if {$master ne "none"} {
+    replace_cell [$buffer getName] $master
+  } else {
+    set unused [[buffer_output $buffer] getNet]
+    odb::dbInst_destroy $buffer
+    odb::dbNet_destroy $unused
+  }
+  set gate_arrival [pin_arrival $gate_pin slow]
+  macro_clock_line [format "%-44s %-22s %-14s %-16s %8.1f %8.1f %8.1f %+8.1f %8.1f %8.1f" \
+    [$inst getName]/$pin_name [$parent getName] [string map {_ASAP7_75t_R ""} $tap_master] \
+    [string map {_ASAP7_75t_R ""} $master] $gate_arrival $arrival [expr {$arrival - $gate_arrival}] \
+    [expr {$arrival - $target}] [get_property $gate_pin slew_max] [get_property $macro_pin slew_max]]
 }
+close $macro_report
 detailed_placement
 
 # port budgets follow the tree

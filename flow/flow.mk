@@ -115,9 +115,13 @@ export PORT_BUFFER = BUFx2_ASAP7_75t_R
 
 # clock tree and timing repair
 export CTS_BUFFERS = BUFx4_ASAP7_75t_R BUFx6f_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12_ASAP7_75t_R BUFx16f_ASAP7_75t_R BUFx24_ASAP7_75t_R
-export CTS_MACRO_BUFFERS = BUFx6f_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12_ASAP7_75t_R BUFx16f_ASAP7_75t_R BUFx24_ASAP7_75t_R
-export CTS_MACRO_TAP_BUFFERS = BUFx4_ASAP7_75t_R BUFx6f_ASAP7_75t_R
-export CTS_MACRO_CANDIDATES = 2
+export CTS_MACRO_BUFFERS = BUFx4_ASAP7_75t_R BUFx6f_ASAP7_75t_R BUFx8_ASAP7_75t_R
+# the fixed gate of each macro clock pin, which the tree ends at
+export CTS_MACRO_GATE = ICGx8DC_ASAP7_75t_SL
+export CTS_MACRO_TAP_BUFFERS = BUFx4_ASAP7_75t_R BUFx6f_ASAP7_75t_R BUFx8_ASAP7_75t_R
+export CTS_MACRO_CANDIDATES = 3
+# candidates kept for the search over the buffer sizes
+export CTS_MACRO_KEEP = 3
 export CTS_MACRO_ADVANCE ?= 70
 # at the slow corner, in the placement estimate; the typical corner then reads about two thirds of it
 export CTS_MACRO_MAX_SLEW = 60

@@ -35,6 +35,7 @@ module event_log (
 
   sram_1p_256x64 u_log (
     .clk          (clk),
+    .scan_en      (scan_en),
     .bist_select  (bist_select),
     .enable       (store | fetch),
     .write        (store),

@@ -24,6 +24,7 @@ module payload_store (
   // payload macros, one per lane
   sram_2p_64x64 u_lane0 (
     .clk           (clk),
+    .scan_en       (scan_en),
     .bist_select   (bist_select),
     .read          (read),
     .read_address  (read_address),
@@ -39,6 +40,7 @@ module payload_store (
 
   sram_2p_64x64 u_lane1 (
     .clk           (clk),
+    .scan_en       (scan_en),
     .bist_select   (bist_select),
     .read          (read),
     .read_address  (read_address),
@@ -54,6 +56,7 @@ module payload_store (
 
   sram_2p_64x64 u_lane2 (
     .clk           (clk),
+    .scan_en       (scan_en),
     .bist_select   (bist_select),
     .read          (read),
     .read_address  (read_address),
@@ -69,6 +72,7 @@ module payload_store (
 
   sram_2p_64x64 u_lane3 (
     .clk           (clk),
+    .scan_en       (scan_en),
     .bist_select   (bist_select),
     .read          (read),
     .read_address  (read_address),
@@ -84,6 +88,7 @@ module payload_store (
 
   sram_2p_64x64 u_lane4 (
     .clk           (clk),
+    .scan_en       (scan_en),
     .bist_select   (bist_select),
     .read          (read),
     .read_address  (read_address),
@@ -99,6 +104,7 @@ module payload_store (
 
   sram_2p_64x64 u_lane5 (
     .clk           (clk),
+    .scan_en       (scan_en),
     .bist_select   (bist_select),
     .read          (read),
     .read_address  (read_address),
@@ -114,6 +120,7 @@ module payload_store (
 
   sram_2p_64x64 u_lane6 (
     .clk           (clk),
+    .scan_en       (scan_en),
     .bist_select   (bist_select),
     .read          (read),
     .read_address  (read_address),
@@ -129,6 +136,7 @@ module payload_store (
 
   sram_2p_64x64 u_lane7 (
     .clk           (clk),
+    .scan_en       (scan_en),
     .bist_select   (bist_select),
     .read          (read),
     .read_address  (read_address),
@@ -144,6 +152,7 @@ module payload_store (
 
   sram_2p_64x64 u_lane8 (
     .clk           (clk),
+    .scan_en       (scan_en),
     .bist_select   (bist_select),
     .read          (read),
     .read_address  (read_address),

@@ -78,6 +78,7 @@ module pending_queue (
   // record macros, one per lane
   sram_2p_128x64 u_lane0 (
     .clk           (clk),
+    .scan_en       (scan_en),
     .bist_select   (bist_select),
     .read          (read),
     .read_address  (read_pointer),
@@ -93,6 +94,7 @@ module pending_queue (
 
   sram_2p_128x64 u_lane1 (
     .clk           (clk),
+    .scan_en       (scan_en),
     .bist_select   (bist_select),
     .read          (read),
     .read_address  (read_pointer),
@@ -108,6 +110,7 @@ module pending_queue (
 
   sram_2p_128x64 u_lane2 (
     .clk           (clk),
+    .scan_en       (scan_en),
     .bist_select   (bist_select),
     .read          (read),
     .read_address  (read_pointer),
@@ -123,6 +126,7 @@ module pending_queue (
 
   sram_2p_128x64 u_lane3 (
     .clk           (clk),
+    .scan_en       (scan_en),
     .bist_select   (bist_select),
     .read          (read),
     .read_address  (read_pointer),
@@ -138,6 +142,7 @@ module pending_queue (
 
   sram_2p_128x64 u_lane4 (
     .clk           (clk),
+    .scan_en       (scan_en),
     .bist_select   (bist_select),
     .read          (read),
     .read_address  (read_pointer),
@@ -153,6 +158,7 @@ module pending_queue (
 
   sram_2p_128x64 u_lane5 (
     .clk           (clk),
+    .scan_en       (scan_en),
     .bist_select   (bist_select),
     .read          (read),
     .read_address  (read_pointer),
@@ -168,6 +174,7 @@ module pending_queue (
 
   sram_2p_128x64 u_lane6 (
     .clk           (clk),
+    .scan_en       (scan_en),
     .bist_select   (bist_select),
     .read          (read),
     .read_address  (read_pointer),
@@ -183,6 +190,7 @@ module pending_queue (
 
   sram_2p_128x64 u_lane7 (
     .clk           (clk),
+    .scan_en       (scan_en),
     .bist_select   (bist_select),
     .read          (read),
     .read_address  (read_pointer),
@@ -198,6 +206,7 @@ module pending_queue (
 
   sram_2p_128x64 u_lane8 (
     .clk           (clk),
+    .scan_en       (scan_en),
     .bist_select   (bist_select),
     .read          (read),
     .read_address  (read_pointer),

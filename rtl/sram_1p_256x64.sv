@@ -1,5 +1,6 @@
 module sram_1p_256x64 (
   input  logic        clk,
+  input  logic        scan_en,
   input  logic        bist_select,
   input  logic        enable,
   input  logic        write,
@@ -16,6 +17,7 @@ module sram_1p_256x64 (
   logic        macro_write;
   logic [7:0]  macro_address;
   logic [63:0] macro_write_data;
+  logic        macro_clk;
 
   // test muxes
   assign macro_enable = bist_select ? bist_enable : enable;
@@ -23,8 +25,16 @@ module sram_1p_256x64 (
   assign macro_address = bist_select ? bist_address : address;
   assign macro_write_data = bist_select ? {64{bist_data}} : write_data;
 
+  // the macro is clocked only at the edges where it acts
+  macro_clock_gate u_clock_gate (
+    .clk         (clk),
+    .enable      (macro_enable),
+    .test_enable (scan_en),
+    .gated_clk   (macro_clk)
+  );
+
   fakeram_256x64 u_macro (
-    .clk     (clk),
+    .clk     (macro_clk),
     .ce_in   (macro_enable),
     .we_in   (macro_write),
     .addr_in (macro_address),

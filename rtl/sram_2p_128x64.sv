@@ -1,5 +1,6 @@
 module sram_2p_128x64 (
   input  logic        clk,
+  input  logic        scan_en,
   input  logic        bist_select,
   input  logic        read,
   input  logic [6:0]  read_address,
@@ -18,6 +19,8 @@ module sram_2p_128x64 (
   logic        macro_write;
   logic [6:0]  macro_write_address;
   logic [63:0] macro_write_data;
+  logic        read_clk;
+  logic        write_clk;
 
   // test muxes
   assign macro_read = bist_select ? bist_read : read;
@@ -26,9 +29,24 @@ module sram_2p_128x64 (
   assign macro_write_address = bist_select ? bist_address : write_address;
   assign macro_write_data = bist_select ? {64{bist_data}} : write_data;
 
+  // each port is clocked only at the edges where it acts
+  macro_clock_gate u_read_gate (
+    .clk         (clk),
+    .enable      (macro_read),
+    .test_enable (scan_en),
+    .gated_clk   (read_clk)
+  );
+
+  macro_clock_gate u_write_gate (
+    .clk         (clk),
+    .enable      (macro_write),
+    .test_enable (scan_en),
+    .gated_clk   (write_clk)
+  );
+
   fakeregfile_128x64 u_macro (
-    .rclk      (clk),
-    .wclk      (clk),
+    .rclk      (read_clk),
+    .wclk      (write_clk),
     .ren_in    (macro_read),
     .raddr_in  (macro_read_address),
     .rdata_out (read_data),

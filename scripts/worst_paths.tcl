@@ -13,7 +13,14 @@ proc fail {message} {
   exit 1
 }
 
-foreach name {CHECK_DB WORST_SDC WORST_SPEF} {
+# the final database with the hand-off SPEF, or an earlier stage's with estimated wires: placement
+# with ideal clocks, the clock tree's with propagated ones
+set stage [expr {[info exists ::env(WORST_STAGE)] ? $::env(WORST_STAGE) : "final"}]
+set inputs {CHECK_DB WORST_SDC}
+if {$stage eq "final"} {
+  lappend inputs WORST_SPEF
+}
+foreach name $inputs {
   if {![file exists $::env($name)]} {
     fail "no $::env($name)"
   }
@@ -22,10 +29,27 @@ read_db $::env(CHECK_DB)
 foreach lib $::env(WORST_LIB_FILES) {
   read_liberty $lib
 }
-set clock_tree_built 1
+set clock_tree_built [expr {$stage ne "place"}]
 read_sdc $::env(WORST_SDC)
-set_propagated_clock [all_clocks]
-read_spef $::env(WORST_SPEF)
+switch $stage {
+  final {
+    set_propagated_clock [all_clocks]
+    read_spef $::env(WORST_SPEF)
+  }
+  cts {
+    set_propagated_clock [all_clocks]
+    source $::env(RC_TCL)
+    set_wire_rc -clock -layer M5
+    estimate_parasitics -placement
+  }
+  place {
+    source $::env(RC_TCL)
+    estimate_parasitics -placement
+  }
+  default {
+    fail "no stage $stage"
+  }
+}
 
 # setup at the slow corner, hold at the fast one
 set kind [expr {$corner eq "ff" ? "min" : "max"}]
@@ -84,6 +108,20 @@ if {$mode ne "shift"} {
   lappend lines [format "into macros %.1f ps" [path_report -to $macros]]
   say "== worst $check path out of the macros, $mode, $corner"
   lappend lines [format "out of macros %.1f ps" [path_report -from $macros]]
+
+  # the enables of the gates in front of the macro clock pins, by kind of port
+  foreach {port name} {read u_read_gate write u_write_gate log u_clock_gate} {
+    set enables {}
+    foreach cell [get_cells -quiet -hierarchical *.$name.u_icg] {
+      if {[get_property $cell ref_name] eq $::env(CTS_MACRO_GATE)} {
+        lappend enables [get_full_name $cell]/ENA
+      }
+    }
+    if {[llength $enables]} {
+      say "== worst $check path into the $port macro clock gates' enables, $mode, $corner"
+      lappend lines [format "%s gate enables %.1f ps" $port [path_report -to [get_pins $enables]]]
+    }
+  }
 }
 
 # the paths that the faster grade was closed on, in func

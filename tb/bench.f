@@ -1,6 +1,7 @@
 rtl/sync_2ff.sv
 rtl/reset_sync.sv
 rtl/clock_gate.sv
+rtl/macro_clock_gate.sv
 rtl/sram_2p_128x64.sv
 rtl/sram_2p_64x64.sv
 rtl/sram_1p_256x64.sv
