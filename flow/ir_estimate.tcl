@@ -87,6 +87,10 @@ proc database_name {cell} {
 set gates {}
 set sinks [dict create]
 foreach gate [get_cells -quiet -filter "ref_name =~ ICG*"] {
+  # a macro clock gate already stands at the one pin that it drives
+  if {[get_property $gate ref_name] eq $::env(CTS_MACRO_GATE)} {
+    continue
+  }
   set output [get_pins -quiet -of_objects $gate -filter "direction == output"]
   set net [get_nets -quiet -of_objects $output]
   if {$net eq ""} {
