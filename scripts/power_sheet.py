@@ -4,6 +4,7 @@
 import argparse
 import collections
 import csv
+import glob
 import hashlib
 import json
 import os
@@ -82,6 +83,18 @@ INPUT_PINS = {
 
 SUM_TOLERANCE = 0.001
 MACRO_TOLERANCE = 0.005
+
+POWER_MODE = "func"
+CORE_CLOCK = "clk_core"
+CLOCK_ENABLES = {"rclk": "ren_in", "wclk": "wen_in", "clk": "ce_in"}
+
+# a macro fails the gate check when its measured internal power is above the computed figure
+# by more than this share of that figure plus this many mW
+GATE_TOLERANCE = 0.05
+GATE_TOLERANCE_MW = 0.05
+
+SIGNOFF_CONFIGS = CONFIGS + ["dunker_rm_1g_half", "dunker_rm_1g_idle", "dunker_rm_square_1g_half",
+                             "dunker_rm_square_1g_idle"]
 
 
 class SheetError(Exception):
@@ -173,7 +186,8 @@ def read_activity(folder):
     return activity
 
 
-def read_macro_mw(path):
+def read_limits(path):
+    """Added macro power by cell and the core clock period of the power mode."""
     with open(need(path), "rb") as handle:
         try:
             limits = tomllib.load(handle)
@@ -185,7 +199,182 @@ def read_macro_mw(path):
     for _, cell, _ in MACRO_GROUPS:
         if not isinstance(table.get(cell), (int, float)):
             fail(f"{path}: power.macro_mw.{cell} is missing")
-    return table
+    periods = [clock.get("period_ns") for clock in limits.get("timing", {}).get("clock", [])
+               if clock.get("name") == CORE_CLOCK and POWER_MODE in clock.get("modes", [])]
+    if len(periods) != 1 or not isinstance(periods[0], (int, float)) or periods[0] <= 0:
+        fail(f"{path}: no single period_ns for {CORE_CLOCK} in mode {POWER_MODE}")
+    return table, float(periods[0])
+
+
+def read_corner(folder):
+    path = need(os.path.join(folder, "report.json"))
+    with open(path) as handle:
+        try:
+            items = json.load(handle)["checks"]["power"]["items"]
+        except (json.JSONDecodeError, KeyError, TypeError) as error:
+            fail(f"{path}: no items of the power check ({error})")
+    for item in items:
+        match = re.search(r"\bcorner (\S+)$", item.get("text", "")) if item.get("name") == "total" else None
+        if match:
+            return match.group(1)
+    fail(f"{path}: the power check names no corner")
+
+
+# macro Liberty
+
+LIBERTY_TOKEN = re.compile(r'"[^"]*"|[(){}:;,]|[^\s(){}:;,"]+')
+
+
+class Group:
+    def __init__(self, kind, args):
+        self.kind, self.args, self.attributes, self.groups = kind, args, {}, []
+
+    def all(self, kind):
+        return [group for group in self.groups if group.kind == kind]
+
+
+def read_liberty(path):
+    with open(need(path)) as handle:
+        text = handle.read()
+    text = re.sub(r"/\*.*?\*/", " ", text, flags=re.S).replace("\\\n", " ")
+    tokens = LIBERTY_TOKEN.findall(text)
+    position = 0
+
+    def take(expected=None):
+        nonlocal position
+        if position >= len(tokens):
+            fail(f"{path}: ends inside a group")
+        token = tokens[position]
+        if expected and token != expected:
+            fail(f"{path}: expected {expected!r}, found {token!r} at token {position}")
+        position += 1
+        return token
+
+    def peek():
+        return tokens[position] if position < len(tokens) else None
+
+    def body(group):
+        while peek() != "}":
+            name = take()
+            if peek() == ":":
+                take()
+                group.attributes[name] = take().strip('"')
+            elif peek() == "(":
+                take()
+                args = []
+                while peek() != ")":
+                    token = take()
+                    if token != ",":
+                        args.append(token.strip('"'))
+                take(")")
+                if peek() == "{":
+                    take()
+                    child = Group(name, args)
+                    body(child)
+                    take("}")
+                    group.groups.append(child)
+                    continue
+                group.attributes[name] = args
+            else:
+                fail(f"{path}: unparsed statement at {name!r}")
+            if peek() == ";":
+                take()
+
+    kind = take()
+    take("(")
+    args = []
+    while peek() != ")":
+        args.append(take().strip('"'))
+    take(")")
+    take("{")
+    library = Group(kind, args)
+    body(library)
+    take("}")
+    if kind != "library" or position != len(tokens):
+        fail(f"{path}: not a single library group")
+    return library
+
+
+MacroModel = collections.namedtuple("MacroModel", "path clocks buses energies voltage")
+
+
+def table_value(path, pin, table):
+    values = set()
+    for row in table.attributes.get("values", []):
+        for word in row.split(","):
+            try:
+                values.add(float(word))
+            except ValueError:
+                fail(f"{path}: pin {pin} has an unparsed energy {word!r}")
+    if len(values) != 1:
+        fail(f"{path}: the {table.kind} of pin {pin} varies with slew, which the sheet does not model")
+    return values.pop()
+
+
+def macro_model(path):
+    """Clock pins, and the energy of a rising and a falling edge of every pin, in pJ."""
+    library = read_liberty(path)
+    cells = library.all("cell")
+    if len(cells) != 1:
+        fail(f"{path}: expected one cell, found {len(cells)}")
+    capacitance = library.attributes.get("capacitive_load_unit", [])
+    voltage = re.fullmatch(r"1(m?)V", library.attributes.get("voltage_unit", ""))
+    if len(capacitance) != 2 or capacitance[1].lower() not in ("pf", "ff") or not voltage:
+        fail(f"{path}: energy unit not understood (capacitive_load_unit {capacitance}, "
+             f"voltage_unit {library.attributes.get('voltage_unit')})")
+    scale = float(capacitance[0]) * (1.0 if capacitance[1].lower() == "pf" else 1e-3)
+    scale *= 1e-6 if voltage.group(1) else 1.0
+
+    clocks, energies = [], {}
+    buses = {pin.args[0] for pin in cells[0].all("bus")}
+    for pin in cells[0].all("pin") + cells[0].all("bus"):
+        name = pin.args[0]
+        if pin.attributes.get("clock") == "true":
+            clocks.append(name)
+        groups = pin.all("internal_power")
+        if not groups:
+            continue
+
+        # a when condition is only accepted where it does not change the energy
+        pairs = set()
+        for group in groups:
+            pair = []
+            for kind in ("rise_power", "fall_power"):
+                tables = group.all(kind)
+                if len(tables) != 1:
+                    fail(f"{path}: pin {name} has {len(tables)} {kind} tables in an internal_power group")
+                pair.append(table_value(path, name, tables[0]) * scale)
+            pairs.add(tuple(pair))
+        if len(pairs) != 1:
+            fail(f"{path}: the internal power of pin {name} depends on its when conditions")
+        energies[name] = pairs.pop()
+
+    for pin in clocks:
+        if pin not in CLOCK_ENABLES:
+            fail(f"{path}: clock pin {pin} has no known enable")
+        if pin not in energies:
+            fail(f"{path}: clock pin {pin} has no internal power")
+    if not clocks:
+        fail(f"{path}: no clock pin")
+    try:
+        voltage = float(library.attributes["nom_voltage"])
+    except (KeyError, ValueError):
+        fail(f"{path}: no nom_voltage")
+    return cells[0].args[0], MacroModel(path, clocks, buses, energies, voltage)
+
+
+def read_macro_models(folder):
+    """The macro Liberty that the power check read, by cell."""
+    power = need(os.path.join(folder, "power", "instances.tsv"))
+    models = {}
+    for name in sorted(os.listdir(os.path.dirname(power))):
+        if re.fullmatch(r"macro\d+\.lib", name):
+            cell, model = macro_model(os.path.join(os.path.dirname(power), name))
+            models[cell] = model
+    for _, cell, _ in MACRO_GROUPS:
+        if cell not in models:
+            fail(f"{folder}/power: no macro Liberty for {cell}")
+    return models
 
 
 # netlist
@@ -389,13 +578,44 @@ def netlist_units(folder, instances):
 
 # one run
 
-Run = collections.namedtuple("Run", "config workload folder figures units steps groups activity unmatched")
+Run = collections.namedtuple(
+    "Run", "config workload folder figures corner period_ns units steps groups macros models activity unmatched")
 
 
-def read_run(config, workload, folder, macro_mw):
-    figures = read_report(folder)
+def read_run(config, workload, folder, limits, gates_only=False):
+    macro_mw, period_ns = limits
+    corner = read_corner(folder)
     instances = read_instances(folder)
     activity = read_activity(folder)
+    models = read_macro_models(folder)
+
+    # the run's core clock against the configuration's
+    toggles = activity.get(CORE_CLOCK, (None, None))[0]
+    if not toggles:
+        fail(f"{folder}: no activity for the port {CORE_CLOCK}")
+    if abs(2e9 / toggles - period_ns) > 0.01 * period_ns:
+        fail(f"{folder}: the run clocks {CORE_CLOCK} at {2e9 / toggles:.4f} ns, the configuration at {period_ns} ns")
+
+    groups = {group: {"count": 0, "internal": 0.0, "switching": 0.0, "leakage": 0.0, "lanes": []}
+              for group, _, _ in MACRO_GROUPS}
+    macros = {}
+    for name, (cell, internal, switching, leakage, total) in instances.items():
+        if cell in MACRO_CELLS:
+            group = groups[MACRO_CELLS[cell]]
+            group["count"] += 1
+            group["internal"] += internal
+            group["switching"] += switching
+            group["leakage"] += leakage
+            group["lanes"].append(name)
+            macros[name] = (cell, internal, switching, leakage)
+    for group, cell, expected in MACRO_GROUPS:
+        if groups[group]["count"] != expected:
+            fail(f"{folder}: {groups[group]['count']} instances of {cell}, expected {expected}")
+        groups[group]["added"] = groups[group]["count"] * macro_mw[cell]
+    if gates_only:
+        return Run(config, workload, folder, None, corner, period_ns, None, None, groups, macros, models, activity, [])
+
+    figures = read_report(folder)
     attributed = netlist_units(folder, instances)
 
     # kinds against the instance list
@@ -409,8 +629,6 @@ def read_run(config, workload, folder, macro_mw):
     units = collections.defaultdict(lambda: [0.0, 0.0])
     steps = collections.defaultdict(lambda: [0, 0.0])
     unmatched = []
-    groups = {group: {"count": 0, "internal": 0.0, "switching": 0.0, "leakage": 0.0, "lanes": []}
-              for group, _, _ in MACRO_GROUPS}
     for name, (cell, internal, switching, leakage, total) in instances.items():
         unit = unit_of(name)
         if unit is None:
@@ -423,23 +641,12 @@ def read_run(config, workload, folder, macro_mw):
             unmatched.append(name)
         units[unit][0] += total
         if cell in MACRO_CELLS:
-            group = groups[MACRO_CELLS[cell]]
-            group["count"] += 1
-            group["internal"] += internal
-            group["switching"] += switching
-            group["leakage"] += leakage
-            group["lanes"].append(name)
             units[unit][1] += total
     if unmatched:
         print(f"{folder}: {len(unmatched)} instances match no rule, first {unmatched[:5]}", file=sys.stderr)
 
     # added macro power
-    added = 0.0
-    for group, cell, expected in MACRO_GROUPS:
-        if groups[group]["count"] != expected:
-            fail(f"{folder}: {groups[group]['count']} instances of {cell}, expected {expected}")
-        groups[group]["added"] = groups[group]["count"] * macro_mw[cell]
-        added += groups[group]["added"]
+    added = sum(group["added"] for group in groups.values())
     units["added macro power"] = [added, added]
 
     liberty_macro = sum(group["internal"] + group["switching"] + group["leakage"] for group in groups.values())
@@ -451,7 +658,86 @@ def read_run(config, workload, folder, macro_mw):
     if abs(unit_sum - figures["power_mw"]) > SUM_TOLERANCE * figures["power_mw"]:
         fail(f"{folder}: units add up to {unit_sum:.3f} mW, power_mw is {figures['power_mw']:.3f} mW")
 
-    return Run(config, workload, folder, figures, dict(units), dict(steps), groups, activity, sorted(unmatched))
+    return Run(config, workload, folder, figures, corner, period_ns, dict(units), dict(steps), groups, macros,
+               models, activity, sorted(unmatched))
+
+
+# macro clock pins
+
+def duty(run, key):
+    if key not in run.activity:
+        fail(f"{run.folder}: no activity for {key}")
+    return run.activity[key][1]
+
+
+def toggle_rate(run, key):
+    if key not in run.activity:
+        fail(f"{run.folder}: no activity for {key}")
+    return run.activity[key][0]
+
+
+def macro_order(run):
+    return [name for group, _, _ in MACRO_GROUPS for name in sorted(run.groups[group]["lanes"])]
+
+
+def macro_clocks(run):
+    """Computed clock and access power of every macro pin, and the gate check of every macro."""
+    frequency_ghz = 1.0 / run.period_ns
+    bits = collections.defaultdict(lambda: collections.defaultdict(list))
+    for key, (toggles, _) in run.activity.items():
+        instance, _, pin = key.rpartition(".")
+        if instance in run.macros:
+            bits[instance][pin.split("[", 1)[0]].append(toggles)
+
+    pins, macros = [], []
+    for name in macro_order(run):
+        cell, measured, _, _ = run.macros[name]
+        model = run.models[cell]
+        clock_mw = clock_by_edges_mw = 0.0
+        for pin in model.clocks:
+            rise, fall = model.energies[pin]
+            rate = duty(run, f"{name}.{CLOCK_ENABLES[pin]}")
+            toggles = toggle_rate(run, f"{name}.{pin}")
+
+            # an enabled cycle passes a rising and a falling edge, and pJ times GHz gives mW
+            power = (rise + fall) * frequency_ghz * rate
+            by_edges = (rise + fall) / 2 * toggles * 1e-9
+            pins.append({"macro": name, "cell": cell, "pin": pin, "enable": CLOCK_ENABLES[pin], "rate": rate,
+                         "pulses": toggles / 2e9 / frequency_ghz, "clock_mw": power, "by_edges_mw": by_edges})
+            clock_mw += power
+            clock_by_edges_mw += by_edges
+
+        access_mw = bus_mw = 0.0
+        for pin, (rise, fall) in model.energies.items():
+            if pin in model.clocks:
+                continue
+            if pin not in bits[name]:
+                fail(f"{run.folder}: no activity for {name}.{pin}")
+            power = (rise + fall) / 2 * sum(bits[name][pin]) * 1e-9
+            access_mw += power
+            if pin in model.buses:
+                bus_mw += power
+
+        computed = clock_mw + access_mw
+        allowed = GATE_TOLERANCE * computed + GATE_TOLERANCE_MW
+        macros.append({"macro": name, "cell": cell, "measured": measured, "clock_mw": clock_mw,
+                       "access_mw": access_mw, "bus_mw": bus_mw, "computed": computed, "over": measured - computed,
+                       "allowed": allowed, "by_edges_mw": clock_by_edges_mw + access_mw,
+                       "pass": measured - computed <= allowed})
+    return pins, macros
+
+
+def gate_faults(run, pins, macros):
+    faults = []
+    for macro in macros:
+        if macro["pass"]:
+            continue
+        own = [pin for pin in pins if pin["macro"] == macro["macro"]]
+        seen = ", ".join(f"{pin['pin']} {pin['pulses']:.3f} with {pin['enable']} at {pin['rate']:.3f}" for pin in own)
+        faults.append(f"{run.config} {run.workload}: {macro['macro']} measures {macro['measured']:.3f} mW internal "
+                      f"power against {macro['computed']:.3f} mW from its enable rates, {macro['over']:.3f} mW over "
+                      f"(at most {macro['allowed']:.3f}); clock pulses per cycle: {seen}")
+    return faults
 
 
 # macro split and access rates
@@ -468,25 +754,16 @@ def check_idle(run):
                     fail(f"{run.folder}: idle run has {key} high {run.activity[key][1]:.4f} of the time")
 
 
-def macro_split(run, idle):
+def macro_split(run, pins):
     split = {}
     for group, _, _ in MACRO_GROUPS:
         figures = run.groups[group]
-        clock = idle.groups[group]["internal"] if idle else None
-        access = figures["internal"] + figures["switching"] - clock if idle else None
-        split[group] = {"clock pins": clock, "accesses": access, "leakage": figures["leakage"],
-                        "added": figures["added"]}
-    total = {}
-    for key in ("clock pins", "accesses", "leakage", "added"):
-        values = [split[group][key] for group in split]
-        total[key] = None if None in values else sum(values)
+        lanes = set(figures["lanes"])
+        clock = sum(pin["clock_mw"] for pin in pins if pin["macro"] in lanes)
+        split[group] = {"clock pins": clock, "accesses": figures["internal"] + figures["switching"] - clock,
+                        "leakage": figures["leakage"], "added": figures["added"]}
+    total = {key: sum(split[group][key] for group in split) for key in ("clock pins", "accesses", "leakage", "added")}
     return split, total
-
-
-def duty(run, key):
-    if key not in run.activity:
-        fail(f"{run.folder}: no activity for {key}")
-    return run.activity[key][1]
 
 
 def access_rates(run):
@@ -507,6 +784,80 @@ def access_rates(run):
     return rates
 
 
+# sign-off configurations and the earlier release
+
+def read_signoff_totals(root):
+    """Per configuration, the folder read and its report, or None where no run has power figures."""
+    totals = {}
+    for config in SIGNOFF_CONFIGS:
+        candidates = []
+        for folder in sorted(glob.glob(os.path.join(root, glob.escape(config) + "*"))):
+            path = os.path.join(folder, "report.json")
+            if not os.path.isfile(path):
+                continue
+            try:
+                with open(path) as handle:
+                    report = json.load(handle)
+                name, figures = report["name"], report["figures"]
+            except (json.JSONDecodeError, KeyError, TypeError) as error:
+                fail(f"{path}: cannot read ({error})")
+            if name != config or not isinstance(figures.get("power_mw"), (int, float)):
+                continue
+            for _, key in KINDS:
+                if not isinstance(figures.get(key), (int, float)):
+                    fail(f"{path}: figure {key} is missing")
+
+            # full runs before partial ones, then the newest, as sign-off picks a macro's run
+            candidates.append((not report.get("not_run"), os.path.getmtime(path), folder, report))
+        totals[config] = max(candidates, key=lambda candidate: candidate[:3])[2:] if candidates else None
+    return totals
+
+
+def read_list_table(path, title):
+    """Rows of a list-table of a generated sheet, by header name."""
+    with open(need(path)) as handle:
+        lines = handle.read().splitlines()
+    start = f".. list-table:: {title}"
+    if start not in lines:
+        fail(f"{path}: no table {title!r}")
+    rows = []
+    for line in lines[lines.index(start) + 1:]:
+        if line.startswith("   * - "):
+            rows.append([line[len("   * - "):].strip()])
+        elif line.startswith("     - ") or line.rstrip() == "     -":
+            if not rows:
+                fail(f"{path}: table {title!r} has a cell before its first row")
+            rows[-1].append(line[len("     -"):].strip())
+        elif rows and line.strip() and not line.startswith("   "):
+            break
+        elif line.strip() and not line.startswith("   :"):
+            fail(f"{path}: unparsed line {line!r} in table {title!r}")
+    if len(rows) < 2 or any(len(row) != len(rows[0]) for row in rows):
+        fail(f"{path}: table {title!r} is empty or ragged")
+    return [dict(zip(rows[0], row)) for row in rows[1:]]
+
+
+BEFORE_COLUMNS = ["total", "cells", "macro clock pins", "macro accesses"]
+
+
+def read_before(path):
+    """Totals by run, and whether that sheet computed the clock-pin power from the enable rates."""
+    figures = {}
+    for row in read_list_table(path, "Power by kind and macro split (mW)"):
+        if "config" not in row or "workload" not in row or any(column not in row for column in BEFORE_COLUMNS):
+            fail(f"{path}: the power table lacks one of config, workload, {', '.join(BEFORE_COLUMNS)}")
+        values = {}
+        for column in BEFORE_COLUMNS:
+            try:
+                values[column] = None if row[column] == "n/a" else float(row[column])
+            except ValueError:
+                fail(f"{path}: unparsed {column} {row[column]!r} of {row['config']} {row['workload']}")
+        figures[(row["config"], row["workload"])] = values
+    with open(path) as handle:
+        computed = ".. list-table:: Macro clock pin energy" in handle.read()
+    return figures, computed
+
+
 # output
 
 def list_table(title, header, rows, widths=None):
@@ -525,12 +876,20 @@ def number(value, digits=3):
     return "n/a" if value is None else f"{value:.{digits}f}"
 
 
-def write_sheet(runs, idles, out_path, csv_path):
+def heading(text, mark):
+    return [text, mark * len(text), ""]
+
+
+def write_sheet(runs, gates, signoff, signoff_root, before, releases, out_path, csv_path):
     figures = []
-    lines = [".. generated by scripts/power_sheet.py (make power-sheet) from sign-off's power runs; do not edit", "",
-             "================", "Power data sheet", "================", "",
-             "Each figure is sign-off's power check at TT on the final layout, over the steady window of its workload.",
-             "They rest on the abstract SRAM models and are estimates.", ""]
+    before, before_computed = before or (None, False)
+    before_label, after_label = releases
+    corners = sorted({run.corner for run in runs})
+    lines = [".. generated by scripts/power_sheet.py (make power-sheet) from sign-off's power runs; do not edit", ""]
+    lines += ["================", "Power data sheet", "================", ""]
+    lines += [f"Each figure of release {after_label} is sign-off's power check at {', '.join(corners)} on the final "
+              "layout, over the steady window of its workload. They rest on the abstract SRAM models and are "
+              "estimates.", ""]
 
     def record(run, section, item, value, unit):
         figures.append([run.config, run.workload, section, item,
@@ -538,15 +897,49 @@ def write_sheet(runs, idles, out_path, csv_path):
 
     configs = sorted({run.config for run in runs}, key=lambda config: (
         CONFIGS.index(config) if config in CONFIGS else len(CONFIGS), config))
+    workloads = sorted({run.workload for run in runs}, key=lambda workload: (
+        WORKLOADS.index(workload) if workload in WORKLOADS else len(WORKLOADS), workload))
+
     def order(run):
-        return (configs.index(run.config),
-                WORKLOADS.index(run.workload) if run.workload in WORKLOADS else len(WORKLOADS), run.workload)
+        return (configs.index(run.config), workloads.index(run.workload))
     runs = sorted(runs, key=order)
+
+    # sign-off configurations
+    lines += heading("Sign-off configurations", "-")
+    rows = []
+    for config in SIGNOFF_CONFIGS:
+        found = signoff[config]
+        if found is None:
+            rows.append([config, "missing"] + [""] * 8)
+            figures.append([config, "", "sign-off run", "folder", "missing", ""])
+            continue
+        folder, report = found
+        values = report["figures"]
+        figures.append([config, "", "sign-off run", "folder", os.path.relpath(folder), ""])
+        for label, key in KINDS:
+            figures.append([config, "", "sign-off run", label, f"{values[key]:.6g}", "mW"])
+        power_check = report.get("checks", {}).get("power", {}).get("status", "not run")
+        rows.append([config, os.path.relpath(folder), report.get("verdict", ""), power_check]
+                    + [number(values[key]) for key in ("power_mw", "internal_power_mw", "switching_power_mw",
+                                                       "leakage_power_mw", "macro_power_mw")]
+                    + [number(values["power_mw"] - values["macro_power_mw"])])
+    lines += list_table("Totals of the sign-off runs (mW)",
+                        ["config", "folder read", "verdict", "power check", "total", "internal", "switching",
+                         "leakage", "macro", "cells"], rows)
+    lines += [
+        f"Each row is read from the report of a sign-off run of that configuration under {signoff_root} "
+        "that holds power figures. Where there are several, a whole run is preferred to one limited by "
+        "--only, and then the newest. Each configuration's power check runs its own workload, and the "
+        "macro column holds the power that its limits add to each macro. A configuration with no such "
+        "report is marked missing.",
+        "",
+    ]
 
     # totals
     rows = []
     for run in runs:
-        split, total = macro_split(run, idles.get(run.config))
+        pins, _ = gates[(run.config, run.workload)]
+        split, total = macro_split(run, pins)
         cells = run.figures["power_mw"] - run.figures["macro_power_mw"]
         rows.append([run.config, run.workload] + [number(run.figures[key]) for _, key in KINDS]
                     + [number(total[key]) for key in ("clock pins", "accesses", "added")]
@@ -558,7 +951,7 @@ def write_sheet(runs, idles, out_path, csv_path):
             for key, value in values.items():
                 record(run, "macro " + group, key, value, "mW")
         record(run, "run", "workload_ns", run.figures["workload_ns"], "ns")
-    lines += ["Totals", "------", ""]
+    lines += heading("Totals", "-")
     lines += list_table("Power by kind and macro split (mW)",
                         ["config", "workload"] + [label for label, _ in KINDS]
                         + ["macro clock pins", "macro accesses", "macro added", "cells", "macro leakage"], rows)
@@ -567,18 +960,123 @@ def write_sheet(runs, idles, out_path, csv_path):
         "macro column also hold the power added to each macro by the sign-off configuration "
         "(macro added), which is the same at every workload. Cells is the total less the macro power.",
         "",
-        "The macro clock-pin power is the macros' Liberty internal power in the idle run of the same "
-        "configuration, where every macro enable stays low. Macro accesses is the internal and "
-        "switching power of the macros less that clock-pin power.",
+        "Every macro clock pin (rclk and wclk of each register file, clk of the event log RAM) is driven "
+        "by a clock gate that the port's enable opens (ren_in, wen_in and ce_in, after the BIST multiplexer), "
+        "so the pin sees a clock pulse only in a cycle in which its enable is high. The macro clock-pin "
+        "power is therefore computed pin by pin as the Liberty energy of a rising and a falling clock edge, "
+        "times the core clock frequency of the configuration, times the enable rate measured in the run "
+        "(Macro clock pins). Macro accesses is the Liberty internal and switching power of the macros "
+        "less that clock-pin power.",
         "",
     ]
-    missing = sorted({run.config for run in runs} - set(idles))
-    if missing:
-        lines += [f"No idle run was given for {', '.join(missing)}, so the clock-pin and access parts "
-                  "are not measured there (n/a).", ""]
+
+    # the earlier release
+    if before:
+        lines += heading(f"Release {before_label} and {after_label}", "-")
+        rows = []
+        for run in runs:
+            earlier = before.get((run.config, run.workload))
+            pins, _ = gates[(run.config, run.workload)]
+            _, total = macro_split(run, pins)
+            now = {"total": run.figures["power_mw"], "cells": run.figures["power_mw"] - run.figures["macro_power_mw"],
+                   "macro clock pins": total["clock pins"], "macro accesses": total["accesses"]}
+            row = [run.config, run.workload]
+            for column in BEFORE_COLUMNS:
+                row += [number(earlier[column]) if earlier else "none", number(now[column])]
+                if earlier:
+                    record(run, f"release {before_label}", column, earlier[column], "mW")
+            rows.append(row)
+        header = ["config", "workload"]
+        for column in BEFORE_COLUMNS:
+            header += [f"{column} {before_label}", f"{column} {after_label}"]
+        lines += list_table(f"Release {before_label} and {after_label} (mW)", header, rows)
+        if before_computed:
+            method = "Its clock-pin power was computed from the enable rates as here."
+        else:
+            method = ("Its sheet took the macros' internal power in the idle run as their clock-pin power, "
+                      "which holds where every macro clock pin is clocked on every cycle, as in a release "
+                      "without macro clock gates.")
+        lines += [f"The columns of release {before_label} are read from its power data sheet (Totals). {method}",
+                  ""]
+
+    # macro clock pins
+    lines += heading("Macro clock pins", "-")
+    rows = []
+    for _, cell, _ in MACRO_GROUPS:
+        seen = {(tuple((pin, model.energies[pin]) for pin in sorted(model.clocks)), model.voltage)
+                for model in (run.models[cell] for run in runs)}
+        if len(seen) != 1:
+            fail(f"the runs read different Liberty for {cell}")
+        energies, voltage = seen.pop()
+        for pin, (rise, fall) in energies:
+            rows.append([cell, pin, CLOCK_ENABLES[pin], number(rise), number(fall), number(voltage, 2)])
+    lines += list_table("Macro clock pin energy", ["cell", "pin", "enable", "rising edge (pJ)",
+                                                   "falling edge (pJ)", "Liberty voltage (V)"], rows)
+    rows = []
+    for config in configs:
+        config_runs = [run for run in runs if run.config == config]
+        rows.append([config, number(config_runs[0].period_ns, 4), number(1.0 / config_runs[0].period_ns, 4),
+                     ", ".join(sorted({run.corner for run in config_runs}))])
+    lines += list_table("Core clock of each configuration", ["config", "period (ns)", "frequency (GHz)", "corner"],
+                        rows)
+    lines += [
+        "The energies are those of the macro Liberty that the power check reads at its corner. The core "
+        f"clock period is that of {CORE_CLOCK} in mode {POWER_MODE} in the configuration's limits, and each run "
+        "is checked to clock it at that period. The enable rate is the fraction of the measuring window in "
+        "which the port's enable is high in the workload's gate-level simulation, so a pin's clock power is "
+        "its two edge energies times the frequency times that rate.",
+        "",
+        "The clock pins' own toggle rates in the same simulation give a second reading (clock pulses per "
+        "cycle and the power from them). With working gates the pulses per cycle equal the enable rate. "
+        "Each macro's measured figure is its Liberty internal power in sign-off's per-instance report. The "
+        "computed figure adds to its clock pins the access power, which is the Liberty energy of every other "
+        "input pin times its toggle rate. The timer of the power check charges nothing to the bits of the "
+        "macros' bus pins (addresses and data), although the Liberty gives them the same energy as the "
+        "enables, so the measured figure lies below the computed one by about their part (accesses on bus "
+        "pins). This was seen in release 3.1's runs of dunker_rm_1g, where the macros' measured internal "
+        "power was 99.530 mW both at idle and at full rate while the write data toggled about every other "
+        "cycle.",
+        "",
+        f"A macro fails the gate check when its measured internal power exceeds the computed figure by more "
+        f"than {GATE_TOLERANCE * 100:.0f} % of the computed figure plus {GATE_TOLERANCE_MW} mW, because a clock "
+        "gate then passes edges in cycles in which its enable is low. The sheet is still written with "
+        "such a macro marked FAIL, and make power-sheet then fails.",
+        "",
+    ]
+    for workload in workloads:
+        lines += heading(workload, "~")
+        for run in [run for run in runs if run.workload == workload]:
+            pins, macros = gates[(run.config, run.workload)]
+            rows = [[pin["macro"], pin["pin"], pin["enable"], number(pin["rate"]), number(pin["pulses"]),
+                     number(pin["clock_mw"]), number(pin["by_edges_mw"])] for pin in pins]
+            lines += list_table(f"Macro clock pins, {run.config}, {workload}",
+                                ["macro", "pin", "enable", "enable rate", "clock pulses per cycle",
+                                 "clock power (mW)", "from pulses (mW)"], rows)
+            rows = []
+            for macro in macros:
+                rows.append([macro["macro"], number(macro["measured"]), number(macro["clock_mw"]),
+                             number(macro["access_mw"]), number(macro["bus_mw"]), number(macro["computed"]),
+                             number(macro["over"]), number(macro["by_edges_mw"]),
+                             "pass" if macro["pass"] else "FAIL"])
+                record(run, "gate " + macro["macro"], "measured internal", macro["measured"], "mW")
+                record(run, "gate " + macro["macro"], "computed internal", macro["computed"], "mW")
+            rows.append(["sum", number(sum(macro["measured"] for macro in macros)),
+                         number(sum(macro["clock_mw"] for macro in macros)),
+                         number(sum(macro["access_mw"] for macro in macros)),
+                         number(sum(macro["bus_mw"] for macro in macros)),
+                         number(sum(macro["computed"] for macro in macros)),
+                         number(sum(macro["over"] for macro in macros)),
+                         number(sum(macro["by_edges_mw"] for macro in macros)), ""])
+            for pin in pins:
+                record(run, "clock pin " + pin["macro"], pin["pin"] + " enable rate", pin["rate"], "per cycle")
+                record(run, "clock pin " + pin["macro"], pin["pin"] + " pulses", pin["pulses"], "per cycle")
+                record(run, "clock pin " + pin["macro"], pin["pin"] + " power", pin["clock_mw"], "mW")
+            lines += list_table(f"Macro internal power, measured and computed, {run.config}, {workload} (mW)",
+                                ["macro", "measured", "clock pins", "accesses", "accesses on bus pins",
+                                 "computed", "over", "computed from pulses", "check"], rows)
 
     # units
-    lines += ["Units", "-----", ""]
+    lines += heading("Units", "-")
     for config in configs:
         config_runs = [run for run in runs if run.config == config]
         names = set()
@@ -630,7 +1128,7 @@ def write_sheet(runs, idles, out_path, csv_path):
     ]
 
     # access rates
-    lines += ["Macro access rates", "------------------", ""]
+    lines += heading("Macro access rates", "-")
     rows = []
     for run in runs:
         for group, values in access_rates(run).items():
@@ -672,23 +1170,29 @@ def pairs(values, option):
 
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
-    parser.add_argument("--run", action="append", metavar="CONFIG[/WORKLOAD]=DIR")
-    parser.add_argument("--idle", action="append", metavar="CONFIG=DIR")
+    parser.add_argument("--run", action="append", metavar="CONFIG/WORKLOAD=DIR")
     parser.add_argument("--limits", action="append", metavar="CONFIG=FILE")
     parser.add_argument("--sheet-root", metavar="DIR", help="folder of CONFIG/WORKLOAD run folders")
-    parser.add_argument("--without-idle", action="store_true",
-                        help="accept configurations without an idle run and leave their macro split unmeasured")
-    parser.add_argument("--out", required=True, metavar="FILE.rst")
+    parser.add_argument("--signoff-root", metavar="DIR", help="folder of sign-off run folders, for their totals")
+    parser.add_argument("--before", metavar="RELEASE=FILE", help="an earlier release's sheet, for its totals")
+    parser.add_argument("--release", help="the release that the runs are of")
+    parser.add_argument("--gates-only", action="store_true",
+                        help="only check the macro clock gates of the runs, and write no sheet")
+    parser.add_argument("--out", metavar="FILE.rst")
     parser.add_argument("--csv", metavar="FILE.csv")
     args = parser.parse_args()
 
     repository = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
+    faults = []
     try:
+        if not args.gates_only and not (args.out and args.release):
+            fail("--out and --release are needed unless --gates-only")
         folders = {}
         for key, path in pairs(args.run, "--run").items():
-            config, _, workload = key.partition("/")
-            folders[(config, workload or "workload")] = path
-        idle_folders = pairs(args.idle, "--idle")
+            config, separator, workload = key.partition("/")
+            if not separator or not workload:
+                fail(f"--run {key}: expected CONFIG/WORKLOAD")
+            folders[(config, workload)] = path
         limits = pairs(args.limits, "--limits")
         if args.sheet_root:
             if not os.path.isdir(args.sheet_root):
@@ -699,39 +1203,59 @@ def main():
                 for workload in sorted(os.listdir(os.path.join(args.sheet_root, config))):
                     folder = os.path.join(args.sheet_root, config, workload)
                     if os.path.isdir(folder):
-                        if workload == "idle":
-                            idle_folders.setdefault(config, folder)
-                        else:
-                            folders[(config, workload)] = folder
+                        folders.setdefault((config, workload), folder)
             for config in CONFIGS:
                 for workload in WORKLOADS:
-                    if not os.path.isdir(os.path.join(args.sheet_root, config, workload)):
+                    if (config, workload) not in folders:
                         fail(f"missing run folder {os.path.join(args.sheet_root, config, workload)}")
-        if not folders and not idle_folders:
+        if not folders:
             fail("no runs given")
 
-        configs = {config for config, _ in folders} | set(idle_folders)
-        for config in configs:
-            limits.setdefault(config, os.path.join(repository, "signoff", f"{config}.limits.toml"))
-            if config not in idle_folders and not args.without_idle:
-                fail(f"no idle run for {config} (give --idle {config}=DIR or --without-idle)")
-
-        runs, idles = [], {}
-        for config, folder in sorted(idle_folders.items()):
-            idle = read_run(config, "idle", folder, read_macro_mw(limits[config]))
-            check_idle(idle)
-            idles[config] = idle
-            runs.append(idle)
+        runs, gates, failed_runs = [], {}, set()
+        limit_tables = {}
         for (config, workload), folder in sorted(folders.items()):
-            runs.append(read_run(config, workload, folder, read_macro_mw(limits[config])))
+            if config not in limit_tables:
+                path = limits.get(config, os.path.join(repository, "signoff", f"{config}.limits.toml"))
+                limit_tables[config] = read_limits(path)
+            run = read_run(config, workload, folder, limit_tables[config], args.gates_only)
+            if workload == "idle":
+                check_idle(run)
+            pins, macros = macro_clocks(run)
+            gates[(config, workload)] = (pins, macros)
+            faults += gate_faults(run, pins, macros)
+            if any(not macro["pass"] for macro in macros):
+                failed_runs.add((config, workload))
+            measured = sum(macro["measured"] for macro in macros)
+            computed = sum(macro["computed"] for macro in macros)
+            failed = sum(not macro["pass"] for macro in macros)
+            print(f"power_sheet: {config} {workload}: macro internal power {measured:.3f} mW measured, "
+                  f"{computed:.3f} mW from the enable rates, {failed} of {len(macros)} macros over the tolerance")
+            runs.append(run)
 
-        os.makedirs(os.path.dirname(os.path.abspath(args.out)), exist_ok=True)
-        csv_path = args.csv or os.path.splitext(args.out)[0] + ".csv"
-        write_sheet(runs, idles, args.out, csv_path)
+        if not args.gates_only:
+            before, before_label = None, None
+            if args.before:
+                before_label, _, path = args.before.partition("=")
+                if not path:
+                    fail(f"--before {args.before}: expected RELEASE=FILE")
+                before = read_before(path)
+            signoff_root = args.signoff_root or os.path.join(repository, "build", "signoff")
+            signoff = read_signoff_totals(signoff_root)
+            os.makedirs(os.path.dirname(os.path.abspath(args.out)), exist_ok=True)
+            csv_path = args.csv or os.path.splitext(args.out)[0] + ".csv"
+            write_sheet(runs, gates, signoff, os.path.relpath(signoff_root), before, (before_label, args.release),
+                        args.out, csv_path)
+            print(f"power_sheet: {len(runs)} runs, wrote {args.out} and {csv_path}")
     except SheetError as error:
         print(f"power_sheet: {error}", file=sys.stderr)
         return 1
-    print(f"power_sheet: {len(runs)} runs, wrote {args.out} and {csv_path}")
+    if faults:
+        for fault in faults:
+            print(f"power_sheet: {fault}", file=sys.stderr)
+        runs_text = "1 run" if len(failed_runs) == 1 else f"{len(failed_runs)} runs"
+        print(f"power_sheet: FAIL, {len(faults)} macros in {runs_text} draw more internal power than "
+              "their enable rates give, so their clock gates pass edges while the enables are low", file=sys.stderr)
+        return 1
     return 0
 
 
