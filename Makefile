@@ -154,6 +154,15 @@ $(BUDGET_BUILD)/%.txt: $(FLOW_BUILD)/final.odb scripts/gate_budget.tcl $(SDC_FIL
 	  || { cat $@.part 2> /dev/null; echo "gate budget $*: FAIL, see $(@:.txt=.log)"; exit 1; }
 	@mv $@.part $@
 
+# the enable budget's table: release 3.1's gate-budget reports, made by scripts/gate_budget.tcl on its
+# layouts rebuilt from its tag, beside this release's
+runs/gate_budget.rst: scripts/gate_budget.py $(wildcard runs/gate_budget_3.1/*/*/*.txt)
+	$(MAKE) gate-budget
+	$(MAKE) OUTLINE=square gate-budget
+	$(PYTHON) scripts/gate_budget.py --kit $(PLATFORM_DIR)/lib/NLDM --cell $(CTS_MACRO_GATE) --setup 50 \
+	  --before 2:1=runs/gate_budget_3.1/wide --before square=runs/gate_budget_3.1/square \
+	  --after 2:1=build/checks/gate_budget --after square=build/checks_square/gate_budget --out $@
+
 # what CI runs on every landing: the sources, the 2:1 layout through placement with its checks, and
 # the square's placement, floorplan check and early runs
 ci: docs-check docs-check-selftest model unit bench bench-1g synth equiv-synth place flow-check flow-check-selftest \
@@ -192,8 +201,8 @@ docs-check-selftest:
 # hand-off views of both; a failure stops none of the others, and any failure fails the target
 SIGNOFF_CONFIGS = dunker_rm_1g dunker_rm dunker_rm_square_1g dunker_rm_square \
   dunker_rm_1g_half dunker_rm_1g_idle dunker_rm_square_1g_half dunker_rm_square_1g_idle
-SIGNOFF_JOBS ?= 2
-SIGNOFF_CORES ?= 7
+SIGNOFF_JOBS ?= 3
+SIGNOFF_CORES ?= 5
 .PHONY: signoff
 signoff:
 	@status=0; \

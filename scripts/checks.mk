@@ -136,10 +136,15 @@ check-ir-calibration:
 	  $(call layout_check,scripts/ir_calibration.tcl,$(IR_BUILD)/calibration.txt,$(IR_BUILD)/calibration.log)
 
 # a sign-off report with a higher drop than the own check finds must fail it
+# The case takes the power of the layout's own sign-off run, so that only its drop is wrong.
 check-ir-calibration-selftest:
 	@mkdir -p $(SELFTEST)
+	@$(PYTHON) -c 'import json, sys; case = json.load(open(sys.argv[1])); \
+	  case["figures"]["power_mw"] = json.load(open(sys.argv[2]))["figures"]["power_mw"]; \
+	  json.dump(case, open(sys.argv[3], "w"))' tests/cases/ir_calibration/report.json \
+	  $(IR_CALIBRATION_RUN)/report.json $(SELFTEST)/ir_calibration_report.json
 	@$(call expect_failure,ir_calibration,$(IR_CALIBRATION) IR_REPORTS=$(SELFTEST)/ir_calibration \
-	  IR_SIGNOFF_REPORT=tests/cases/ir_calibration/report.json $(PNR_CHECK_RUN) scripts/ir_calibration.tcl)
+	  IR_SIGNOFF_REPORT=$(SELFTEST)/ir_calibration_report.json $(PNR_CHECK_RUN) scripts/ir_calibration.tcl)
 
 # every check must fail on its bad input in tests/cases, with the reason that the case's expected.txt
 # gives. The netlist cases edit a copy of the placed netlist.
