@@ -163,6 +163,14 @@ runs/gate_budget.rst: scripts/gate_budget.py $(wildcard runs/gate_budget_3.1/*/*
 	  --before 2:1=runs/gate_budget_3.1/wide --before square=runs/gate_budget_3.1/square \
 	  --after 2:1=build/checks/gate_budget --after square=build/checks_square/gate_budget --out $@
 
+# the worst-path tables of both layouts by stage, beside release 3.1's summary lines, which
+# scripts/worst_paths.tcl wrote on its layouts rebuilt from its tag
+runs/worst_paths.rst: scripts/worst_table.py $(wildcard runs/worst_paths_3.1/*/*/*/*.txt)
+	$(MAKE) worst-paths worst-paths-stages
+	$(MAKE) OUTLINE=square worst-paths worst-paths-stages
+	$(PYTHON) scripts/worst_table.py --layout 2:1=build/checks --layout square=build/checks_square \
+	  --before 2:1=runs/worst_paths_3.1/wide --before square=runs/worst_paths_3.1/square --out $@
+
 # what CI runs on every landing: the sources, the 2:1 layout through placement with its checks, and
 # the square's placement, floorplan check and early runs
 ci: docs-check docs-check-selftest model unit bench bench-1g synth equiv-synth place flow-check flow-check-selftest \
@@ -201,9 +209,12 @@ docs-check-selftest:
 # hand-off views of both; a failure stops none of the others, and any failure fails the target
 SIGNOFF_CONFIGS = dunker_rm_1g dunker_rm dunker_rm_square_1g dunker_rm_square \
   dunker_rm_1g_half dunker_rm_1g_idle dunker_rm_square_1g_half dunker_rm_square_1g_idle
+# Each whole run holds about 10 GB at its peak, so three go side by side, with the own checks that need
+# no sign-off report beside them.
 SIGNOFF_JOBS ?= 3
-SIGNOFF_CORES ?= 5
-.PHONY: signoff
+SIGNOFF_CORES ?= 4
+SIGNOFF_OWN_LOG = build/signoff/own_checks.txt
+.PHONY: signoff signoff-own-checks
 signoff:
 	@status=0; \
 	$(MAKE) docs-check || status=1; \
@@ -211,21 +222,34 @@ signoff:
 	$(MAKE) OUTLINE=square final || status=1; \
 	$(MAKE) release-layout || status=1; \
 	mkdir -p build/signoff; \
+	$(MAKE) signoff-own-checks > $(SIGNOFF_OWN_LOG) 2>&1 & own=$$!; \
 	for config in $(SIGNOFF_CONFIGS); do echo $$config; done | xargs -P $(SIGNOFF_JOBS) -I {} sh -c \
 	  '$(SIGNOFF) run signoff/{}.toml --release -j $(SIGNOFF_CORES) --out build/signoff/{}_release \
 	    > build/signoff/{}_release.txt 2>&1; result=$$?; echo "{}: $$(tail -n 1 build/signoff/{}_release.txt)"; exit $$result' \
 	  || status=1; \
+	wait $$own || status=1; \
+	grep -E ": (PASS|FAIL)|Error" $(SIGNOFF_OWN_LOG); \
+	for outline in wide square; do \
+	  $(MAKE) OUTLINE=$$outline check-ir-calibration || status=1; \
+	done; \
+	$(MAKE) check-ir-calibration-selftest || status=1; \
+	exit $$status
+
+# the own checks that need no sign-off report, run beside the sign-off runs
+signoff-own-checks:
+	@status=0; \
 	$(MAKE) cycle-identity cycle-identity-gate-selftest || status=1; \
 	for outline in wide square; do \
 	  $(MAKE) OUTLINE=$$outline -k checks || status=1; \
 	  $(MAKE) OUTLINE=$$outline IR_GRADE=900mhz check-ir-modes || status=1; \
-	  $(MAKE) OUTLINE=$$outline check-ir-calibration ir || status=1; \
+	  $(MAKE) OUTLINE=$$outline ir || status=1; \
 	  $(MAKE) OUTLINE=$$outline equiv-layout equiv-final equiv-final-release check-macro-gates || status=1; \
 	  $(MAKE) OUTLINE=$$outline idle-power || status=1; \
 	  $(MAKE) OUTLINE=$$outline handoff || status=1; \
 	done; \
-	$(MAKE) check-ir-calibration-selftest idle-power-selftest || status=1; \
+	$(MAKE) idle-power-selftest || status=1; \
 	$(MAKE) equiv-release equiv-release-1.2 || status=1; \
+	echo "own checks: $$(test $$status -eq 0 && echo PASS || echo FAIL)"; \
 	exit $$status
 
 clean-flow:
