@@ -32,7 +32,7 @@ power-sheet: power-sheet-runs
 # input pins' activity, must fail the gate check, because every macro is clocked on every cycle there
 # while its enables stay low; the macros' Liberty comes from the kit into a copy of the case
 POWER_SHEET_CASE = tests/cases/power_sheet
-POWER_SHEET_CASE_COPY = $(POWER_SHEET)/selftest_case
+POWER_SHEET_CASE_COPY = build/power_sheet_selftest/case
 power-sheet-selftest:
 	@rm -rf $(POWER_SHEET_CASE_COPY)
 	@mkdir -p $(POWER_SHEET_CASE_COPY)

@@ -789,6 +789,7 @@ def access_rates(run):
 def read_signoff_totals(root):
     """Per configuration, the folder read and its report, or None where no run has power figures."""
     totals = {}
+    stopped = {}
     for config in SIGNOFF_CONFIGS:
         candidates = []
         for folder in sorted(glob.glob(os.path.join(root, glob.escape(config) + "*"))):
@@ -801,7 +802,10 @@ def read_signoff_totals(root):
                 name, figures = report["name"], report["figures"]
             except (json.JSONDecodeError, KeyError, TypeError) as error:
                 fail(f"{path}: cannot read ({error})")
-            if name != config or not isinstance(figures.get("power_mw"), (int, float)):
+            if name != config:
+                continue
+            if not isinstance(figures.get("power_mw"), (int, float)):
+                stopped[config] = (folder, report)
                 continue
             for _, key in KINDS:
                 if not isinstance(figures.get(key), (int, float)):
@@ -810,6 +814,8 @@ def read_signoff_totals(root):
             # full runs before partial ones, then the newest, as sign-off picks a macro's run
             candidates.append((not report.get("not_run"), os.path.getmtime(path), folder, report))
         totals[config] = max(candidates, key=lambda candidate: candidate[:3])[2:] if candidates else None
+        if totals[config] is None and config in stopped:
+            totals[config] = stopped[config]
     return totals
 
 
@@ -915,6 +921,13 @@ def write_sheet(runs, gates, signoff, signoff_root, before, releases, out_path, 
             continue
         folder, report = found
         values = report["figures"]
+        if not isinstance(values.get("power_mw"), (int, float)):
+            items = report.get("checks", {}).get("power", {}).get("items", [])
+            reason = items[0].get("text", "") if items else ""
+            rows.append([config, os.path.relpath(folder), report.get("verdict", ""),
+                         f"stopped: {reason}" if reason else "no power figure"] + [""] * 6)
+            figures.append([config, "", "sign-off run", "folder", os.path.relpath(folder), ""])
+            continue
         figures.append([config, "", "sign-off run", "folder", os.path.relpath(folder), ""])
         for label, key in KINDS:
             figures.append([config, "", "sign-off run", label, f"{values[key]:.6g}", "mW"])
@@ -931,7 +944,7 @@ def write_sheet(runs, gates, signoff, signoff_root, before, releases, out_path, 
         "that holds power figures. Where there are several, a whole run is preferred to one limited by "
         "--only, and then the newest. Each configuration's power check runs its own workload, and the "
         "macro column holds the power that its limits add to each macro. A configuration with no such "
-        "report is marked missing.",
+        "report is marked missing, and one whose power check stopped gives the check's reason.",
         "",
     ]
 
