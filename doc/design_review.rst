@@ -7,6 +7,7 @@ The spare-cell plan (specification, Spare cells) had the same review before its 
 The window peak register of release 1.2 (interface, Registers) has its designers' own review, as items W1 to W7.
 The plan of release 2.0, a 1 GHz grade beside the 900 MHz one on a new layout of the same function, was reviewed as items R12 to R14.
 The plan of release 3.0, a square layout of the same design beside the 2:1 one, was reviewed as items R15 to R19.
+The plan of release 4.0, a clock gate on each macro clock pin, was reviewed as items R20 to R23.
 Each row gives the failing case, its severity, what was done, and the test or run that covers it.
 Bench runs are named by their plusargs; flow and sign-off runs by their stage or check.
 
@@ -114,6 +115,26 @@ Bench runs are named by their plusargs; flow and sign-off runs by their stage or
      - serious
      - The square's pin positions are fixed at its first floorplan, and its pins-and-outline view is committed then and held by a ``[[rebuilt]]`` entry in both square configurations. A later move needs a reason from a report and a new committed view. The integration notes give the pin map.
      - sign-off's ``[[rebuilt]]`` check of signoff/pins_outline_square.txt in ``dunker_rm_square`` and ``dunker_rm_square_1g``; ``make pins-outline-selftest``
+   * - R20
+     - The clock-tree stage cannot build a netlist with gated macro clocks. It took every macro clock pin off its net and gave each macro one buffer and one net, named after the macro; a register file's ``rclk`` and ``wclk`` now hang on two gate outputs, so the buffer and net of the second could not be created, and the stage stops on both layouts. CI stops at global placement and would not see it. With unique names the stage would balance the gate as an ordinary sink, each macro pin would arrive about 80 ps late instead of 70 ps early, and some 1,500 macro inputs would need about 150 ps of hold delay each.
+     - serious
+     - The stage takes the gates' clock inputs off the tree and taps each for an arrival of the register mean less the advance less the gate's delay at SS. It names buffers and nets by the macro pin, checks the slew at the gate and at the pin, and reports each gate's and pin's arrival and slew (specification, Macro clock gates).
+     - the clock-tree stage's macro clock report of both layouts (gate and pin arrivals), hold at FF, and the hold-cell census against release 3.1's
+   * - R21
+     - The 1x gate of the clock-gate wrapper cannot drive a macro pin, and a gate that can costs 108 to 166 ps, not 50. The wrapper's fixed 1x gate gives 181 ps of delay and 357 ps of slew at SS into one 25 fF pin, and the flow keeps gates from resizing. Gates that meet 60 ps cost 31 to 49 ps of delay and 77 to 117 ps of setup. The payload write enable and the pending read enable come from ``grant``, the block's worst cone, so the slack at the gate is about +20 ps to -20 ps at 1 GHz on the 2:1 layout, not the plan's +45 ps. The plan also took 50 fF per pin, where a pin is 25 fF, and +228.3 ps for the square's worst macro input.
+     - serious
+     - A wrapper of its own, ``macro_clock_gate``, with a fixed high-drive gate chosen from the SS tables (specification, Macro clock gates). The real enable slacks are read from the release 3.1 reports before the RTL is written. Where the margin is short, an earlier enable that covers every access comes first, then less clock advance, with its hold cells counted. The final layouts left every gate's enable at least +89.7 ps at 1 GHz, so no enable moved and no advance was reduced.
+     - the worst-path table at the gates' enables in every mode at SS on both layouts, and the slew check at each macro clock pin
+   * - R22
+     - The partial-load goals were too kind, and the full-rate goal gave away the log RAM's saving. With half load at most 118 mW the goal passes with 7 of the 37 gates doing nothing, and with idle at most 22 mW it passes with one. Full rate at release 3.1's figure plus 1 mW leaves about 5 mW unused, since the log RAM's gate alone saves 2.69 mW.
+     - note
+     - Half load at most 112 mW and idle at most 19 mW, which one gate of an idle port that passes every edge fails; full rate at most release 3.1's figure in each configuration.
+     - the eight configurations' power goals (for the two idle configurations, whose power check stops on their 0 mW register files, the own idle power check), and the power sheet's clock-pin power of each macro pin against its enable rate
+   * - R23
+     - The power sheet's macro split would read wrongly once the clocks are gated. The sheet takes the macros' internal power in the idle run as their clock-pin power; with the gates that reads about zero, and about 48 mW of clock-pin power at half load would be booked as accesses.
+     - serious
+     - Each macro pin's clock power is computed from its enable rate, and the sheet's split says how.
+     - the power sheet of release 4.0 beside release 3.1's, in both grades on both layouts
    * - N1
      - A corrupted response misses on its CRC.
      - note

@@ -5,7 +5,8 @@ dunker-rm integration
 dunker-rm reaches the chip as a hard block, ``dunker_rm``, with an outline of 204.66 x 103.68 um.
 Its signal pins stand on the four edges, its supply pins cover the block on M8 and M9, and it holds 19 SRAM macros.
 The one layout is signed off in two speed grades, 900 MHz and 1 GHz (specification, Speed grades), with the same outline, pins and pin order as release 1.2, so the chip can take either grade without change.
-Release 3.0 keeps this layout byte for byte from release 2.0, so nothing changes for a chip that uses it, and adds a square layout of the same design, ``dunker_rm_square``, for a chip that needs that shape (Square outline).
+Release 3.0 added a square layout of the same design, ``dunker_rm_square``, for a chip that needs that shape (Square outline).
+Release 4.0 gates each macro clock pin by its port's access and lays both layouts out again in the same dies, with the same pins, pin order and feed lattices, so the boundary, the register map and the behaviour at the ports are unchanged, while the timing models, the netlists and the power are new (Macro clock gates, Power by workload).
 The ports and registers are specified in the interface document.
 
 Changes from release 1.2
@@ -390,6 +391,68 @@ The even lanes are placed ``MY`` in the upper row and ``R180`` in the lower row,
 The layout check reads the GDS with KLayout and holds these cells, their counts and their placements to the final database and to the kit's LEF.
 A memory whose outline or pins differ from the kit's LEF needs the block to be laid out again.
 
+Macro clock gates
+=================
+
+Each macro clock pin is driven by a clock gate of its own, ``ICGx8DC_ASAP7_75t_SL`` in the ``macro_clock_gate`` wrapper, which stands beside the pin and passes a rising edge only in the cycles where its port's enable is high (specification, Macro clock gates).
+The gate's test enable is ``scan_en``, so in shift every macro is clocked in every cycle, as in release 3.1.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Pin
+     - Gate instance
+     - Enable
+   * - ``rclk`` of ``u_pending_queue.u_lane<i>.u_macro`` and ``u_payload_store.u_lane<i>.u_macro``
+     - ``...u_lane<i>.u_read_gate.u_icg``
+     - the read enable after the BIST mux, the net of ``ren_in``
+   * - ``wclk`` of the same macros
+     - ``...u_lane<i>.u_write_gate.u_icg``
+     - the write enable after the BIST mux, the net of ``wen_in``
+   * - ``clk`` of ``u_event_log.u_log.u_macro``
+     - ``u_event_log.u_log.u_clock_gate.u_icg``
+     - the RAM enable after the BIST mux, the net of ``ce_in``
+
+The clock tree ends each macro branch at its gate's clock input and taps it so that the macro pin stands about 70 ps ahead of the mean register arrival at SS, as before the gates.
+The insertion delays on the final databases, from ``clk_core`` to the clock pins, with extracted parasitics and no derate (own clock-tree check), are (ps):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layout, corner
+     - Macro clock pins, range; mean
+     - Registers, mean
+     - Macro pins ahead of the registers
+   * - 2:1, SS
+     - 235.4 to 252.0; 244.7
+     - 321.3
+     - 76.6
+   * - 2:1, TT
+     - 166.7 to 177.8; 173.0
+     - 228.6
+     - 55.6
+   * - 2:1, FF
+     - 127.1 to 137.2; 132.1
+     - 175.6
+     - 43.5
+   * - square, SS
+     - 246.4 to 269.5; 258.8
+     - 337.5
+     - 78.7
+   * - square, TT
+     - 174.9 to 195.2; 185.3
+     - 241.7
+     - 56.4
+   * - square, FF
+     - 134.4 to 154.0; 143.9
+     - 187.6
+     - 43.7
+
+Each gate's clock input comes about 30 ps ahead of its pin at SS, and the slew at the macro pins is at most 29.1 ps at SS and 20.4 ps at TT.
+The timing models of the block include the gates, so their enables need nothing from the chip.
+
+A chip that replaces the abstract memories with its own must keep each pin's load near the kit LEF's 25 fF, since the gate was chosen for about 30 fF with its wire.
+
 Clocks and resets
 =================
 
@@ -456,109 +519,79 @@ Most of the power is in the macros: 149.7 mW of the 180.5 mW at 900 MHz and 166.
 Power by workload
 =================
 
-The block's power hardly follows its load.
-Sign-off's power check at TT, over the steady window of each workload, gives the totals below (mW, estimates on the abstract SRAM models).
+Each macro clock pin is gated by its port's enable (Macro clock gates), so the block's power follows its load.
+Sign-off's power check at TT, over the steady window of each workload, gives the totals below (mW, estimates on the abstract SRAM models), against release 3.1's.
 ``workload`` offers one record and one response every cycle, ``load_half`` and ``load_quarter`` half and a quarter of that in random bursts, and ``idle`` leaves the clocks running with no traffic and no register access.
-The macro columns split each total's macro power: the clock pins (the macros' Liberty internal power in ``idle``, where no enable is ever high), the accesses (what the workload adds to that), the added macro power, and the macros' leakage.
-The added power is the configuration's full-access figure, 3.0 mW a macro at 900 MHz and 3.34 mW at 1 GHz, and it is charged at every workload, idle included.
-Cells is the total less the macro power, and leakage is the whole block's.
+These runs charge every macro the configuration's full-access added power, 3.0 mW at 900 MHz and 3.34 mW at 1 GHz, at every workload.
 
 .. list-table::
    :header-rows: 1
 
    * - Layout, grade
      - Workload
-     - Total
-     - Macro clock pins
-     - Macro accesses
-     - Added macro power
-     - Cells
-     - Leakage
+     - Release 3.1
+     - Release 4.0
+     - Macro clock pins, 3.1; 4.0
+     - Cells, 4.0
    * - 2:1, 1 GHz
      - full rate; half; quarter; idle
      - 201.0; 188.9; 182.6; 176.2
-     - 99.5 at every load
-     - 0.80; 0.51; 0.27; 0
-     - 63.5 at every load
-     - 34.7; 22.9; 16.9; 10.7
-     - 2.48; 2.48; 2.48; 2.49
+     - 198.6; 137.3; 107.9; 76.3
+     - 99.5 at every load; 96.8; 47.9; 25.0; 0
+     - 35.0; 22.9; 16.8; 10.4
    * - 2:1, 900 MHz
      - full rate; half; quarter; idle
      - 181.0; 170.1; 164.5; 158.7
-     - 89.6 at every load
-     - 0.72; 0.46; 0.24; 0
-     - 57.0 at every load
-     - 31.3; 20.6; 15.2; 9.7
-     - 2.48; 2.48; 2.48; 2.49
+     - 178.9; 123.8; 97.3; 68.8
+     - 89.6 at every load; 87.2; 43.1; 22.5; 0
+     - 31.5; 20.7; 15.1; 9.4
    * - square, 1 GHz
      - full rate; half; quarter; idle
      - 200.5; 188.6; 182.5; 176.1
-     - 99.5 at every load
-     - 0.31; 0.27; 0.14; 0
-     - 63.5 at every load
-     - 34.7; 22.9; 16.9; 10.7
-     - 2.49; 2.49; 2.49; 2.50
+     - 198.7; 137.4; 108.0; 76.4
+     - 99.5 at every load; 96.8; 47.9; 25.0; 0
+     - 35.6; 23.3; 17.0; 10.5
    * - square, 900 MHz
      - full rate; half; quarter; idle
      - 180.6; 169.9; 164.4; 158.7
-     - 89.6 at every load
-     - 0.28; 0.24; 0.13; 0
-     - 57.0 at every load
-     - 31.2; 20.6; 15.2; 9.6
-     - 2.49; 2.49; 2.49; 2.50
+     - 178.9; 123.8; 97.4; 68.9
+     - 89.6 at every load; 87.2; 43.1; 22.5; 0
+     - 32.1; 21.0; 15.3; 9.5
 
-Each register file's port is read or written once a cycle for each record taken or response matched, on all nine lanes together, so every lane's rate is the same.
-The event log is written only for miscompare, unmatched and stale events, and none of these workloads has any.
+The macro clock-pin power of release 4.0 is computed pin by pin from each port's enable rate (power data sheet, runs/power_sheet.rst), and the sheet checks that no macro draws more internal power than its enable rates give, so a gate that passed every edge would show.
+Each register-file port is read or written once a cycle for each record taken or response matched, at 1.000, 0.495 and about 0.258 of the cycles at full rate, half and quarter load, and the event log is written only for miscompare, unmatched and stale events, of which these workloads have none.
+At full rate the gates save the event log's clock pin, 2.69 mW at 1 GHz, and cost their own power and that of the clock buffers that feed them.
 
-.. list-table::
-   :header-rows: 1
-
-   * - Macro port, accesses per core cycle
-     - Full rate
-     - Half
-     - Quarter
-     - Idle
-   * - pending queue, write; read
-     - 1.000; 1.000
-     - 0.495; 0.495
-     - 0.259; 0.257
-     - 0; 0
-   * - payload store, write; read
-     - 1.000; 1.000
-     - 0.495; 0.495
-     - 0.257; 0.258
-     - 0; 0
-   * - event log, write; read
-     - 0; 0
-     - 0; 0
-     - 0; 0
-     - 0; 0
-
-At idle, 1 GHz, 2:1 layout, the 176.2 mW goes to the macros' clock pins (99.5 mW, 5.38 mW a register file and 2.69 mW for the event log's RAM), the added macro power (63.5 mW), the clock tree (4.2 mW), the flops' clock pins and the registers that stay clocked (6.5 mW, of which the window holds 2.9 mW and the reporter 1.4 mW), and leakage (2.5 mW).
-The breakdown by unit, kind and workload for all four configurations is in the run record (power data sheet), made by ``make power-sheet``.
-
-The remedies below were estimated from these figures alone; none was built or timed.
+The sign-off configurations charge the added macro power by access instead: at half load 1.67 mW a register file and at idle none, with the log RAM at its full 3.34 mW since its writes follow non-matching events that the chip cannot bound.
 
 .. list-table::
    :header-rows: 1
 
-   * - Remedy
-     - Gain at 1 GHz, full rate; half; quarter; idle
-     - Cost in timing and hold
-   * - a clock gate on each macro clock pin, enabled by its port's access
-     - 2.7; 51.6; 74.5; 99.5 mW (each pin's 2.69 mW times the share of cycles its port is idle)
-     - The gate adds about 20 to 30 ps to each macro's clock, which the tree must take back to keep the macros 70 ps ahead of the registers. The enable is the port's enable after the BIST input mux, whose paths into the macro pins have +96.5 ps on the 2:1 layout at 1 GHz (+228.3 ps on the square), and the gate's setup before the macro's early clock would take part of that. Hold at the gate gains the macros' early clock. BIST and shift need the enable forced where the macro is under test.
-   * - clock gates on the window entries, enabled by load and compaction
-     - about 0.3; 1.5; 2.0; 2.5 mW of the window's 7.1; 5.0; 3.9; 2.9 mW
-     - The enable is the compaction select of the search, oldest-hit and compaction loop, which must finish every cycle; a gate's setup before the clock edge would take 20 to 40 ps of the loop's least margin, +109.9 ps on the 2:1 layout and +70.0 ps on the square (window count into the entries). Hold is unchanged.
-   * - fewer hold cells
-     - at most 0.4; 0.2; 0.1; 0 mW
-     - The hold cells serve input ports and scan paths, and hold at FF has +12.5 ps against the flow's 10 ps margin, so few can go.
-   * - gating the clock tree's branches when no traffic is in flight
-     - about 0; 2; 4; 9 mW of the tree's 8.0; 6.1; 5.2; 4.2 mW and the flops' clock pins
-     - Responses have no back-pressure, so the response side's clock can never stop. Elsewhere the enable would follow ``exp_valid``, whose paths into the lane clock gates are the square's worst at 1 GHz (+56.5 ps, +64.2 ps on the 2:1 layout), and a gate higher in the tree comes earlier in the clock, so the enable would need a cycle of wake-up.
+   * - Configuration
+     - Goal
+     - Release 3.1 under the same model
+     - Release 4.0
+   * - ``dunker_rm_1g_half``, 2:1
+     - at most 112 mW
+     - 158.8 mW
+     - 107.3 mW
+   * - ``dunker_rm_square_1g_half``, square
+     - at most 112 mW
+     - 158.5 mW
+     - 107.3 mW
+   * - ``dunker_rm_1g_idle``, 2:1
+     - at most 19 mW
+     - 116.1 mW
+     - 16.2 mW (own stand-in, ``make idle-power``)
+   * - ``dunker_rm_square_1g_idle``, square
+     - at most 19 mW
+     - 116.0 mW
+     - 16.3 mW (own stand-in)
 
-The clock gates on the macro clock pins are the only remedy of weight: they would take the idle figure from 176.2 mW to about 77 mW at 1 GHz, of which 63.5 mW is the added macro power that the configuration charges whatever the access.
+What is left at idle on the 2:1 layout at 1 GHz, 16.2 mW under the idle model, is the log RAM's added 3.34 mW, the clock tree and the flops that stay clocked (about 10 mW), and leakage (2.5 mW).
+The gates cost no setup at the block's limits, since every enable kept at least +89.7 ps at 1 GHz, and no hold cells of their own; the layouts moved the hold-cell count by -80 on the 2:1 layout and +421 on the square, and the 37 gates take 25.9 um2, with 74 buffers feeding them on the 2:1 layout and 63 on the square where release 3.1 had 38.
+The cell area is 7,117.7 um2 on the 2:1 layout and 7,090.2 um2 on the square, against 7,098.5 and 7,043.0 um2 in release 3.1.
+The other remedies of release 3.1's estimate (clock gates on the window entries, fewer hold cells, gating tree branches without traffic) were not built, and would save at most a few mW idle.
 
 Routing over the block
 ======================

@@ -2,9 +2,10 @@
 Sign-off record
 ===============
 
-dunker-rm release 3.1 is signed off as one flat block in ASAP7, in two layouts of the same netlist: the 2:1 layout (level ``dunker_rm``) and the square layout (level ``dunker_rm_square``).
+dunker-rm release 4.0 is signed off as one flat block in ASAP7, in two layouts of the same netlist: the 2:1 layout (level ``dunker_rm``) and the square layout (level ``dunker_rm_square``).
 Each layout is signed off in both speed grades, 1 GHz and 900 MHz, which differ only in the ``clk_core`` period of ``func`` and ``mbist`` and in the added power of the macros (specification, Speed grades).
-That gives four sign-off configurations:
+The power of each layout at 1 GHz is signed off at half load and with no traffic as well, on the same layout and at the same limits, with the macros' added power charged by their access rate.
+That gives eight sign-off configurations:
 
 .. list-table::
    :header-rows: 1
@@ -12,38 +13,69 @@ That gives four sign-off configurations:
    * - Configuration
      - Layout
      - Grade
+     - Power check
    * - ``dunker_rm_1g``
      - 2:1
      - 1 GHz
+     - whole ``workload`` run, 3.34 mW a macro
    * - ``dunker_rm``
      - 2:1
      - 900 MHz
+     - whole ``workload`` run, 3.0 mW a macro
    * - ``dunker_rm_square_1g``
      - square
      - 1 GHz
+     - whole ``workload`` run, 3.34 mW a macro
    * - ``dunker_rm_square``
      - square
      - 900 MHz
+     - whole ``workload`` run, 3.0 mW a macro
+   * - ``dunker_rm_1g_half``
+     - 2:1
+     - 1 GHz
+     - ``load_half`` steady window, 1.67 mW a register file, 3.34 mW the log RAM
+   * - ``dunker_rm_1g_idle``
+     - 2:1
+     - 1 GHz
+     - ``idle`` steady window, no added power for a register file, 3.34 mW the log RAM
+   * - ``dunker_rm_square_1g_half``
+     - square
+     - 1 GHz
+     - as ``dunker_rm_1g_half``
+   * - ``dunker_rm_square_1g_idle``
+     - square
+     - 1 GHz
+     - as ``dunker_rm_1g_idle``
 
-Both layouts are those of release 3.0, byte for byte (runs/release_3.0_checksums.txt).
+Both layouts are those of runs/release_4.0_checksums.txt.
 Every figure below comes from one of these runs, and the tables name it:
 
-- ``make signoff`` in a fresh clone with an empty build folder (Release 3.1 in the README names the commit), which ran each configuration whole with ``--release`` in the ``func``, ``mbist`` and ``shift`` modes at SS, TT and FF, and passed with nothing pending,
-- the project's own checks in the same run (``make checks`` and the drop check in both grades, on each final database),
+- the whole sign-off of each configuration with ``--record`` (commits 96b13da and fda7ed7, which differ only in signoff/pending, on the layouts of runs/release_4.0_checksums.txt),
+- the project's own checks on each final database (``make checks``, the drop check in both grades and against sign-off's, and ``make idle-power``),
 - ``make handoff`` of each layout, which writes the views of both grades and checks them against the database,
-- ``make power-sheet``, sign-off's power check at four workloads (power data sheet in the README).
+- ``make power-sheet``, sign-off's power check at four workloads in both grades (runs/power_sheet.rst).
 
-The release runs::
+The record runs::
 
-   SIGNOFF PASS dunker_rm_1g: 29 passed; not applicable: lock, frozen, antenna, levels, faults
-   SIGNOFF PASS dunker_rm: 29 passed; not applicable: lock, frozen, antenna, levels, faults
-   SIGNOFF PASS dunker_rm_square_1g: 29 passed; not applicable: lock, frozen, antenna, levels, faults
-   SIGNOFF PASS dunker_rm_square: 29 passed; not applicable: lock, frozen, antenna, levels, faults
+   SIGNOFF PASS dunker_rm_1g: 29 passed; not applicable: frozen, antenna, levels, faults, record
+   SIGNOFF PASS dunker_rm: 29 passed; not applicable: frozen, antenna, levels, faults, record
+   SIGNOFF PASS dunker_rm_square_1g: 29 passed; not applicable: frozen, antenna, levels, faults, record
+   SIGNOFF PASS dunker_rm_square: 29 passed; not applicable: frozen, antenna, levels, faults, record
+   SIGNOFF PASS dunker_rm_1g_half: 29 passed; not applicable: frozen, antenna, levels, faults, record
+   SIGNOFF FAIL dunker_rm_1g_idle (not signed off): 26 passed; failed: ir; open: power, goals; not applicable: frozen, antenna, levels, faults, record
+   SIGNOFF PASS dunker_rm_square_1g_half: 29 passed; not applicable: frozen, antenna, levels, faults, record
+   SIGNOFF FAIL dunker_rm_square_1g_idle (not signed off): 26 passed; failed: ir; open: power, goals; not applicable: frozen, antenna, levels, faults, record
 
-The lock check has nothing to compare in a clone outside the project's folder, so it reads N/A there; in the project's folder it passes (CI).
+The power check of the two idle configurations stops on their locked limits, which give each register file 0.00 mW of added power where the check wants a figure above zero.
+Their power and its goal are open in signoff/pending as rows of the sign-off tool, and ``make idle-power`` stands in: sign-off's power check of the layout's 1 GHz configuration on the ``idle`` test's steady window, less the register files' added 3.34 mW each.
+Their drop check stops on the same figure, and is open the same way; the layouts' drop is signed off in their 1 GHz configurations at full-rate power, which bounds it.
+The two idle record runs ended FAIL on that drop check, before its row was added to signoff/pending; every other check of the idle configurations passed.
 
 Targets that depend on the configuration
 ========================================
+
+The half-load and idle configurations read the same layouts at the same limits as ``dunker_rm_1g`` and ``dunker_rm_square_1g``, and their timing, drop, layout and bench figures equal those configurations' in their record runs.
+Only their power differs (Power, below).
 
 .. list-table::
    :header-rows: 1
@@ -57,67 +89,67 @@ Targets that depend on the configuration
      - Run
    * - core clock at SS (0.63 V, 100 C), ``func`` and ``mbist``
      - 1.000 ns or 1.111 ns, 33 ps setup uncertainty, 5% OCV, 10% on the macros
-     - +55.0 ps
-     - +166.0 ps
-     - +54.6 ps
-     - +165.6 ps
+     - +59.6 ps
+     - +170.6 ps
+     - +66.1 ps
+     - +177.1 ps
      - sign-off, slack
    * - scan shift at SS
      - 10 ns on both clocks
-     - +5,708.7 ps
-     - +5,708.7 ps
-     - +5,646.2 ps
-     - +5,646.2 ps
+     - +5,718.6 ps
+     - +5,718.6 ps
+     - +5,658.3 ps
+     - +5,658.3 ps
      - sign-off, slack
    * - hold at FF; at SS, every mode
-     - 8 ps hold uncertainty
-     - +12.5 ps; +26.2 ps
-     - +12.5 ps; +26.2 ps
-     - +12.4 ps; +16.9 ps
-     - +12.4 ps; +16.9 ps
+     - 8 ps hold uncertainty, and the flow's 10 ps margin at FF
+     - +10.3 ps; +17.5 ps
+     - +10.3 ps; +17.5 ps
+     - +11.8 ps; +19.3 ps
+     - +11.8 ps; +19.3 ps
      - sign-off, slack
    * - port registers' clock arrival
      - within 5% of the period of their mean
-     - 10.1 ps
-     - 10.1 ps
-     - 8.6 ps
-     - 8.6 ps
+     - 7.8 ps
+     - 7.8 ps
+     - 15.8 ps
+     - 15.8 ps
      - sign-off, clocks
    * - register clock-pin slew at TT
      - 60 ps
-     - 28.2 ps
-     - 28.2 ps
-     - 26.3 ps
-     - 26.3 ps
+     - 28.3 ps
+     - 28.3 ps
+     - 27.6 ps
+     - 27.6 ps
      - sign-off, clocks
-   * - static IR drop, ``func``, VDD; VSS
+   * - static IR drop, ``func``, worst rail
      - 3% per rail, each macro at 3.34 mW or 3.0 mW
-     - 2.43%; 2.78%
-     - 2.19%; 2.50%
-     - 2.58%; 2.56%
-     - 2.32%; 2.30%
+     - 2.62%
+     - 2.36%
+     - 2.54%
+     - 2.28%
      - sign-off, ir
-   * - static IR drop, BIST, VDD; VSS
+   * - static IR drop, BIST, worst rail
      - 3% per rail
-     - 2.59%; 2.59%
-     - 2.33%; 2.34%
-     - 2.87%; 2.48%
-     - 2.59%; 2.23%
+     - 1.84%
+     - 1.66%
+     - 1.77%
+     - 1.60%
      - own drop check
-   * - static IR drop, shift, VDD; VSS
+   * - static IR drop, shift, worst rail
      - 3% per rail
-     - 1.04%; 1.15%
-     - 0.96%; 1.06%
-     - 1.18%; 1.07%
-     - 1.08%; 0.99%
+     - 1.16%
+     - 1.06%
+     - 1.18%
+     - 1.08%
      - own drop check
    * - power at TT, whole workload run; leakage
-     - none (estimate)
-     - 200.4 mW; 2.48 mW
-     - 180.5 mW; 2.48 mW
-     - 199.9 mW; 2.49 mW
-     - 180.1 mW; 2.49 mW
-     - sign-off, power
+     - no higher than release 3.1's: 200.4, 180.5, 199.9 and 180.1 mW (estimate)
+     - 195.6 mW; 2.49 mW
+     - 176.3 mW; 2.49 mW
+     - 195.7 mW; 2.49 mW
+     - 176.3 mW; 2.49 mW
+     - sign-off, power and goals
    * - BIST run time
      - under 8,000 core cycles
      - 4,498 cycles, 4.5 us
@@ -126,8 +158,44 @@ Targets that depend on the configuration
      - 4,498 cycles, 5.0 us
      - sign-off, bench (mbist)
 
-The own drop check was held against sign-off's ``func`` drop with sign-off's own power for every instance (``make check-ir-calibration``), and read no lower on either rail: +0.19 and +0.02 points on the 2:1 layout, +0.41 and +0.09 points on the square, at 1 GHz.
+The own drop check was held against sign-off's ``func`` drop with sign-off's own power for every instance (``make check-ir-calibration``), and read no lower on either rail: +0.37 and +0.43 points on the 2:1 layout (2.73% and 3.05% against sign-off's 2.36% and 2.62%), +0.16 and +0.26 points on the square (2.59% and 2.80% against 2.43% and 2.54%), at 1 GHz.
+The own reading of 3.05% on VSS of the 2:1 layout, at a clock leaf buffer, is the own analysis's and lies over 3%; sign-off's for the same power is 2.62%.
 Its BIST and shift figures are therefore taken as upper bounds of what sign-off would find for the same power.
+
+Power
+=====
+
+.. list-table::
+   :header-rows: 1
+
+   * - Configuration
+     - Workload, window
+     - Goal
+     - Figure
+     - Run
+   * - ``dunker_rm_1g_half``
+     - ``load_half``, steady
+     - at most 112 mW
+     - 107.3 mW
+     - sign-off, power and goals
+   * - ``dunker_rm_square_1g_half``
+     - ``load_half``, steady
+     - at most 112 mW
+     - 107.3 mW
+     - sign-off, power and goals
+   * - ``dunker_rm_1g_idle``
+     - ``idle``, steady
+     - at most 19 mW
+     - 16.2 mW
+     - ``make idle-power`` (sign-off's power check stops, see above)
+   * - ``dunker_rm_square_1g_idle``
+     - ``idle``, steady
+     - at most 19 mW
+     - 16.3 mW
+     - ``make OUTLINE=square idle-power`` (as above)
+
+All are estimates on the abstract SRAM models.
+The power at each workload in both grades, by kind, by unit, and for each macro clock pin against its enable rate, is in the power data sheet (runs/power_sheet.rst).
 
 Targets common to the configurations
 ====================================
@@ -142,7 +210,7 @@ Targets common to the configurations
      - Run
    * - register port clock, asynchronous
      - 5.0 ns
-     - met; 6 crossings into synchronizers and 59 qualified crossings, each listed with its reason
+     - met; crossings each listed with its reason
      - the same
      - sign-off, slack and crossings
    * - port budgets
@@ -152,9 +220,19 @@ Targets common to the configurations
      - sign-off, slack
    * - macro clock-pin slew at TT
      - 60 ps
-     - 43.7 ps
-     - 38.8 ps
+     - 20.4 ps
+     - 20.1 ps
      - own clock-tree check
+   * - macro clock gates
+     - one on each of the 37 macro clock pins, enabled by its port's enable, test enable on ``scan_en``
+     - 37 of 37 in the synthesized, placed and final netlists; every pin's edges equal its port's enabled cycles in every testbench run
+     - the same
+     - ``make check-macro-gates``, ``make cycle-identity``
+   * - function at the ports
+     - cycle-identical to release 3.1
+     - every port equal at every edge in the 14 testbench runs at both periods
+     - the same RTL
+     - ``make cycle-identity``
    * - sustained rate
      - one expected record and one response every cycle
      - 1.0 accepted and 1.0 matched a cycle
@@ -182,13 +260,13 @@ Targets common to the configurations
      - sign-off, rebuilt
    * - starting utilization
      - 56%
+     - 57.6% at the floorplan with taps and spare cells
      - 57.5% at the floorplan with taps and spare cells
-     - 57.3% at the floorplan with taps and spare cells
      - own utilization check
    * - cells
      - about 49,000 with scan and BIST (an estimate)
-     - 35,364 after synthesis, 44,668 placed, 7,098.5 um2
-     - 35,364 after synthesis, 44,444 placed, 7,043.0 um2
+     - 35,090 after synthesis, 44,507 placed, 7,117.7 um2
+     - 35,090 after synthesis, 44,366 placed, 7,090.2 um2
      - sign-off, size and placement
    * - layers
      - signals on M1 to M7, M8 and M9 for power
@@ -197,8 +275,8 @@ Targets common to the configurations
      - sign-off, routing
    * - Vt mix
      - SLVT at most 25% of cells
-     - 0.7%
-     - 2.1%
+     - 1.3%
+     - 2.7%
      - own SLVT check
    * - scan
      - every flop scanned, 16 chains, none over 720 flops
@@ -232,38 +310,39 @@ Targets common to the configurations
      - sign-off, routing, drc and lvs
    * - equivalence
      - proved
-     - final netlist equal to the synthesized one; placed and final netlists equal to the RTL
+     - final netlist equal to the synthesized one; placed and final netlists equal to the RTL, and with the gates made wires to release 3.1's RTL
      - the same
-     - sign-off, equiv and rtl; ``make equiv-layout equiv-final``
+     - sign-off, equiv and rtl; ``make equiv-layout equiv-final equiv-final-release``
    * - spare cells
      - a change of up to 8 flops and about 50 gates within 30 um anywhere in the standard-cell area, and two changes of 7 flops and 75 gates beside the register block
-     - 18 clusters, 1,406 spares; every row point within 28.4 um of a spare of each kind
-     - 15 clusters, 1,187 spares; every row point within 28.7 um of a spare of each kind
+     - every cluster holds its planned cells within reach
+     - the same
      - own spare check
    * - coverage and mutants
      - lines and branches at least 90%; 85% and 70% of mutants
-     - 99.62% of lines, 99.10% of branches; 30 of 30 and 20 of 20 mutants caught
+     - 99.62% of lines, 99.10% of branches; 29 of 30 and 20 of 20 mutants caught, the survivor (a macro gate's test enable stuck at 1) caught by the own gate-edge check
      - the same sources
-     - sign-off, coverage and mutants
+     - sign-off, coverage and mutants; ``make cycle-identity-gate-selftest``
 
 Workloads
 =========
 
-The testbench has four workloads with a steady window, each printing ``FIGURE steady_start_ns`` and ``FIGURE steady_end_ns`` around it: ``workload`` (one record and one response every cycle, 20,000 cycles), ``load_half`` and ``load_quarter`` (records and responses in seeded random bursts at half and a quarter of that rate, 8,000 cycles, responses reordered across the whole window, every response matched, latency held to 8 cycles) and ``idle`` (resets released, clocks running, no traffic and no register access, 5,000 cycles).
-The bench allows twelve runs, so ``load_half`` is the twelfth run of the design description and is judged by every sign-off run, while ``load_quarter`` and ``idle`` run by their plusargs in the power check of ``make power-sheet`` alone.
-The power figure of each configuration itself stays the whole run of ``workload``.
+The testbench has four workloads with a steady window, each printing ``FIGURE steady_start_ns`` and ``FIGURE steady_end_ns`` around it: ``workload`` (one record and one response every cycle, 20,000 cycles), ``load_half`` and ``load_quarter`` (records and responses in seeded random bursts at half and a quarter of that rate, 8,000 cycles) and ``idle`` (resets released, clocks running, no traffic and no register access, 5,000 cycles).
+The bench allows twelve runs, so ``load_half`` is the twelfth run of the design description and is judged by every sign-off run, while ``load_quarter`` and ``idle`` run by their plusargs in the power check alone and in the own cycle-identity check.
+The power figure of each full-rate configuration stays the whole run of ``workload``.
 
 Not run, and estimates
 ======================
 
-- The macros are the kit's abstract memories (fakeram and fakeregfile), with a LEF, a typical Liberty view and no layout. The drop, the power and every path into and out of a macro rest on these views and on the flat 3.34 mW or 3.0 mW per macro, so they are estimates.
+- The macros are the kit's abstract memories (fakeram and fakeregfile), with a LEF, a typical Liberty view and no layout. The drop, the power and every path into and out of a macro rest on these views and on the flat added power per macro, so they are estimates.
+- That a macro ignores a clock edge while its port's enable is low is stated only by the simulation models, so the power saved by the gates rests on it as well.
 - The macros have a typical view only. Setup and hold at SS and FF time them with that view and 10% derate.
-- The DRC deck ran on 47 of the 2:1 die's 231 windows of 10 um and on 45 of the square's 225. The rest of each die was not checked by the deck.
+- The idle configurations' power is the own stand-in above, not sign-off's figure.
+- The DRC deck ran on a sample of the 10 um windows of each die. The rest of each die was not checked by the deck.
 - DRC and LVS take the macros as black boxes with their LEF pins, and LVS traces metal and vias to the pins without extracting devices, since the kit has no LVS deck.
 - The kit has no antenna rules, so no antenna check was run.
 - Power and drop take their activity from the bench's runs without cell delays, so glitch power is left out.
-- ``load_quarter`` and ``idle`` are not among the bench runs that sign-off judges on the RTL and the netlists; they run in the power check alone.
-- The grid was sized and the drop computed for supply feeds on a 50 um lattice for each rail over the block, which the chip must provide (integration notes, Supply). The chip's own bumps and grid were not analysed.
+- The grid was sized and the drop computed for supply feeds on each layout's lattice, which the chip must provide (integration notes, Supply). The chip's own bumps and grid were not analysed.
 - Current density and dynamic drop were not checked.
 - Equivalence and gate-level simulation run with ``scan_en`` and ``test_mode`` low, so the scan outputs are compared by neither. No ATPG was run, and the chains were only shifted through.
 - The timing models were not compared with flat timing of the chip.

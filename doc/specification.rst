@@ -331,7 +331,8 @@ BIST muxes sit only on macro inputs, inside the SRAM wrappers.
 Read data is checked after the functional capture registers, so nothing but wire lies between a macro's read data and its capture flop.
 A miscompare records the first failing macro and its address.
 BIST starts only while the matcher is disabled, keeps the matcher disabled (so ``exp_ready`` stays low and responses are counted as ignored), and leaves the pending queue, window and event log empty.
-One group of nine runs at a time, but the clocks of all nineteen macros keep running, and the drop analysis adds 3 mW to every macro whatever its activity, so macro power in BIST is taken as nearly that of functional mode.
+One group of nine runs at a time, and the macro clock gates pass only the edges at which the march accesses a port, so the clocks of the other groups stand still (Macro clock gates).
+The drop analysis still adds 3 mW to every macro whatever its activity.
 
 Scan and clock gating
 =====================
@@ -342,7 +343,137 @@ The ``clk_reg`` flops form a chain of their own, so no chain mixes clocks, and n
 Within a chain the flops behind one clock gate follow each other, so that a shift path leaves a gated branch of the clock tree only at the ends of the group.
 Shift paths between the branches of two gates share little of the tree, so their on-chip variation and skew would call for a hold buffer on most of them.
 ASAP7's scan flops have only an inverted output, so a chain may invert; the scan-chain description records it.
-Clock gates are ICG cells behind the ``clock_gate`` wrapper, with their test enable on ``scan_en``.
+Clock gates are ICG cells behind the ``clock_gate`` wrapper, and those of the macro clock pins behind the ``macro_clock_gate`` wrapper (Macro clock gates), all with their test enable on ``scan_en``.
+
+Macro clock gates
+=================
+
+Each macro clock pin is driven by a clock gate of its own, 37 in all, so that a macro port is clocked only at the edges where it acts.
+The gates stand in the SRAM wrappers between the BIST muxes and the macro.
+Each takes as its enable the port's enable after the BIST mux, the same net that drives the macro's own enable pin.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Macro clock pin
+     - Gate
+     - Enable
+     - Gates
+   * - ``rclk`` of each register file, pending queue and payload store
+     - ``u_read_gate``
+     - ``macro_read``, the read enable
+     - 18
+   * - ``wclk`` of each register file
+     - ``u_write_gate``
+     - ``macro_write``, the write enable
+     - 18
+   * - ``clk`` of the event log's RAM
+     - ``u_clock_gate``
+     - ``macro_enable``, high for a write and for a read
+     - 1
+
+Each gate is a ``macro_clock_gate`` wrapper, which holds one fixed cell, ``ICGx8DC_ASAP7_75t_SL`` (instance ``u_icg``).
+The flow holds it from resizing and removal, as it holds the other gates (``*.u_icg``).
+Its test enable is on ``scan_en``, so every gate is open in shift and every shift cycle clocks every macro, as before the gates.
+The gate's latch is part of the cell and is not a scan flop.
+
+Cell
+----
+
+A macro clock pin takes 25 fF, and with its wire a gate drives about 30 fF, where its output slew must stay within 60 ps at SS.
+The 1x gate of the ``clock_gate`` wrapper gives about 350 to 430 ps of slew there, and the flow does not resize gates.
+The SS tables, at about 30 fF of load and 40 ps of input slew, give these gates within 60 ps:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cell
+     - Delay
+     - Output slew
+     - Setup of the enable
+     - Delay and setup
+   * - ``ICGx8DC_ASAP7_75t_R`` (RVT)
+     - 52.1 ps
+     - 58.4 ps
+     - 118.6 ps
+     - 170.8 ps
+   * - ``ICGx6p67DC_ASAP7_75t_L`` (LVT)
+     - 42.5 ps
+     - 56.4 ps
+     - 91.7 ps
+     - 134.2 ps
+   * - ``ICGx8DC_ASAP7_75t_L`` (LVT)
+     - 39.4 ps
+     - 47.9 ps
+     - 91.6 ps
+     - 131.1 ps
+   * - ``ICGx6p67DC_ASAP7_75t_SL`` (SLVT)
+     - 34.5 ps
+     - 49.1 ps
+     - 76.7 ps
+     - 111.1 ps
+   * - ``ICGx8DC_ASAP7_75t_SL`` (SLVT)
+     - 31.8 ps
+     - 41.8 ps
+     - 76.7 ps
+     - 108.5 ps
+
+The SLVT ``ICGx8DC`` has the least delay and setup together, which comes off the setup slack of the enable (Timing, below), and the most slew margin for its wire.
+Its leakage is negligible at 37 cells, about 4 uW for all of them at TT in the kit's tables.
+The 37 cells count among the SLVT cells of the Vt mix (verification, SLVT share).
+
+Behaviour
+---------
+
+A macro acts on a rising edge only when that port's enable is high, and otherwise keeps its words and its read data.
+The gate's latch takes the enable while the clock is low and passes the next rising edge only if the enable was high, so the macro sees exactly the edges at which it acts.
+Read data therefore holds between reads as before, and the capture registers see the same values in the same cycles.
+In BIST the controller drives the same enables through the mux, so the march runs unchanged, in the same 4,498 cycles.
+The function, the ports and the register map are unchanged.
+
+Reset and unknown enables
+-------------------------
+
+Every enable is low during a core reset, so every gate closes.
+The reset is synchronous, and each enable is low from the first core edge at which the reset reaches the registers behind it.
+The pending queue writes on ``push`` with the matcher enable, and both ``push`` and ``CTRL.ENABLE`` are cleared; it reads only as its count and its head and read-ahead valid flags allow, and these are cleared.
+The payload store writes on the loader's grant, which needs the matcher enable and the queue's head valid flag, and reads on the window's result valid register, which is cleared.
+The log RAM is enabled by the reporter's event valid register while ``CTRL.LOG_ENABLE`` is set, or by the register block's log read request or the log's waiting read, and all four are cleared.
+In ``mbist_ctrl`` the register behind the BIST select buffer and every BIST enable are cleared, so the muxes pass the functional enables.
+Each gate's latch takes the low enable while the clock is low after that edge, and, with ``scan_en`` low, no later edge reaches the macro until its enable rises after the reset.
+
+Before that edge the registers, and the enables with them, may be unknown, as at the start of a simulation.
+An unknown enable gives an unknown gated clock: the latch holds the unknown, and the cell's output is unknown while the clock is high, which a simulator takes as a rising edge at the macro.
+The macro models treat an unknown enable at an edge as corrupting, exactly as before the gates, when the macro saw every edge.
+A register file's read data becomes unknown with an unknown read enable, and all its words with an unknown write enable.
+The log RAM's read data becomes unknown with an unknown enable, and all its words as well unless its write enable is low.
+
+Timing
+------
+
+Each gate stands beside its macro pin, outside the macro's halo, and drives the pin alone.
+The gate is the last stage of its branch: the clock-tree stage takes the gates' clock inputs off the tree before the tree is built and joins each afterwards through a tap buffer and a buffer of its own beside the gate (Clock and power).
+Of the nearest nets of each level of the tree and the buffer sizes, each gate takes the pair whose arrival at its macro pin at SS lies nearest ``CTS_MACRO_ADVANCE``, 70 ps, ahead of the mean register arrival, among those that keep the slew at the gate's clock input and at the pin within 60 ps.
+The gate's clock input is thus tapped for an arrival of the register mean less the advance less the gate's delay at SS, and the macro pin stands about 70 ps early, on a branch of its own, as before the gates.
+The stage stops if a macro clock pin is driven by any other cell or a gate drives anything but its pin, and it names each buffer and net by its macro pin, since a register file has two gated clocks.
+Its macro clock report, reports/6_macro_clocks.rpt in the build folder, gives for each pin the tree net, tap and buffer, the arrival at the gate and at the pin, the gate's delay, the distance from the target, and the slew at the gate and at the pin.
+
+The gate's enable is the net of the macro's enable pin and has the same paths, but it is timed against the gate's clock input, which arrives the gate's delay before the macro pin.
+The setup slack at the gate's enable is therefore the slack at the macro's enable pin, plus the macro's setup of 50 ps, less the gate's delay and its setup.
+With the chosen cell at 30 fF that is about 58.5 ps less at SS (31.8 + 76.7 - 50 ps).
+The payload store's write enable and the pending queue's read enable follow the loader's grant and have the least margin (design review, R21).
+From release 3.1's reports, the pending read enable had +97.1 ps at 1 GHz on the 2:1 layout, so its gate was estimated at +38.6 ps, and the square's worst at +135.4 ps.
+On the final layouts the gates' enables have at least +89.7 ps on the 2:1 layout and +94.8 ps on the square in ``func`` at 1 GHz, and over 300 ps in ``mbist`` (run record, enable budget of the macro clock gates).
+No gate needed an earlier enable, and no macro's clock advance was reduced.
+
+Power
+-----
+
+A macro clock pin draws internal power at every rising edge that it sees.
+Clocked in every cycle, as in release 3.1, this was 2.69 mW a pin at 1 GHz, 5.38 mW a register file and 2.69 mW the log RAM, whatever the load (integration notes, Power by workload).
+The gates remove it at every edge where the port is idle, so that each pin's clock power follows its port's enable rate, and the gates add their own.
+Sign-off holds the power at full rate to at most release 3.1's figure in each configuration: 180.5 and 200.4 mW on the 2:1 layout and 180.1 and 199.9 mW on the square, at 900 MHz and 1 GHz.
+At 1 GHz it holds both layouts to at most 112 mW at half load and 19 mW at idle, with the register files charged 1.67 mW of added macro power at half load and none at idle, and the log RAM its full 3.34 mW (design review, R22).
 
 Floorplan
 =========
@@ -534,11 +665,12 @@ Clock and power
 ===============
 
 The ``clk_core`` root is at the centre of the south edge.
-Macro clock pins are taken off before the tree is built and joined to it afterwards, each macro on a buffer of its own beside its clock pins, because a macro's 50 fF on a flop leaf would break the 60 ps clock slew limit.
-Each macro is clocked about 70 ps ahead of the mean register arrival at SS in the placement estimate (``CTS_MACRO_ADVANCE``), which the routed design of release 2.0 reads as 78 ps.
+Each macro clock pin is driven by a clock gate of its own beside it (Macro clock gates), and no macro clock pin stands on a flop leaf, where a macro's 50 fF would break the 60 ps clock slew limit.
+The gates' clock inputs are taken off before the tree is built and joined to it afterwards, each gate on a buffer of its own beside it, so that the gate and its pin can be clocked ahead of the registers.
+Each macro clock pin is clocked about 70 ps ahead of the mean register arrival at SS in the placement estimate (``CTS_MACRO_ADVANCE``), which the routed layouts of release 4.0 read as 76.6 ps (2:1) and 78.7 ps (square) without derate.
 The macros need 50 ps of hold on every input, while paths into and out of them keep over 100 ps of setup slack, so the early clock replaces the hold buffers that their inputs would otherwise need.
-A small tap buffer beside the driver of an inner net of the tree carries the long wire to the macro's own buffer, so the inner net gains a single small load and the registers below it keep their arrival.
-The tap's net, its size and the macro buffer's size are chosen by the arrival and the clock-pin slew that they give.
+A small tap buffer beside the driver of an inner net of the tree carries the long wire to the gate's own buffer, so the inner net gains a single small load and the registers below it keep their arrival.
+The tap's net, its size and the gate buffer's size are chosen by the arrival at the macro pin and the slew at the gate's clock input and at the pin that they give.
 ``clk_reg`` has a small tree in the south band.
 
 Rails run on M1 and M2 and straps on M5 and M6; the macros' M4 supply pins join M5 straps over them.
@@ -584,7 +716,7 @@ With both rails on the rows of the payload centre line, VSS read 3.00% in BIST b
 The chosen lattice reads 2.58% on VDD and 2.54% on VSS in ``func``, and 2.87% and 2.48% in BIST.
 The feed positions are a condition on the chip (integration notes, Square outline).
 
-The flow's drop estimate at placement (``make ir``) gives each macro its Liberty power at a flat activity of 0.5 plus the added power of the 1 GHz grade, as sign-off does, and shares each clock gate's switching power out to the flops it drives, where the clock tree's last buffers will sit.
+The flow's drop estimate at placement (``make ir``) gives each macro its Liberty power at a flat activity of 0.5 plus the added power of the 1 GHz grade, as sign-off does, and shares each clock gate's switching power out to the flops or the macro that it drives, where the clock tree's last buffers and the macro clock gates will sit.
 It is fed at sign-off's feed points, with the same layer and via resistances.
 It reads within 0.3 points of sign-off's routed figure on each rail of the 2:1 layout and of lattices C and D of the square.
 On VSS of lattice A and VDD of lattice B it reads 1.4 and 0.9 points below sign-off, whose worst point there is a payload macro at a south corner of the die, far from that rail's feeds.
@@ -674,6 +806,9 @@ A later RTL change needs a reason from a report, a review or a failing test.
      - The path from ``res_ready`` into the result FIFO had +40.9 ps of setup slack at 1 GHz and SS in the layout tool's timing with the hand-off parasitics, and has +97.0 ps after the change.
    * - The expected input register takes one clock gate for each 64-bit lane and one for the issue time, each placed with its flops, instead of one gate for all 585 flops (release 2.0).
      - The single gate took its clock from high in the tree, about 166 ps ahead of the registers, so the late ``exp_valid`` had to reach its enable that much sooner. The slack of ``exp_valid`` into the gates went from +71.5 ps to +86.6 ps.
+   * - Each macro clock pin is clocked through a gate of its own, enabled by its port's enable after the BIST mux (release 4.0, Macro clock gates).
+     - The macros' clock pins, clocked in every cycle whatever the load, took 99.5 mW of the 176.2 mW at idle at 1 GHz on the 2:1 layout, and the gates were the only remedy of weight among those estimated (integration notes, Power by workload).
 
 Both changes of release 2.0 restructure logic within the cycle and add no cycle, so the design is cycle-identical at its ports to release 1.2.
 The locked testbench, run at both periods, and an equivalence run against the release 1.2 RTL check this (design review, R12).
+The gates of release 4.0 change neither the edges at which a macro acts nor what it does at them, so the design stays cycle-identical at its ports (Macro clock gates).

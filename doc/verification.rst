@@ -255,6 +255,36 @@ All 19 mutants that change the function are caught, 3 of them by the control uni
 An induction proof of csr with that mutant against csr without it (Yosys's equiv_simple and equiv_induct) found every register and output equal, once, outside the make targets.
 The run takes about 30 s with four simulator jobs of one thread each.
 
+Macro clock gates
+=================
+
+Release 4.0 adds a clock gate in front of each macro clock pin and changes nothing else (specification, Macro clock gates).
+The locked testbench cannot see a gate that passes too many edges, since a macro ignores an edge while its port's enable is low, so the gates have checks of their own.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - Checks
+     - Failing case
+   * - ``cycle-identity``
+     - Every testbench run (the twelve of design.json, ``load_quarter`` and ``idle``) at 1.111 ns and at 1.0 ns, on the RTL of release 3.1 (tag v3.1) and on the working tree's, with the same seed. A probe bound into the testbench writes every port at every rising edge of ``clk_core`` and ``clk_reg``, and the two traces of each run must be equal line by line, with both runs passing. In the same simulations of the working tree a second probe counts, for each of the 37 macro clock pins, the edges at the pin and the ``clk_core`` edges at which its port's enable is high, and fails on an edge while the enable is low or an enabled cycle without an edge.
+     - ``cycle-identity-selftest`` delays the payload write gates' enable by one cycle (tests/cases/cycle_identity/late_write_gate.patch). The port traces differ in 22 of the 28 runs, with the first differing cycle and port named, and the edge check fails in all 28. ``cycle-identity-gate-selftest`` ties the test enable of the pending read gates high. The port traces stay equal, and the edge check fails in all 28 runs at the nine ``rclk`` pins.
+   * - ``check-macro-gates``
+     - In the synthesized, placed and final netlists, each macro clock pin is driven by one ``ICGx8DC_ASAP7_75t_SL`` that drives nothing else, its clock comes from ``clk_core`` and its test enable from ``scan_en`` through buffers and inverter pairs, its enable is the signal on the macro's enable pin of that port, and there are exactly 37.
+     - ``check-macro-gates-selftest``: nine altered netlists (an enable moved to another port or memory, a gate missing, one gate on two pins, another cell, the test enable tied low, a clock from another gate, a 38th gate, an enable from a ``clk_reg`` register) and RTL whose write gates take the enable before the BIST mux.
+   * - ``equiv-release``, ``equiv-final-release``
+     - The synthesized and final netlists, with the 37 gates made wires, equal release 3.1's RTL at every register, output and macro input pin (run record: release 4.0 against release 3.1).
+     - ``equiv-release-selftest``: the payload read enables tied high beside their gates fail, naming the nine pins.
+
+Together these show that release 4.0 is release 3.1 with each macro clock pin gated by its own port's enable.
+They leave out what the macro does with an edge while its enable is low, which only the simulation models state, and the gate's glitches and timing, which sign-off's timing checks cover.
+In the first three cycles of every run the enables are still unknown, since the reset has not yet reached the registers behind them, and each pin sees an unknown edge there, as each macro saw every edge before the gates. The edge check counts these cycles apart and fails on an unknown enable after the first known one.
+
+Sign-off's draw of 30 mutants holds one in a gate: the test enable of ``u_pending_queue.u_lane7.u_read_gate`` stuck at 1, which survives every testbench run because the gate then passes every edge and the macro ignores those with its enable low.
+It costs 5.38 mW at idle and nothing at the ports, and the gate-edge check of ``cycle-identity`` catches it (``cycle-identity-gate-selftest`` is this mutant on all nine pending read gates).
+Sign-off's own count stays at 29 of 30, against 30 of 30 in release 3.1, since its mutants check reads the locked testbench alone.
+
 Own checks
 ==========
 

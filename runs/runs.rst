@@ -11,7 +11,8 @@ The spare-cell runs of release 1.1 are in `spare cells <spares.rst>`_, the two b
 The ECO runs of release 1.2 and its release runs are in `release 1.2 <release_1.2.rst>`_; their WNS and hold are the flow's after the incremental route, or sign-off's where so marked.
 The runs of release 2.0 are in `the 1 GHz grade <timing_1ghz.rst>`_, `hold cells of release 2.0 <hold_2.0.rst>`_ and `release 2.0 RTL against release 1.2 <equiv_release_1.2.rst>`_, and their sign-off figures are those of the 1 GHz configuration, dunker_rm_1g, unless a row names the 900 MHz one.
 The runs of the square layout of release 3.0 are in `floorplan of the square <square_floorplan.rst>`_ and `closure of the square <square_closure.rst>`_; their sign-off figures are those of dunker_rm_square_1g.
-Release 3.1 changed no layout; its runs are in `drop estimate at placement <ir_estimate.rst>`_, the `power data sheet <power_sheet.rst>`_ and `release 3.1 <release_3.1.rst>`_.
+Release 3.1 changed no layout; its runs are in `drop estimate at placement <ir_estimate.rst>`_, the `power data sheet of release 3.1 <power_sheet_3.1.rst>`_ and `release 3.1 <release_3.1.rst>`_.
+The runs of release 4.0, with its macro clock gates, are in `release 4.0 <release_4.0.rst>`_, the `enable budget <gate_budget.rst>`_, `worst paths by stage <worst_paths.rst>`_, `release 4.0 against release 3.1 <equiv_release_4.0.rst>`_ and the `power data sheet <power_sheet.rst>`_.
 
 .. list-table::
    :header-rows: 1
@@ -336,7 +337,7 @@ Release 3.1 changed no layout; its runs are in `drop estimate at placement <ir_e
      - not run
      - unchanged
      - unchanged
-   * - `power data sheet <power_sheet.rst>`_
+   * - `power data sheet of release 3.1 <power_sheet_3.1.rst>`_
      - 35083c0
      - sign-off's power check, 16 runs (two layouts, two grades, four workloads); 2:1 at 1 GHz 201.0 mW at full rate, 176.2 mW idle
      - not timed
@@ -356,3 +357,53 @@ Release 3.1 changed no layout; its runs are in `drop estimate at placement <ir_e
      - 0
      - 44,444 (square); 44,668 (2:1)
      - 7,043.0 (square); 7,098.5 (2:1)
+   * - `enable budget of the macro clock gates <gate_budget.rst>`_
+     - 19bd7f7
+     - release 3.1's slack at each macro enable pin against this release's at each gate's enable, SS, func and mbist, both grades, both layouts
+     - +89.7 (2:1, gate enables, 1 GHz); +94.8 (square)
+     - 0
+     - not reported
+     - 0
+     - 0
+     - unchanged
+     - unchanged
+   * - `worst paths by stage <worst_paths.rst>`_
+     - 19bd7f7
+     - placement, clock tree and routed, every mode, both grades, both layouts, beside release 3.1's
+     - +59.6 (2:1, routed, 1 GHz); +65.9 (square)
+     - 0
+     - +9.6 (2:1, routed, FF); +12.4 (square)
+     - 0
+     - 0
+     - unchanged
+     - unchanged
+   * - `release 4.0 against release 3.1 <equiv_release_4.0.rst>`_
+     - 96b13da
+     - equivalence of the synthesized, placed and final netlists with the gates made wires against release 3.1's RTL, and the gates' structure
+     - not timed
+     - not timed
+     - not timed
+     - not run
+     - not run
+     - 35,090 (synthesis)
+     - unchanged
+   * - `power data sheet <power_sheet.rst>`_
+     - 19bd7f7
+     - sign-off's power check, 16 runs, beside release 3.1's; 2:1 at 1 GHz 198.6 mW at full rate, 76.3 mW idle
+     - not timed
+     - not timed
+     - not timed
+     - not run
+     - not run
+     - unchanged
+     - unchanged
+   * - `release 4.0 <release_4.0.rst>`_
+     - 19bd7f7
+     - both layouts laid out again with the macro clock gates; SIGNOFF PASS with --record in six configurations, the two idle ones open on tool rows
+     - +66.1 (square, sign-off, SS); +59.6 (2:1)
+     - 0
+     - +11.8 (square, sign-off, FF); +10.3 (2:1)
+     - 0
+     - 0
+     - 44,366 (square); 44,507 (2:1)
+     - 7,090.2 (square); 7,117.7 (2:1)
