@@ -29,7 +29,7 @@ Results
 =======
 
 Synthesized netlist of the working tree with the gates (35,109 cells, 95 clock gates of which 37 are the macros'), the placed and final netlists of the 2:1 layout built from it, and the RTL of tag v3.1 (e86f943); 4 threads.
-The square layout was not run.
+The table's runs are on the 2:1 layout. On the square, ``equiv-layout``, ``equiv-final``, ``equiv-final-release`` and ``check-macro-gates`` of its placed and final netlists passed as well (37 of 37 gates), on the layouts of runs/release_4.0_checksums.txt.
 
 .. list-table::
    :header-rows: 1

@@ -6,6 +6,31 @@ Release 4.0 puts a clock gate in front of each of the 37 macro clock pins, enabl
 Nothing else in the function changes.
 Four configurations join the four of release 3.1: ``dunker_rm_1g_half``, ``dunker_rm_1g_idle``, ``dunker_rm_square_1g_half`` and ``dunker_rm_square_1g_idle`` run the power check at half load and with no traffic on the existing layouts.
 
+Sign-off
+========
+
+``make signoff`` ran in a fresh clone of commit 6182b97 with an empty build folder and an empty home folder, and took 137 minutes; it exited non-zero (make 2), on the two idle configurations alone.
+It checked the documents, rebuilt both layouts, found both equal to runs/release_4.0_checksums.txt, and ran the eight configurations whole with ``--release`` against the committed record of figures, three side by side::
+
+   SIGNOFF PASS dunker_rm_1g: 30 passed; not applicable: frozen, antenna, levels, faults
+   SIGNOFF PASS dunker_rm: 30 passed; not applicable: frozen, antenna, levels, faults
+   SIGNOFF PASS dunker_rm_square_1g: 30 passed; not applicable: frozen, antenna, levels, faults
+   SIGNOFF PASS dunker_rm_square: 30 passed; not applicable: frozen, antenna, levels, faults
+   SIGNOFF PASS dunker_rm_1g_half: 30 passed; not applicable: frozen, antenna, levels, faults
+   SIGNOFF FAIL dunker_rm_1g_idle (not signed off): 27 passed; failed: power, ir, goals; not applicable: frozen, antenna, levels, faults
+   SIGNOFF PASS dunker_rm_square_1g_half: 30 passed; not applicable: frozen, antenna, levels, faults
+   SIGNOFF FAIL dunker_rm_square_1g_idle (not signed off): 27 passed; failed: power, ir, goals; not applicable: frozen, antenna, levels, faults
+
+   build/flow/final.def: OK
+   build/flow/final.gds: OK
+   build/flow_square/final.def: OK
+   build/flow_square/final.gds: OK
+
+The two idle configurations fail the release bar on their open tool rows alone (Power); every other check of theirs passes.
+Beside the sign-off runs, the own checks of both layouts passed: the cycle identity with release 3.1 in 28 runs and the gate-edge check with its failing case, the checks of each final database with the drop in BIST and shift in both grades, the drop estimate, the equivalence runs (including release 3.1 with the gates made wires, and release 1.2), the check of the macro clock gates, the idle power stand-in and its failing cases, and the hand-off views of both layouts in both grades.
+Once the sign-off runs were done, the own drop check read no lower than sign-off on both layouts, and its failing case failed.
+The whole record runs of the eight configurations, on the same layouts, came before (record of figures).
+
 Enable budget
 =============
 
