@@ -90,6 +90,7 @@ dunker_rm_1g_idle,exceptions,16
 dunker_rm_1g_idle,hold_slack_ns,0.010268
 dunker_rm_1g_idle,max_delays_ns,11
 dunker_rm_1g_idle,period_ns,1
+dunker_rm_1g_idle,power_mw,16.1671
 dunker_rm_1g_idle,setup_slack_ns,0.059577
 dunker_rm_1g_idle,synth_cells,35090
 dunker_rm_1g_idle,timed_endpoints,63904
@@ -203,6 +204,7 @@ dunker_rm_square_1g_idle,exceptions,16
 dunker_rm_square_1g_idle,hold_slack_ns,0.011758
 dunker_rm_square_1g_idle,max_delays_ns,11
 dunker_rm_square_1g_idle,period_ns,1
+dunker_rm_square_1g_idle,power_mw,16.3098
 dunker_rm_square_1g_idle,setup_slack_ns,0.066121
 dunker_rm_square_1g_idle,synth_cells,35090
 dunker_rm_square_1g_idle,timed_endpoints,63832

@@ -1,5 +1,5 @@
 # Power with no traffic and no register access: the register files are never
-# accessed, so they are charged no access power.
+# accessed, so they have no macro_mw entry and no access power is added.
 # The 1 GHz limits of the 2:1 layout, with the power check run on the
 # testbench's idle test over its steady window.
 kind = "block"
@@ -18,8 +18,6 @@ mode = "func"
 workload = "+test=idle"
 from_ns = "steady_start_ns"
 to_ns = "steady_end_ns"
-macro_mw.fakeregfile_128x64 = 0.00
-macro_mw.fakeregfile_64x64 = 0.00
 # the log RAM writes at the rate of non-matching events, which the chip cannot
 # bound, so it keeps the full figure
 macro_mw.fakeram_256x64 = 3.34
