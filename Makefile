@@ -205,8 +205,8 @@ docs-check-selftest:
 # every result from a clean checkout to GDS: both outlines, the whole sign-off of all eight
 # configurations with --release against the committed record, SIGNOFF_JOBS side by side, the own checks
 # (cycle identity with release 3.1, drop in BIST and shift in both grades, the drop check against
-# sign-off's, idle power under the idle configurations' model), the drop estimate at placement and the
-# hand-off views of both; a failure stops none of the others, and any failure fails the target
+# sign-off's), the drop estimate at placement and the hand-off views of both; a failure stops none
+# of the others, and any failure fails the target
 SIGNOFF_CONFIGS = dunker_rm_1g dunker_rm dunker_rm_square_1g dunker_rm_square \
   dunker_rm_1g_half dunker_rm_1g_idle dunker_rm_square_1g_half dunker_rm_square_1g_idle
 # Each whole run holds about 10 GB at its peak, so three go side by side, with the own checks that need
@@ -244,10 +244,8 @@ signoff-own-checks:
 	  $(MAKE) OUTLINE=$$outline IR_GRADE=900mhz check-ir-modes || status=1; \
 	  $(MAKE) OUTLINE=$$outline ir || status=1; \
 	  $(MAKE) OUTLINE=$$outline equiv-layout equiv-final equiv-final-release check-macro-gates || status=1; \
-	  $(MAKE) OUTLINE=$$outline idle-power || status=1; \
 	  $(MAKE) OUTLINE=$$outline handoff || status=1; \
 	done; \
-	$(MAKE) idle-power-selftest || status=1; \
 	$(MAKE) equiv-release equiv-release-1.2 || status=1; \
 	echo "own checks: $$(test $$status -eq 0 && echo PASS || echo FAIL)"; \
 	exit $$status

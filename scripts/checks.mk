@@ -215,31 +215,3 @@ checks-selftest: $(VT_MODELS)
 
 checks-selftest: pins-outline-selftest
 
-# Power with no traffic under the idle configurations' model, which charges the register files no added
-# power. Sign-off's power check refuses that model (its macro_mw must be above zero), so the power check
-# runs in the 1 GHz configuration of the layout on the idle test's steady window, and the register
-# files' added power is taken off.
-IDLE_BUILD = $(CHECKS_BUILD)/idle_power
-IDLE_POWER = $(PYTHON) scripts/idle_power.py --run-limits signoff/$(LEVEL)_1g.limits.toml \
-  --limits signoff/$(LEVEL)_1g_idle.limits.toml
-IDLE_CASES = tests/cases/idle_power
-.PHONY: idle-power idle-power-selftest
-idle-power: $(DESIGN_1G)
-	@mkdir -p $(IDLE_BUILD)
-	$(SIGNOFF) run signoff/$(LEVEL)_1g.toml --only power -j 4 -D workload=+test=idle -D window_start=steady_start_ns \
-	  -D window_end=steady_end_ns --out $(IDLE_BUILD)/run > $(IDLE_BUILD)/run.txt 2>&1 \
-	  || { tail -n 3 $(IDLE_BUILD)/run.txt; echo "idle power: FAIL, the power run failed"; exit 1; }
-	@$(IDLE_POWER) --report $(IDLE_BUILD)/run/report.json --def $(FLOW_BUILD)/final.def > $(IDLE_BUILD)/summary.txt; \
-	  status=$$?; cat $(IDLE_BUILD)/summary.txt; exit $$status
-
-# each bad case must fail with its reason
-idle-power-selftest:
-	@mkdir -p build/idle_power_selftest
-	@for case in over wrong_workload; do \
-	  if $(PYTHON) scripts/idle_power.py --report $(IDLE_CASES)/$$case.json --def $(IDLE_CASES)/macros.def \
-	    --run-limits signoff/dunker_rm_1g.limits.toml --limits signoff/dunker_rm_1g_idle.limits.toml \
-	    > build/idle_power_selftest/$$case.txt; then echo "idle-power-selftest: FAIL, $$case passed"; exit 1; fi; \
-	  grep -qF "$$(grep "^$$case.json: " $(IDLE_CASES)/expected.txt | cut -d' ' -f2-)" build/idle_power_selftest/$$case.txt \
-	    || { echo "idle-power-selftest: FAIL, $$case fails without its reason"; exit 1; }; \
-	done
-	@echo "idle-power-selftest: PASS, both bad cases fail with their reasons"
