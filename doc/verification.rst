@@ -281,9 +281,19 @@ Together these show that release 4.0 is release 3.1 with each macro clock pin ga
 They leave out what the macro does with an edge while its enable is low, which only the simulation models state, and the gate's glitches and timing, which sign-off's timing checks cover.
 In the first three cycles of every run the enables are still unknown, since the reset has not yet reached the registers behind them, and each pin sees an unknown edge there, as each macro saw every edge before the gates. The edge check counts these cycles apart and fails on an unknown enable after the first known one.
 
-Sign-off's draw of 30 mutants holds one in a gate: the test enable of ``u_pending_queue.u_lane7.u_read_gate`` stuck at 1, which survives every testbench run because the gate then passes every edge and the macro ignores those with its enable low.
-It costs 5.38 mW at idle and nothing at the ports, and the gate-edge check of ``cycle-identity`` catches it (``cycle-identity-gate-selftest`` is this mutant on all nine pending read gates).
-Sign-off's own count stays at 29 of 30, against 30 of 30 in release 3.1, since its mutants check reads the locked testbench alone.
+Sign-off's draw of 30 mutants holds one in a gate, which survives every testbench run. The mutants report of ``dunker_rm_1g`` reads::
+
+   all: 96.667 % (at least 85), 29 of 30 caught (0 others proved equivalent)
+   survivor 29 (all): rtl/macro_clock_gate.sv:10: u_rsp_ingress.g_stage[0].g_lane[0].u_clock_gate.test_enable stuck at 1 at pin SE of u_pending_queue.u_lane7.u_read_gate.u_icg
+
+The net named first is ``scan_en``, under the name of another clock gate's port on it, and the fault lies at the test enable of the gate on ``rclk`` of pending lane 7 alone.
+With its test enable stuck at 1 the gate passes every clock edge, including those where ``macro_read`` is low.
+The macro ignores an edge while its read enable is low, so its read data, and with it every port of the block, stay exactly as without the fault.
+No test at the ports can therefore see it, and the testbench may not reach inside the design to watch the pin.
+The fault costs 5.38 mW at idle and shows only in power.
+The gate-edge check of ``cycle-identity`` catches it, since it counts the edges at each macro clock pin against its port's enabled cycles.
+Its failing case, ``cycle-identity-gate-selftest``, ties the test enable of all nine pending read gates high, and the edge check fails in all 28 runs at the nine ``rclk`` pins while the port traces stay equal.
+Sign-off's count stays at 29 of 30, against 30 of 30 in release 3.1, since its mutants check reads the locked testbench alone, and the survivor is listed as open.
 
 Own checks
 ==========

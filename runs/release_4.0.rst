@@ -26,8 +26,8 @@ It checked the documents, rebuilt both layouts, found both equal to runs/release
    build/flow_square/final.def: OK
    build/flow_square/final.gds: OK
 
-The two idle configurations fail the release bar on their open tool rows alone (Power); every other check of theirs passes.
-Beside the sign-off runs, the own checks of both layouts passed: the cycle identity with release 3.1 in 28 runs and the gate-edge check with its failing case, the checks of each final database with the drop in BIST and shift in both grades, the drop estimate, the equivalence runs (including release 3.1 with the gates made wires, and release 1.2), the check of the macro clock gates, the idle power stand-in and its failing cases, and the hand-off views of both layouts in both grades.
+The two idle configurations fail the release bar on their open power, drop and power-goal rows alone, and every other check of theirs passes. Those rows were wrongly put down to the sign-off tool. The fault was in the idle configurations' limits, which charged each register file 0.00 mW where the power check takes only figures above zero (Power).
+Beside the sign-off runs, the own checks of both layouts passed: the cycle identity with release 3.1 in 28 runs and the gate-edge check with its failing case, the checks of each final database with the drop in BIST and shift in both grades, the drop estimate, the equivalence runs (including release 3.1 with the gates made wires, and release 1.2), the check of the macro clock gates, the idle power stand-in of this release and its failing cases, and the hand-off views of both layouts in both grades.
 Once the sign-off runs were done, the own drop check read no lower than sign-off on both layouts, and its failing case failed.
 The whole record runs of the eight configurations, on the same layouts, came before (record of figures).
 
@@ -197,10 +197,11 @@ Sign-off's power of each configuration against its goal (mW, TT, estimates on th
      - 116.0
      - 16.3 mW, own stand-in
 
-The power check of the two idle configurations, and their drop check, stop on their locked limits, which give each register file 0.00 mW of added power where the checks want a figure above zero ("power.macro_mw: fakeregfile_128x64 must be a macro of the layout, with a power above zero").
-They stay open in signoff/pending as rows of the sign-off tool.
-``make idle-power`` stands in: sign-off's power check of the layout's 1 GHz configuration on the ``idle`` test's steady window, less 3.34 mW for each of the 18 register files.
-Its failing cases are a report over the goal and one of another workload (``make idle-power-selftest``).
+The power check of the two idle configurations, and their drop check, stop on the limits of this release, which give each register file 0.00 mW of added power ("power.macro_mw: fakeregfile_128x64 must be a macro of the layout, with a power above zero").
+The check did what sign-off's documentation states: it takes only figures above zero, and a macro with no entry is charged its Liberty power alone, which is what an unaccessed register file means here.
+The fault was in the limits, yet the rows went into signoff/pending as rows of the sign-off tool.
+``make idle-power`` stood in: sign-off's power check of the layout's 1 GHz configuration on the ``idle`` test's steady window, less 3.34 mW for each of the 18 register files.
+Release 4.1 signs both idle configurations off on these layouts with the register files left out of their limits, and retires the stand-in (runs/release_4.1.rst).
 
 The power data sheet (runs/power_sheet.rst, ``make power-sheet``) gives both layouts in both grades at four workloads beside release 3.1's, with every macro's full added power; at 1 GHz on the 2:1 layout:
 
@@ -307,7 +308,7 @@ The pictures are doc/layout.png and doc/layout_square.png.
 Not run or open
 ===============
 
-- The power check of ``dunker_rm_1g_idle`` and ``dunker_rm_square_1g_idle`` stops on their locked limits, which give each register file 0.00 mW of added power where the check wants a figure above zero, so their power and its goal stay open in signoff/pending as rows of the sign-off tool. ``make idle-power`` stands in, with sign-off's power check of the layout's 1 GHz configuration on the idle test's steady window less the register files' added power (16.2 mW on the 2:1 layout and 16.3 mW on the square, goal at most 19 mW).
+- The power check of ``dunker_rm_1g_idle`` and ``dunker_rm_square_1g_idle`` stops on their limits, which give each register file 0.00 mW of added power where the check takes only figures above zero. Their power and its goal stayed open in signoff/pending, wrongly as rows of the sign-off tool, since the fault was in the limits (closed in release 4.1). ``make idle-power`` stands in, with sign-off's power check of the layout's 1 GHz configuration on the idle test's steady window less the register files' added power (16.2 mW on the 2:1 layout and 16.3 mW on the square, goal at most 19 mW).
 - Sign-off's mutants check catches 29 of its 30 mutants (30 in release 3.1). The survivor, a macro gate's test enable stuck at 1, passes every edge and changes nothing at the ports. The own gate-edge check of ``make cycle-identity`` catches it (``make cycle-identity-gate-selftest``), but sign-off reads the locked testbench alone.
 - That a macro ignores a clock edge while its port's enable is low is stated only by the simulation models, and the power that the gates save rests on it.
 - The own drop check, given sign-off's ``func`` power, reads 3.05% on VSS of the 2:1 layout at a clock leaf buffer where sign-off reads 2.62%. It is meant to read no lower than sign-off, and does, but its own figure there is over 3%, and the cause of the 0.43 points in the grid analysis was not found. Its BIST and shift figures are 1.84% and 1.16% at most.

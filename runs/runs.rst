@@ -399,7 +399,7 @@ The runs of release 4.0, with its macro clock gates, are in `release 4.0 <releas
      - unchanged
    * - `release 4.0 <release_4.0.rst>`_
      - 19bd7f7
-     - both layouts laid out again with the macro clock gates; SIGNOFF PASS with --record in six configurations, the two idle ones open on tool rows
+     - both layouts laid out again with the macro clock gates; SIGNOFF PASS with --record in six configurations, the two idle ones open, since their limits charged the register files 0.00 mW, which the power check refuses
      - +66.1 (square, sign-off, SS); +59.6 (2:1)
      - 0
      - +11.8 (square, sign-off, FF); +10.3 (2:1)
