@@ -101,6 +101,7 @@ It does not on VSS of A (-1.40) nor on VDD of B (-0.89).
 In both, sign-off's worst point is beside a payload macro at a south corner of the die, far from that rail's feeds (A's VSS rows stand 25 um above the payload macros' centre line; B's VDD row 7.7 um above it, 30 um west of the east corner).
 The own drop check, with sign-off's exact power for every instance on the same routed database, reads 3.84% and 2.92% there, as the estimate does, so the difference lies in the grid analysis itself and not in the power model.
 Its cause was not found: the databases, resistances and feed points are the same, and sign-off's analysis runs in another program that cannot read the layout tool's database, so the two could not be run side by side.
+Release 4.1 later ran both solvers side by side on the copy of the database that sign-off keeps in its run folder (run record, Own drop check against sign-off). With the same inputs they differ in the follow-pin rails and at the M8 to M9 crossings, and the gaps of lattices A and B were not run again.
 The specification therefore keeps sign-off's drop on a routed trial as the gate of a floorplan; the estimate cannot clear a lattice on its own.
 
 Not run
