@@ -129,7 +129,7 @@ Bench runs are named by their plusargs; flow and sign-off runs by their stage or
      - The partial-load goals were too kind, and the full-rate goal gave away the log RAM's saving. With half load at most 118 mW the goal passes with 7 of the 37 gates doing nothing, and with idle at most 22 mW it passes with one. Full rate at release 3.1's figure plus 1 mW leaves about 5 mW unused, since the log RAM's gate alone saves 2.69 mW.
      - note
      - Half load at most 112 mW and idle at most 19 mW, which one gate of an idle port that passes every edge fails; full rate at most release 3.1's figure in each configuration.
-     - the eight configurations' power goals (for the two idle configurations, whose power check stops on their 0 mW register files, the own idle power check), and the power sheet's clock-pin power of each macro pin against its enable rate
+     - the eight configurations' power goals in sign-off's power check, and the power sheet's clock-pin power of each macro pin against its enable rate
    * - R23
      - The power sheet's macro split would read wrongly once the clocks are gated. The sheet takes the macros' internal power in the idle run as their clock-pin power; with the gates that reads about zero, and about 48 mW of clock-pin power at half load would be booked as accesses.
      - serious

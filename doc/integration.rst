@@ -562,7 +562,7 @@ The macro clock-pin power of release 4.0 is computed pin by pin from each port's
 Each register-file port is read or written once a cycle for each record taken or response matched, at 1.000, 0.495 and about 0.258 of the cycles at full rate, half and quarter load, and the event log is written only for miscompare, unmatched and stale events, of which these workloads have none.
 At full rate the gates save the event log's clock pin, 2.69 mW at 1 GHz, and cost their own power and that of the clock buffers that feed them.
 
-The sign-off configurations charge the added macro power by access instead: at half load 1.67 mW a register file and at idle none, with the log RAM at its full 3.34 mW since its writes follow non-matching events that the chip cannot bound.
+The sign-off configurations charge the added macro power by access instead: at half load 1.67 mW a register file and at idle none beyond its Liberty power, with the log RAM at its full 3.34 mW since its writes follow non-matching events that the chip cannot bound.
 
 .. list-table::
    :header-rows: 1
@@ -582,11 +582,11 @@ The sign-off configurations charge the added macro power by access instead: at h
    * - ``dunker_rm_1g_idle``, 2:1
      - at most 19 mW
      - 116.1 mW
-     - 16.2 mW (own stand-in, ``make idle-power``)
+     - 16.2 mW
    * - ``dunker_rm_square_1g_idle``, square
      - at most 19 mW
      - 116.0 mW
-     - 16.3 mW (own stand-in)
+     - 16.3 mW
 
 What is left at idle on the 2:1 layout at 1 GHz, 16.2 mW under the idle model, is the log RAM's added 3.34 mW, the clock tree and the flops that stay clocked (about 10 mW), and leakage (2.5 mW).
 The gates cost no setup at the block's limits, since every enable kept at least +89.7 ps at 1 GHz, and no hold cells of their own; the layouts moved the hold-cell count by -80 on the 2:1 layout and +421 on the square, and the 37 gates take 25.9 um2, with 74 buffers feeding them on the 2:1 layout and 63 on the square where release 3.1 had 38.

@@ -2,7 +2,7 @@
 Sign-off record
 ===============
 
-dunker-rm release 4.0 is signed off as one flat block in ASAP7, in two layouts of the same netlist: the 2:1 layout (level ``dunker_rm``) and the square layout (level ``dunker_rm_square``).
+dunker-rm release 4.1 is signed off as one flat block in ASAP7, in two layouts of the same netlist: the 2:1 layout (level ``dunker_rm``) and the square layout (level ``dunker_rm_square``).
 Each layout is signed off in both speed grades, 1 GHz and 900 MHz, which differ only in the ``clk_core`` period of ``func`` and ``mbist`` and in the added power of the macros (specification, Speed grades).
 The power of each layout at 1 GHz is signed off at half load and with no traffic as well, on the same layout and at the same limits, with the macros' added power charged by their access rate.
 That gives eight sign-off configurations:
@@ -50,8 +50,8 @@ That gives eight sign-off configurations:
 Both layouts are those of runs/release_4.0_checksums.txt.
 Every figure below comes from one of these runs, and the tables name it:
 
-- the whole sign-off of each configuration with ``--record`` (commits 96b13da and fda7ed7, which differ only in signoff/pending, on the layouts of runs/release_4.0_checksums.txt),
-- the project's own checks on each final database (``make checks``, the drop check in both grades and against sign-off's, and ``make idle-power``),
+- the whole sign-off of each configuration with ``--record`` on the layouts of runs/release_4.0_checksums.txt: the six with full-rate or half-load power at commits 96b13da and fda7ed7, which differ only in signoff/pending, and the two idle ones at commit 34be5b5, whose limits leave the register files out of the added macro power,
+- the project's own checks on each final database (``make checks``, and the drop check in both grades and against sign-off's),
 - ``make handoff`` of each layout, which writes the views of both grades and checks them against the database,
 - ``make power-sheet``, sign-off's power check at four workloads in both grades (runs/power_sheet.rst).
 
@@ -62,20 +62,18 @@ The record runs::
    SIGNOFF PASS dunker_rm_square_1g: 29 passed; not applicable: frozen, antenna, levels, faults, record
    SIGNOFF PASS dunker_rm_square: 29 passed; not applicable: frozen, antenna, levels, faults, record
    SIGNOFF PASS dunker_rm_1g_half: 29 passed; not applicable: frozen, antenna, levels, faults, record
-   SIGNOFF FAIL dunker_rm_1g_idle (not signed off): 26 passed; failed: ir; open: power, goals; not applicable: frozen, antenna, levels, faults, record
+   SIGNOFF PASS dunker_rm_1g_idle: 29 passed; not applicable: frozen, antenna, levels, faults, record
    SIGNOFF PASS dunker_rm_square_1g_half: 29 passed; not applicable: frozen, antenna, levels, faults, record
-   SIGNOFF FAIL dunker_rm_square_1g_idle (not signed off): 26 passed; failed: ir; open: power, goals; not applicable: frozen, antenna, levels, faults, record
+   SIGNOFF PASS dunker_rm_square_1g_idle: 29 passed; not applicable: frozen, antenna, levels, faults, record
 
-The power check of the two idle configurations stops on their locked limits, which give each register file 0.00 mW of added power where the check wants a figure above zero.
-Their power and its goal are open in signoff/pending as rows of the sign-off tool, and ``make idle-power`` stands in: sign-off's power check of the layout's 1 GHz configuration on the ``idle`` test's steady window, less the register files' added 3.34 mW each.
-Their drop check stops on the same figure, and is open the same way; the layouts' drop is signed off in their 1 GHz configurations at full-rate power, which bounds it.
-The two idle record runs ended FAIL on that drop check, before its row was added to signoff/pending; every other check of the idle configurations passed.
+In the idle configurations the register files have no entry in the added macro power, so each is charged its Liberty power alone, and the log RAM keeps its 3.34 mW.
+Release 4.0's limits had given the register files 0.00 mW there, which the power check refuses, since it takes only figures above zero.
 
 Targets that depend on the configuration
 ========================================
 
-The half-load and idle configurations read the same layouts at the same limits as ``dunker_rm_1g`` and ``dunker_rm_square_1g``, and their timing, drop, layout and bench figures equal those configurations' in their record runs.
-Only their power differs (Power, below).
+The half-load and idle configurations read the same layouts at the same limits as ``dunker_rm_1g`` and ``dunker_rm_square_1g``, and their timing, layout and bench figures equal those configurations' in their record runs.
+Only their power and the drop that follows from it differ (Power, below).
 
 .. list-table::
    :header-rows: 1
@@ -170,29 +168,34 @@ Power
 
    * - Configuration
      - Workload, window
-     - Goal
-     - Figure
+     - Power goal
+     - Power
+     - Static drop, VDD; VSS (at most 3%)
      - Run
    * - ``dunker_rm_1g_half``
      - ``load_half``, steady
      - at most 112 mW
      - 107.3 mW
-     - sign-off, power and goals
+     - 1.40%; 1.47%
+     - sign-off, power, ir and goals
    * - ``dunker_rm_square_1g_half``
      - ``load_half``, steady
      - at most 112 mW
      - 107.3 mW
-     - sign-off, power and goals
+     - 1.35%; 1.39%
+     - sign-off, power, ir and goals
    * - ``dunker_rm_1g_idle``
      - ``idle``, steady
      - at most 19 mW
      - 16.2 mW
-     - ``make idle-power`` (sign-off's power check stops, see above)
+     - 0.87%; 0.79%
+     - sign-off, power, ir and goals
    * - ``dunker_rm_square_1g_idle``
      - ``idle``, steady
      - at most 19 mW
      - 16.3 mW
-     - ``make OUTLINE=square idle-power`` (as above)
+     - 0.45%; 0.57%
+     - sign-off, power, ir and goals
 
 All are estimates on the abstract SRAM models.
 The power at each workload in both grades, by kind, by unit, and for each macro clock pin against its enable rate, is in the power data sheet (runs/power_sheet.rst).
@@ -337,7 +340,6 @@ Not run, and estimates
 - The macros are the kit's abstract memories (fakeram and fakeregfile), with a LEF, a typical Liberty view and no layout. The drop, the power and every path into and out of a macro rest on these views and on the flat added power per macro, so they are estimates.
 - That a macro ignores a clock edge while its port's enable is low is stated only by the simulation models, so the power saved by the gates rests on it as well.
 - The macros have a typical view only. Setup and hold at SS and FF time them with that view and 10% derate.
-- The idle configurations' power is the own stand-in above, not sign-off's figure.
 - The DRC deck ran on a sample of the 10 um windows of each die. The rest of each die was not checked by the deck.
 - DRC and LVS take the macros as black boxes with their LEF pins, and LVS traces metal and vias to the pins without extracting devices, since the kit has no LVS deck.
 - The kit has no antenna rules, so no antenna check was run.
