@@ -157,8 +157,9 @@ Only their power and the drop that follows from it differ (Power, below).
      - sign-off, bench (mbist)
 
 The own drop check was held against sign-off's ``func`` drop with sign-off's own power for every instance (``make check-ir-calibration``), and read no lower on either rail: +0.37 and +0.43 points on the 2:1 layout (2.73% and 3.05% against sign-off's 2.36% and 2.62%), +0.16 and +0.26 points on the square (2.59% and 2.80% against 2.43% and 2.54%), at 1 GHz.
-The own reading of 3.05% on VSS of the 2:1 layout, at a clock leaf buffer, is the own analysis's and lies over 3%; sign-off's for the same power is 2.62%.
-Its BIST and shift figures are therefore taken as upper bounds of what sign-off would find for the same power.
+The own reading of 3.05% on VSS of the 2:1 layout, at a clock leaf buffer, lies over 3%, where sign-off's for the same power is 2.62%.
+Run side by side with the same inputs, the two solvers differ in the M1 and M2 follow-pin rails, which sign-off's reads below the resistance of the two rails in parallel (run record, Own drop check against sign-off).
+The own BIST and shift figures therefore stand as upper bounds of what sign-off would find for the same power.
 
 Power
 =====
