@@ -13,6 +13,7 @@ The runs of release 2.0 are in `the 1 GHz grade <timing_1ghz.rst>`_, `hold cells
 The runs of the square layout of release 3.0 are in `floorplan of the square <square_floorplan.rst>`_ and `closure of the square <square_closure.rst>`_; their sign-off figures are those of dunker_rm_square_1g.
 Release 3.1 changed no layout; its runs are in `drop estimate at placement <ir_estimate.rst>`_, the `power data sheet of release 3.1 <power_sheet_3.1.rst>`_ and `release 3.1 <release_3.1.rst>`_.
 The runs of release 4.0, with its macro clock gates, are in `release 4.0 <release_4.0.rst>`_, the `enable budget <gate_budget.rst>`_, `worst paths by stage <worst_paths.rst>`_, `release 4.0 against release 3.1 <equiv_release_4.0.rst>`_ and the `power data sheet <power_sheet.rst>`_.
+Release 4.1 changed no layout; its runs are in `release 4.1 <release_4.1.rst>`_, `own drop check against sign-off <ir_calibration.rst>`_ and `clock tree of the square <square_clock_tree.rst>`_, whose trials stopped at the clock-tree stage.
 
 .. list-table::
    :header-rows: 1
@@ -400,6 +401,36 @@ The runs of release 4.0, with its macro clock gates, are in `release 4.0 <releas
    * - `release 4.0 <release_4.0.rst>`_
      - 19bd7f7
      - both layouts laid out again with the macro clock gates; SIGNOFF PASS with --record in six configurations, the two idle ones open, since their limits charged the register files 0.00 mW, which the power check refuses
+     - +66.1 (square, sign-off, SS); +59.6 (2:1)
+     - 0
+     - +11.8 (square, sign-off, FF); +10.3 (2:1)
+     - 0
+     - 0
+     - 44,366 (square); 44,507 (2:1)
+     - 7,090.2 (square); 7,117.7 (2:1)
+   * - `own drop check against sign-off <ir_calibration.rst>`_
+     - 3a696e1
+     - both drop solvers side by side on sign-off's copy of the 2:1 database; gap in the follow-pin rails, own check unchanged
+     - not timed
+     - not timed
+     - not timed
+     - not run
+     - not run
+     - unchanged
+     - unchanged
+   * - `clock tree of the square <square_clock_tree.rst>`_
+     - 5187e75
+     - clock tree, trials on the release 4.0 placed square; capture gates at their registers: 2,002 hold cells at the stage against 2,367
+     - +58.3 with the capture gates moved; +42.7 as built (flow, SS)
+     - not read
+     - not read
+     - not run
+     - not run
+     - not counted
+     - not counted
+   * - `release 4.1 <release_4.1.rst>`_
+     - 5187e75
+     - the release 4.0 layouts signed off in all eight configurations with --release; idle 16.2 mW (2:1) and 16.3 mW (square)
      - +66.1 (square, sign-off, SS); +59.6 (2:1)
      - 0
      - +11.8 (square, sign-off, FF); +10.3 (2:1)
