@@ -146,6 +146,34 @@ check-ir-calibration-selftest:
 	@$(call expect_failure,ir_calibration,$(IR_CALIBRATION) IR_REPORTS=$(SELFTEST)/ir_calibration \
 	  IR_SIGNOFF_REPORT=$(SELFTEST)/ir_calibration_report.json $(PNR_CHECK_RUN) scripts/ir_calibration.tcl)
 
+# every point of the follow-pin rails within one strap pitch of a via stack from M5, with the rail
+# piece under the worst drop point of each supply in the drop check against sign-off and in the
+# sign-off run that it reads
+RAIL_STACK_PITCH = 5.4
+RAIL_STACKS_REPORT = $(CHECKS_BUILD)/rail_stacks.txt
+RAIL_NODES_READ = $(PYTHON) -c 'import csv, re, sys; \
+  own = open(sys.argv[1]).read(); \
+  found = {net: re.search(r"^%s: own [0-9.]+%% at ([^,\s]+)," % net, own, re.M) for net in ("VDD", "VSS")}; \
+  missing = [net for net in found if not found[net]]; \
+  missing and sys.exit("no own worst point of %s in %s" % (" and ".join(missing), sys.argv[1])); \
+  worst = {net: (min if net == "VDD" else max)(csv.DictReader(open("%s/ir/%s.voltage.csv" % (sys.argv[2], net))), \
+    key=lambda row: float(row["Voltage"])) for net in ("VDD", "VSS")}; \
+  print(" ".join("own_%s %s %s signoff_%s %s %s" % (net, found[net].group(1), net, net, worst[net]["Instance"], net) \
+    for net in ("VDD", "VSS")))' $(IR_BUILD)/calibration.txt $(IR_CALIBRATION_RUN)
+.PHONY: check-rail-stacks check-rail-stacks-selftest
+check-rail-stacks:
+	@mkdir -p $(CHECKS_BUILD)
+	@nodes="$$($(RAIL_NODES_READ))" || { echo "rail stacks: FAIL, no worst drop points"; exit 1; }; \
+	CHECK_DB=$(CHECK_DB) RAIL_REPORT=$(RAIL_STACKS_REPORT) RAIL_STACK_PITCH=$(RAIL_STACK_PITCH) RAIL_NODES="$$nodes" \
+	  $(call layout_check,scripts/rail_stacks.tcl,$(RAIL_STACKS_REPORT),$(CHECKS_BUILD)/rail_stacks.log)
+
+# the stacks of two neighbouring straps cut in the open core of the placed layout must fail it
+check-rail-stacks-selftest:
+	@mkdir -p $(SELFTEST)/rail_stacks
+	@$(call expect_failure,rail_stacks,CHECK_DB=$(SELFTEST_DB) RAIL_DB_EDIT=tests/cases/rail_stacks/cut_stacks.tcl \
+	  RAIL_REPORT=$(SELFTEST)/rail_stacks/report.txt RAIL_STACK_PITCH=$(RAIL_STACK_PITCH) RAIL_NODES= \
+	  $(PNR_CHECK_RUN) scripts/rail_stacks.tcl)
+
 # every check must fail on its bad input in tests/cases, with the reason that the case's expected.txt
 # gives. The netlist cases edit a copy of the placed netlist.
 SELFTEST = $(CHECKS_BUILD)/selftest
@@ -213,5 +241,5 @@ checks-selftest: $(VT_MODELS)
 	  IR_VCD=$(SELFTEST)/mbist/mbist.vcd IR_WINDOWS=$(SELFTEST)/mbist/windows.txt \
 	  $(call layout_check,scripts/ir_modes.tcl,$(SELFTEST)/ir_modes_macro_power/mbist.txt,$(SELFTEST)/ir_modes_macro_power/mbist.log))
 
-checks-selftest: pins-outline-selftest
+checks-selftest: pins-outline-selftest check-rail-stacks-selftest
 
