@@ -60,6 +60,8 @@ export PIN_CORNER = 2
 export POWER_PIN_LAYERS = M8 M9
 export FEED_PITCH = 50
 export FEED_PAD = 16
+# core grid halo above and below a macro, two rows inside the placement halo
+export PDN_MACRO_HALO_Y = 0.54
 
 # static drop estimate at the typical corner
 export TYPICAL_LIB_FILES = $(subst _SS_,_TT_,$(LIB_FILES))

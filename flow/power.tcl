@@ -30,6 +30,9 @@ add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 
 # macro grid
 # dense M5 straps over each macro take its supply pins on M4 up to M6
+# The core grid gives way to a macro over a halo narrower above and below than the placement halo.
+# With the full halo the core straps stopped short of the rail at the halo's edge, so the rows that
+# border a macro had one rail without a stack across the width of a macro pair.
 set macro_cells {}
 foreach inst [block_macros] {
   set name [[$inst getMaster] getName]
@@ -37,7 +40,7 @@ foreach inst [block_macros] {
     lappend macro_cells $name
   }
 }
-define_pdn_grid -name macros -macro -cells $macro_cells -voltage_domains CORE -halo $::env(MACRO_HALO)
+define_pdn_grid -name macros -macro -cells $macro_cells -voltage_domains CORE -halo [list $::env(MACRO_HALO) $::env(PDN_MACRO_HALO_Y)]
 add_pdn_stripe -grid macros -layer M5 -width 0.12 -spacing 0.072 -pitch 1.08 -offset 0.3
 add_pdn_connect -grid macros -layers {M4 M5}
 add_pdn_connect -grid macros -layers {M5 M6}
