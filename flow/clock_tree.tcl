@@ -97,11 +97,136 @@ dict for {lane gates} $lanes {
   }
   puts [format "delay line lane %d: %d clock gates at %.2f, %.2f um" $lane [llength $gates] [microns $x] [microns $y]]
 }
+
+# capture gates at their registers
+# Nothing else places a capture gate, and on the square global placement left the pending queue's
+# 61 um from its 585 registers. The builder hangs these gates on the root net, so that branch set the
+# depth of the whole tree.
+set capture_gates 0
+foreach inst [$block getInsts] {
+  if {!$::env(CTS_CAPTURE_AT_REGISTERS) || ![string match *.u_capture_gate.u_icg [$inst getName]]} {
+    continue
+  }
+  set x 0
+  set y 0
+  set count 0
+  foreach iterm [[[buffer_output $inst] getNet] getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    set box [[$iterm getInst] getBBox]
+    incr x [expr {([$box xMin] + [$box xMax]) / 2}]
+    incr y [expr {([$box yMin] + [$box yMax]) / 2}]
+    incr count
+  }
+  if {$count == 0} {
+    error "capture gate [$inst getName] clocks nothing"
+  }
+  $inst setLocation [expr {$x / $count}] [expr {$y / $count}]
+  puts [format "capture gate %s: %d registers, at %.2f, %.2f um" [$inst getName] $count \
+    [microns [expr {$x / $count}]] [microns [expr {$y / $count}]]]
+  incr capture_gates
+}
+if {$::env(CTS_CAPTURE_AT_REGISTERS) && $capture_gates == 0} {
+  error "no capture gate found"
+}
 detailed_placement
 
 # buffers alone, so that a macro can join the tree beside any leaf
 clock_tree_synthesis -buf_list $::env(CTS_BUFFERS) -max_skew $::env(CTS_MAX_SKEW) -no_inverters
 report_cts
+
+# register clock pins below a clock gate, through the buffers of its branch
+proc gated_clock_pins {gate} {
+  set pins {}
+  set nets [list [[buffer_output $gate] getNet]]
+  while {[llength $nets]} {
+    set next {}
+    foreach net $nets {
+      foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        if {![$iterm isInputSignal]} {
+          continue
+        }
+        if {[is_buffer $inst]} {
+          lappend next [[buffer_output $inst] getNet]
+        } else {
+          lappend pins [get_pins [list [$inst getName]/[[$iterm getMTerm] getName]]]
+        }
+      }
+    }
+    set nets $next
+  }
+  return $pins
+}
+proc arrival_range {pins} {
+  set arrivals {}
+  foreach pin $pins {
+    lappend arrivals [pin_arrival $pin slow]
+  }
+  list [tcl::mathfunc::min {*}$arrivals] [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}] \
+    [tcl::mathfunc::max {*}$arrivals]
+}
+
+set ::clock_tree_built 1
+read_constraints
+
+# each delay-line lane on one branch
+# The builder can hang one gate of a lane on another branch than the rest, and that stage's paths to
+# its neighbours then share only the root. Such a gate joins the net of its lane's stage-0 gate when
+# the stage-0 registers, which take rsp_data from the port, keep their arrival and the gate's own
+# registers stay within the spread of the tree.
+estimate_parasitics -placement
+set tree_pins {}
+foreach pin [all_registers -rise_clock [get_clocks clk_core] -edge_triggered -clock_pins] {
+  set cell [get_lib_cells -of_objects [get_property $pin instance]]
+  if {![get_property $cell is_clock_gate] && ![[$db findMaster [get_name $cell]] isBlock]} {
+    lappend tree_pins $pin
+  }
+}
+lassign [arrival_range $tree_pins] tree_min tree_mean tree_max
+puts [format "clk_core registers before the lanes are joined: %.1f to %.1f ps, mean %.1f" $tree_min $tree_max $tree_mean]
+dict for {lane gates} $lanes {
+  set first ""
+  foreach gate $gates {
+    if {[regexp {g_stage\\?\[0\\?\]} [$gate getName]]} {
+      set first $gate
+    }
+  }
+  if {$first eq ""} {
+    error "delay line lane $lane has no stage-0 gate"
+  }
+  set target [[$first findITerm CLK] getNet]
+  set first_pins [gated_clock_pins $first]
+  foreach gate $gates {
+    set input [$gate findITerm CLK]
+    set source [$input getNet]
+    if {$source eq $target} {
+      continue
+    }
+    set before [lindex [arrival_range $first_pins] 1]
+    set own_pins [gated_clock_pins $gate]
+    lassign [arrival_range $own_pins] own_min own_mean own_max
+    set held [$gate isDoNotTouch]
+    $gate setDoNotTouch 0
+    $input disconnect
+    $input connect $target
+    estimate_parasitics -placement
+    set after [lindex [arrival_range $first_pins] 1]
+    lassign [arrival_range $own_pins] moved_min moved_mean moved_max
+    set kept [expr {abs($after - $before) <= $::env(CTS_LANE_TOLERANCE) && $moved_min >= $tree_min &&
+      $moved_max <= $tree_max}]
+    if {!$kept} {
+      $input disconnect
+      $input connect $source
+      estimate_parasitics -placement
+    }
+    $gate setDoNotTouch $held
+    puts [format "delay line lane %d: %s from %s to %s: stage 0 %.1f to %.1f ps, own %.1f-%.1f to %.1f-%.1f ps, %s" \
+      $lane [$gate getName] [$source getName] [$target getName] $before $after $own_min $own_max \
+      $moved_min $moved_max [expr {$kept ? "joined" : "left"}]]
+  }
+}
 
 # spare flops and clock gates are held from here on, like the other spares since their insertion;
 # the tree builder needs them free
@@ -204,7 +329,10 @@ detailed_placement
 
 # of the nearest nets and the buffer sizes, each gate takes the pair whose arrival at its macro pin at
 # the slow corner lies nearest CTS_MACRO_ADVANCE ahead of the mean of the registers, among those whose
-# slew at the gate's clock input and at the macro pin stays within CTS_MACRO_MAX_SLEW
+# slew stays within CTS_MACRO_MAX_SLEW at the macro pin and CTS_MACRO_GATE_MAX_SLEW at the gate's
+# clock input, and whose inputs on that clock keep CTS_MACRO_HOLD_SLACK of hold
+# Hold is taken from each launch register's own arrival at the fast corner. An advance over the mean
+# of the registers missed pending lane 5, whose launch registers run early.
 # The macros need 50 ps of hold on every input and have over 170 ps of setup slack in both
 # directions, so an early macro clock takes the place of most hold buffers on their inputs. The gate
 # is in the branch, so its clock input is tapped that much earlier again.
@@ -225,8 +353,9 @@ proc gate_on_buffer {gate buffer tap on} {
   }
 }
 
-proc macro_trial {parent tap_master master} {
-  upvar 1 input input tap tap buffer buffer gate gate macro_pin macro_pin gate_pin gate_pin target target
+proc macro_trial {parent tap_master master {best {}}} {
+  upvar 1 input input tap tap buffer buffer gate gate macro_pin macro_pin gate_pin gate_pin target target \
+    macro_inputs macro_inputs
   if {[$input getNet] ne $parent} {
     $input disconnect
     $input connect $parent
@@ -238,59 +367,93 @@ proc macro_trial {parent tap_master master} {
     replace_cell [$buffer getName] $master
   }
   set arrival [pin_arrival $macro_pin slow]
-  set slew [expr {max([get_property $gate_pin slew_max], [get_property $macro_pin slew_max])}]
-  set over [expr {max(0.0, $slew - $::env(CTS_MACRO_MAX_SLEW))}]
-  return [list $parent $tap_master $master [expr {abs($arrival - $target)}] $arrival $over]
+  set over [expr {max(0.0, [get_property $macro_pin slew_max] - $::env(CTS_MACRO_MAX_SLEW)) +
+    max(0.0, [get_property $gate_pin slew_max] - $::env(CTS_MACRO_GATE_MAX_SLEW))}]
+  set gap [expr {abs($arrival - $target)}]
+
+  # hold only for a trial that can still win, since it takes most of the time
+  if {[llength $best] && $over >= [lindex $best 5] && $gap >= [lindex $best 3]} {
+    return [list $parent $tap_master $master $gap $arrival $over ""]
+  }
+  set hold [get_property [lindex [find_timing_paths -to $macro_inputs -path_delay min -group_path_count 1] 0] slack]
+  set over [expr {$over + max(0.0, $::env(CTS_MACRO_HOLD_SLACK) - $hold)}]
+  return [list $parent $tap_master $master $gap $arrival $over $hold]
 }
 proc better {trial best} {
   expr {[llength $best] == 0 || [lindex $trial 5] < [lindex $best 5] ||
     ([lindex $trial 5] == [lindex $best 5] && [lindex $trial 3] < [lindex $best 3])}
 }
 
-set ::clock_tree_built 1
 estimate_parasitics -placement
 set macro_report [open $reports/6_macro_clocks.rpt w]
 proc macro_clock_line {line} {
   puts $line
   puts $::macro_report $line
 }
-macro_clock_line [format "%-44s %-22s %-14s %-16s %8s %8s %8s %8s %8s %8s" macro_pin parent tap buffer \
-  gate_ps pin_ps delay_ps target gate_slew pin_slew]
+macro_clock_line [format "%-44s %-22s %-14s %-16s %8s %8s %8s %8s %8s %8s %8s %8s" macro_pin parent tap buffer \
+  gate_ps pin_ps delay_ps target gate_slew pin_slew ff_lead hold]
+
+# a macro's inputs on one of its clock pins, by the pin's check arcs, and the earliest register that
+# launches into them at the fast corner
+proc clock_pin_inputs {inst clock_pin} {
+  set inputs {}
+  foreach pin [get_pins -of_objects [get_cells [list [$inst getName]]] -filter "direction == input"] {
+    if {[llength [get_timing_edges -from $clock_pin -to $pin]]} {
+      lappend inputs $pin
+    }
+  }
+  if {[llength $inputs] == 0} {
+    error "[get_full_name $clock_pin] checks no input"
+  }
+  return $inputs
+}
+proc earliest_launch {inputs} {
+  set earliest ""
+  foreach start [get_fanin -to $inputs -flat -startpoints_only] {
+    if {[get_property $start is_clock]} {
+      set arrival [pin_arrival $start fast early]
+      if {$earliest eq "" || $arrival < $earliest} {
+        set earliest $arrival
+      }
+    }
+  }
+  if {$earliest eq ""} {
+    error "no register launches into [get_full_name [lindex $inputs 0]]"
+  }
+  return $earliest
+}
+
 foreach item $macro_buffers {
   lassign $item buffer tap gate inst pin_name candidates
   set macro_pin [get_pins [$inst getName]/$pin_name]
   set gate_pin [get_pins [$gate getName]/CLK]
   set clock [get_name [lindex [get_property $macro_pin clocks] 0]]
   set target [expr {[mean_clock_arrival $clock slow] - $::env(CTS_MACRO_ADVANCE)}]
+  set macro_inputs [clock_pin_inputs $inst $macro_pin]
   set input [buffer_input $tap]
 
-  # each candidate net first with the middle tap and the smallest buffer or none, then the nearest
-  # few with every size
-  set middle [lindex $::env(CTS_MACRO_TAP_BUFFERS) end-1]
+  # each candidate net first with the middle tap and the smallest buffer, then the nearest few with
+  # every size
+  # Every gate keeps a buffer beside it. Without one, the tap drove the gate over the whole distance
+  # and the choice went to deep nets, whose other registers the tap then delayed.
+  set middle [lindex $::env(CTS_MACRO_TAP_BUFFERS) [expr {[llength $::env(CTS_MACRO_TAP_BUFFERS)] / 2}]]
   set first {}
   foreach parent $candidates {
-    set nearest {}
-    foreach master [list [lindex $::env(CTS_MACRO_BUFFERS) 0] none] {
-      set trial [macro_trial $parent $middle $master]
-      if {[better $trial $nearest]} {
-        set nearest $trial
-      }
-    }
-    lappend first $nearest
+    lappend first [macro_trial $parent $middle [lindex $::env(CTS_MACRO_BUFFERS) 0]]
   }
   set best {}
   foreach kept [lrange [lsort -real -index 3 [lsort -real -index 5 $first]] 0 $::env(CTS_MACRO_KEEP)-1] {
     set parent [lindex $kept 0]
     foreach tap_master $::env(CTS_MACRO_TAP_BUFFERS) {
-      foreach master [list {*}$::env(CTS_MACRO_BUFFERS) none] {
-        set trial [macro_trial $parent $tap_master $master]
+      foreach master $::env(CTS_MACRO_BUFFERS) {
+        set trial [macro_trial $parent $tap_master $master $best]
         if {[better $trial $best]} {
           set best $trial
         }
       }
     }
   }
-  lassign $best parent tap_master master gap arrival over
+  lassign $best parent tap_master master gap arrival over hold
   $input disconnect
   $input connect $parent
   $tap setLocation {*}[tap_location $parent]
@@ -304,10 +467,11 @@ foreach item $macro_buffers {
     odb::dbNet_destroy $unused
   }
   set gate_arrival [pin_arrival $gate_pin slow]
-  macro_clock_line [format "%-44s %-22s %-14s %-16s %8.1f %8.1f %8.1f %+8.1f %8.1f %8.1f" \
+  set advance [expr {[earliest_launch $macro_inputs] - [pin_arrival $macro_pin fast late]}]
+  macro_clock_line [format "%-44s %-22s %-14s %-16s %8.1f %8.1f %8.1f %+8.1f %8.1f %8.1f %8.1f %8.1f" \
     [$inst getName]/$pin_name [$parent getName] [string map {_ASAP7_75t_R ""} $tap_master] \
     [string map {_ASAP7_75t_R ""} $master] $gate_arrival $arrival [expr {$arrival - $gate_arrival}] \
-    [expr {$arrival - $target}] [get_property $gate_pin slew_max] [get_property $macro_pin slew_max]]
+    [expr {$arrival - $target}] [get_property $gate_pin slew_max] [get_property $macro_pin slew_max] $advance $hold]
 }
 close $macro_report
 detailed_placement

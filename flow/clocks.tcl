@@ -87,12 +87,12 @@ proc tree_levels {net} {
   return $levels
 }
 
-# clock arrival at a pin, midway between early and late, in ps
-proc pin_arrival {pin scene} {
+# clock arrival at a pin in ps, early, late or midway between them
+proc pin_arrival {pin scene {which mid}} {
   with_output_to_variable text [list report_arrival -scene $scene -digits 3 $pin]
   foreach line [split $text \n] {
     if {[regexp {^\(\S+ \^\) r ([-0-9.]+):([-0-9.]+)} $line -> early late]} {
-      return [expr {($early + $late) / 2.0}]
+      return [dict get [dict create early $early late $late mid [expr {($early + $late) / 2.0}]] $which]
     }
   }
   return ""

@@ -120,13 +120,21 @@ export CTS_BUFFERS = BUFx4_ASAP7_75t_R BUFx6f_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx
 export CTS_MACRO_BUFFERS = BUFx4_ASAP7_75t_R BUFx6f_ASAP7_75t_R BUFx8_ASAP7_75t_R
 # the fixed gate of each macro clock pin, which the tree ends at
 export CTS_MACRO_GATE = ICGx8DC_ASAP7_75t_SL
-export CTS_MACRO_TAP_BUFFERS = BUFx4_ASAP7_75t_R BUFx6f_ASAP7_75t_R BUFx8_ASAP7_75t_R
+export CTS_MACRO_TAP_BUFFERS = BUFx4_ASAP7_75t_R BUFx6f_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12_ASAP7_75t_R \
+  BUFx16f_ASAP7_75t_R
 export CTS_MACRO_CANDIDATES = 3
 # candidates kept for the search over the buffer sizes
 export CTS_MACRO_KEEP = 3
 export CTS_MACRO_ADVANCE ?= 70
 # at the slow corner, in the placement estimate; the typical corner then reads about two thirds of it
 export CTS_MACRO_MAX_SLEW = 60
+# The gate's delay and enable setup assume 40 ps at its clock input, and routed slews read up to 10%
+# above the placement estimate.
+export CTS_MACRO_GATE_MAX_SLEW = 45
+# hold at a macro's inputs before repair, in ps, the stage's margin with some left for routing
+export CTS_MACRO_HOLD_SLACK = 15
+# in ps; a delay-line gate joins its lane's branch only if stage 0's registers move no more
+export CTS_LANE_TOLERANCE = 1
 # tight enough that gated branches are balanced too, since port registers sit on them
 export CTS_MAX_SKEW = 20
 export SETUP_MARGIN = 20

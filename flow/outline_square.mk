@@ -40,3 +40,7 @@ export FEED_VSS_OFFSET = 25 7.685
 export SPARE_ROWS = 24 72 120
 export SPARE_REG_CLUSTERS = r0c2 r0c3
 export SPARE_CSR_CLUSTERS = r0c2 r0c3 r1c2 r1c3
+
+# clock tree
+# capture gates at their registers' centroid before the tree is built
+export CTS_CAPTURE_AT_REGISTERS = 1

@@ -34,3 +34,8 @@ export FEED_VSS_OFFSET =
 export SPARE_ROWS =
 export SPARE_REG_CLUSTERS = r0c3 r0c4
 export SPARE_CSR_CLUSTERS = r0c3 r0c4 r1c3 r1c4
+
+# clock tree
+# capture gates stay where global placement left them; moved to their registers, the tree came out
+# 12 ps shallower but with 3 ps more skew and 810 more hold cells at the clock-tree stage
+export CTS_CAPTURE_AT_REGISTERS = 0
