@@ -62,6 +62,10 @@ export FEED_PITCH = 50
 export FEED_PAD = 16
 # core grid halo above and below a macro, two rows inside the placement halo
 export PDN_MACRO_HALO_Y = 0.54
+# M5 straps of each supply, joined to the rails below by via stacks
+# At 5.4 um the macro gates, which stand at the rail ends beside each macro, drew the worst drop of
+# both analyses; at 2.7 um every cell is within 2.7 um of a stack.
+export PDN_STRAP_PITCH = 2.7
 
 # static drop estimate at the typical corner
 export TYPICAL_LIB_FILES = $(subst _SS_,_TT_,$(LIB_FILES))

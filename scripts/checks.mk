@@ -95,6 +95,17 @@ hold-census:
 	@CHECK_DB=$(CHECK_DB) HOLD_PREFIX=hold HOLD_REPORT=$(HOLD_BUILD)/census.txt \
 	  $(call layout_check,scripts/hold_census.tcl,$(HOLD_BUILD)/census.txt,$(HOLD_BUILD)/census.log)
 
+# route guide demand against free tracks in the pin channels at global route; a report, not a check
+CHANNEL_DB ?= $(FLOW_BUILD)/7_1_global_route.odb
+CHANNEL_REPORT = $(CHECKS_BUILD)/channel_congestion.txt
+.PHONY: channel-congestion
+channel-congestion:
+	@mkdir -p $(CHECKS_BUILD)
+	@CHECK_DB=$(CHANNEL_DB) CHANNEL_REPORT=$(CHANNEL_REPORT) \
+	  $(PNR_CHECK_RUN) scripts/channel_congestion.tcl > $(CHECKS_BUILD)/channel_congestion.log 2>&1; status=$$?; \
+	  cat $(CHANNEL_REPORT) 2> /dev/null || echo "channel congestion: no report, see $(CHECKS_BUILD)/channel_congestion.log"; \
+	  test $$status -eq 0 && grep -q '^channel congestion: guide demand' $(CHANNEL_REPORT)
+
 # static drop in BIST and shift, with the activity of gate-level runs of each mode, in either grade
 # (IR_GRADE=900mhz for the slower one)
 IR_GRADE ?= 1ghz
@@ -149,7 +160,7 @@ check-ir-calibration-selftest:
 # every point of the follow-pin rails within one strap pitch of a via stack from M5, with the rail
 # piece under the worst drop point of each supply in the drop check against sign-off and in the
 # sign-off run that it reads
-RAIL_STACK_PITCH = 5.4
+RAIL_STACK_PITCH = $(PDN_STRAP_PITCH)
 RAIL_STACKS_REPORT = $(CHECKS_BUILD)/rail_stacks.txt
 RAIL_NODES_READ = $(PYTHON) -c 'import csv, re, sys; \
   own = open(sys.argv[1]).read(); \
