@@ -181,7 +181,7 @@ ci-square: synth
 	$(MAKE) OUTLINE=square place flow-check flow-check-selftest early
 
 # both layouts as released in 4.0
-RELEASE_LAYOUT_SUMS = runs/release_4.0_checksums.txt
+RELEASE_LAYOUT_SUMS = runs/release_5.0_checksums.txt
 .PHONY: release-layout
 release-layout:
 	grep -v "^#" $(RELEASE_LAYOUT_SUMS) | sha256sum --check --strict
