@@ -205,8 +205,9 @@ docs-check-selftest:
 # every result from a clean checkout to GDS: both outlines, the whole sign-off of all eight
 # configurations with --release against the committed record, SIGNOFF_JOBS side by side, the own checks
 # (cycle identity with release 3.1, drop in BIST and shift in both grades, the drop check against
-# sign-off's and the rail stacks under its worst points), the drop estimate at placement and the hand-off views of both; a failure stops none
-# of the others, and any failure fails the target
+# sign-off's in both grades and the rail stacks under its worst points), the drop estimate at
+# placement and the hand-off views of both; a failure stops none of the others, and any failure
+# fails the target
 SIGNOFF_CONFIGS = dunker_rm_1g dunker_rm dunker_rm_square_1g dunker_rm_square \
   dunker_rm_1g_half dunker_rm_1g_idle dunker_rm_square_1g_half dunker_rm_square_1g_idle
 # Each whole run holds about 10 GB at its peak, so three go side by side, with the own checks that need
@@ -231,6 +232,7 @@ signoff:
 	grep -E ": (PASS|FAIL)|Error" $(SIGNOFF_OWN_LOG); \
 	for outline in wide square; do \
 	  $(MAKE) OUTLINE=$$outline check-ir-calibration check-rail-stacks || status=1; \
+	  $(MAKE) OUTLINE=$$outline IR_GRADE=900mhz check-ir-calibration || status=1; \
 	done; \
 	$(MAKE) check-ir-calibration-selftest || status=1; \
 	exit $$status
