@@ -166,6 +166,35 @@ if {$worst_pin eq ""} {
   fail "no macro clock pin"
 }
 say [format "macro clock pins: worst slew %.1f ps at %s" $worst_slew $worst_pin]
+
+# clock input of the gate that drives each macro clock pin
+set worst_gate_slew -1.0
+set worst_gate ""
+dict for {port sinks} $trees {
+  foreach iterm $sinks {
+    if {![[[$iterm getInst] getMaster] isBlock]} {
+      continue
+    }
+    foreach driver [[$iterm getNet] getITerms] {
+      if {![$driver isOutputSignal]} {
+        continue
+      }
+      set pin [get_pins "[[$driver getInst] getName]/CLK"]
+      set slew [get_property $pin slew_max]
+      if {$slew eq "" || ![string is double $slew]} {
+        fail "no slew at the clock input of the gate of [[$iterm getInst] getName]"
+      }
+      if {$slew > $worst_gate_slew} {
+        set worst_gate_slew $slew
+        set worst_gate [get_full_name $pin]
+      }
+    }
+  }
+}
+if {$worst_gate eq ""} {
+  fail "no gate at a macro clock pin"
+}
+say [format "macro clock gates: worst slew %.1f ps at %s" $worst_gate_slew $worst_gate]
 if {[info exists ::env(CLOCK_PIN_SLEW_LIMIT)] && $worst_slew > $::env(CLOCK_PIN_SLEW_LIMIT)} {
   fail [format "macro clock-pin slew %.1f ps at %s, over %s ps" $worst_slew $worst_pin $::env(CLOCK_PIN_SLEW_LIMIT)]
 }
