@@ -159,7 +159,7 @@ $(BUDGET_BUILD)/%.txt: $(FLOW_BUILD)/final.odb scripts/gate_budget.tcl $(SDC_FIL
 runs/gate_budget.rst: scripts/gate_budget.py $(wildcard runs/gate_budget_3.1/*/*/*.txt)
 	$(MAKE) gate-budget
 	$(MAKE) OUTLINE=square gate-budget
-	$(PYTHON) scripts/gate_budget.py --kit $(PLATFORM_DIR)/lib/NLDM --cell $(CTS_MACRO_GATE) --setup 50 \
+	$(PYTHON) scripts/gate_budget.py --kit $(PLATFORM_DIR)/lib/NLDM --cell $(CTS_MACRO_GATE) --setup 50 --release 5.0 \
 	  --before 2:1=runs/gate_budget_3.1/wide --before square=runs/gate_budget_3.1/square \
 	  --after 2:1=build/checks/gate_budget --after square=build/checks_square/gate_budget --out $@
 

@@ -129,6 +129,7 @@ def main():
                         help="gate-budget reports of release 3.1")
     parser.add_argument("--after", action="append", default=[], metavar="LAYOUT=FOLDER",
                         help="gate-budget reports of this release")
+    parser.add_argument("--release", required=True, help="this release's name, as the tables give it")
     parser.add_argument("--out", required=True)
     arguments = parser.parse_args()
 
@@ -170,7 +171,7 @@ def main():
         for mode in MODES:
             header += [f"{mode}: pin, 3.1", f"{mode}: gate, estimate"]
             if layout in after:
-                header.append(f"{mode}: gate, 4.0")
+                header.append(f"{mode}: gate, {arguments.release}")
         lines += rst_table(f"Worst setup slack at SS, {layout} layout (ps)", header, rows)
 
     with open(arguments.out, "w") as handle:
