@@ -8,6 +8,7 @@ The window peak register of release 1.2 (interface, Registers) has its designers
 The plan of release 2.0, a 1 GHz grade beside the 900 MHz one on a new layout of the same function, was reviewed as items R12 to R14.
 The plan of release 3.0, a square layout of the same design beside the 2:1 one, was reviewed as items R15 to R19.
 The plan of release 4.0, a clock gate on each macro clock pin, was reviewed as items R20 to R23.
+The plan of release 5.0, both layouts laid out again with via stacks beside the macros and the square's clock tree repaired, was reviewed as items R24 to R26.
 Each row gives the failing case, its severity, what was done, and the test or run that covers it.
 Bench runs are named by their plusargs; flow and sign-off runs by their stage or check.
 
@@ -135,6 +136,21 @@ Bench runs are named by their plusargs; flow and sign-off runs by their stage or
      - serious
      - Each macro pin's clock power is computed from its enable rate, and the sheet's split says how.
      - the power sheet of release 4.0 beside release 3.1's, in both grades on both layouts
+   * - R24
+     - The square's tree targets cannot be met by the capture-gate move and the slew limit alone. In release 4.0's trials the two together gave 316.5 ps of insertion against 309.9, 25.5 ps of register skew against the builder's 20 ps, and about 2,500 hold cells against 2,436. Moving the gate moved every macro gate's tap target earlier, 18 gates lost their buffer and loaded level-3 nets, and the root buffer stood 18 um further from the port than in release 3.1.
+     - serious
+     - The fixes were taken together and judged through routing. The square's capture gates are placed at their registers' centroid, every macro gate keeps a buffer of its own, and each gate's clock input has a 45 ps slew limit with BUFx12 and BUFx16f among the taps. With the gate at its registers the builder put the root buffer 66 um from the port, against 74 um in release 3.1 and 93 um in release 4.0, with no step of its own. On the 2:1 layout the move cost 810 hold cells at the clock-tree stage, so that layout keeps its capture gates where placement leaves them. A tap choice weighted by the delay it adds below its net was tried and dropped, because it raised the hold cells on both layouts (runs/release_5.0.rst).
+     - the clock-tree stage's reports and the hold-cell census by kind on both layouts against releases 3.1 and 4.1; sign-off's clocks and slack checks
+   * - R25
+     - The port-register spread was neither targeted nor stated as sign-off applies it. Sign-off holds ASAP7 port registers within 5% of the period or 30 ps of their mean, whichever is less, while the record of figures and the integration notes gave 5% alone (50 ps at 1 GHz). Joining a delay-line lane on one branch moves the 576 ``rsp_data`` registers of stage 0.
+     - serious
+     - The record and the integration notes state the limit as sign-off applies it (30 ps in both grades). A delay-line gate on another branch joins its lane's stage-0 net only where the stage-0 registers move by 1 ps or less and the gate's own registers stay within the tree's spread. No gate met that on either layout. A 4 ps bound joined 12 gates on the square and raised the port spread at the stage from 10.8 to 15.1 ps, so it was not taken.
+     - sign-off's clocks check on both layouts in both grades; the port-spread column of the clock-tree reports
+   * - R26
+     - An FF advance taken over the register mean misses the case it is meant to fix. Pending lane 5's launch registers ran early and stood only 6.9 ps behind its ``wclk`` when routed, and took 9 hold cells.
+     - serious
+     - The tap choice takes each macro clock pin's hold at FF from its inputs' own launch registers and requires 15 ps before repair. An advance of 25 ps over the earliest launch register was tried first on the 2:1 layout. It put 25 of the 37 taps on the root net. Taken by hold, the final taps keep 16.7 to 169.8 ps of hold at advances of only 3.1 to 20.0 ps over the earliest launch register, because the path from a launch register to the macro pin adds delay of its own, so hold at the pin is the measure.
+     - the hold-cell census at macro inputs on both layouts (none) and hold at FF in every mode
    * - N1
      - A corrupted response misses on its CRC.
      - note

@@ -667,10 +667,11 @@ Clock and power
 The ``clk_core`` root is at the centre of the south edge.
 Each macro clock pin is driven by a clock gate of its own beside it (Macro clock gates), and no macro clock pin stands on a flop leaf, where a macro's 50 fF would break the 60 ps clock slew limit.
 The gates' clock inputs are taken off before the tree is built and joined to it afterwards, each gate on a buffer of its own beside it, so that the gate and its pin can be clocked ahead of the registers.
-Each macro clock pin is clocked about 70 ps ahead of the mean register arrival at SS in the placement estimate (``CTS_MACRO_ADVANCE``), which the routed layouts of release 4.0 read as 76.6 ps (2:1) and 78.7 ps (square) without derate.
+Each macro clock pin is clocked about 70 ps ahead of the mean register arrival at SS in the placement estimate (``CTS_MACRO_ADVANCE``), which the routed layouts of release 5.0 read as 76.8 ps (2:1) and 79.1 ps (square) without derate.
 The macros need 50 ps of hold on every input, while paths into and out of them keep over 100 ps of setup slack, so the early clock replaces the hold buffers that their inputs would otherwise need.
 A small tap buffer beside the driver of an inner net of the tree carries the long wire to the gate's own buffer, so the inner net gains a single small load and the registers below it keep their arrival.
-The tap's net, its size and the gate buffer's size are chosen by the arrival at the macro pin and the slew at the gate's clock input and at the pin that they give.
+The tap's net, its size and the gate buffer's size are chosen by the arrival at the macro pin, among the choices that keep the slew within 45 ps at the gate's clock input and 60 ps at the pin in the estimate, and that leave the macro's inputs on that clock 15 ps of hold at FF before repair, timed from each launch register's own arrival.
+On the square each capture gate (pending queue, payload store, event log) is placed at the centroid of its registers before the tree is built, since the builder hangs it on the root net and its branch sets the depth of the whole tree; on the 2:1 layout they stay where placement leaves them, which gave fewer hold cells.
 ``clk_reg`` has a small tree in the south band.
 
 Rails run on M1 and M2 and straps on M5 and M6; the macros' M4 supply pins join M5 straps over them.
@@ -690,7 +691,7 @@ The VDD columns and the VSS rows lie on the die's centre lines, so that each rai
    * - M1, M2
      - cell rails
    * - M5
-     - 0.12 um every 5.4 um, and every 1.08 um over each macro, joining its M4 supply pins
+     - 0.12 um every 2.7 um, and every 1.08 um over each macro, joining its M4 supply pins
    * - M6
      - 0.288 um every 5.4 um
    * - M7
@@ -703,6 +704,8 @@ At that power the drop is spread evenly over the die, 15 to 21 mV in every 25 um
 The first full sign-off run, with M7 straps of 0.544 um every 10.8 um and the feed lattice offset by a quarter pitch from the centre lines, read 4.6% on VDD and 4.0% on VSS.
 Moving the lattice to the centre lines gave 2.8% and 3.1%, and M7 straps every 2.7 um took the estimate at placement from 2.8% to 2.0% on VDD and to 2.2% on VSS; widening M6 or doubling the M5 density gained little.
 M7 may be no wider than 0.64 um, so its straps are narrow and dense, and they leave 60% of M7 to signals.
+The core grid gives way to a macro over its 1.08 um halo at its sides, where the pin channels run, and over 0.54 um above and below it, so that the rail at the halo's edge also meets the M5 straps.
+With the M5 straps every 5.4 um, the macro clock gates at the ends of the channel rails drew the worst drop of the routed layouts; every 2.7 um, every cell stands within 2.7 um of a via stack to M5 (``make check-rail-stacks``), and the worst points of both drop analyses lie on the macros.
 The figures rest on the abstract SRAM models and are estimates.
 
 A lattice centred on the square die in the same way would give each rail 6 feeds, with no VDD row over either macro row.
