@@ -7,6 +7,7 @@ Its signal pins stand on the four edges, its supply pins cover the block on M8 a
 The one layout is signed off in two speed grades, 900 MHz and 1 GHz (specification, Speed grades), with the same outline, pins and pin order as release 1.2, so the chip can take either grade without change.
 Release 3.0 added a square layout of the same design, ``dunker_rm_square``, for a chip that needs that shape (Square outline).
 Release 4.0 gates each macro clock pin by its port's access and lays both layouts out again in the same dies, with the same pins, pin order and feed lattices, so the boundary, the register map and the behaviour at the ports are unchanged, while the timing models, the netlists and the power are new (Macro clock gates, Power by workload).
+Release 5.0 lays both layouts out again in the same dies, with the same pins, pin order and feed lattices, with M5 supply straps every 2.7 um and a repaired clock tree on the square, so the views are new again and the boundary is unchanged (Supply, Macro clock gates).
 The ports and registers are specified in the interface document.
 
 Changes from release 1.2
@@ -216,10 +217,10 @@ The ``set_driving_cell`` line is left out of the constraints there, so that no a
 The macros have a typical view only, which serves at every corner.
 The ``func`` and ``mbist`` models came out the same apart from their library names.
 A model holds no clock period, so the models of the two grades also differ only in their library names, and the check holds each clock's minimum period in a model to the period of its grade.
-The insertion delays below are the models' clock tree paths at a sharp rising edge, early to late with the derates, from the ``make handoff`` run on the final database of commit 2fdbab5.
+The insertion delays below are the models' clock tree paths at a sharp rising edge, early to late with the derates, from the ``make handoff`` runs of release 5.0 on the final databases, 2:1 layout first.
 The models of every mode and of both grades give the same.
 The early end is that of the macros, which the tree clocks ahead of the registers (specification, Clock and power).
-The project's own clock-tree check on the same database puts the mean macro clock pin 78 ps ahead of the mean register at SS.
+The project's own clock-tree check on the same databases puts the mean macro clock pin 76.8 ps (2:1) and 79.1 ps (square) ahead of the mean register at SS.
 
 .. list-table::
    :header-rows: 1
@@ -232,18 +233,18 @@ The project's own clock-tree check on the same database puts the mean macro cloc
    * - SS
      - 0.63 V
      - 100 C
-     - 193 to 300 ps
-     - 93 to 98 ps
+     - 204 to 307 ps; 193 to 300 ps
+     - 86 to 91 ps; 62 to 67 ps
    * - TT
      - 0.70 V
      - 25 C
-     - 136 to 218 ps
-     - 68 to 72 ps
+     - 148 to 223 ps; 137 to 215 ps
+     - 62 to 67 ps; 46 to 50 ps
    * - FF
      - 0.77 V
      - 0 C
-     - 103 to 171 ps
-     - 53 to 57 ps
+     - 115 to 175 ps; 105 to 168 ps
+     - 48 to 52 ps; 36 to 40 ps
 
 The parasitics are extracted by OpenROAD from the final DEF, with the platform's ``rcx_patterns.rules`` and the via resistances of the platform's RC settings (V9 takes V8's value).
 These are the rules and settings of sign-off's extraction, which the flow's routed hold repair reads as well.
@@ -424,31 +425,32 @@ The insertion delays on the final databases, from ``clk_core`` to the clock pins
      - Registers, mean
      - Macro pins ahead of the registers
    * - 2:1, SS
-     - 235.4 to 252.0; 244.7
-     - 321.3
-     - 76.6
+     - 239.1 to 254.7; 247.3
+     - 324.1
+     - 76.8
    * - 2:1, TT
-     - 166.7 to 177.8; 173.0
-     - 228.6
-     - 55.6
+     - 170.3 to 182.6; 175.8
+     - 230.5
+     - 54.7
    * - 2:1, FF
-     - 127.1 to 137.2; 132.1
-     - 175.6
-     - 43.5
+     - 130.4 to 142.6; 135.2
+     - 177.1
+     - 41.9
    * - square, SS
-     - 246.4 to 269.5; 258.8
-     - 337.5
-     - 78.7
+     - 225.5 to 242.9; 236.2
+     - 315.3
+     - 79.1
    * - square, TT
-     - 174.9 to 195.2; 185.3
-     - 241.7
-     - 56.4
+     - 157.0 to 172.8; 167.9
+     - 223.2
+     - 55.3
    * - square, FF
-     - 134.4 to 154.0; 143.9
-     - 187.6
-     - 43.7
+     - 118.3 to 134.1; 128.9
+     - 171.2
+     - 42.3
 
-Each gate's clock input comes about 30 ps ahead of its pin at SS, and the slew at the macro pins is at most 29.1 ps at SS and 20.4 ps at TT.
+Each gate's clock input comes about 30 ps ahead of its pin at SS, and the slew is at most 32.9 ps at a gate's clock input and 29.4 ps at a macro pin at SS, and 22.7 ps and 20.5 ps at TT.
+Every gate has a buffer of its own, and the taps leave each macro's inputs at least 16.7 ps of hold at FF before repair, so no macro input needs a hold cell.
 The timing models of the block include the gates, so their enables need nothing from the chip.
 
 A chip that replaces the abstract memories with its own must keep each pin's load near the kit LEF's 25 fF, since the gate was chosen for about 30 fF with its wire.
@@ -510,8 +512,9 @@ The pads' centres, from the lower left corner of the outline, are:
      - 12
 
 With these feeds the static drop stays under the specification's 3% for each rail in both grades (Changes from release 1.2).
-The worst is 2.78% on ``VSS`` in the ``func`` mode at 1 GHz, at a clock buffer beside a pending-queue macro, in the sign-off run of dunker_rm_1g on commit 2fdbab5.
-A wider pitch raises the drop roughly with its square, so that rail would reach 3% at a pitch of about 52 um.
+In release 5.0 the worst is 2.46% on ``VSS`` of the 2:1 layout in the ``func`` mode at 1 GHz, on a pending-queue macro, in the record run of dunker_rm_1g, and 2.51% on the square; the project's own drop check reads 2.67% and 2.57% at most for the same power.
+The block's M5 straps stand every 2.7 um, so that every cell is within 2.7 um of a via stack; at 5.4 um the macro clock gates at the ends of the pin-channel rails drew the worst drop.
+A wider pitch raises the drop roughly with its square, so the worst rail would reach 3% at a pitch of about 55 um.
 The phase counts as well.
 With the lattice a quarter pitch off the centre lines, an earlier grid read 4.6% on ``VDD`` where the centred lattice gave 2.8% (specification, Clock and power).
 Most of the power is in the macros: 149.7 mW of the 180.5 mW at 900 MHz and 166.2 mW of the 200.4 mW at 1 GHz, which include the 57 mW and 63.5 mW that the analysis adds as 3.0 mW or 3.34 mW for each of the 19 macros.
@@ -520,7 +523,7 @@ Power by workload
 =================
 
 Each macro clock pin is gated by its port's enable (Macro clock gates), so the block's power follows its load.
-Sign-off's power check at TT, over the steady window of each workload, gives the totals below (mW, estimates on the abstract SRAM models), against release 3.1's.
+Sign-off's power check at TT, over the steady window of each workload, gives the totals below (mW, estimates on the abstract SRAM models), against release 3.1's before the gates.
 ``workload`` offers one record and one response every cycle, ``load_half`` and ``load_quarter`` half and a quarter of that in random bursts, and ``idle`` leaves the clocks running with no traffic and no register access.
 These runs charge every macro the configuration's full-access added power, 3.0 mW at 900 MHz and 3.34 mW at 1 GHz, at every workload.
 
@@ -530,35 +533,37 @@ These runs charge every macro the configuration's full-access added power, 3.0 m
    * - Layout, grade
      - Workload
      - Release 3.1
-     - Release 4.0
-     - Macro clock pins, 3.1; 4.0
-     - Cells, 4.0
+     - Release 5.0
+     - Macro clock pins, 3.1; 5.0
+     - Cells, 5.0
    * - 2:1, 1 GHz
      - full rate; half; quarter; idle
      - 201.0; 188.9; 182.6; 176.2
-     - 198.6; 137.3; 107.9; 76.3
+     - 198.8; 137.5; 108.0; 76.4
      - 99.5 at every load; 96.8; 47.9; 25.0; 0
-     - 35.0; 22.9; 16.8; 10.4
+     - 35.1; 23.1; 16.9; 10.5
    * - 2:1, 900 MHz
      - full rate; half; quarter; idle
      - 181.0; 170.1; 164.5; 158.7
-     - 178.9; 123.8; 97.3; 68.8
+     - 179.1; 123.9; 97.4; 68.9
      - 89.6 at every load; 87.2; 43.1; 22.5; 0
-     - 31.5; 20.7; 15.1; 9.4
+     - 31.6; 20.8; 15.2; 9.4
    * - square, 1 GHz
      - full rate; half; quarter; idle
      - 200.5; 188.6; 182.5; 176.1
-     - 198.7; 137.4; 108.0; 76.4
+     - 198.5; 137.3; 108.0; 76.5
      - 99.5 at every load; 96.8; 47.9; 25.0; 0
-     - 35.6; 23.3; 17.0; 10.5
+     - 35.4; 23.2; 17.0; 10.6
    * - square, 900 MHz
      - full rate; half; quarter; idle
      - 180.6; 169.9; 164.4; 158.7
-     - 178.9; 123.8; 97.4; 68.9
+     - 178.8; 123.8; 97.4; 69.0
      - 89.6 at every load; 87.2; 43.1; 22.5; 0
-     - 32.1; 21.0; 15.3; 9.5
+     - 31.9; 20.9; 15.3; 9.5
 
-The macro clock-pin power of release 4.0 is computed pin by pin from each port's enable rate (power data sheet, runs/power_sheet.rst), and the sheet checks that no macro draws more internal power than its enable rates give, so a gate that passed every edge would show.
+Against release 4.0's layouts the 2:1 layout draws 0.07 to 0.16 mW more at every load, in the clock tree's larger macro taps and its cells, and the square 0.01 to 0.19 mW less except at idle, where it draws 0.04 to 0.05 mW more (runs/power_sheet.rst, beside runs/power_sheet_4.0.rst).
+
+The macro clock-pin power is computed pin by pin from each port's enable rate (power data sheet, runs/power_sheet.rst), and the sheet checks that no macro draws more internal power than its enable rates give, so a gate that passed every edge would show.
 Each register-file port is read or written once a cycle for each record taken or response matched, at 1.000, 0.495 and about 0.258 of the cycles at full rate, half and quarter load, and the event log is written only for miscompare, unmatched and stale events, of which these workloads have none.
 At full rate the gates save the event log's clock pin, 2.69 mW at 1 GHz, and cost their own power and that of the clock buffers that feed them.
 
@@ -570,27 +575,32 @@ The sign-off configurations charge the added macro power by access instead: at h
    * - Configuration
      - Goal
      - Release 3.1 under the same model
-     - Release 4.0
+     - Release 4.1
+     - Release 5.0
    * - ``dunker_rm_1g_half``, 2:1
      - at most 112 mW
      - 158.8 mW
      - 107.3 mW
+     - 107.4 mW
    * - ``dunker_rm_square_1g_half``, square
      - at most 112 mW
      - 158.5 mW
+     - 107.3 mW
      - 107.3 mW
    * - ``dunker_rm_1g_idle``, 2:1
      - at most 19 mW
      - 116.1 mW
      - 16.2 mW
+     - 16.2 mW
    * - ``dunker_rm_square_1g_idle``, square
      - at most 19 mW
      - 116.0 mW
      - 16.3 mW
+     - 16.4 mW
 
 What is left at idle on the 2:1 layout at 1 GHz, 16.2 mW under the idle model, is the log RAM's added 3.34 mW, the clock tree and the flops that stay clocked (about 10 mW), and leakage (2.5 mW).
-The gates cost no setup at the block's limits, since every enable kept at least +89.7 ps at 1 GHz, and no hold cells of their own; the layouts moved the hold-cell count by -80 on the 2:1 layout and +421 on the square, and the 37 gates take 25.9 um2, with 74 buffers feeding them on the 2:1 layout and 63 on the square where release 3.1 had 38.
-The cell area is 7,117.7 um2 on the 2:1 layout and 7,090.2 um2 on the square, against 7,098.5 and 7,043.0 um2 in release 3.1.
+The gates cost no setup at the block's limits, since every enable keeps at least +87.1 ps at 1 GHz in release 5.0, and no hold cells of their own; release 5.0's layouts hold 2,499 hold cells on the 2:1 layout and 2,592 on the square, against 2,589 and 2,436 in release 3.1, and the 37 gates take 25.9 um2, with 74 buffers feeding them on each layout, a tap and a buffer for each gate, where release 3.1 had 38.
+The cell area is 7,103.2 um2 on the 2:1 layout and 7,071.4 um2 on the square, against 7,098.5 and 7,043.0 um2 in release 3.1.
 The other remedies of release 3.1's estimate (clock gates on the window entries, fewer hold cells, gating tree branches without traffic) were not built, and would save at most a few mW idle.
 
 Routing over the block
@@ -608,7 +618,7 @@ Port budgets
 Every data port is registered at the block edge (interface, Ports).
 The constraints leave the chip the times below outside the block, counted from the clock edge at the block's port registers.
 The times are the same in ns in both speed grades.
-Those registers are clocked within 5% of the period of their mean arrival (55.5 ps at 900 MHz, 50 ps at 1 GHz).
+Those registers are clocked within 5% of the period or 30 ps of their mean arrival, whichever is less, which is 30 ps in both grades (5% would be 55.5 ps at 900 MHz and 50 ps at 1 GHz).
 Every minimum delay is 0, so an input must not change before that edge, and an output may change from it on.
 Inputs are assumed to be driven by a ``BUFx4_ASAP7_75t_L`` and outputs to drive 5 fF.
 

@@ -2,7 +2,7 @@
 Sign-off record
 ===============
 
-dunker-rm release 4.1 is signed off as one flat block in ASAP7, in two layouts of the same netlist: the 2:1 layout (level ``dunker_rm``) and the square layout (level ``dunker_rm_square``).
+dunker-rm release 5.0 is signed off as one flat block in ASAP7, in two layouts of the same netlist: the 2:1 layout (level ``dunker_rm``) and the square layout (level ``dunker_rm_square``).
 Each layout is signed off in both speed grades, 1 GHz and 900 MHz, which differ only in the ``clk_core`` period of ``func`` and ``mbist`` and in the added power of the macros (specification, Speed grades).
 The power of each layout at 1 GHz is signed off at half load and with no traffic as well, on the same layout and at the same limits, with the macros' added power charged by their access rate.
 That gives eight sign-off configurations:
@@ -47,10 +47,10 @@ That gives eight sign-off configurations:
      - 1 GHz
      - as ``dunker_rm_1g_idle``
 
-Both layouts are those of runs/release_4.0_checksums.txt.
+Both layouts are those of runs/release_5.0_checksums.txt.
 Every figure below comes from one of these runs, and the tables name it:
 
-- the whole sign-off of each configuration with ``--record`` on the layouts of runs/release_4.0_checksums.txt: the six with full-rate or half-load power at commits 96b13da and fda7ed7, which differ only in signoff/pending, and the two idle ones at commit 34be5b5, whose limits leave the register files out of the added macro power,
+- the whole sign-off of each configuration with ``--record`` on the layouts of runs/release_5.0_checksums.txt at commit a2e0a9f,
 - the project's own checks on each final database (``make checks``, and the drop check in both grades and against sign-off's),
 - ``make handoff`` of each layout, which writes the views of both grades and checks them against the database,
 - ``make power-sheet``, sign-off's power check at four workloads in both grades (runs/power_sheet.rst).
@@ -67,7 +67,6 @@ The record runs::
    SIGNOFF PASS dunker_rm_square_1g_idle: 29 passed; not applicable: frozen, antenna, levels, faults, record
 
 In the idle configurations the register files have no entry in the added macro power, so each is charged its Liberty power alone, and the log RAM keeps its 3.34 mW.
-Release 4.0's limits had given the register files 0.00 mW there, which the power check refuses, since it takes only figures above zero.
 
 Targets that depend on the configuration
 ========================================
@@ -87,66 +86,66 @@ Only their power and the drop that follows from it differ (Power, below).
      - Run
    * - core clock at SS (0.63 V, 100 C), ``func`` and ``mbist``
      - 1.000 ns or 1.111 ns, 33 ps setup uncertainty, 5% OCV, 10% on the macros
-     - +59.6 ps
-     - +170.6 ps
-     - +66.1 ps
-     - +177.1 ps
+     - +59.0 ps
+     - +170.0 ps
+     - +73.7 ps
+     - +184.7 ps
      - sign-off, slack
    * - scan shift at SS
      - 10 ns on both clocks
-     - +5,718.6 ps
-     - +5,718.6 ps
-     - +5,658.3 ps
-     - +5,658.3 ps
+     - +5,691.4 ps
+     - +5,691.4 ps
+     - +5,700.0 ps
+     - +5,700.0 ps
      - sign-off, slack
    * - hold at FF; at SS, every mode
      - 8 ps hold uncertainty, and the flow's 10 ps margin at FF
-     - +10.3 ps; +17.5 ps
-     - +10.3 ps; +17.5 ps
-     - +11.8 ps; +19.3 ps
-     - +11.8 ps; +19.3 ps
+     - +12.1 ps; +26.5 ps
+     - +12.1 ps; +26.5 ps
+     - +11.5 ps; +17.3 ps
+     - +11.5 ps; +17.3 ps
      - sign-off, slack
    * - port registers' clock arrival
-     - within 5% of the period of their mean
-     - 7.8 ps
-     - 7.8 ps
-     - 15.8 ps
-     - 15.8 ps
+     - within 5% of the period or 30 ps of their mean, whichever is less (30 ps in both grades)
+     - 11.7 ps
+     - 11.7 ps
+     - 10.7 ps
+     - 10.7 ps
      - sign-off, clocks
    * - register clock-pin slew at TT
      - 60 ps
-     - 28.3 ps
-     - 28.3 ps
-     - 27.6 ps
-     - 27.6 ps
+     - 29.0 ps
+     - 29.0 ps
+     - 28.7 ps
+     - 28.7 ps
      - sign-off, clocks
    * - static IR drop, ``func``, worst rail
      - 3% per rail, each macro at 3.34 mW or 3.0 mW
-     - 2.62%
-     - 2.36%
-     - 2.54%
-     - 2.28%
+     - 2.46%
+     - 2.21%
+     - 2.51%
+     - 2.27%
      - sign-off, ir
    * - static IR drop, BIST, worst rail
      - 3% per rail
-     - 1.84%
-     - 1.66%
      - 1.77%
-     - 1.60%
+     - 1.59%
+     - 1.76%
+     - 1.59%
      - own drop check
    * - static IR drop, shift, worst rail
      - 3% per rail
-     - 1.16%
-     - 1.06%
-     - 1.18%
+     - 1.14%
+     - 1.05%
+     - 1.17%
      - 1.08%
      - own drop check
    * - power at TT, whole workload run; leakage
      - no higher than release 3.1's: 200.4, 180.5, 199.9 and 180.1 mW (estimate)
-     - 195.6 mW; 2.49 mW
-     - 176.3 mW; 2.49 mW
-     - 195.7 mW; 2.49 mW
-     - 176.3 mW; 2.49 mW
+     - 195.8 mW; 2.50 mW
+     - 176.5 mW; 2.50 mW
+     - 195.5 mW; 2.49 mW
+     - 176.2 mW; 2.49 mW
      - sign-off, power and goals
    * - BIST run time
      - under 8,000 core cycles
@@ -156,10 +155,29 @@ Only their power and the drop that follows from it differ (Power, below).
      - 4,498 cycles, 5.0 us
      - sign-off, bench (mbist)
 
-The own drop check was held against sign-off's ``func`` drop with sign-off's own power for every instance (``make check-ir-calibration``), and read no lower on either rail: +0.37 and +0.43 points on the 2:1 layout (2.73% and 3.05% against sign-off's 2.36% and 2.62%), +0.16 and +0.26 points on the square (2.59% and 2.80% against 2.43% and 2.54%), at 1 GHz.
-The own reading of 3.05% on VSS of the 2:1 layout, at a clock leaf buffer, lies over 3%, where sign-off's for the same power is 2.62%.
-Run side by side with the same inputs, the two solvers differ in the M1 and M2 follow-pin rails, which sign-off's reads below the resistance of the two rails in parallel (run record, Own drop check against sign-off).
-The own BIST and shift figures therefore stand as upper bounds of what sign-off would find for the same power.
+The own drop check was held against sign-off's ``func`` drop with sign-off's own power for every instance (``make check-ir-calibration``), in both grades, and read no lower on either rail (VDD/VSS):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layout, grade
+     - Own check
+     - Sign-off
+   * - 2:1, 1 GHz
+     - 2.35/2.67%
+     - 2.21/2.46%
+   * - 2:1, 900 MHz
+     - 2.12/2.40%
+     - 1.99/2.21%
+   * - square, 1 GHz
+     - 2.57/2.55%
+     - 2.42/2.51%
+   * - square, 900 MHz
+     - 2.32/2.30%
+     - 2.18/2.27%
+
+Every worst point of both analyses lies on a macro, and every cell stands within 2.7 um of a via stack to its rails (``make check-rail-stacks``).
+The own BIST and shift figures therefore stand as upper bounds of what sign-off would find for the same power, with 0.04 points to spare on VSS of the square.
 
 Power
 =====
@@ -176,26 +194,26 @@ Power
    * - ``dunker_rm_1g_half``
      - ``load_half``, steady
      - at most 112 mW
-     - 107.3 mW
-     - 1.40%; 1.47%
+     - 107.4 mW
+     - 1.17%; 1.30%
      - sign-off, power, ir and goals
    * - ``dunker_rm_square_1g_half``
      - ``load_half``, steady
      - at most 112 mW
      - 107.3 mW
-     - 1.35%; 1.39%
+     - 1.34%; 1.30%
      - sign-off, power, ir and goals
    * - ``dunker_rm_1g_idle``
      - ``idle``, steady
      - at most 19 mW
      - 16.2 mW
-     - 0.87%; 0.79%
+     - 0.46%; 0.45%
      - sign-off, power, ir and goals
    * - ``dunker_rm_square_1g_idle``
      - ``idle``, steady
      - at most 19 mW
-     - 16.3 mW
-     - 0.45%; 0.57%
+     - 16.4 mW
+     - 0.41%; 0.33%
      - sign-off, power, ir and goals
 
 All are estimates on the abstract SRAM models.
@@ -224,8 +242,8 @@ Targets common to the configurations
      - sign-off, slack
    * - macro clock-pin slew at TT
      - 60 ps
-     - 20.4 ps
-     - 20.1 ps
+     - 20.5 ps
+     - 19.8 ps
      - own clock-tree check
    * - macro clock gates
      - one on each of the 37 macro clock pins, enabled by its port's enable, test enable on ``scan_en``
@@ -269,8 +287,8 @@ Targets common to the configurations
      - own utilization check
    * - cells
      - about 49,000 with scan and BIST (an estimate)
-     - 35,090 after synthesis, 44,507 placed, 7,117.7 um2
-     - 35,090 after synthesis, 44,366 placed, 7,090.2 um2
+     - 35,090 after synthesis, 44,469 placed, 7,103.2 um2
+     - 35,090 after synthesis, 44,041 placed, 7,071.4 um2
      - sign-off, size and placement
    * - layers
      - signals on M1 to M7, M8 and M9 for power
@@ -279,8 +297,8 @@ Targets common to the configurations
      - sign-off, routing
    * - Vt mix
      - SLVT at most 25% of cells
-     - 1.3%
-     - 2.7%
+     - 3.2%
+     - 2.3%
      - own SLVT check
    * - scan
      - every flop scanned, 16 chains, none over 720 flops

@@ -14,6 +14,7 @@ The runs of the square layout of release 3.0 are in `floorplan of the square <sq
 Release 3.1 changed no layout; its runs are in `drop estimate at placement <ir_estimate.rst>`_, the `power data sheet of release 3.1 <power_sheet_3.1.rst>`_ and `release 3.1 <release_3.1.rst>`_.
 The runs of release 4.0, with its macro clock gates, are in `release 4.0 <release_4.0.rst>`_, the `enable budget <gate_budget.rst>`_, `worst paths by stage <worst_paths.rst>`_, `release 4.0 against release 3.1 <equiv_release_4.0.rst>`_ and the `power data sheet <power_sheet.rst>`_.
 Release 4.1 changed no layout; its runs are in `release 4.1 <release_4.1.rst>`_, `own drop check against sign-off <ir_calibration.rst>`_ and `clock tree of the square <square_clock_tree.rst>`_, whose trials stopped at the clock-tree stage.
+The runs of release 5.0, which laid both layouts out again, are in `rail stacks <rail_stacks.rst>`_, `release 5.0 <release_5.0.rst>`_, whose clock-tree attempts are listed there, and the `power data sheet <power_sheet.rst>`_ beside `release 4.0's <power_sheet_4.0.rst>`_; sign-off figures of its rows are those of dunker_rm_1g and dunker_rm_square_1g.
 
 .. list-table::
    :header-rows: 1
@@ -438,3 +439,43 @@ Release 4.1 changed no layout; its runs are in `release 4.1 <release_4.1.rst>`_,
      - 0
      - 44,366 (square); 44,507 (2:1)
      - 7,090.2 (square); 7,117.7 (2:1)
+   * - `rail stacks <rail_stacks.rst>`_
+     - 5187e75
+     - rail stack check on the release 4.1 layouts: one rail of each row beside a macro row with stacks 27 um apart; fails on both
+     - not timed
+     - not timed
+     - not timed
+     - not run
+     - not run
+     - unchanged
+     - unchanged
+   * - `grid halo trial <rail_stacks.rst>`_
+     - f83b442
+     - both layouts routed with the core grid 0.54 um from the macros above and below and straps at 5.4 um; 2:1 sign-off drop 2.35/2.72%, own check 0.03 points below it on VSS
+     - not read
+     - not read
+     - not read
+     - 0
+     - 0
+     - not counted
+     - not counted
+   * - `clock-tree attempts <release_5.0.rst>`_
+     - b7fd4e9
+     - clock tree, seven trials of capture-gate placement, lane bound and tap weighting on both layouts; two routed
+     - +58.2 (2:1, flow, routed)
+     - not read
+     - +12.5 (2:1, flow, routed)
+     - 0
+     - 0
+     - not counted
+     - not counted
+   * - `release 5.0 <release_5.0.rst>`_
+     - a2e0a9f
+     - both layouts laid out again with M5 straps every 2.7 um and the repaired clock tree; SIGNOFF PASS with --record in all eight configurations
+     - +73.7 (square, sign-off, SS); +59.0 (2:1)
+     - 0
+     - +11.5 (square, sign-off, FF); +12.1 (2:1)
+     - 0
+     - 0
+     - 44,041 (square); 44,469 (2:1)
+     - 7,071.4 (square); 7,103.2 (2:1)

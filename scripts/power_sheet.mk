@@ -19,8 +19,8 @@ power-sheet-runs: build/design_1g.json
 
 # the sheet sets the release's figures beside those of the earlier release's committed sheet, and lists
 # the totals of every sign-off configuration's newest run
-POWER_SHEET_RELEASE = 4.0
-POWER_SHEET_BEFORE = 3.1=runs/power_sheet_3.1.rst
+POWER_SHEET_RELEASE = 5.0
+POWER_SHEET_BEFORE = 4.0=runs/power_sheet_4.0.rst
 POWER_SHEET_SIGNOFF = build/signoff
 
 power-sheet: power-sheet-runs
