@@ -51,7 +51,7 @@ Both layouts are those of runs/release_5.0_checksums.txt.
 Every figure below comes from one of these runs, and the tables name it:
 
 - the whole sign-off of each configuration with ``--record`` on the layouts of runs/release_5.0_checksums.txt at commit a2e0a9f,
-- the project's own checks on each final database (``make checks``, and the drop check in both grades and against sign-off's),
+- the project's own checks on each final database (``make checks``, the drop check in BIST and shift in both grades, and the drop check against sign-off's in both grades),
 - ``make handoff`` of each layout, which writes the views of both grades and checks them against the database,
 - ``make power-sheet``, sign-off's power check at four workloads in both grades (runs/power_sheet.rst).
 

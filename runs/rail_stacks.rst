@@ -1,6 +1,6 @@
-=========================================
+==========================================
 Rail stacks and the grid beside the macros
-=========================================
+==========================================
 
 The core grid joins its M1 and M2 follow-pin rails to the M5 straps of each supply through stacks of V2, V3 and V4 where a strap crosses a rail of its own net.
 Over each macro the macro grid draws M5 at 1.08 um and joins it to M4 and M6 only, and the core grid stops at the macro's halo.
