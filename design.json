@@ -15,6 +15,7 @@
     "rtl/slot_pool.sv",
     "rtl/rsp_ingress.sv",
     "rtl/match_window.sv",
+    "rtl/window_refill.sv",
     "rtl/payload_store.sv",
     "rtl/record_compare.sv",
     "rtl/reporter.sv",

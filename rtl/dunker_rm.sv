@@ -217,6 +217,7 @@ module dunker_rm #(
 
   // expected path
   logic         queue_space;
+  logic         refill_hold;
   logic         push;
   logic [575:0] push_data;
   logic [8:0]   push_time;
@@ -234,6 +235,7 @@ module dunker_rm #(
     .exp_data    (exp_data),
     .exp_ready   (exp_ready),
     .queue_space (queue_space),
+    .refill_hold (refill_hold),
     .push        (push),
     .push_data   (push_data),
     .push_time   (push_time)
@@ -355,6 +357,17 @@ module dunker_rm #(
     .stale_release(stale_valid),
     .stale_slot   (stale_slot),
     .free_map     (free_map)
+  );
+
+  window_refill u_window_refill (
+    .clk           (clk_core),
+    .reset_n       (core_reset_n),
+    .enable        (matcher_enable),
+    .append_valid  (append_valid),
+    .head_valid    (head_valid),
+    .retired_hit   (result_valid & result_hit),
+    .retired_stale (stale_valid),
+    .hold          (refill_hold)
   );
 
   // payload read and compare

@@ -8,6 +8,7 @@ module exp_ingress (
   input  logic [575:0] exp_data,
   output logic         exp_ready,
   input  logic         queue_space,
+  input  logic         refill_hold,
   output logic         push,
   output logic [575:0] push_data,
   output logic [8:0]   push_time
@@ -18,13 +19,14 @@ module exp_ingress (
   assign transfer = exp_valid & exp_ready;
 
   // ready asks for room for two more records, the one that may be taken at
-  // this edge and the next, which keeps the late exp_valid off its path
+  // this edge and the next, which keeps the late exp_valid off its path.
+  // it also falls while the window refills after stale retirements.
   always_ff @(posedge clk) begin
     if (!reset_n) begin
       exp_ready <= 1'b0;
       push <= 1'b0;
     end else begin
-      exp_ready <= enable & queue_space;
+      exp_ready <= enable & queue_space & ~refill_hold;
       push <= transfer;
     end
   end

@@ -12,6 +12,7 @@ rtl/window_loader.sv
 rtl/slot_pool.sv
 rtl/rsp_ingress.sv
 rtl/match_window.sv
+rtl/window_refill.sv
 rtl/payload_store.sv
 rtl/record_compare.sv
 rtl/reporter.sv

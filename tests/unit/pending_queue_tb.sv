@@ -8,6 +8,7 @@ module pending_queue_tb;
   logic [575:0] exp_data = '0;
   logic         exp_ready;
   logic         queue_space;
+  logic         refill_hold = 1'b0;
   logic         push;
   logic [575:0] push_data;
   logic [8:0]   push_time;
@@ -32,6 +33,7 @@ module pending_queue_tb;
     .exp_data    (exp_data),
     .exp_ready   (exp_ready),
     .queue_space (queue_space),
+    .refill_hold (refill_hold),
     .push        (push),
     .push_data   (push_data),
     .push_time   (push_time)
@@ -68,6 +70,7 @@ module pending_queue_tb;
   int           pops = 0;
   int           max_count = 0;
   int           offer_percent = 100;
+  int           hold_percent = 0;
   int           take_percent = 100;
   logic         was_enabled = 1'b0;
   logic         was_out_of_reset = 1'b0;
@@ -92,12 +95,13 @@ module pending_queue_tb;
     logic take;
     cycle++;
 
-    // ready follows the queue count of the same cycle and the enable of the cycle before
-    if (reset_n && was_out_of_reset && exp_ready !== (was_enabled && count <= 126)) begin
-      fail($sformatf("exp_ready %b with count %0d", exp_ready, count));
+    // ready follows the queue count of the same cycle and the enable and refill hold of the cycle before
+    if (reset_n && was_out_of_reset && exp_ready !== (was_enabled && !refill_hold && count <= 126)) begin
+      fail($sformatf("exp_ready %b with count %0d, hold %b", exp_ready, count, refill_hold));
     end
     was_enabled = enable;
     was_out_of_reset = reset_n;
+    refill_hold = ($urandom_range(99) < hold_percent);
 
     if (reset_n && enable) begin
       if (count > 128) begin
@@ -226,8 +230,10 @@ module pending_queue_tb;
     for (int phase = 0; phase < 40; phase++) begin
       offer_percent = $urandom_range(100);
       take_percent = $urandom_range(100);
+      hold_percent = (phase % 4 == 3) ? $urandom_range(30) : 0;
       run(500);
     end
+    hold_percent = 0;
     settle();
     run(140);
     if (expected.size() != 0) begin
