@@ -11,6 +11,9 @@ TICK_MODULUS = 512
 SEQUENCE_MODULUS = 8192
 PENDING_DEPTH = 128
 STALE_QUEUE_DEPTH = 4
+# window refill: entries lost before the hold, and cycles short before the hold
+REFILL_SHORT_LIMIT = 4
+REFILL_WAIT_CYCLES = 512
 RESULT_FIFO_DEPTH = 8
 
 MATCH = 0
@@ -85,7 +88,7 @@ class Config:
     # cycles by which the expired-prefix scan lags the tick
     scan_delay: int = 0
     # cycles from a stale retirement to the first cycle it may be built in
-    stale_delay: int = 1
+    stale_delay: int = 2
 
     @property
     def slots(self):
@@ -96,10 +99,11 @@ class Config:
 # combination below is a legal implementation and ranges are taken over all.
 # A queue latency of 3 is the shortest that the stage list allows, 5 gives
 # the six-cycle searchable point. A scan delay above 1 would retire an
-# expired head more than two cycles after its age passes the timeout.
+# expired head more than two cycles after its age passes the timeout. The
+# stale delay is settled at 2 by the interface document (Event word).
 QUEUE_LATENCIES = (3, 4, 5)
 SCAN_DELAYS = (0, 1)
-STALE_DELAYS = (1, 2)
+STALE_DELAYS = (2,)
 
 
 @dataclass
@@ -143,6 +147,10 @@ class QueueOverflow(Exception):
     pass
 
 
+class NotReady(Exception):
+    pass
+
+
 class ReferenceModel:
     def __init__(self, config=Config()):
         self.config = config
@@ -168,6 +176,13 @@ class ReferenceModel:
         self.peak_write_cycles = set()
         self.peak_read_cycles = set()
         self.peak_reads = {}
+        # window refill, as registers: the last cycle's append, queue head and retirements, the count of
+        # entries lost, the cycles spent short, and the hold that exp_ready takes at the next edge
+        self.refill_seen = (False, False, False, False)
+        self.short_count = 0
+        self.short_cycles = 0
+        self.hold = False
+        self.held_cycles = 0
 
     def tick(self, cycle):
         return (cycle // (self.config.prescale + 1)) % TICK_MODULUS
@@ -219,11 +234,37 @@ class ReferenceModel:
         self.track_peak(cycle)
         self.result_port(cycle, res_ready)
         self.build(cycle)
+        ready = self.exp_ready()
+        presented = bool(self.pending) and self.pending[0].ready <= cycle
         appended = self.append
         self.append = self.grant(cycle)
-        self.retire(cycle, response, appended)
+        hit, stale = self.retire(cycle, response, appended)
+        self.refill(appended is not None, presented, hit, stale)
         if record is not None:
+            if not ready:
+                raise NotReady(f"expected record at cycle {cycle} while exp_ready is low")
             self.take(cycle, record)
+
+    # exp_ready in this cycle, apart from the queue's room: low while the window refill held it at the last edge
+    def exp_ready(self):
+        return not self.hold
+
+    # The refill counts from registered retirements, so an entry lost in cycle c counts from cycle c + 2, and
+    # exp_ready follows the hold one edge later.
+    def refill(self, appended, presented, hit, stale):
+        was_appended, waiting, was_hit, was_stale = self.refill_seen
+        short = self.short_count
+        lost = was_hit and was_stale and waiting
+        regained = was_appended and not was_hit and not was_stale and short > 0
+        waited = self.short_cycles == REFILL_WAIT_CYCLES - 1
+        self.hold = short > REFILL_SHORT_LIMIT or (waited and short > 0)
+        self.held_cycles += int(self.hold)
+        if not waiting:
+            self.short_count = 0
+        else:
+            self.short_count = short + int(lost) - int(regained)
+        self.short_cycles = 0 if short == 0 else min(self.short_cycles + 1, REFILL_WAIT_CYCLES - 1)
+        self.refill_seen = (appended, presented, hit, stale)
 
     # WINDOW_PEAK is loaded at the edge from the occupancy of the cycle that the edge ends. A read in that
     # cycle returns the value from before the edge, and a write restarts the peak from the occupancy.
@@ -319,6 +360,7 @@ class ReferenceModel:
                 self.retired.append((cycle, entry.number, KIND_NAMES[kind]))
             event.response = number
             self.response_builds[cycle - WINDOW_EDGE + BUILD_EDGE] = event
+        return hit is not None, stale
 
     def stale_retirement(self, hit):
         return self.prefix > 0 and hit != 0
@@ -377,19 +419,19 @@ class VariantMismatch(Exception):
     pass
 
 
-def variants(config):
-    for queue_latency, scan_delay, stale_delay in product(QUEUE_LATENCIES, SCAN_DELAYS, STALE_DELAYS):
+def variants(config, stale_delays=STALE_DELAYS):
+    for queue_latency, scan_delay, stale_delay in product(QUEUE_LATENCIES, SCAN_DELAYS, stale_delays):
         yield replace(config, queue_latency=queue_latency, scan_delay=scan_delay, stale_delay=stale_delay)
 
 
-def expected_events(config, records, responses):
+def expected_events(config, records, responses, stale_delays=STALE_DELAYS):
     nominal = ReferenceModel(config)
     nominal.run(records, responses)
     reference = [event.word & ~EVENT_TIME_MASK for event in nominal.events]
     earliest = [event.offered for event in nominal.events]
     latest = list(earliest)
 
-    for variant in variants(config):
+    for variant in variants(config, stale_delays):
         model = ReferenceModel(variant)
         model.run(records, responses)
         words = [event.word & ~EVENT_TIME_MASK for event in model.events]

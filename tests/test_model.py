@@ -254,7 +254,7 @@ def test_expired_head_and_hit_elsewhere():
     assert retirements == [(32, "stale"), (32, "match")]
     stale = model.events[0]
     match = model.events[1]
-    assert stale.kind == rm.STALE and stale.build == 33
+    assert stale.kind == rm.STALE and stale.build == 34
     assert match.kind == rm.MATCH and match.build == 36
 
     # a response event in the stale event's first cycle defers it
@@ -280,8 +280,8 @@ def test_result_backpressure():
 
 
 def test_stale_queue_overflow():
-    records = distinct_records(80, 15)
-    responses = [(10 + number, records[number]) for number in range(10, 80)]
+    records = distinct_records(40, 15)
+    responses = [(10 + number, records[number]) for number in range(10, 40)]
     model = run(list(enumerate(records)), responses, timeout=40)
     stale = [event for event in model.events if event.kind == rm.STALE]
     assert model.counters["stale_drop"] == 6
@@ -293,29 +293,52 @@ def test_stale_queue_overflow():
 
 # stale retirement and searchable depth
 
+def closed_loop(model, records, lost, delay, cycles, corrupted=False, observe=None):
+    """Offers a record in every cycle and answers each taken record delay cycles after its transfer."""
+    answers = {}
+    offered = 0
+    model.response_numbers = {}
+    for cycle in range(cycles):
+        record = None
+        if offered < len(records) and model.exp_ready():
+            record = records[offered]
+            number = offered
+            offered += 1
+            if number not in lost:
+                answers[cycle + delay] = record
+            elif corrupted:
+                answers[cycle + delay] = record ^ (1 << 77)
+        response_cycle = cycle - rm.WINDOW_EDGE
+        if response_cycle in answers:
+            model.response_numbers[response_cycle] = len(model.response_numbers)
+        model.edge(cycle, record, answers.get(response_cycle), rm._always)
+        if observe is not None:
+            observe(cycle, model)
+    return offered
+
+
 def test_searchable_depth_after_lost_burst():
     window_depth = 61
-    delay = 100
     lost = set(range(300, 320))
-    records = distinct_records(700, 16)
+    records = distinct_records(1100, 16)
     for corrupted in (False, True):
-        responses = []
-        for number, data in enumerate(records):
-            if number not in lost:
-                responses.append((number + delay, data))
-            elif corrupted:
-                responses.append((number + delay, data ^ (1 << 77)))
         depths = {}
+        held = []
 
         def observe(cycle, model):
-            depths[cycle] = (len(model.window), sum(entry.number in lost for entry in model.window))
+            depths[cycle] = (len(model.window), sum(entry.number in lost for entry in model.window), len(model.pending))
+            if model.hold:
+                held.append(cycle)
 
-        model = run(list(enumerate(records)), responses, timeout=120, on_edge=observe)
-        assert depths[250] == (window_depth, 0)
-        assert depths[500] == (window_depth - len(lost), 0)
-        assert depths[690] == (window_depth - len(lost), 0)
-        assert model.counters["match"] == len(records) - len(lost)
+        model = rm.ReferenceModel(rm.Config(timeout=120))
+        offered = closed_loop(model, records, lost, 100, 1700, corrupted, observe)
+        assert depths[250] == (window_depth, 0, depths[250][2]) and depths[250][2] > 0
+        assert not any(cycle < 400 for cycle in held)
+        assert held and max(held) < 400 + rm.REFILL_WAIT_CYCLES + 2 * rm.PENDING_DEPTH
+        assert depths[800][:2] == (window_depth, 0) and depths[800][2] > 0
         assert model.counters["unmatched"] == (len(lost) if corrupted else 0)
+        assert offered == len(records)
+        assert model.counters["match"] == len(records) - len(lost)
         assert model.counters["stale"] + model.counters["stale_drop"] == len(lost)
 
 
@@ -470,8 +493,8 @@ def test_ranges():
     expected = rm.expected_events(rm.Config(timeout=30), [(0, lost), (1, kept)], [(10, kept)])
     assert [event.kind for event in expected] == [rm.MATCH, rm.STALE]
     assert expected[0].exact
-    assert (expected[1].earliest, expected[1].latest) == (35, 37)
-    assert (expected[1].word >> 53) & 0x1FF == 33
+    assert (expected[1].earliest, expected[1].latest) == (36, 37)
+    assert (expected[1].word >> 53) & 0x1FF == 34
 
 
 if __name__ == "__main__":
