@@ -11,6 +11,10 @@
 #   cell, clocked from clk_core, with scan_en on its test enable and the macro's own enable of that
 #   port on its enable, and there are no others.
 # What neither proves is in runs/equiv_release_4.0.rst.
+#
+# Release 6.0 adds the window refill to the RTL of release 5.0. Both earlier releases' sources are
+# taken with that change applied, as the difference of this tree's rtl/ from release 5.0's tag, so
+# the checks still show that the macro gates and the refill are the only changes.
 
 MACRO_GATE_CELL = $(CTS_MACRO_GATE)
 MACRO_GATE_COUNT = 37
@@ -21,18 +25,22 @@ MACRO_GATE_PORTS = fakeregfile_128x64:rclk:ren_in fakeregfile_128x64:wclk:wen_in
 RELEASE_TRANSPARENT = EQUIV_TRANSPARENT=$(MACRO_GATE_CELL) EQUIV_TRANSPARENT_COUNT=$(MACRO_GATE_COUNT)
 RELEASE_THREADS ?= 4
 
-# the comparison's release: release 3.1, the tag's RTL as it is
+# the RTL change since release 5.0, applied to each earlier release's sources
+REFILL_TAG = v5.0
+REFILL_PATCH = git diff $(REFILL_TAG) -- rtl
+
+# the comparison's release: release 3.1, the tag's RTL with the refill
 RELEASE_TAG = v3.1
-RELEASE_LABEL = release 3.1
+RELEASE_LABEL = release 3.1 with the window refill
 RELEASE_BUILD = build/release_3.1
 RELEASE_RTL = $(RELEASE_BUILD)/rtl
 RELEASE_SOURCE = $(RELEASE_BUILD)/commit.txt
 RELEASE_SELFTEST = build/equiv_release_selftest
 RELEASE_CASE = tests/cases/equiv_release/read_enable_tied
 
-# release 1.2, the tag's RTL with the tag's own RTL patch applied
+# release 1.2, the tag's RTL with the tag's own RTL patch and the refill applied
 RELEASE_1.2_TAG = v1.2
-RELEASE_1.2_LABEL = release 1.2
+RELEASE_1.2_LABEL = release 1.2 with the window refill
 RELEASE_1.2_BUILD = build/release_1.2
 RELEASE_1.2_RTL = $(RELEASE_1.2_BUILD)/rtl
 RELEASE_1.2_SOURCE = $(RELEASE_1.2_BUILD)/commit.txt
@@ -46,19 +54,23 @@ RELEASE_1.2_CASE = tests/cases/equiv_release/ten_events
 release_tag = @git rev-parse -q --verify 'refs/tags/$(1)^{commit}' > /dev/null || \
   { echo "equiv-release: tag $(1) is missing from this clone; fetch the tags (git fetch --tags)"; exit 1; }
 
-$(RELEASE_SOURCE): scripts/release.mk
+$(RELEASE_SOURCE): scripts/release.mk $(wildcard rtl/*.sv)
 	$(call release_tag,$(RELEASE_TAG))
+	$(call release_tag,$(REFILL_TAG))
 	rm -rf $(RELEASE_RTL)
 	mkdir -p $(RELEASE_BUILD)
 	git archive $(RELEASE_TAG) rtl | tar -x -C $(RELEASE_BUILD)
+	$(REFILL_PATCH) | patch -s -p1 -d $(RELEASE_BUILD)
 	git rev-parse '$(RELEASE_TAG)^{commit}' > $@
 
-$(RELEASE_1.2_SOURCE): scripts/release.mk
+$(RELEASE_1.2_SOURCE): scripts/release.mk $(wildcard rtl/*.sv)
 	$(call release_tag,$(RELEASE_1.2_TAG))
+	$(call release_tag,$(REFILL_TAG))
 	rm -rf $(RELEASE_1.2_RTL) $(RELEASE_1.2_BUILD)/eco
 	mkdir -p $(RELEASE_1.2_BUILD)
 	git archive $(RELEASE_1.2_TAG) rtl eco/rtl.patch | tar -x -C $(RELEASE_1.2_BUILD)
 	patch -s -p1 -d $(RELEASE_1.2_BUILD) -i eco/rtl.patch
+	$(REFILL_PATCH) | patch -s -p1 -d $(RELEASE_1.2_BUILD)
 	git rev-parse '$(RELEASE_1.2_TAG)^{commit}' > $@
 
 # $(call release_equiv,RUN_DIR,RTL,LABEL) with the synthesized netlist of EQUIV_SYNTH_DIR (build/synth)
