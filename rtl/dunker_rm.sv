@@ -364,7 +364,7 @@ module dunker_rm #(
     .reset_n       (core_reset_n),
     .enable        (matcher_enable),
     .append_valid  (append_valid),
-    .head_valid    (head_valid),
+    .queue_count   (queue_count),
     .retired_hit   (result_valid & result_hit),
     .retired_stale (stale_valid),
     .hold          (refill_hold)

@@ -1,19 +1,21 @@
 module window_refill #(
   parameter int SHORT_LIMIT = 4,
-  parameter int WAIT_CYCLES = 512
+  parameter int WAIT_CYCLES = 512,
+  parameter int TRANSIT     = 3
 ) (
-  input  logic clk,
-  input  logic reset_n,
-  input  logic enable,
-  input  logic append_valid,
-  input  logic head_valid,
-  input  logic retired_hit,
-  input  logic retired_stale,
-  output logic hold
+  input  logic       clk,
+  input  logic       reset_n,
+  input  logic       enable,
+  input  logic       append_valid,
+  input  logic [7:0] queue_count,
+  input  logic       retired_hit,
+  input  logic       retired_stale,
+  output logic       hold
 );
 
   // the retirements come from registers, one edge after their cycle, so the
-  // append and the queue head of that cycle are delayed to meet them
+  // append and the queue count of that cycle are delayed to meet them.
+  // records wait only beyond the three that a flowing queue holds in transit.
   logic appended;
   logic waiting;
 
@@ -23,7 +25,7 @@ module window_refill #(
       waiting  <= 1'b0;
     end else begin
       appended <= append_valid;
-      waiting  <= head_valid;
+      waiting  <= queue_count > 8'(TRANSIT);
     end
   end
 
@@ -39,7 +41,7 @@ module window_refill #(
 
   assign short = short_count != '0;
 
-  // an empty queue leaves every outstanding record in the window
+  // with no record waiting the window holds every outstanding record
   always_ff @(posedge clk) begin
     if (!reset_n || !enable || !waiting) begin
       short_count <= '0;

@@ -633,6 +633,8 @@ module refill_tb;
     int          first_response;
     int          stretch_start;
     int          missing;
+    int          loss_delay;
+    int          last_miss;
 
     start_case(1, 100, 1);
     wait_origin();
@@ -644,7 +646,10 @@ module refill_tb;
       fail($sformatf("STATUS shows %0d entries in the window at cycle 3000, expected %0d", status[22:16], WINDOW_DEPTH));
     end
 
-    wait_edge(origin + 3000);
+    if (!$value$plusargs("loss_delay=%d", loss_delay)) begin
+      loss_delay = 0;
+    end
+    wait_edge(origin + 3000 + loss_delay);
     loss_armed = 1'b1;
     wait (loss_first >= 0);
     stretch_start = loss_first + 1200;
@@ -667,6 +672,14 @@ module refill_tb;
       fail($sformatf("before the loss, %0d cycles without a transfer or a response, %0d responses not matched",
                      missing, early.unmatched_responses));
     end
+
+    last_miss = -1;
+    for (int e = loss_first; e < stretch_start + 4000; e++) begin
+      if ((edge_flags[e] & RESPONSE) && (records[edge_response[e]].events == 0 || records[edge_response[e]].kind != KIND_MATCH)) begin
+        last_miss = e - loss_first;
+      end
+    end
+    $display("case 1: last unmatched response %0d cycles after the first lost one", last_miss);
 
     // pass stretch
     stretch = measure(stretch_start, stretch_start + 4000);
