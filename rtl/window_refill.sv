@@ -53,16 +53,16 @@ module window_refill #(
   end
 
   // time spent short
-  logic [9:0] wait_count;
+  logic [8:0] wait_count;
   logic       waited;
 
-  assign waited = wait_count == 10'(WAIT_CYCLES - 1);
+  assign waited = wait_count == 9'(WAIT_CYCLES - 1);
 
   always_ff @(posedge clk) begin
     if (!reset_n || !enable || !short) begin
       wait_count <= '0;
     end else if (!waited) begin
-      wait_count <= wait_count + 10'd1;
+      wait_count <= wait_count + 9'd1;
     end
   end
 
