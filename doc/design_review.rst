@@ -9,6 +9,7 @@ The plan of release 2.0, a 1 GHz grade beside the 900 MHz one on a new layout of
 The plan of release 3.0, a square layout of the same design beside the 2:1 one, was reviewed as items R15 to R19.
 The plan of release 4.0, a clock gate on each macro clock pin, was reviewed as items R20 to R23.
 The plan of release 5.0, both layouts laid out again with via stacks beside the macros and the square's clock tree repaired, was reviewed as items R24 to R26.
+The window refill of release 6.0, which holds ``exp_ready`` low after stale retirements (specification, Searchable depth after stale retirements), was reviewed as items R27 to R35, and item S1 gives the case that it mends.
 Each row gives the failing case, its severity, what was done, and the test or run that covers it.
 Bench runs are named by their plusargs; flow and sign-off runs by their stage or check.
 
@@ -151,6 +152,51 @@ Bench runs are named by their plusargs; flow and sign-off runs by their stage or
      - serious
      - The tap choice takes each macro clock pin's hold at FF from its inputs' own launch registers and requires 15 ps before repair. An advance of 25 ps over the earliest launch register was tried first on the 2:1 layout. It put 25 of the 37 taps on the root net. Taken by hold, the final taps keep 16.7 to 169.8 ps of hold at advances of only 3.1 to 20.0 ps over the earliest launch register, because the path from a launch register to the macro pin adds delay of its own, so hold at the pin is the measure.
      - the hold-cell census at macro inputs on both layouts (none) and hold at FF in every mode
+   * - R27
+     - The loss of case 1 moved 12 cycles later, so that the lost responses are the first 30 of a block. The refill holds ``exp_ready`` from the fifth stale retirement, but 76 records are queued, and until the hold has emptied the queue the window holds 36 entries while responses come for records still queued; 21 responses are unmatched after the last lost record is retired (review's cycle model).
+     - serious
+     - No fix within the macros: the loader moves one record a cycle, and the cycles without a hit that refill the window come a round trip after the hold starts, so no rule that starts at a stale retirement can match these responses. The specification states the limit and the measured figure.
+     - unit bench ``refill_tb`` with ``+loss_delay`` from 0 to 32 cycles: the last unmatched response at most 329 cycles after the first lost one, and every response matched from 1,200 cycles on
+   * - R28
+     - A device that answers in batches of 36, 60 cycles after a batch's last record, with TIMEOUT 66 and PRESCALE 1 (expiry after about 133 cycles against a round trip of up to 130). A hold of 37 cycles splits the batch being taken, and 25 of its live records expire before their responses (review's cycle model).
+     - serious
+     - The specification requires TIMEOUT to cover the device's round trip plus the length of a hold, which is at most the 129 records of the queue and the input register.
+     - not run; the refill unit bench runs with TIMEOUT well above the round trip
+   * - R29
+     - While records flow through a window with free slots at one a cycle the queue presents a record in every cycle, so a stale retirement beside a hit counted as a loss; in the review's cycle model case 2's later holds each cost 5 records with 8 to 56 free slots.
+     - minor
+     - An entry is lost only while the queue holds more than the 3 records in transit, and the count clears when it holds 3 or fewer.
+     - unit bench ``refill_tb``, case 2: cycles with ``exp_ready`` low after cycle 200 fell from 86 to 20, and the window holds 47 entries in the stretch instead of 5
+   * - R30
+     - The claim that a device which drops responses regains the entries itself is false for an isolated drop, whose empty cycle comes one timeout before its own record expires. With one drop in 700 and the batching device the rate falls to 0.956 records a cycle (review's cycle model).
+     - minor
+     - The specification now says that a dropped response's empty cycle regains an entry lost earlier, not its own, and that an isolated lost response costs one hold, 512 cycles after its retirement, as long as the queue takes to empty.
+     - bench ``test=lossy`` (6,000 records in 6,000 cycles, the hold never raised); unit bench ``refill_tb``
+   * - R31
+     - The interface document still gave ``exp_ready`` as high whenever the matcher was enabled and the queue held at most 126 records, and did not give ``WINDOW_DEPTH`` or its shortfall after stale retirements.
+     - serious
+     - The interface gives the hold in its ``exp_ready`` rule, and the depth of 61 with its shortfall after stale retirements.
+     - the interface document, Expected and response ports
+   * - R32
+     - The numbers that a bench of the refill needs were missing: the counts' widths, when the wait starts and restarts, the cycles from a loss to ``exp_ready``, what a waiting record is, and what clears the count.
+     - minor
+     - The specification gives them: a 7-bit count and a 9-bit wait, a loss counted from cycle c + 2, ``exp_ready`` low from the cycle after the hold, a record waiting beyond the 3 in transit, and a clear on a core reset, ``CTRL.ENABLE`` at 0 or no record waiting.
+     - the reference model, which keeps the same rule and timing, and its closed-loop test
+   * - R33
+     - As written, the expired-prefix flag is set for an entry that a hit retires in the cycle in which it is examined, so the entry behind it would be retired as stale although it is young.
+     - serious
+     - The design already clears it: an entry retired by a hit in its examination cycle adds nothing to the prefix. The specification (Stale records) now says so.
+     - bench ``test=directed`` (case ``hit_at_expiry``); ``match_window_tb``
+   * - R34
+     - The queue settles at 125 records only when the round trip is long enough; in case 1 it holds 34.
+     - note
+     - The specification gives the queue as holding the outstanding records that the window cannot, up to 125.
+     - unit bench ``refill_tb`` (STATUS at cycle 3,000: 34 records queued)
+   * - R35
+     - By the refill's own rule the window can stay 4 entries short for 512 cycles after the lost records are retired, so the tolerance then is 57, not 61.
+     - note
+     - The specification gives 57 once the lost records are retired and 61 again when the refill ends, both within the 40 to 64 accepted.
+     - unit bench ``refill_tb``, case 2 (every response matched with reordering among the 55 oldest)
    * - N1
      - A corrupted response misses on its CRC.
      - note
@@ -162,10 +208,10 @@ Bench runs are named by their plusargs; flow and sign-off runs by their stage or
      - Specified: the older entry is retired with a miscompare; the real record is matched later or goes stale.
      - bench ``test=directed`` (case ``collision``)
    * - S1
-     - Under uninterrupted traffic, a burst of 30 lost responses leaves 30 expired entries; retiring them beside hits while the loader adds one a cycle leaves 31 live records searchable, below the 40 accepted.
+     - Under uninterrupted traffic, a burst of 30 lost responses leaves 30 expired entries; retiring them beside hits while the loader adds one a cycle leaves 31 live records searchable, below the 40 accepted, and every later stale retirement beside a hit takes one more entry until matching collapses.
      - serious
-     - No fix: the queue and payload macros move one record a cycle, so no retirement rule can refill the window faster. Holding the expired entries (retired only in cycles without a hit) keeps the same 31 live records searchable and delays their stale events without bound. The behaviour is specified, and the window refills in cycles without an expected transfer.
-     - reference model test of the searchable depth after a burst of losses
+     - The window refill counts the entries lost to stale retirements beside a hit while records wait, and holds ``exp_ready`` low while more than 4 are lost or any has been lost for 512 cycles. The hold empties the queue and leaves cycles without a response, in which the loader refills the window. Retiring expired entries only in cycles without a hit keeps the same live records searchable and delays their stale events without bound, so it was not taken.
+     - unit bench ``refill_tb`` (30 lost responses in blocks of 36 reversed; one response in 1,500 lost with reordering among the 55 oldest); the reference model's test of the refill after a burst of lost responses; bench ``test=lossy`` (6,000 records in 6,000 cycles)
    * - S2
      - A core reset one cycle after the core raises its acknowledge clears it before ``clk_reg`` samples it; the request is repeated after reset, so a read returns the reset value and a write is applied twice.
      - serious
@@ -219,7 +265,7 @@ Bench runs are named by their plusargs; flow and sign-off runs by their stage or
    * - W1
      - A write that clears the peak to 0 loses the occupancy of its own cycle whenever the window falls in the next cycle, so a peak can be lost to a clear.
      - serious
-     - A write loads the occupancy of the cycle in which it is performed, as a counter restarts from that cycle's increment.
+     - A write loads the occupancy of the cycle in which it is performed.
      - control unit bench, test ``window_peak`` (a write before a fall from 33 to 10 reads 33); own mutant ``clear_loads_zero``
    * - W2
      - A write and a rise in the same cycle, with the write decoded ahead of the compare, would drop the rise and keep the old peak.

@@ -8,6 +8,8 @@ The one layout is signed off in two speed grades, 900 MHz and 1 GHz (specificati
 Release 3.0 added a square layout of the same design, ``dunker_rm_square``, for a chip that needs that shape (Square outline).
 Release 4.0 gates each macro clock pin by its port's access and lays both layouts out again in the same dies, with the same pins, pin order and feed lattices, so the boundary, the register map and the behaviour at the ports are unchanged, while the timing models, the netlists and the power are new (Macro clock gates, Power by workload).
 Release 5.0 lays both layouts out again in the same dies, with the same pins, pin order and feed lattices, with M5 supply straps every 2.7 um and a repaired clock tree on the square, so the views are new again and the boundary is unchanged (Supply, Macro clock gates).
+Release 6.0 adds the window refill, which holds ``exp_ready`` low after stale retirements until the window has its depth back (interface, Expected and response ports), and lays both layouts out again in the same dies, with the same pins, pin order, feed lattices and grid, so the views are new and the boundary is unchanged.
+A generator that always honours ``exp_ready`` needs no change, and in traffic without stale retirements ``exp_ready`` behaves as before.
 The ports and registers are specified in the interface document.
 
 Changes from release 1.2
@@ -16,7 +18,7 @@ Changes from release 1.2
 The boundary of the block is that of release 1.2.
 Sign-off of both grades rebuilds the pins-and-outline view (die, core and every pin shape in order) from the layout of commit 2fdbab5 and finds it equal to the view taken from the release 1.2 LEF, so the pins, their order, their layers and the outline are unchanged.
 The supply pins stay on M8 and M9, and the abstract obstructs the same layers.
-The register map is unchanged, and the block acts at its ports cycle for cycle as release 1.2 does, since every register of release 2.0 pairs with one of release 1.2 and is proven equal to it (run record, Release 2.0 RTL against release 1.2).
+The register map is unchanged, and the block acts at its ports cycle for cycle as release 1.2 does, apart from the window refill of release 6.0, since every register of release 2.0 pairs with one of release 1.2 and is proven equal to it (run record, Release 2.0 RTL against release 1.2), and release 6.0 is proven equal to release 1.2 with the refill added (``make equiv-release-1.2``).
 
 The clocks depend on the grade.
 In ``func`` and ``mbist``, ``clk_core`` runs at 1.111 ns in the 900 MHz grade, as in release 1.2, and at 1.000 ns in the 1 GHz grade.
@@ -818,7 +820,7 @@ BIST is run through the register port, with these registers of the interface doc
      - [0] ``BUSY``, [1] ``DONE``, [2] ``FAIL``, [12:8] ``FAIL_MACRO``, [23:16] ``FAIL_ADDRESS``
    * - ``BIST_CYCLES``
      - 0x088
-     - [15:0] core cycles from start to done of the last run
+     - [15:0] the run's length (interface, Registers)
 
 A run is started and read in these steps.
 

@@ -135,10 +135,11 @@ With ``test_mode`` high each reset pin drives its domain's reset directly, bypas
 Expected and response ports
 ===========================
 
-An expected record is taken at each edge where ``exp_valid`` and ``exp_ready`` are high, and its issue time is the tick at that edge.
+An expected record is taken at each edge where ``exp_valid`` and ``exp_ready`` are high, and its issue time is the tick of the cycle that ends with that edge.
 ``exp_ready`` is a register.
-It is high in a cycle when the matcher was enabled in the cycle before and the pending queue then holds at most 126 records, so back-to-back transfers fill the queue to 128 and a record taken in the cycle in which the matcher is disabled is discarded with the queue.
+It is high in a cycle when the matcher was enabled in the cycle before, the pending queue then holds at most 126 records, and the window refill did not hold it, so back-to-back transfers fill the queue to 128 and a record taken in the cycle in which the matcher is disabled is discarded with the queue.
 It is low during BIST and during a core reset.
+The window refill holds it low only after stale retirements, until the window has regained the entries that they took or the queue holds no record beyond the three in transit (specification, Searchable depth after stale retirements), so in traffic without stale retirements ``exp_ready`` follows the queue alone.
 The generator may hold ``exp_valid`` high and change ``exp_data`` at will while ``exp_ready`` is low.
 
 A response is taken at each edge where ``rsp_valid`` is high.
@@ -146,8 +147,9 @@ While the matcher is disabled (``CTRL.ENABLE`` = 0 or BIST running) a response i
 During a core reset responses are ignored and not counted.
 
 A response can match its record once that record's window entry is searchable.
-With the window not full, a response taken 4 or more cycles after its record's transfer finds the entry, and one taken 3 cycles or less after it is unmatched.
+With the window not full and no older record waiting in the pending queue, a response taken 4 or more cycles after its record's transfer finds the entry, and one taken 3 cycles or less after it is unmatched.
 With the window full, the entry becomes searchable once all older records beyond ``WINDOW_DEPTH`` have been retired.
+While records wait in the queue, the window holds the oldest ``WINDOW_DEPTH`` = 61 outstanding records, fewer for a while after stale retirements (specification, Searchable depth after stale retirements).
 
 The block reports exactly one event for each response taken while enabled, and exactly one stale retirement for each record that is never matched while its timeout is set, unless the event is dropped and counted as described below.
 
@@ -185,9 +187,9 @@ Event word
 The signature is defined in the specification (CRC-16, polynomial 0x1021, initial value 0, most significant bit first).
 
 With ``res_ready`` held high, a response taken at edge R0 is reported at edge R0 + 7 (``res_valid`` high in the cycle after that edge), and events leave in the order they were built.
-A stale event is built in the first cycle, at or after its retirement, in which no response event is built; it waits in a 4-entry stale queue.
-A stale retirement that finds four events waiting is counted in ``STALE_DROP_COUNT`` and produces no event, even if one of the four is built in that cycle.
-A built event that finds the 8-entry result FIFO and the output register full is counted in ``RESULT_DROP_COUNT`` and not sent, though it keeps its sequence number and is still logged, so the receiver sees a gap in the sequence.
+A stale event is built in the first cycle, from the second after its retirement on, in which no response event is built; it waits in a 4-entry stale queue.
+A stale retirement that finds four events waiting in the cycle after it is counted in ``STALE_DROP_COUNT`` and produces no event, even if one of the four is built in that cycle.
+A built event that finds the 8-entry result FIFO and the output register full while ``res_ready`` is low is counted in ``RESULT_DROP_COUNT`` and not sent, though it keeps its sequence number and is still logged, so the receiver sees a gap in the sequence.
 
 Register port
 =============
@@ -235,7 +237,7 @@ Unlisted addresses read 0 and ignore writes, and unlisted bits read 0.
      - PRESCALE
      - read/write
      - 0
-     - [15:0] the tick advances once every PRESCALE + 1 core cycles
+     - [15:0] the tick advances once every PRESCALE + 1 core cycles; after a write the count runs on, and the tick advances once it has reached the new value
    * - 0x010
      - TICK
      - read
@@ -315,24 +317,26 @@ Unlisted addresses read 0 and ignore writes, and unlisted bits read 0.
      - BIST_CYCLES
      - read
      - 0
-     - [15:0] core cycles from start to done of the last BIST run
+     - [15:0] core cycles with BUSY high in the current or last BIST run
 
 Counters are 32 bits and wrap.
+An event is counted at the edge that ends its build cycle, an ignored response at the edge after the one at which it is taken, and a read returns the count at the start of its core access cycle.
 ``RESULT_DROP_COUNT`` counts a drop one cycle after it happens.
 TIMEOUT should be changed only while the matcher is disabled: with TIMEOUT at 0 a record can age past 512 ticks, and a timeout set later may then find it up to one wrap late.
 FAIL_MACRO numbers the macros 0 to 8 for pending-queue lanes 0 to 8, 9 to 17 for payload lanes 0 to 8, and 18 for the event log.
 
 STATUS shows the window's occupancy only at the moment it is read, while ``WINDOW_PEAK`` shows how close the traffic has come to ``WINDOW_DEPTH``, which sets the reorder tolerance.
 It can reach 64, the full window, when the window fills before the first responses arrive.
-A write clears it as a write clears a counter, by restarting the peak from the occupancy of the core cycle in which the write is performed, so no peak is lost to a clear.
+A write restarts the peak from the occupancy of the core cycle in which the write is performed, so no peak is lost to a clear.
 A read returns the value held at the start of its core access cycle.
 
-Clearing ``CTRL.ENABLE`` empties the pending queue, the window, the slot pool and the stale queue; their records are discarded without events.
-Events already past the window are still reported.
+Clearing ``CTRL.ENABLE`` empties the pending queue, the window and the slot pool; their records are discarded without events.
+Events already past the window, those in the stale queue among them, are still reported.
+A response taken before the edge at which ``ENABLE`` clears searches the window as it stood, one taken at that edge is unmatched, and no head is retired as stale in the cycle between.
 Setting it again starts from empty.
 
 The event log holds the last 256 events built while ``LOG_ENABLE`` was 1 and no BIST was running, written at LOG_POINTER, which then advances modulo 256; LOG_WRAPPED is set when it first wraps.
-A BIST run empties the log (LOG_POINTER and LOG_WRAPPED return to 0 when it ends).
+A BIST run empties the log: LOG_POINTER and LOG_WRAPPED read 0 from its start.
 
 BIST is started by writing 1 to BIST_CTRL bit 0 while ``CTRL.ENABLE`` is 0 and BUSY is 0; a start at any other time is ignored.
 BUSY and BIST_ACTIVE rise at the start, DONE clears at the start and sets at the end, and FAIL, FAIL_MACRO and FAIL_ADDRESS report the first miscompare of the run.
@@ -360,8 +364,8 @@ Requests that meet
      - match or miscompare; the head is not reported stale
    * - an expired head and a hit elsewhere in one cycle
      - both are retired; the response event and the stale event are both built, the stale one in a later free cycle
-   * - a register write and a counter update in one cycle
-     - the counter restarts from that cycle's increment (0 or 1), so no event is lost to a clear
+   * - a counter clear
+     - the counter restarts in the core cycle after the write is performed, from that cycle's increment (0 or 1)
    * - a log read and a log write in one cycle
      - cannot meet: a log read is performed only while LOG_ENABLE is 0 and BIST is idle; otherwise it is acknowledged at once with 0x00000000 and sets STATUS.LOG_ERROR
    * - a log read while logging runs
@@ -375,7 +379,7 @@ Requests that meet
    * - ``CTRL.ENABLE`` set during BIST
      - stored; the matcher starts when BIST ends
    * - a register request during either reset
-     - not taken until both domains are out of reset
+     - not taken until both domains are out of reset (for a register-port reset, from its third ``clk_reg`` edge on)
    * - a core reset while a register request is in flight
      - completed requests are acknowledged with the value read; others are performed after the reset
    * - a register-port reset while a request is in flight

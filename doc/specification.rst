@@ -59,6 +59,7 @@ During a core reset ``exp_ready`` and ``res_valid`` are low (within three core c
 A register request that the core has completed before its reset is acknowledged with the value read.
 A request that the core had not completed is performed after the core reset ends, so a read returns the value after reset and a write lands after reset.
 During a register-port reset ``reg_ack`` is low and a request in flight is abandoned on both sides; a write that the core had already performed stays performed.
+The port enters a register-port reset at the third ``clk_reg`` edge after ``rst_reg_n`` falls; until then it can still take a request and acknowledge the one in flight, so a requester that abandons its request when the reset begins raises ``reg_req`` again no sooner than that edge.
 After either reset ends the handshake starts from idle, and a request made in the first ``clk_reg`` cycle after the reset ends is served normally.
 
 Modes
@@ -193,15 +194,15 @@ Expected path
 =============
 
 An expected record is taken when ``exp_valid`` and ``exp_ready`` are both high at an edge (E0).
-Its issue time, the current 9-bit tick, is stamped then.
+Its issue time, the 9-bit tick of the cycle that ends with that edge, is stamped then.
 At the next edge (E1) the record is written into the pending queue, nine 128x64 two-port macros, and its issue time into a 128 x 9 flop array beside them.
 The queue presents its oldest record in a capture register fed only by wire from the macros.
 When the slot pool has a free slot, the loader takes that record in one cycle: it grants the lowest free slot, hashes the record and, at the next edge, writes it into the payload macros at that slot and loads the append register.
 The window takes the append register's entry at the following edge, and the entry is searchable from then on.
 Back-to-back records are loaded one a cycle.
 
-``exp_ready`` is a register, loaded with the matcher's enable and whether the queue will have room for two more records after the current edge (one that may be taken now and one at the next edge).
-At the sustained rate the queue settles at 125 records plus the one in the input register.
+``exp_ready`` is a register, loaded with the matcher's enable and whether the queue will have room for two more records after the current edge (one that may be taken now and one at the next edge), and held low while the window refills after stale retirements (Searchable depth after stale retirements).
+At the sustained rate the queue holds the outstanding records that the window cannot, up to 125 plus the one in the input register when the round trip is long enough.
 
 A response can match its record only once the record's entry is searchable.
 The least spacing between the expected transfer (E0) and the response's input edge (R0) for which a match is guaranteed, with the window not full, is given in the interface document.
@@ -244,6 +245,7 @@ The tick advances once every ``PRESCALE`` + 1 core cycles and wraps at 512.
 An entry is expired when ``TIMEOUT`` is not 0 and its age, the tick minus its issue time modulo 512, exceeds ``TIMEOUT`` (at most 127 ticks).
 An expired-prefix count marks the leading entries already found expired.
 It examines one entry a cycle, the first entry beyond the prefix, so an entry once found expired is never read as young after its age wraps.
+An entry that a hit retires in the cycle in which it is examined adds nothing to the prefix, so the entry behind it is examined in the next cycle on its own age.
 Whenever the prefix is not empty the head is retired as stale in that cycle, beside the response's hit if that lies at another position.
 Since the expired head always leaves in the cycle after it is found, the prefix never holds more than one entry and is built as a single flag that examines the head, or the entry behind it while the head is expired.
 An entry at position k whose age passes the timeout is retired at most k + 2 cycles later.
@@ -253,8 +255,8 @@ Compaction therefore moves an entry by zero, one or two places.
 A record waits in the queue and window for at most the timeout plus about 200 cycles before it is retired, well inside the 512-tick wrap at any prescaler setting.
 
 A stale event needs no payload read.
-It enters a 4-entry stale queue at once and is built in the next cycle in which no response event is built.
-A stale event that finds the stale queue full is dropped and counted, and its entry is retired all the same, so a lost response never holds a window entry beyond its timeout under sustained traffic.
+It enters a 4-entry stale queue at the second edge after its retirement and is built in the first later cycle in which no response event is built.
+A stale event that finds the stale queue full in the cycle after its retirement is dropped and counted, and its entry is retired all the same, so a lost response never holds a window entry beyond its timeout under sustained traffic.
 The result port carries one event a cycle, so while a response arrives in every cycle no stale event can be sent.
 A dropped response leaves a free cycle, but that cycle comes before its record expires, so under uninterrupted traffic stale events wait in the queue and any beyond four are dropped.
 ``STALE_COUNT`` plus ``STALE_DROP_COUNT`` always counts every stale retirement.
@@ -262,10 +264,34 @@ A dropped response leaves a free cycle, but that cycle comes before its record e
 Searchable depth after stale retirements
 ----------------------------------------
 
-At the sustained rate the queue and the payload macros each move one record a cycle, so the loader can add at most one entry a cycle.
-A stale retirement beside a hit removes two entries in one cycle, and the window is one entry shorter until a cycle without a hit lets the loader catch up.
-After a burst of k lost responses under uninterrupted traffic the window therefore holds ``WINDOW_DEPTH`` - k live records until the generator pauses or responses thin out.
-Keeping expired entries in the window instead, and retiring them only in cycles without a hit, leaves exactly the same number of live records searchable, because the dead entries hold their slots, and it also delays their stale events without bound.
+The queue and the payload macros each move one record a cycle, so the loader adds at most one entry a cycle.
+A stale retirement beside a hit removes two entries in one cycle, and while records wait in the queue the window then stays one entry short until a cycle without a hit lets the loader catch up.
+Under uninterrupted traffic no such cycle comes, and every later stale retirement beside a hit takes one more entry.
+The window refill (``window_refill``) therefore counts the entries lost this way and, when they are not regained, holds ``exp_ready`` low.
+
+A record waits when the queue holds more than 3 records, the number that it holds in transit while records flow through at one a cycle into a window with free slots.
+The refill keeps a 7-bit count of lost entries and a 9-bit count of the cycles since it left 0.
+
+* An entry is lost in a cycle in which a stale retirement and a hit both leave the window while a record waits.
+* An entry is regained in a cycle in which the window takes an append and retires nothing, while the count is above 0.
+* The count returns to 0 in a cycle in which no record waits, because the window then holds every outstanding record apart from those in transit, and on a core reset or while ``CTRL.ENABLE`` is 0. The cycle count restarts only when the count is 0.
+* The hold is raised while more than 4 entries are lost, and while entries have been lost for 512 cycles.
+
+The refill works from the registered retirements, so an entry lost in cycle c counts from cycle c + 2, and ``exp_ready`` is low from the cycle after the hold rises.
+The hold empties the queue, after which the window holds every outstanding record, and the records that it keeps back leave cycles without a response one round trip later, in which the loader can refill the window.
+A dropped response leaves a cycle without a hit of its own, but that cycle comes before its record expires, so it regains an entry lost earlier, not its own.
+A device that drops responses often, as the testbench's lossy run does (one response in 80, every seventh loss a pair), therefore regains the entries itself, and that run takes its 6,000 records in 6,000 cycles.
+An isolated lost response costs one hold, 512 cycles after its retirement, as long as the queue takes to empty.
+
+Without stale retirements the hold is never raised, and the block keeps one record and one response a cycle.
+A record whose response is lost keeps its entry until it expires, so until then the window holds one live record fewer for each such record.
+Once the lost records have been retired, the window is short by at most 4 entries, and by more only while the hold empties the queue, which the loader does at one record a cycle (the queue and the input register hold at most 129).
+The reorder tolerance is therefore ``WINDOW_DEPTH`` = 61 without stale retirements and 57 once the lost records have been retired, and it is 61 again at most 512 cycles after the last stale retirement beside a hit, plus the time that the queue takes to empty.
+After a burst of lost responses larger than ``WINDOW_DEPTH`` less the device's reordering, responses can still be unmatched until the hold has emptied the queue.
+In the refill unit bench's first case (30 lost responses, reordering by 36) the last unmatched response came at most 329 cycles after the first lost one, with the loss moved by 0 to 32 cycles.
+The hold also delays the responses of a device that answers in batches, so TIMEOUT must cover the device's round trip plus the length of a hold.
+
+Keeping expired entries in the window instead, and retiring them only in cycles without a hit, leaves the same number of live records searchable, because the dead entries hold their slots, and it also delays their stale events without bound.
 The block therefore retires an expired head in every cycle.
 
 Events
@@ -295,7 +321,7 @@ The reporter builds one event word for each response and each stale retirement.
 A response event keeps its place in the pipeline and its latency.
 Stale events fill the cycles in which no response event is built.
 Events enter an 8-entry result FIFO, bypassed when empty, ahead of the output register.
-An event that finds the FIFO and the output register full is dropped and counted.
+An event that finds the FIFO and the output register full while ``res_ready`` is low is dropped and counted.
 Each built event is written into the event log while logging is enabled.
 
 A 16-bit signature collision between a response and an older entry retires the older entry with a miscompare.

@@ -9,7 +9,7 @@ Reference model
 ===============
 
 The model (model/dunker_model.py) is a cycle-level model of the matching path, described in model/README.rst.
-Its tests (``python3 tests/test_model.py``) check the signature against catalogue values, reordering at ``WINDOW_DEPTH`` - 1 with the queue holding records, the outcomes of the interface document's table of requests that meet, and the searchable depth after a burst of lost responses.
+Its tests (``python3 tests/test_model.py``) check the signature against catalogue values, reordering at ``WINDOW_DEPTH`` - 1 with the queue holding records, the outcomes of the interface document's table of requests that meet, and, with a generator that respects ``exp_ready``, the window's refill after a burst of lost responses.
 ``model/make_cases.py`` writes the directed cases into tests/cases/, and its ``--check`` mode fails when the committed files differ from what it would write.
 
 Unit benches
@@ -40,7 +40,10 @@ Each bench in tests/unit/ is self-checking and runs in the four-state simulator 
      - signature and delay line alignment
    * - ``pending_queue_tb``
      - expected ingress, pending queue
-     - ``exp_ready`` in every cycle, full and empty queue, back-to-back pushes and pops, BIST capture
+     - ``exp_ready`` in every cycle, with the refill hold driven at random in a quarter of the random phases, full and empty queue, back-to-back pushes and pops, BIST capture
+   * - ``refill_tb``
+     - the whole block
+     - the two cases of the window refill (specification, Searchable depth after stale retirements), with the generator offering a record in every cycle: 30 consecutive responses lost in traffic whose device answers blocks of 36 reversed, and one response in 1,500 lost, ten times, with responses drawn at random from the 55 oldest unanswered records. From 1,200 cycles after the loss, and after the tenth lost record's retirement, every response must match, and in the second case a record and a response must pass in every cycle for 15,000 cycles. Each record gets exactly one match, or an unmatched event followed by its stale retirement, and every lost record a stale event or a stale drop.
    * - ``payload_compare_tb``
      - payload store, compare
      - capture data and lane flags on every read, capture after a BIST read
