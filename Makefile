@@ -61,6 +61,24 @@ unit: $(VT_MODELS)
 	  done; \
 	done
 
+# the window refill's own mutants, each of which the refill unit bench must fail, and the check's bad list
+REFILL_MUTANTS = $(PYTHON) scripts/refill_mutants.py --sim '$(call SIM_UNIT,tests/unit/refill.f,refill_tb,1) $(call SIM_THREADS,1)'
+REFILL_MUTANTS_CASE = tests/cases/refill_mutants
+.PHONY: refill-mutants refill-mutants-selftest
+refill-mutants: $(VT_MODELS)
+	$(REFILL_MUTANTS) --mutants $(REFILL_MUTANTS_CASE)/mutants.txt --out build/refill_mutants
+
+refill-mutants-selftest: $(VT_MODELS)
+	@mkdir -p build/refill_mutants_selftest
+	@if $(REFILL_MUTANTS) --mutants $(REFILL_MUTANTS_CASE)/bad.txt --out build/refill_mutants_selftest \
+	  > build/refill_mutants_selftest/report.txt 2>&1; then \
+	  echo "refill-mutants-selftest: FAIL, the bad list passed"; exit 1; fi
+	@while read -r reason; do \
+	  grep -qF -- "$$reason" build/refill_mutants_selftest/report.txt || \
+	    { echo "refill-mutants-selftest: FAIL, not reported: $$reason"; exit 1; }; \
+	done < $(REFILL_MUTANTS_CASE)/expected.txt
+	@echo "refill-mutants-selftest: PASS, the bad list fails with its $$(wc -l < $(REFILL_MUTANTS_CASE)/expected.txt) reasons"
+
 # the 1 GHz grade's design description: design.json with its core period, for the sign-off of that grade
 DESIGN_1G = build/design_1g.json
 $(DESIGN_1G): design.json scripts/grade_design.py constraints/periods.sdc
@@ -173,7 +191,7 @@ runs/worst_paths.rst: scripts/worst_table.py $(wildcard runs/worst_paths_3.1/*/*
 
 # what CI runs on every landing: the sources, the 2:1 layout through placement with its checks, and
 # the square's placement, floorplan check and early runs
-ci: docs-check docs-check-selftest model unit bench bench-1g synth equiv-synth place flow-check flow-check-selftest \
+ci: docs-check docs-check-selftest model unit refill-mutants refill-mutants-selftest bench bench-1g synth equiv-synth place flow-check flow-check-selftest \
   flow-faults equiv-layout placed-checks checks-selftest check-macro-gates check-macro-gates-selftest early ci-square
 
 .PHONY: ci-square
