@@ -133,7 +133,8 @@ if {$::env(CTS_CAPTURE_AT_REGISTERS) && $capture_gates == 0} {
 detailed_placement
 
 # buffers alone, so that a macro can join the tree beside any leaf
-clock_tree_synthesis -buf_list $::env(CTS_BUFFERS) -max_skew $::env(CTS_MAX_SKEW) -no_inverters
+clock_tree_synthesis -buf_list $::env(CTS_BUFFERS) -max_skew $::env(CTS_MAX_SKEW) \
+  -sink_clustering_size $::env(CTS_SINK_CLUSTER_SIZE) -no_inverters
 report_cts
 
 # register clock pins below a clock gate, through the buffers of its branch

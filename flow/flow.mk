@@ -141,6 +141,9 @@ export CTS_MACRO_HOLD_SLACK = 15
 export CTS_LANE_TOLERANCE = 1
 # tight enough that gated branches are balanced too, since port registers sit on them
 export CTS_MAX_SKEW = 20
+# Registers per leaf buffer at most. Left to itself the builder filled leaves up to 64 registers on the
+# 2:1 layout, reached 47 ps of slew at their clock pins and spread the registers over 39 ps at SS.
+export CTS_SINK_CLUSTER_SIZE = 32
 export SETUP_MARGIN = 20
 export HOLD_MARGIN = 10
 export HOLD_GUARD = 1
