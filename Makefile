@@ -198,8 +198,8 @@ ci: docs-check docs-check-selftest model unit refill-mutants refill-mutants-self
 ci-square: synth
 	$(MAKE) OUTLINE=square place flow-check flow-check-selftest early
 
-# both layouts as released in 4.0
-RELEASE_LAYOUT_SUMS = runs/release_5.0_checksums.txt
+# both layouts as released in 6.0
+RELEASE_LAYOUT_SUMS = runs/release_6.0_checksums.txt
 .PHONY: release-layout
 release-layout:
 	grep -v "^#" $(RELEASE_LAYOUT_SUMS) | sha256sum --check --strict
