@@ -10,19 +10,19 @@ dunker_rm,bench_run_end_ns,22934.9
 dunker_rm,bench_run_start_ns,0
 dunker_rm,bench_steady_end_ns,22511.6
 dunker_rm,bench_steady_start_ns,291.637
-dunker_rm,cell_area_um2,7103.2
+dunker_rm,cell_area_um2,7155.62
 dunker_rm,core_area_um2,20557.8
 dunker_rm,die_area_um2,21219.1
-dunker_rm,excepted_endpoints,1514
+dunker_rm,excepted_endpoints,1550
 dunker_rm,exceptions,16
-dunker_rm,hold_slack_ns,0.012128
+dunker_rm,hold_slack_ns,0.012499
 dunker_rm,max_delays_ns,11.111
 dunker_rm,period_ns,1.111
-dunker_rm,power_mw,176.462
-dunker_rm,setup_slack_ns,0.170031
-dunker_rm,synth_cells,35090
-dunker_rm,timed_endpoints,63904
-dunker_rm,wire_length_um,346454
+dunker_rm,power_mw,176.411
+dunker_rm,setup_slack_ns,0.172266
+dunker_rm,synth_cells,35574
+dunker_rm,timed_endpoints,64012
+dunker_rm,wire_length_um,355296
 dunker_rm_1g,bench_accepted_per_cycle,1
 dunker_rm_1g,bench_cycles,20662
 dunker_rm_1g,bench_latency_max_cycles,7
@@ -34,19 +34,19 @@ dunker_rm_1g,bench_run_end_ns,20662.5
 dunker_rm_1g,bench_run_start_ns,0
 dunker_rm_1g,bench_steady_end_ns,20269.5
 dunker_rm_1g,bench_steady_start_ns,269.5
-dunker_rm_1g,cell_area_um2,7103.2
+dunker_rm_1g,cell_area_um2,7155.62
 dunker_rm_1g,core_area_um2,20557.8
 dunker_rm_1g,die_area_um2,21219.1
-dunker_rm_1g,excepted_endpoints,1514
+dunker_rm_1g,excepted_endpoints,1550
 dunker_rm_1g,exceptions,16
-dunker_rm_1g,hold_slack_ns,0.012128
+dunker_rm_1g,hold_slack_ns,0.012499
 dunker_rm_1g,max_delays_ns,11
 dunker_rm_1g,period_ns,1
-dunker_rm_1g,power_mw,195.79
-dunker_rm_1g,setup_slack_ns,0.059031
-dunker_rm_1g,synth_cells,35090
-dunker_rm_1g,timed_endpoints,63904
-dunker_rm_1g,wire_length_um,346454
+dunker_rm_1g,power_mw,195.736
+dunker_rm_1g,setup_slack_ns,0.061266
+dunker_rm_1g,synth_cells,35574
+dunker_rm_1g,timed_endpoints,64012
+dunker_rm_1g,wire_length_um,355296
 dunker_rm_1g_half,bench_accepted_per_cycle,1
 dunker_rm_1g_half,bench_cycles,20662
 dunker_rm_1g_half,bench_latency_max_cycles,7
@@ -58,19 +58,19 @@ dunker_rm_1g_half,bench_run_end_ns,20662.5
 dunker_rm_1g_half,bench_run_start_ns,0
 dunker_rm_1g_half,bench_steady_end_ns,20269.5
 dunker_rm_1g_half,bench_steady_start_ns,269.5
-dunker_rm_1g_half,cell_area_um2,7103.2
+dunker_rm_1g_half,cell_area_um2,7155.62
 dunker_rm_1g_half,core_area_um2,20557.8
 dunker_rm_1g_half,die_area_um2,21219.1
-dunker_rm_1g_half,excepted_endpoints,1514
+dunker_rm_1g_half,excepted_endpoints,1550
 dunker_rm_1g_half,exceptions,16
-dunker_rm_1g_half,hold_slack_ns,0.012128
+dunker_rm_1g_half,hold_slack_ns,0.012499
 dunker_rm_1g_half,max_delays_ns,11
 dunker_rm_1g_half,period_ns,1
-dunker_rm_1g_half,power_mw,107.402
-dunker_rm_1g_half,setup_slack_ns,0.059031
-dunker_rm_1g_half,synth_cells,35090
-dunker_rm_1g_half,timed_endpoints,63904
-dunker_rm_1g_half,wire_length_um,346454
+dunker_rm_1g_half,power_mw,107.399
+dunker_rm_1g_half,setup_slack_ns,0.061266
+dunker_rm_1g_half,synth_cells,35574
+dunker_rm_1g_half,timed_endpoints,64012
+dunker_rm_1g_half,wire_length_um,355296
 dunker_rm_1g_idle,bench_accepted_per_cycle,1
 dunker_rm_1g_idle,bench_cycles,20662
 dunker_rm_1g_idle,bench_latency_max_cycles,7
@@ -82,19 +82,19 @@ dunker_rm_1g_idle,bench_run_end_ns,20662.5
 dunker_rm_1g_idle,bench_run_start_ns,0
 dunker_rm_1g_idle,bench_steady_end_ns,20269.5
 dunker_rm_1g_idle,bench_steady_start_ns,269.5
-dunker_rm_1g_idle,cell_area_um2,7103.2
+dunker_rm_1g_idle,cell_area_um2,7155.62
 dunker_rm_1g_idle,core_area_um2,20557.8
 dunker_rm_1g_idle,die_area_um2,21219.1
-dunker_rm_1g_idle,excepted_endpoints,1514
+dunker_rm_1g_idle,excepted_endpoints,1550
 dunker_rm_1g_idle,exceptions,16
-dunker_rm_1g_idle,hold_slack_ns,0.012128
+dunker_rm_1g_idle,hold_slack_ns,0.012499
 dunker_rm_1g_idle,max_delays_ns,11
 dunker_rm_1g_idle,period_ns,1
-dunker_rm_1g_idle,power_mw,16.2466
-dunker_rm_1g_idle,setup_slack_ns,0.059031
-dunker_rm_1g_idle,synth_cells,35090
-dunker_rm_1g_idle,timed_endpoints,63904
-dunker_rm_1g_idle,wire_length_um,346454
+dunker_rm_1g_idle,power_mw,16.3633
+dunker_rm_1g_idle,setup_slack_ns,0.061266
+dunker_rm_1g_idle,synth_cells,35574
+dunker_rm_1g_idle,timed_endpoints,64012
+dunker_rm_1g_idle,wire_length_um,355296
 dunker_rm_eco,bench_accepted_per_cycle,1
 dunker_rm_eco,bench_cycles,20643
 dunker_rm_eco,bench_latency_max_cycles,7
@@ -124,19 +124,19 @@ dunker_rm_square,bench_run_end_ns,22934.9
 dunker_rm_square,bench_run_start_ns,0
 dunker_rm_square,bench_steady_end_ns,22511.6
 dunker_rm_square,bench_steady_start_ns,291.637
-dunker_rm_square,cell_area_um2,7071.39
+dunker_rm_square,cell_area_um2,7075.94
 dunker_rm_square,core_area_um2,20562.7
 dunker_rm_square,die_area_um2,21186.8
-dunker_rm_square,excepted_endpoints,1514
+dunker_rm_square,excepted_endpoints,1550
 dunker_rm_square,exceptions,16
-dunker_rm_square,hold_slack_ns,0.011504
+dunker_rm_square,hold_slack_ns,0.01226
 dunker_rm_square,max_delays_ns,11.111
 dunker_rm_square,period_ns,1.111
-dunker_rm_square,power_mw,176.186
-dunker_rm_square,setup_slack_ns,0.184658
-dunker_rm_square,synth_cells,35090
-dunker_rm_square,timed_endpoints,63832
-dunker_rm_square,wire_length_um,332108
+dunker_rm_square,power_mw,176.129
+dunker_rm_square,setup_slack_ns,0.224031
+dunker_rm_square,synth_cells,35574
+dunker_rm_square,timed_endpoints,63940
+dunker_rm_square,wire_length_um,332137
 dunker_rm_square_1g,bench_accepted_per_cycle,1
 dunker_rm_square_1g,bench_cycles,20662
 dunker_rm_square_1g,bench_latency_max_cycles,7
@@ -148,19 +148,19 @@ dunker_rm_square_1g,bench_run_end_ns,20662.5
 dunker_rm_square_1g,bench_run_start_ns,0
 dunker_rm_square_1g,bench_steady_end_ns,20269.5
 dunker_rm_square_1g,bench_steady_start_ns,269.5
-dunker_rm_square_1g,cell_area_um2,7071.39
+dunker_rm_square_1g,cell_area_um2,7075.94
 dunker_rm_square_1g,core_area_um2,20562.7
 dunker_rm_square_1g,die_area_um2,21186.8
-dunker_rm_square_1g,excepted_endpoints,1514
+dunker_rm_square_1g,excepted_endpoints,1550
 dunker_rm_square_1g,exceptions,16
-dunker_rm_square_1g,hold_slack_ns,0.011504
+dunker_rm_square_1g,hold_slack_ns,0.01226
 dunker_rm_square_1g,max_delays_ns,11
 dunker_rm_square_1g,period_ns,1
-dunker_rm_square_1g,power_mw,195.485
-dunker_rm_square_1g,setup_slack_ns,0.073658
-dunker_rm_square_1g,synth_cells,35090
-dunker_rm_square_1g,timed_endpoints,63832
-dunker_rm_square_1g,wire_length_um,332108
+dunker_rm_square_1g,power_mw,195.422
+dunker_rm_square_1g,setup_slack_ns,0.113031
+dunker_rm_square_1g,synth_cells,35574
+dunker_rm_square_1g,timed_endpoints,63940
+dunker_rm_square_1g,wire_length_um,332137
 dunker_rm_square_1g_half,bench_accepted_per_cycle,1
 dunker_rm_square_1g_half,bench_cycles,20662
 dunker_rm_square_1g_half,bench_latency_max_cycles,7
@@ -172,19 +172,19 @@ dunker_rm_square_1g_half,bench_run_end_ns,20662.5
 dunker_rm_square_1g_half,bench_run_start_ns,0
 dunker_rm_square_1g_half,bench_steady_end_ns,20269.5
 dunker_rm_square_1g_half,bench_steady_start_ns,269.5
-dunker_rm_square_1g_half,cell_area_um2,7071.39
+dunker_rm_square_1g_half,cell_area_um2,7075.94
 dunker_rm_square_1g_half,core_area_um2,20562.7
 dunker_rm_square_1g_half,die_area_um2,21186.8
-dunker_rm_square_1g_half,excepted_endpoints,1514
+dunker_rm_square_1g_half,excepted_endpoints,1550
 dunker_rm_square_1g_half,exceptions,16
-dunker_rm_square_1g_half,hold_slack_ns,0.011504
+dunker_rm_square_1g_half,hold_slack_ns,0.01226
 dunker_rm_square_1g_half,max_delays_ns,11
 dunker_rm_square_1g_half,period_ns,1
-dunker_rm_square_1g_half,power_mw,107.282
-dunker_rm_square_1g_half,setup_slack_ns,0.073658
-dunker_rm_square_1g_half,synth_cells,35090
-dunker_rm_square_1g_half,timed_endpoints,63832
-dunker_rm_square_1g_half,wire_length_um,332108
+dunker_rm_square_1g_half,power_mw,107.265
+dunker_rm_square_1g_half,setup_slack_ns,0.113031
+dunker_rm_square_1g_half,synth_cells,35574
+dunker_rm_square_1g_half,timed_endpoints,63940
+dunker_rm_square_1g_half,wire_length_um,332137
 dunker_rm_square_1g_idle,bench_accepted_per_cycle,1
 dunker_rm_square_1g_idle,bench_cycles,20662
 dunker_rm_square_1g_idle,bench_latency_max_cycles,7
@@ -196,16 +196,16 @@ dunker_rm_square_1g_idle,bench_run_end_ns,20662.5
 dunker_rm_square_1g_idle,bench_run_start_ns,0
 dunker_rm_square_1g_idle,bench_steady_end_ns,20269.5
 dunker_rm_square_1g_idle,bench_steady_start_ns,269.5
-dunker_rm_square_1g_idle,cell_area_um2,7071.39
+dunker_rm_square_1g_idle,cell_area_um2,7075.94
 dunker_rm_square_1g_idle,core_area_um2,20562.7
 dunker_rm_square_1g_idle,die_area_um2,21186.8
-dunker_rm_square_1g_idle,excepted_endpoints,1514
+dunker_rm_square_1g_idle,excepted_endpoints,1550
 dunker_rm_square_1g_idle,exceptions,16
-dunker_rm_square_1g_idle,hold_slack_ns,0.011504
+dunker_rm_square_1g_idle,hold_slack_ns,0.01226
 dunker_rm_square_1g_idle,max_delays_ns,11
 dunker_rm_square_1g_idle,period_ns,1
-dunker_rm_square_1g_idle,power_mw,16.3556
-dunker_rm_square_1g_idle,setup_slack_ns,0.073658
-dunker_rm_square_1g_idle,synth_cells,35090
-dunker_rm_square_1g_idle,timed_endpoints,63832
-dunker_rm_square_1g_idle,wire_length_um,332108
+dunker_rm_square_1g_idle,power_mw,16.4408
+dunker_rm_square_1g_idle,setup_slack_ns,0.113031
+dunker_rm_square_1g_idle,synth_cells,35574
+dunker_rm_square_1g_idle,timed_endpoints,63940
+dunker_rm_square_1g_idle,wire_length_um,332137
