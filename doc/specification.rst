@@ -698,6 +698,7 @@ The macros need 50 ps of hold on every input, while paths into and out of them k
 A small tap buffer beside the driver of an inner net of the tree carries the long wire to the gate's own buffer, so the inner net gains a single small load and the registers below it keep their arrival.
 The tap's net, its size and the gate buffer's size are chosen by the arrival at the macro pin, among the choices that keep the slew within 45 ps at the gate's clock input and 60 ps at the pin in the estimate, and that leave the macro's inputs on that clock 15 ps of hold at FF before repair, timed from each launch register's own arrival.
 On the square each capture gate (pending queue, payload store, event log) is placed at the centroid of its registers before the tree is built, since the builder hangs it on the root net and its branch sets the depth of the whole tree; on the 2:1 layout they stay where placement leaves them, which gave fewer hold cells.
+Each leaf buffer of the tree drives at most 32 registers (``CTS_SINK_CLUSTER_SIZE``), which keeps the slew at the register clock pins near the builder's aim of 37.5 ps; left to itself the builder filled leaves with up to 64 registers and 47 ps of slew on the 2:1 layout.
 ``clk_reg`` has a small tree in the south band.
 
 Rails run on M1 and M2 and straps on M5 and M6; the macros' M4 supply pins join M5 straps over them.

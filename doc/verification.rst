@@ -284,19 +284,20 @@ Together these show that release 4.0 is release 3.1 with each macro clock pin ga
 They leave out what the macro does with an edge while its enable is low, which only the simulation models state, and the gate's glitches and timing, which sign-off's timing checks cover.
 In the first three cycles of every run the enables are still unknown, since the reset has not yet reached the registers behind them, and each pin sees an unknown edge there, as each macro saw every edge before the gates. The edge check counts these cycles apart and fails on an unknown enable after the first known one.
 
-Sign-off's draw of 30 mutants holds one in a gate, which survives every testbench run. The mutants report of ``dunker_rm_1g`` reads::
-
-   all: 96.667 % (at least 85), 29 of 30 caught (0 others proved equivalent)
-   survivor 29 (all): rtl/macro_clock_gate.sv:10: u_rsp_ingress.g_stage[0].g_lane[0].u_clock_gate.test_enable stuck at 1 at pin SE of u_pending_queue.u_lane7.u_read_gate.u_icg
-
-The net named first is ``scan_en``, under the name of another clock gate's port on it, and the fault lies at the test enable of the gate on ``rclk`` of pending lane 7 alone.
-With its test enable stuck at 1 the gate passes every clock edge, including those where ``macro_read`` is low.
-The macro ignores an edge while its read enable is low, so its read data, and with it every port of the block, stay exactly as without the fault.
-No test at the ports can therefore see it, and the testbench may not reach inside the design to watch the pin.
-The fault costs 5.38 mW at idle and shows only in power.
+A gate whose test enable is stuck at 1 passes every clock edge, including those where its port's enable is low.
+The macro ignores an edge while its enable is low, so its read data, and with it every port of the block, stay exactly as without the fault, and no test at the ports can see it.
+Sign-off's draw of mutants held such a fault in releases 4.0 to 5.0, at the gate on ``rclk`` of pending lane 7, and it survived every testbench run.
 The gate-edge check of ``cycle-identity`` catches it, since it counts the edges at each macro clock pin against its port's enabled cycles.
 Its failing case, ``cycle-identity-gate-selftest``, ties the test enable of all nine pending read gates high, and the edge check fails in all 28 runs at the nine ``rclk`` pins while the port traces stay equal.
-Sign-off's count stays at 29 of 30, against 30 of 30 in release 3.1, since its mutants check reads the locked testbench alone, and the survivor is listed as open.
+
+Window refill
+=============
+
+The locked testbench's traffic never raises the window refill's hold, since its ports are equal to release 3.1's at every edge of every run (``make cycle-identity``).
+Sign-off's draw of mutants holds four in the refill (the wait count's bit 6 stuck at 0, a regain without its append, the waiting flag stuck at 0 and its compare inverted), and they survive the locked testbench.
+``make refill-mutants`` applies each mutant of tests/cases/refill_mutants/mutants.txt, those four and three more, to a copy of the RTL and runs the refill unit bench, which must pass on the sources and fail on every mutant.
+All seven are caught.
+``make refill-mutants-selftest`` gives it a list with a mutant that changes nothing, one whose text is not in the RTL and one wrongly listed as equivalent, and passes only when the run reports all three.
 
 Own checks
 ==========
