@@ -222,7 +222,7 @@ A model holds no clock period, so the models of the two grades also differ only 
 The insertion delays below are the models' clock tree paths at a sharp rising edge, early to late with the derates, from the ``make handoff`` runs of release 5.0 on the final databases, 2:1 layout first.
 The models of every mode and of both grades give the same.
 The early end is that of the macros, which the tree clocks ahead of the registers (specification, Clock and power).
-The project's own clock-tree check on the same databases puts the mean macro clock pin 76.8 ps (2:1) and 79.1 ps (square) ahead of the mean register at SS.
+The project's own clock-tree check on release 6.0's final databases puts the mean macro clock pin 79.1 ps (2:1) and 76.4 ps (square) ahead of the mean register at SS.
 
 .. list-table::
    :header-rows: 1
@@ -427,32 +427,32 @@ The insertion delays on the final databases, from ``clk_core`` to the clock pins
      - Registers, mean
      - Macro pins ahead of the registers
    * - 2:1, SS
-     - 239.1 to 254.7; 247.3
-     - 324.1
-     - 76.8
-   * - 2:1, TT
-     - 170.3 to 182.6; 175.8
-     - 230.5
-     - 54.7
-   * - 2:1, FF
-     - 130.4 to 142.6; 135.2
-     - 177.1
-     - 41.9
-   * - square, SS
-     - 225.5 to 242.9; 236.2
-     - 315.3
+     - 229.0 to 246.7; 239.4
+     - 318.5
      - 79.1
+   * - 2:1, TT
+     - 162.1 to 175.0; 168.8
+     - 227.8
+     - 59.0
+   * - 2:1, FF
+     - 123.9 to 134.7; 128.8
+     - 176.1
+     - 47.3
+   * - square, SS
+     - 222.7 to 252.2; 239.5
+     - 315.9
+     - 76.4
    * - square, TT
-     - 157.0 to 172.8; 167.9
-     - 223.2
-     - 55.3
+     - 154.2 to 177.1; 169.4
+     - 223.8
+     - 54.4
    * - square, FF
-     - 118.3 to 134.1; 128.9
-     - 171.2
-     - 42.3
+     - 116.0 to 135.3; 129.7
+     - 171.7
+     - 42.0
 
-Each gate's clock input comes about 30 ps ahead of its pin at SS, and the slew is at most 32.9 ps at a gate's clock input and 29.4 ps at a macro pin at SS, and 22.7 ps and 20.5 ps at TT.
-Every gate has a buffer of its own, and the taps leave each macro's inputs at least 16.7 ps of hold at FF before repair, so no macro input needs a hold cell.
+Each gate's clock input comes about 30 ps ahead of its pin at SS, and the slew is at most 33.0 ps at a gate's clock input and 29.0 ps at a macro pin at SS, and 22.7 ps and 20.2 ps at TT.
+Every gate has a buffer of its own, and the taps leave each macro's inputs at least 16.8 ps of hold at FF before repair in the placement estimate; on the routed 2:1 layout hold repair still put 8 cells at 4 macro input pins, and none on the square.
 The timing models of the block include the gates, so their enables need nothing from the chip.
 
 A chip that replaces the abstract memories with its own must keep each pin's load near the kit LEF's 25 fF, since the gate was chosen for about 30 fF with its wire.
@@ -514,7 +514,7 @@ The pads' centres, from the lower left corner of the outline, are:
      - 12
 
 With these feeds the static drop stays under the specification's 3% for each rail in both grades (Changes from release 1.2).
-In release 5.0 the worst is 2.46% on ``VSS`` of the 2:1 layout in the ``func`` mode at 1 GHz, on a pending-queue macro, in the record run of dunker_rm_1g, and 2.51% on the square; the project's own drop check reads 2.67% and 2.57% at most for the same power.
+In release 6.0 the worst is 2.46% on ``VSS`` of the 2:1 layout in the ``func`` mode at 1 GHz, on a pending-queue macro, in the record run of dunker_rm_1g, and 2.51% on the square; the project's own drop check reads 2.67% and 2.58% at most for the same power.
 The block's M5 straps stand every 2.7 um, so that every cell is within 2.7 um of a via stack; at 5.4 um the macro clock gates at the ends of the pin-channel rails drew the worst drop.
 A wider pitch raises the drop roughly with its square, so the worst rail would reach 3% at a pitch of about 55 um.
 The phase counts as well.
@@ -528,6 +528,7 @@ Each macro clock pin is gated by its port's enable (Macro clock gates), so the b
 Sign-off's power check at TT, over the steady window of each workload, gives the totals below (mW, estimates on the abstract SRAM models), against release 3.1's before the gates.
 ``workload`` offers one record and one response every cycle, ``load_half`` and ``load_quarter`` half and a quarter of that in random bursts, and ``idle`` leaves the clocks running with no traffic and no register access.
 These runs charge every macro the configuration's full-access added power, 3.0 mW at 900 MHz and 3.34 mW at 1 GHz, at every workload.
+The sheet was made on release 5.0's layouts and not run again on release 6.0's, whose sign-off power in each of the eight configurations differs from release 5.0's by at most 0.12 mW.
 
 .. list-table::
    :header-rows: 1
@@ -579,14 +580,17 @@ The sign-off configurations charge the added macro power by access instead: at h
      - Release 3.1 under the same model
      - Release 4.1
      - Release 5.0
+     - Release 6.0
    * - ``dunker_rm_1g_half``, 2:1
      - at most 112 mW
      - 158.8 mW
      - 107.3 mW
      - 107.4 mW
+     - 107.4 mW
    * - ``dunker_rm_square_1g_half``, square
      - at most 112 mW
      - 158.5 mW
+     - 107.3 mW
      - 107.3 mW
      - 107.3 mW
    * - ``dunker_rm_1g_idle``, 2:1
@@ -594,15 +598,17 @@ The sign-off configurations charge the added macro power by access instead: at h
      - 116.1 mW
      - 16.2 mW
      - 16.2 mW
+     - 16.4 mW
    * - ``dunker_rm_square_1g_idle``, square
      - at most 19 mW
      - 116.0 mW
      - 16.3 mW
      - 16.4 mW
+     - 16.4 mW
 
-What is left at idle on the 2:1 layout at 1 GHz, 16.2 mW under the idle model, is the log RAM's added 3.34 mW, the clock tree and the flops that stay clocked (about 10 mW), and leakage (2.5 mW).
-The gates cost no setup at the block's limits, since every enable keeps at least +87.1 ps at 1 GHz in release 5.0, and no hold cells of their own; release 5.0's layouts hold 2,499 hold cells on the 2:1 layout and 2,592 on the square, against 2,589 and 2,436 in release 3.1, and the 37 gates take 25.9 um2, with 74 buffers feeding them on each layout, a tap and a buffer for each gate, where release 3.1 had 38.
-The cell area is 7,103.2 um2 on the 2:1 layout and 7,071.4 um2 on the square, against 7,098.5 and 7,043.0 um2 in release 3.1.
+What is left at idle on the 2:1 layout at 1 GHz, 16.4 mW under the idle model, is the log RAM's added 3.34 mW, the clock tree and the flops that stay clocked (about 10 mW), and leakage (2.5 mW).
+The gates cost no setup at the block's limits, since every enable keeps at least +87.1 ps at 1 GHz in release 5.0, and no hold cells of their own; release 6.0's layouts hold 2,926 hold cells on the 2:1 layout and 2,456 on the square, against 2,589 and 2,436 in release 3.1, and the 37 gates take 25.9 um2, with 74 buffers feeding them on each layout, a tap and a buffer for each gate, where release 3.1 had 38.
+The cell area is 7,155.6 um2 on the 2:1 layout and 7,075.9 um2 on the square in release 6.0, against 7,098.5 and 7,043.0 um2 in release 3.1.
 The other remedies of release 3.1's estimate (clock gates on the window entries, fewer hold cells, gating tree branches without traffic) were not built, and would save at most a few mW idle.
 
 Routing over the block

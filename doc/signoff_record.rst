@@ -2,7 +2,7 @@
 Sign-off record
 ===============
 
-dunker-rm release 5.0 is signed off as one flat block in ASAP7, in two layouts of the same netlist: the 2:1 layout (level ``dunker_rm``) and the square layout (level ``dunker_rm_square``).
+dunker-rm release 6.0 is signed off as one flat block in ASAP7, in two layouts of the same netlist: the 2:1 layout (level ``dunker_rm``) and the square layout (level ``dunker_rm_square``).
 Each layout is signed off in both speed grades, 1 GHz and 900 MHz, which differ only in the ``clk_core`` period of ``func`` and ``mbist`` and in the added power of the macros (specification, Speed grades).
 The power of each layout at 1 GHz is signed off at half load and with no traffic as well, on the same layout and at the same limits, with the macros' added power charged by their access rate.
 That gives eight sign-off configurations:
@@ -47,10 +47,10 @@ That gives eight sign-off configurations:
      - 1 GHz
      - as ``dunker_rm_1g_idle``
 
-Both layouts are those of runs/release_5.0_checksums.txt.
+Both layouts are those of runs/release_6.0_checksums.txt.
 Every figure below comes from one of these runs, and the tables name it:
 
-- the whole sign-off of each configuration with ``--record`` on the layouts of runs/release_5.0_checksums.txt at commit a2e0a9f,
+- the whole sign-off of each configuration with ``--record`` on the layouts of runs/release_6.0_checksums.txt at commit ead4ba8,
 - the project's own checks on each final database (``make checks``, the drop check in BIST and shift in both grades, and the drop check against sign-off's in both grades),
 - ``make handoff`` of each layout, which writes the views of both grades and checks them against the database,
 - ``make power-sheet``, sign-off's power check at four workloads in both grades (runs/power_sheet.rst).
@@ -86,43 +86,43 @@ Only their power and the drop that follows from it differ (Power, below).
      - Run
    * - core clock at SS (0.63 V, 100 C), ``func`` and ``mbist``
      - 1.000 ns or 1.111 ns, 33 ps setup uncertainty, 5% OCV, 10% on the macros
-     - +59.0 ps
-     - +170.0 ps
-     - +73.7 ps
-     - +184.7 ps
+     - +61.3 ps
+     - +172.3 ps
+     - +113.0 ps
+     - +224.0 ps
      - sign-off, slack
    * - scan shift at SS
      - 10 ns on both clocks
-     - +5,691.4 ps
-     - +5,691.4 ps
-     - +5,700.0 ps
-     - +5,700.0 ps
+     - +5,705.3 ps
+     - +5,705.3 ps
+     - +5,694.8 ps
+     - +5,694.8 ps
      - sign-off, slack
    * - hold at FF; at SS, every mode
      - 8 ps hold uncertainty, and the flow's 10 ps margin at FF
-     - +12.1 ps; +26.5 ps
-     - +12.1 ps; +26.5 ps
-     - +11.5 ps; +17.3 ps
-     - +11.5 ps; +17.3 ps
+     - +12.5 ps; +29.2 ps
+     - +12.5 ps; +29.2 ps
+     - +12.3 ps; +20.6 ps
+     - +12.3 ps; +20.6 ps
      - sign-off, slack
    * - port registers' clock arrival
      - within 5% of the period or 30 ps of their mean, whichever is less (30 ps in both grades)
-     - 11.7 ps
-     - 11.7 ps
-     - 10.7 ps
-     - 10.7 ps
+     - 11.4 ps
+     - 11.4 ps
+     - 7.9 ps
+     - 7.9 ps
      - sign-off, clocks
    * - register clock-pin slew at TT
      - 60 ps
-     - 29.0 ps
-     - 29.0 ps
-     - 28.7 ps
-     - 28.7 ps
+     - 26.3 ps
+     - 26.3 ps
+     - 25.6 ps
+     - 25.6 ps
      - sign-off, clocks
    * - static IR drop, ``func``, worst rail
      - 3% per rail, each macro at 3.34 mW or 3.0 mW
      - 2.46%
-     - 2.21%
+     - 2.22%
      - 2.51%
      - 2.27%
      - sign-off, ir
@@ -137,15 +137,15 @@ Only their power and the drop that follows from it differ (Power, below).
      - 3% per rail
      - 1.14%
      - 1.05%
-     - 1.17%
+     - 1.18%
      - 1.08%
      - own drop check
    * - power at TT, whole workload run; leakage
      - no higher than release 3.1's: 200.4, 180.5, 199.9 and 180.1 mW (estimate)
-     - 195.8 mW; 2.50 mW
-     - 176.5 mW; 2.50 mW
-     - 195.5 mW; 2.49 mW
-     - 176.2 mW; 2.49 mW
+     - 195.7 mW; 2.48 mW
+     - 176.4 mW; 2.48 mW
+     - 195.4 mW; 2.50 mW
+     - 176.1 mW; 2.50 mW
      - sign-off, power and goals
    * - BIST run time
      - under 8,000 core cycles
@@ -164,13 +164,13 @@ The own drop check was held against sign-off's ``func`` drop with sign-off's own
      - Own check
      - Sign-off
    * - 2:1, 1 GHz
-     - 2.35/2.67%
+     - 2.36/2.67%
      - 2.21/2.46%
    * - 2:1, 900 MHz
-     - 2.12/2.40%
-     - 1.99/2.21%
+     - 2.13/2.40%
+     - 1.99/2.22%
    * - square, 1 GHz
-     - 2.57/2.55%
+     - 2.58/2.55%
      - 2.42/2.51%
    * - square, 900 MHz
      - 2.32/2.30%
@@ -195,29 +195,29 @@ Power
      - ``load_half``, steady
      - at most 112 mW
      - 107.4 mW
-     - 1.17%; 1.30%
+     - 1.17%; 1.31%
      - sign-off, power, ir and goals
    * - ``dunker_rm_square_1g_half``
      - ``load_half``, steady
      - at most 112 mW
      - 107.3 mW
-     - 1.34%; 1.30%
+     - 1.35%; 1.30%
      - sign-off, power, ir and goals
    * - ``dunker_rm_1g_idle``
      - ``idle``, steady
      - at most 19 mW
-     - 16.2 mW
-     - 0.46%; 0.45%
+     - 16.4 mW
+     - 0.60%; 0.64%
      - sign-off, power, ir and goals
    * - ``dunker_rm_square_1g_idle``
      - ``idle``, steady
      - at most 19 mW
      - 16.4 mW
-     - 0.41%; 0.33%
+     - 0.42%; 0.38%
      - sign-off, power, ir and goals
 
 All are estimates on the abstract SRAM models.
-The power at each workload in both grades, by kind, by unit, and for each macro clock pin against its enable rate, is in the power data sheet (runs/power_sheet.rst).
+The power at each workload in both grades, by kind, by unit, and for each macro clock pin against its enable rate, is in the power data sheet (runs/power_sheet.rst), which was made on release 5.0's layouts and was not run again on these; sign-off's power of each of the eight configurations differs from release 5.0's by at most 0.12 mW.
 
 Targets common to the configurations
 ====================================
@@ -242,8 +242,8 @@ Targets common to the configurations
      - sign-off, slack
    * - macro clock-pin slew at TT
      - 60 ps
-     - 20.5 ps
-     - 19.8 ps
+     - 20.2 ps
+     - 19.7 ps
      - own clock-tree check
    * - macro clock gates
      - one on each of the 37 macro clock pins, enabled by its port's enable, test enable on ``scan_en``
@@ -251,7 +251,7 @@ Targets common to the configurations
      - the same
      - ``make check-macro-gates``, ``make cycle-identity``
    * - function at the ports
-     - cycle-identical to release 3.1
+     - cycle-identical to release 3.1 wherever the window refill holds nothing
      - every port equal at every edge in the 14 testbench runs at both periods
      - the same RTL
      - ``make cycle-identity``
@@ -267,9 +267,9 @@ Targets common to the configurations
      - sign-off, bench (workload)
    * - window depth
      - 40 to 64
-     - 61 records searchable at the sustained rate
-     - the same
-     - sign-off, bench; reference model tests
+     - 61 records searchable at the sustained rate, 57 once lost records are retired and 61 again when the refill ends
+     - the same RTL
+     - sign-off, bench; refill unit bench; reference model tests
    * - outline
      - about 2:1, or the square derivative; fixed at RTL freeze
      - die 204.66 x 103.68 um, 21,219 um2
@@ -282,13 +282,13 @@ Targets common to the configurations
      - sign-off, rebuilt
    * - starting utilization
      - 56%
-     - 57.6% at the floorplan with taps and spare cells
+     - 57.7% at the floorplan with taps and spare cells
      - 57.5% at the floorplan with taps and spare cells
      - own utilization check
    * - cells
      - about 49,000 with scan and BIST (an estimate)
-     - 35,090 after synthesis, 44,469 placed, 7,103.2 um2
-     - 35,090 after synthesis, 44,041 placed, 7,071.4 um2
+     - 35,574 after synthesis, 45,365 placed, 7,155.6 um2
+     - 35,574 after synthesis, 44,321 placed, 7,075.9 um2
      - sign-off, size and placement
    * - layers
      - signals on M1 to M7, M8 and M9 for power
@@ -297,13 +297,13 @@ Targets common to the configurations
      - sign-off, routing
    * - Vt mix
      - SLVT at most 25% of cells
-     - 3.2%
-     - 2.3%
+     - 0.7%
+     - 3.4%
      - own SLVT check
    * - scan
      - every flop scanned, 16 chains, none over 720 flops
-     - 9,877 flops, longest chain 654
-     - 9,853 flops, longest chain 652
+     - 9,895 flops, longest chain 655
+     - 9,871 flops, longest chain 654
      - own scan-shift check; hand-off scan check
    * - MBIST
      - all 19 macros, March at speed, started and read through the register port
@@ -332,7 +332,7 @@ Targets common to the configurations
      - sign-off, routing, drc and lvs
    * - equivalence
      - proved
-     - final netlist equal to the synthesized one; placed and final netlists equal to the RTL, and with the gates made wires to release 3.1's RTL
+     - final netlist equal to the synthesized one; placed and final netlists equal to the RTL, and with the gates made wires to release 3.1's RTL with the window refill applied
      - the same
      - sign-off, equiv and rtl; ``make equiv-layout equiv-final equiv-final-release``
    * - spare cells
@@ -342,9 +342,9 @@ Targets common to the configurations
      - own spare check
    * - coverage and mutants
      - lines and branches at least 90%; 85% and 70% of mutants
-     - 99.62% of lines, 99.10% of branches; 29 of 30 and 20 of 20 mutants caught, the survivor (a macro gate's test enable stuck at 1) caught by the own gate-edge check
+     - 99.63% of lines, 98.71% of branches; 29 of 30 and 17 of 20 mutants caught; the four survivors lie in the window refill, and the refill unit bench catches each (``make refill-mutants``)
      - the same sources
-     - sign-off, coverage and mutants; ``make cycle-identity-gate-selftest``
+     - sign-off, coverage and mutants; ``make refill-mutants``
 
 Workloads
 =========
@@ -367,3 +367,4 @@ Not run, and estimates
 - Current density and dynamic drop were not checked.
 - Equivalence and gate-level simulation run with ``scan_en`` and ``test_mode`` low, so the scan outputs are compared by neither. No ATPG was run, and the chains were only shifted through.
 - The timing models were not compared with flat timing of the chip.
+- The window refill was run on the two cases of its unit bench, the locked testbench and the reference model's closed-loop test; a device whose TIMEOUT barely covers its round trip, which a hold can push past the timeout (design review, R28), was not run.

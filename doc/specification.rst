@@ -693,7 +693,7 @@ Clock and power
 The ``clk_core`` root is at the centre of the south edge.
 Each macro clock pin is driven by a clock gate of its own beside it (Macro clock gates), and no macro clock pin stands on a flop leaf, where a macro's 50 fF would break the 60 ps clock slew limit.
 The gates' clock inputs are taken off before the tree is built and joined to it afterwards, each gate on a buffer of its own beside it, so that the gate and its pin can be clocked ahead of the registers.
-Each macro clock pin is clocked about 70 ps ahead of the mean register arrival at SS in the placement estimate (``CTS_MACRO_ADVANCE``), which the routed layouts of release 5.0 read as 76.8 ps (2:1) and 79.1 ps (square) without derate.
+Each macro clock pin is clocked about 70 ps ahead of the mean register arrival at SS in the placement estimate (``CTS_MACRO_ADVANCE``), which the routed layouts of release 6.0 read as 79.1 ps (2:1) and 76.4 ps (square) without derate.
 The macros need 50 ps of hold on every input, while paths into and out of them keep over 100 ps of setup slack, so the early clock replaces the hold buffers that their inputs would otherwise need.
 A small tap buffer beside the driver of an inner net of the tree carries the long wire to the gate's own buffer, so the inner net gains a single small load and the registers below it keep their arrival.
 The tap's net, its size and the gate buffer's size are chosen by the arrival at the macro pin, among the choices that keep the slew within 45 ps at the gate's clock input and 60 ps at the pin in the estimate, and that leave the macro's inputs on that clock 15 ps of hold at FF before repair, timed from each launch register's own arrival.

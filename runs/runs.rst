@@ -15,6 +15,7 @@ Release 3.1 changed no layout; its runs are in `drop estimate at placement <ir_e
 The runs of release 4.0, with its macro clock gates, are in `release 4.0 <release_4.0.rst>`_, the `enable budget <gate_budget.rst>`_, `worst paths by stage <worst_paths.rst>`_, `release 4.0 against release 3.1 <equiv_release_4.0.rst>`_ and the `power data sheet <power_sheet.rst>`_.
 Release 4.1 changed no layout; its runs are in `release 4.1 <release_4.1.rst>`_, `own drop check against sign-off <ir_calibration.rst>`_ and `clock tree of the square <square_clock_tree.rst>`_, whose trials stopped at the clock-tree stage.
 The runs of release 5.0, which laid both layouts out again, are in `rail stacks <rail_stacks.rst>`_, `release 5.0 <release_5.0.rst>`_, whose clock-tree attempts are listed there, and the `power data sheet <power_sheet.rst>`_ beside `release 4.0's <power_sheet_4.0.rst>`_; sign-off figures of its rows are those of dunker_rm_1g and dunker_rm_square_1g.
+The runs of release 6.0, which added the window refill and laid both layouts out again, are in `window refill <window_refill.rst>`_ and `release 6.0 <release_6.0.rst>`_; sign-off figures of its rows are those of dunker_rm_1g and dunker_rm_square_1g.
 
 .. list-table::
    :header-rows: 1
@@ -479,3 +480,43 @@ The runs of release 5.0, which laid both layouts out again, are in `rail stacks 
      - 0
      - 44,041 (square); 44,469 (2:1)
      - 7,071.4 (square); 7,103.2 (2:1)
+   * - `window refill <window_refill.rst>`_
+     - 75b84a1
+     - RTL: the refill unit bench's two cases fail on release 5.0 and pass; the hold's limits of 4 entries and 512 cycles against the lossy run
+     - not timed
+     - not timed
+     - not timed
+     - not run
+     - not run
+     - 35,574 (synthesis)
+     - not counted
+   * - `first layouts of the refill <release_6.0.rst>`_
+     - 75b84a1
+     - both layouts routed at release 5.0's clock-tree settings; 2:1 tree with leaves of 64 registers, 39.1 ps of skew and 3,204 hold cells at the stage
+     - +59.2 (2:1, flow, routed); +54.5 (square)
+     - not read
+     - +12.4 (2:1, flow, routed); +12.6 (square)
+     - 0
+     - 0
+     - not counted
+     - not counted
+   * - `leaf limit trials <release_6.0.rst>`_
+     - 75b84a1
+     - clock-tree stage on the placed databases: slew cap of 45 ps and 32 registers a leaf on the 2:1 layout, 32 a leaf on the square
+     - not read
+     - not read
+     - not read
+     - not run
+     - not run
+     - not counted
+     - not counted
+   * - `release 6.0 <release_6.0.rst>`_
+     - ead4ba8
+     - both layouts laid out again with 32 registers a leaf; SIGNOFF PASS with --record in all eight configurations
+     - +113.0 (square, sign-off, SS); +61.3 (2:1)
+     - 0
+     - +12.3 (square, sign-off, FF); +12.5 (2:1)
+     - 0
+     - 0
+     - 44,321 (square); 45,365 (2:1)
+     - 7,075.9 (square); 7,155.6 (2:1)
