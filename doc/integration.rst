@@ -81,7 +81,7 @@ The worst paths of the layout, from ``make worst-paths`` on commit 2fdbab5 with 
 
 Sign-off's own figures on the same database are +55.0 ps and +166.0 ps of setup and +12.5 ps of hold.
 
-The scan chains keep their ports and clocks and now hold 9,877 flops, against 9,862 in release 1.2, because the 7 flops of ``WINDOW_PEAK`` are now the design's own and the spare flops went from 152 to 160 (Test modes).
+The scan chains keep their ports and clocks and now hold 9,895 flops on the 2:1 layout, against 9,862 in release 1.2, because the 7 flops of ``WINDOW_PEAK`` are now the design's own, the spare flops went from 152 to 160, and the window refill of release 6.0 adds 18 (Test modes).
 
 Square outline
 ==============
@@ -219,7 +219,7 @@ The ``set_driving_cell`` line is left out of the constraints there, so that no a
 The macros have a typical view only, which serves at every corner.
 The ``func`` and ``mbist`` models came out the same apart from their library names.
 A model holds no clock period, so the models of the two grades also differ only in their library names, and the check holds each clock's minimum period in a model to the period of its grade.
-The insertion delays below are the models' clock tree paths at a sharp rising edge, early to late with the derates, from the ``make handoff`` runs of release 5.0 on the final databases, 2:1 layout first.
+The insertion delays below are the models' clock tree paths at a sharp rising edge, early to late with the derates, from the ``make handoff`` runs of release 6.0 on the final databases, 2:1 layout first.
 The models of every mode and of both grades give the same.
 The early end is that of the macros, which the tree clocks ahead of the registers (specification, Clock and power).
 The project's own clock-tree check on release 6.0's final databases puts the mean macro clock pin 79.1 ps (2:1) and 76.4 ps (square) ahead of the mean register at SS.
@@ -235,18 +235,18 @@ The project's own clock-tree check on release 6.0's final databases puts the mea
    * - SS
      - 0.63 V
      - 100 C
-     - 204 to 307 ps; 193 to 300 ps
-     - 86 to 91 ps; 62 to 67 ps
+     - 187 to 298 ps; 196 to 296 ps
+     - 95 to 100 ps; 63 to 69 ps
    * - TT
      - 0.70 V
      - 25 C
-     - 148 to 223 ps; 137 to 215 ps
-     - 62 to 67 ps; 46 to 50 ps
+     - 138 to 217 ps; 141 to 216 ps
+     - 68 to 72 ps; 46 to 51 ps
    * - FF
      - 0.77 V
      - 0 C
-     - 115 to 175 ps; 105 to 168 ps
-     - 48 to 52 ps; 36 to 40 ps
+     - 107 to 171 ps; 108 to 172 ps
+     - 52 to 56 ps; 37 to 41 ps
 
 The parasitics are extracted by OpenROAD from the final DEF, with the platform's ``rcx_patterns.rules`` and the via resistances of the platform's RC settings (V9 takes V8's value).
 These are the rules and settings of sign-off's extraction, which the flow's routed hold repair reads as well.
