@@ -149,3 +149,25 @@ The drop check against sign-off passed on both layouts in both grades (VDD/VSS, 
 The square's VSS keeps only 0.04 points of margin, as in release 5.0.
 The rail-stack check passed on both layouts (longest piece 2.70 um, one 2.75 um rail end), and the calibration selftest failed on its bad input.
 The power data sheet was not run again.
+
+Release runs
+============
+
+``make signoff SIGNOFF_JOBS=4`` ran in a fresh clone of commit 384093e with an empty build folder and an empty HOME, in 117 minutes, and exited 0.
+It rebuilt both layouts, found them equal to runs/release_6.0_checksums.txt, and ran the eight configurations with ``--release`` against runs/signoff.csv, four side by side.
+
+.. code-block:: text
+
+   dunker_rm: SIGNOFF PASS dunker_rm: 30 passed; not applicable: frozen, antenna, levels, faults
+   dunker_rm_1g: SIGNOFF PASS dunker_rm_1g: 30 passed; not applicable: frozen, antenna, levels, faults
+   dunker_rm_square_1g: SIGNOFF PASS dunker_rm_square_1g: 30 passed; not applicable: frozen, antenna, levels, faults
+   dunker_rm_square: SIGNOFF PASS dunker_rm_square: 30 passed; not applicable: frozen, antenna, levels, faults
+   dunker_rm_1g_half: SIGNOFF PASS dunker_rm_1g_half: 30 passed; not applicable: frozen, antenna, levels, faults
+   dunker_rm_square_1g_half: SIGNOFF PASS dunker_rm_square_1g_half: 30 passed; not applicable: frozen, antenna, levels, faults
+   dunker_rm_1g_idle: SIGNOFF PASS dunker_rm_1g_idle: 30 passed; not applicable: frozen, antenna, levels, faults
+   dunker_rm_square_1g_idle: SIGNOFF PASS dunker_rm_square_1g_idle: 30 passed; not applicable: frozen, antenna, levels, faults
+
+Beside them the own checks passed: cycle identity with release 3.1 in all 28 runs and the gate-edge selftest, the checks of both final databases with the drop in BIST and shift in both grades, the drop estimate, the equivalence of the placed and final netlists with the RTL and, with the refill applied, with release 3.1's RTL, the macro clock gates, the checks against release 3.1 and release 1.2 with the refill applied, and the hand-off views of both layouts.
+After them the drop check against sign-off passed in both grades on both layouts, the rail-stack check on both, and the calibration selftest failed on its bad input.
+CI (``.ci/run``) passed in a fresh clone of ead4ba8 with an empty HOME in 27.3 minutes, beside four sign-off runs.
+Later commits change only documents and runs/signoff.csv.
