@@ -235,40 +235,40 @@ SIGNOFF_CORES ?= 4
 SIGNOFF_OWN_LOG = build/signoff/own_checks.txt
 .PHONY: signoff signoff-own-checks
 signoff:
-	@status=0; \
-	$(MAKE) docs-check || status=1; \
-	$(MAKE) final $(DESIGN_1G) || status=1; \
-	$(MAKE) OUTLINE=square final || status=1; \
-	$(MAKE) release-layout || status=1; \
+	@failed=; \
+	$(MAKE) docs-check || failed="$$failed docs-check"; \
+	$(MAKE) final $(DESIGN_1G) || failed="$$failed final"; \
+	$(MAKE) OUTLINE=square final || failed="$$failed final-square"; \
+	$(MAKE) release-layout || failed="$$failed release-layout"; \
 	mkdir -p build/signoff; \
 	$(MAKE) signoff-own-checks > $(SIGNOFF_OWN_LOG) 2>&1 & own=$$!; \
 	for config in $(SIGNOFF_CONFIGS); do echo $$config; done | xargs -P $(SIGNOFF_JOBS) -I {} sh -c \
 	  '$(SIGNOFF) run signoff/{}.toml --release -j $(SIGNOFF_CORES) --out build/signoff/{}_release \
 	    > build/signoff/{}_release.txt 2>&1; result=$$?; echo "{}: $$(tail -n 1 build/signoff/{}_release.txt)"; exit $$result' \
-	  || status=1; \
-	wait $$own || status=1; \
+	  || failed="$$failed sign-off-runs"; \
+	wait $$own || failed="$$failed own-checks"; \
 	grep -E ": (PASS|FAIL)|Error" $(SIGNOFF_OWN_LOG); \
 	for outline in wide square; do \
-	  $(MAKE) OUTLINE=$$outline check-ir-calibration check-rail-stacks || status=1; \
-	  $(MAKE) OUTLINE=$$outline IR_GRADE=900mhz check-ir-calibration || status=1; \
+	  $(MAKE) OUTLINE=$$outline check-ir-calibration check-rail-stacks || failed="$$failed ir-calibration-$$outline"; \
+	  $(MAKE) OUTLINE=$$outline IR_GRADE=900mhz check-ir-calibration || failed="$$failed ir-calibration-$$outline-900mhz"; \
 	done; \
-	$(MAKE) check-ir-calibration-selftest || status=1; \
-	exit $$status
+	$(MAKE) check-ir-calibration-selftest || failed="$$failed ir-calibration-selftest"; \
+	if test -z "$$failed"; then echo "make signoff: PASS"; else echo "make signoff: FAIL,$$failed"; exit 1; fi
 
 # the own checks that need no sign-off report, run beside the sign-off runs
 signoff-own-checks:
-	@status=0; \
-	$(MAKE) cycle-identity cycle-identity-gate-selftest || status=1; \
+	@failed=; \
+	$(MAKE) cycle-identity cycle-identity-gate-selftest || failed="$$failed cycle-identity"; \
 	for outline in wide square; do \
-	  $(MAKE) OUTLINE=$$outline -k checks || status=1; \
-	  $(MAKE) OUTLINE=$$outline IR_GRADE=900mhz check-ir-modes || status=1; \
-	  $(MAKE) OUTLINE=$$outline ir || status=1; \
-	  $(MAKE) OUTLINE=$$outline equiv-layout equiv-final equiv-final-release check-macro-gates || status=1; \
-	  $(MAKE) OUTLINE=$$outline handoff || status=1; \
+	  $(MAKE) OUTLINE=$$outline -k checks || failed="$$failed checks-$$outline"; \
+	  $(MAKE) OUTLINE=$$outline IR_GRADE=900mhz check-ir-modes || failed="$$failed ir-modes-$$outline-900mhz"; \
+	  $(MAKE) OUTLINE=$$outline ir || failed="$$failed ir-$$outline"; \
+	  $(MAKE) OUTLINE=$$outline equiv-layout equiv-final equiv-final-release check-macro-gates || \
+	    failed="$$failed equivalence-$$outline"; \
+	  $(MAKE) OUTLINE=$$outline handoff || failed="$$failed handoff-$$outline"; \
 	done; \
-	$(MAKE) equiv-release equiv-release-1.2 || status=1; \
-	echo "own checks: $$(test $$status -eq 0 && echo PASS || echo FAIL)"; \
-	exit $$status
+	$(MAKE) equiv-release equiv-release-1.2 || failed="$$failed equiv-release"; \
+	if test -z "$$failed"; then echo "own checks: PASS"; else echo "own checks: FAIL,$$failed"; exit 1; fi
 
 clean-flow:
 	rm -rf $(FLOW_BUILD)

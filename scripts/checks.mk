@@ -200,10 +200,11 @@ SPARES_SELECTS_CASE = CHECK_DB=tests/cases/spares/selects.def $(SPARES_CASE_PLAN
   SPARE_CSR_CELLS="AOI22x1_ASAP7_75t_R 1 OAI22x1_ASAP7_75t_R 1" SPARE_CSR_CLUSTERS="r0c0 r0c1 r1c0 r1c1 r2c0"
 # $(call expect_failure,CASE,COMMAND)
 expect_failure = { $(2); } > $(SELFTEST)/$(1).txt 2>&1; status=$$?; \
-  if test $$status -eq 0; then echo "$(1): passed its bad input, see $(SELFTEST)/$(1).txt"; exit 1; fi; \
+  if test $$status -eq 0; then echo "$(1) selftest: FAIL, it passed its bad input, see $(SELFTEST)/$(1).txt"; exit 1; fi; \
   grep -qF -f tests/cases/$(1)/expected.txt $(SELFTEST)/$(1).txt || \
-    { echo "$(1): failed without the expected reason, see $(SELFTEST)/$(1).txt"; exit 1; }; \
-  echo "$(1) rejects its bad input: $$(grep -m 1 ': FAIL' $(SELFTEST)/$(1).txt)"
+    { echo "$(1) selftest: FAIL, it failed without the expected reason, see $(SELFTEST)/$(1).txt"; exit 1; }; \
+  echo "$(1) selftest: PASS, its bad input is rejected as expected ($$(grep -m 1 ': FAIL' $(SELFTEST)/$(1).txt | \
+    sed 's/: FAIL, /: /'))"
 
 checks-selftest: $(VT_MODELS)
 	@test -f $(SELFTEST_NETLIST) -a -f $(SELFTEST_DB) || { echo "checks-selftest: FAIL, no placed design"; exit 1; }

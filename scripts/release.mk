@@ -13,7 +13,7 @@
 # What neither proves is in runs/equiv_release_4.0.rst.
 #
 # Release 6.0 adds the window refill to the RTL of release 5.0. Both earlier releases' sources are
-# taken with that change applied, as the difference of this tree's rtl/ from release 5.0's tag, so
+# taken with that change applied, as the difference of this tree's rtl/ from release 5.0's commit, so
 # the checks still show that the macro gates and the refill are the only changes.
 
 MACRO_GATE_CELL = $(CTS_MACRO_GATE)
@@ -25,12 +25,20 @@ MACRO_GATE_PORTS = fakeregfile_128x64:rclk:ren_in fakeregfile_128x64:wclk:wen_in
 RELEASE_TRANSPARENT = EQUIV_TRANSPARENT=$(MACRO_GATE_CELL) EQUIV_TRANSPARENT_COUNT=$(MACRO_GATE_COUNT)
 RELEASE_THREADS ?= 4
 
-# the RTL change since release 5.0, applied to each earlier release's sources
-REFILL_TAG = v5.0
-REFILL_PATCH = git diff $(REFILL_TAG) -- rtl
+# The earlier releases' commits, read from this clone's history by their full IDs; a clone needs its
+# history for them (not --depth), and no tags.
+RELEASE_COMMIT_1.2 = 66f46c292026253ba72af2ce237999a6c3e3cf0c
+RELEASE_COMMIT_3.1 = e86f943b7e3456882945a964a51864099fbb3c9e
+RELEASE_COMMIT_5.0 = 9252d8f683db86e8894338edeede510acebc3834
+# $(call release_commit,CHECK,RELEASE): a missing commit fails the check that needs it
+release_commit = @git cat-file -e '$(RELEASE_COMMIT_$(2))^{commit}' 2> /dev/null || \
+  { echo "$(1): FAIL, commit $(RELEASE_COMMIT_$(2)) of release $(2) is not in this clone's history; \
+  a clone with its history holds it (git fetch --unshallow)"; exit 1; }
 
-# the comparison's release: release 3.1, the tag's RTL with the refill
-RELEASE_TAG = v3.1
+# the RTL change since release 5.0, applied to each earlier release's sources
+REFILL_PATCH = git diff $(RELEASE_COMMIT_5.0) -- rtl
+
+# the comparison's release: release 3.1's RTL with the refill
 RELEASE_LABEL = release 3.1 with the window refill
 RELEASE_BUILD = build/release_3.1
 RELEASE_RTL = $(RELEASE_BUILD)/rtl
@@ -38,8 +46,7 @@ RELEASE_SOURCE = $(RELEASE_BUILD)/commit.txt
 RELEASE_SELFTEST = build/equiv_release_selftest
 RELEASE_CASE = tests/cases/equiv_release/read_enable_tied
 
-# release 1.2, the tag's RTL with the tag's own RTL patch and the refill applied
-RELEASE_1.2_TAG = v1.2
+# release 1.2, its RTL with its own RTL patch and the refill applied
 RELEASE_1.2_LABEL = release 1.2 with the window refill
 RELEASE_1.2_BUILD = build/release_1.2
 RELEASE_1.2_RTL = $(RELEASE_1.2_BUILD)/rtl
@@ -50,28 +57,24 @@ RELEASE_1.2_CASE = tests/cases/equiv_release/ten_events
 .PHONY: equiv-release equiv-release-selftest equiv-layout-release equiv-final-release \
   equiv-release-1.2 equiv-release-1.2-selftest check-macro-gates check-macro-gates-selftest
 
-# $(call release_tag,TAG)
-release_tag = @git rev-parse -q --verify 'refs/tags/$(1)^{commit}' > /dev/null || \
-  { echo "equiv-release: tag $(1) is missing from this clone; fetch the tags (git fetch --tags)"; exit 1; }
-
 $(RELEASE_SOURCE): scripts/release.mk $(wildcard rtl/*.sv)
-	$(call release_tag,$(RELEASE_TAG))
-	$(call release_tag,$(REFILL_TAG))
+	$(call release_commit,equiv-release,3.1)
+	$(call release_commit,equiv-release,5.0)
 	rm -rf $(RELEASE_RTL)
 	mkdir -p $(RELEASE_BUILD)
-	git archive $(RELEASE_TAG) rtl | tar -x -C $(RELEASE_BUILD)
+	git archive $(RELEASE_COMMIT_3.1) rtl | tar -x -C $(RELEASE_BUILD)
 	$(REFILL_PATCH) | patch -s -p1 -d $(RELEASE_BUILD)
-	git rev-parse '$(RELEASE_TAG)^{commit}' > $@
+	git rev-parse '$(RELEASE_COMMIT_3.1)^{commit}' > $@
 
 $(RELEASE_1.2_SOURCE): scripts/release.mk $(wildcard rtl/*.sv)
-	$(call release_tag,$(RELEASE_1.2_TAG))
-	$(call release_tag,$(REFILL_TAG))
+	$(call release_commit,equiv-release-1.2,1.2)
+	$(call release_commit,equiv-release-1.2,5.0)
 	rm -rf $(RELEASE_1.2_RTL) $(RELEASE_1.2_BUILD)/eco
 	mkdir -p $(RELEASE_1.2_BUILD)
-	git archive $(RELEASE_1.2_TAG) rtl eco/rtl.patch | tar -x -C $(RELEASE_1.2_BUILD)
+	git archive $(RELEASE_COMMIT_1.2) rtl eco/rtl.patch | tar -x -C $(RELEASE_1.2_BUILD)
 	patch -s -p1 -d $(RELEASE_1.2_BUILD) -i eco/rtl.patch
 	$(REFILL_PATCH) | patch -s -p1 -d $(RELEASE_1.2_BUILD)
-	git rev-parse '$(RELEASE_1.2_TAG)^{commit}' > $@
+	git rev-parse '$(RELEASE_COMMIT_1.2)^{commit}' > $@
 
 # $(call release_equiv,RUN_DIR,RTL,LABEL) with the synthesized netlist of EQUIV_SYNTH_DIR (build/synth)
 release_equiv = EQUIV_RUN_DIR=$(1) EQUIV_THREADS=$(RELEASE_THREADS) $(RELEASE_TRANSPARENT) \
