@@ -116,7 +116,7 @@ pins-outline-selftest: scripts/pins_outline.py
 	fi; \
 	grep -qF 'ends inside pin rsp_data[5]' $(PINS_OUTLINE_SELFTEST)/cut.txt \
 	  || { echo "pins outline: failed on the cut LEF without naming its last pin"; cat $(PINS_OUTLINE_SELFTEST)/cut.txt; exit 1; }
-	@echo "pins outline rejects a cut LEF: $$(cat $(PINS_OUTLINE_SELFTEST)/cut.txt)"
+	@echo "pins outline selftest: PASS, the cut LEF is rejected as expected ($$(sed 's/: FAIL, /: /' $(PINS_OUTLINE_SELFTEST)/cut.txt))"
 
 # parasitics with sign-off's extraction rules and via resistances, from the DEF
 $(HANDOFF)/spef/$(HANDOFF_NAME)_%.spef: $(HANDOFF_FLOW)/final.def $(FLOW_DIR)/handoff_spef.tcl | $(HANDOFF_LOGS)
