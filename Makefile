@@ -173,7 +173,7 @@ $(BUDGET_BUILD)/%.txt: $(FLOW_BUILD)/final.odb scripts/gate_budget.tcl $(SDC_FIL
 	@mv $@.part $@
 
 # the enable budget's table: release 3.1's gate-budget reports, made by scripts/gate_budget.tcl on its
-# layouts rebuilt from its tag, beside this release's
+# layouts rebuilt from its commit, beside this release's
 runs/gate_budget.rst: scripts/gate_budget.py $(wildcard runs/gate_budget_3.1/*/*/*.txt)
 	$(MAKE) gate-budget
 	$(MAKE) OUTLINE=square gate-budget
@@ -182,7 +182,7 @@ runs/gate_budget.rst: scripts/gate_budget.py $(wildcard runs/gate_budget_3.1/*/*
 	  --after 2:1=build/checks/gate_budget --after square=build/checks_square/gate_budget --out $@
 
 # the worst-path tables of both layouts by stage, beside release 3.1's summary lines, which
-# scripts/worst_paths.tcl wrote on its layouts rebuilt from its tag
+# scripts/worst_paths.tcl wrote on its layouts rebuilt from its commit
 runs/worst_paths.rst: scripts/worst_table.py $(wildcard runs/worst_paths_3.1/*/*/*/*.txt)
 	$(MAKE) worst-paths worst-paths-stages
 	$(MAKE) OUTLINE=square worst-paths worst-paths-stages

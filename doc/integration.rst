@@ -10,6 +10,7 @@ Release 4.0 gates each macro clock pin by its port's access and lays both layout
 Release 5.0 lays both layouts out again in the same dies, with the same pins, pin order and feed lattices, with M5 supply straps every 2.7 um and a repaired clock tree on the square, so the views are new again and the boundary is unchanged (Supply, Macro clock gates).
 Release 6.0 adds the window refill, which holds ``exp_ready`` low after stale retirements until the window has its depth back (interface, Expected and response ports), and lays both layouts out again in the same dies, with the same pins, pin order, feed lattices and grid, so the views are new and the boundary is unchanged.
 A generator that always honours ``exp_ready`` needs no change, and in traffic without stale retirements ``exp_ready`` behaves as before.
+Release 6.1 changes only the build: its design, layouts and views are release 6.0's.
 The ports and registers are specified in the interface document.
 
 Changes from release 1.2
@@ -945,7 +946,7 @@ A spare flop taken by a change keeps its clock leaf, scan enable and place on it
 Its data input moves from its tie cell to the new logic, and its scan output, which the next flop's scan input already reads, gains the functional loads.
 A change that needs a clock gate uses the cluster's spare gate, which already stands on a ``clk_core`` leaf with its test enable on ``scan_en``; the change moves the clock pins of the flops behind it to the gate's output and its enable to the new logic, and the change's sign-off times the shift paths into those flops for hold, since they now lie one gate delay later on the tree.
 
-Release 1.2 made ``WINDOW_PEAK`` in these steps on the base layers of release 1.1, with 7 flops and 75 gates on 82 spares, and changed the masks M1 to M7 and V1 to V6; its tag v1.2 still builds it.
+Release 1.2 made ``WINDOW_PEAK`` in these steps on the base layers of release 1.1, with 7 flops and 75 gates on 82 spares, and changed the masks M1 to M7 and V1 to V6; its commit, 66f46c2, still builds it (README, Earlier releases).
 What it taught is now part of the steps.
 
 - A register loaded by a select needs more two-way selects in one place than the clusters of release 1.1 held, so ``WINDOW_PEAK`` was mapped without ``AOI22`` and ``OAI22`` (specification, Spare cells). The clusters of release 2.0 hold four of each, and the clusters around the register block hold more.

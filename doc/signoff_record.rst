@@ -2,7 +2,7 @@
 Sign-off record
 ===============
 
-dunker-rm release 6.0 is signed off as one flat block in ASAP7, in two layouts of the same netlist: the 2:1 layout (level ``dunker_rm``) and the square layout (level ``dunker_rm_square``).
+dunker-rm release 6.1, whose design and layouts are release 6.0's, is signed off as one flat block in ASAP7, in two layouts of the same netlist: the 2:1 layout (level ``dunker_rm``) and the square layout (level ``dunker_rm_square``).
 Each layout is signed off in both speed grades, 1 GHz and 900 MHz, which differ only in the ``clk_core`` period of ``func`` and ``mbist`` and in the added power of the macros (specification, Speed grades).
 The power of each layout at 1 GHz is signed off at half load and with no traffic as well, on the same layout and at the same limits, with the macros' added power charged by their access rate.
 That gives eight sign-off configurations:
@@ -65,6 +65,8 @@ The record runs::
    SIGNOFF PASS dunker_rm_1g_idle: 29 passed; not applicable: frozen, antenna, levels, faults, record
    SIGNOFF PASS dunker_rm_square_1g_half: 29 passed; not applicable: frozen, antenna, levels, faults, record
    SIGNOFF PASS dunker_rm_square_1g_idle: 29 passed; not applicable: frozen, antenna, levels, faults, record
+
+``make signoff`` of release 6.1 (commit 2b77dad) in a fresh clone without tags gave SIGNOFF PASS with ``--release`` and 30 checks passed in each of the eight configurations, on layouts equal to runs/release_6.0_checksums.txt (runs/release_6.1.rst).
 
 In the idle configurations the register files have no entry in the added macro power, so each is charged its Liberty power alone, and the log RAM keeps its 3.34 mW.
 

@@ -271,7 +271,7 @@ The locked testbench cannot see a gate that passes too many edges, since a macro
      - Checks
      - Failing case
    * - ``cycle-identity``
-     - Every testbench run (the twelve of design.json, ``load_quarter`` and ``idle``) at 1.111 ns and at 1.0 ns, on the RTL of release 3.1 (tag v3.1) and on the working tree's, with the same seed. A probe bound into the testbench writes every port at every rising edge of ``clk_core`` and ``clk_reg``, and the two traces of each run must be equal line by line, with both runs passing. In the same simulations of the working tree a second probe counts, for each of the 37 macro clock pins, the edges at the pin and the ``clk_core`` edges at which its port's enable is high, and fails on an edge while the enable is low or an enabled cycle without an edge.
+     - Every testbench run (the twelve of design.json, ``load_quarter`` and ``idle``) at 1.111 ns and at 1.0 ns, on the RTL of release 3.1 (commit e86f943, read from the history) and on the working tree's, with the same seed. A probe bound into the testbench writes every port at every rising edge of ``clk_core`` and ``clk_reg``, and the two traces of each run must be equal line by line, with both runs passing. In the same simulations of the working tree a second probe counts, for each of the 37 macro clock pins, the edges at the pin and the ``clk_core`` edges at which its port's enable is high, and fails on an edge while the enable is low or an enabled cycle without an edge.
      - ``cycle-identity-selftest`` delays the payload write gates' enable by one cycle (tests/cases/cycle_identity/late_write_gate.patch). The port traces differ in 22 of the 28 runs, with the first differing cycle and port named, and the edge check fails in all 28. ``cycle-identity-gate-selftest`` ties the test enable of the pending read gates high. The port traces stay equal, and the edge check fails in all 28 runs at the nine ``rclk`` pins.
    * - ``check-macro-gates``
      - In the synthesized, placed and final netlists, each macro clock pin is driven by one ``ICGx8DC_ASAP7_75t_SL`` that drives nothing else, its clock comes from ``clk_core`` and its test enable from ``scan_en`` through buffers and inverter pairs, its enable is the signal on the macro's enable pin of that port, and there are exactly 37.

@@ -16,6 +16,7 @@ The runs of release 4.0, with its macro clock gates, are in `release 4.0 <releas
 Release 4.1 changed no layout; its runs are in `release 4.1 <release_4.1.rst>`_, `own drop check against sign-off <ir_calibration.rst>`_ and `clock tree of the square <square_clock_tree.rst>`_, whose trials stopped at the clock-tree stage.
 The runs of release 5.0, which laid both layouts out again, are in `rail stacks <rail_stacks.rst>`_, `release 5.0 <release_5.0.rst>`_, whose clock-tree attempts are listed there, and the `power data sheet <power_sheet.rst>`_ beside `release 4.0's <power_sheet_4.0.rst>`_; sign-off figures of its rows are those of dunker_rm_1g and dunker_rm_square_1g.
 The runs of release 6.0, which added the window refill and laid both layouts out again, are in `window refill <window_refill.rst>`_ and `release 6.0 <release_6.0.rst>`_; sign-off figures of its rows are those of dunker_rm_1g and dunker_rm_square_1g.
+Release 6.1 changed only the build; its release run is in `release 6.1 <release_6.1.rst>`_.
 
 .. list-table::
    :header-rows: 1
@@ -513,6 +514,16 @@ The runs of release 6.0, which added the window refill and laid both layouts out
    * - `release 6.0 <release_6.0.rst>`_
      - ead4ba8
      - both layouts laid out again with 32 registers a leaf; SIGNOFF PASS with --record in all eight configurations
+     - +113.0 (square, sign-off, SS); +61.3 (2:1)
+     - 0
+     - +12.3 (square, sign-off, FF); +12.5 (2:1)
+     - 0
+     - 0
+     - 44,321 (square); 45,365 (2:1)
+     - 7,075.9 (square); 7,155.6 (2:1)
+   * - `release 6.1 <release_6.1.rst>`_
+     - 2b77dad
+     - make signoff in a fresh clone without tags; layouts equal to release 6.0's; SIGNOFF PASS with --release in all eight configurations
      - +113.0 (square, sign-off, SS); +61.3 (2:1)
      - 0
      - +12.3 (square, sign-off, FF); +12.5 (2:1)

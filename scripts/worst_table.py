@@ -52,7 +52,7 @@ def main():
              "scripts/worst_paths.tcl: placement with ideal clocks and estimated wires, after the clock tree with",
              "estimated wires, and routed with the hand-off SPEF. Setup is at SS and hold at FF, in ps; the gate",
              "columns are the setup slack into the enables of the read, write and log macro clock gates.",
-             "Release 3.1's figures, where given, come from its layouts rebuilt from its tag.", ""]
+             "Release 3.1's figures, where given, come from its layouts rebuilt from its commit.", ""]
     for spec in arguments.layout:
         name, folder = spec.split("=", 1)
         header = ["stage", "grade", "mode", "setup", "hold", "read gates", "write gates", "log gates"]
